@@ -1,0 +1,166 @@
+# ----------------------------------------------------------------------------
+# test_model.py  Tests of the reference model
+# ----------------------------------------------------------------------------
+import subprocess
+import sys
+from pathlib import Path
+
+import numpy as np
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import me_model as model  # noqa: E402
+
+ROOT = Path(__file__).resolve().parent.parent
+
+
+def periodic_case(seed):
+    rng = np.random.default_rng(seed)
+    period = rng.integers(0, 256, (model.WINDOW_ROWS, 3))
+    window = np.tile(period, (1, 27))[:, :model.WINDOW_COLUMNS]
+    current = window[16:32, 31:47]
+    return window, current
+
+
+def textured_case(seed, dx, dy, noise=1.5):
+    rng = np.random.default_rng(seed)
+    window = rng.integers(0, 256, (model.WINDOW_ROWS + 8, model.WINDOW_COLUMNS + 8)).astype(np.float64)
+    kernel = np.ones(5) / 5
+    for axis in (0, 1):
+        window = np.apply_along_axis(lambda v: np.convolve(v, kernel, mode="same"), axis, window)
+    window = np.clip(np.rint(window[4:-4, 4:-4]), 0, 255).astype(np.int64)
+    current = window[dy + 16:dy + 32, dx + 32:dx + 48] + np.rint(rng.normal(0, noise, (16, 16)))
+    return window, np.clip(current, 0, 255).astype(np.int64)
+
+
+def random_case(seed):
+    rng = np.random.default_rng(seed)
+    return (rng.integers(0, 256, (model.WINDOW_ROWS, model.WINDOW_COLUMNS)),
+            rng.integers(0, 256, (16, 16)))
+
+
+# ----------------------------------------------------------------------------
+# Order
+# ----------------------------------------------------------------------------
+def test_strip_order_is_a_permutation_starting_at_the_center():
+    order = model.strip_order()
+    assert sorted(order) == list(range(model.STRIP_COUNT))
+    assert order[:4] == [model.strip_index(0, 0), model.strip_index(0, -16),
+                         model.strip_index(1, 0), model.strip_index(1, -16)]
+    assert model.CENTER_OUT[0] == (0, 0)
+    assert model.CENTER_OUT[16] == (-1, 0)
+
+
+def test_strip_table_matches_its_generator():
+    result = subprocess.run([sys.executable, str(ROOT / "model" / "gen_strip_order.py"), "--check"],
+                            capture_output=True, text=True)
+    assert result.returncode == 0, result.stdout
+
+
+def test_periodic_tie_goes_to_the_earlier_strip():
+    window, current = periodic_case(7)
+    sad_table = model.sads(window, current)
+    assert sad_table[16, 32 - 1] == 0
+    assert sad_table[16, 32 + 2] == 0
+    assert model.exhaustive(sad_table) == (0, 2, 0)
+    bound_table = model.bounds(window, current)
+    for lanes in range(model.LANES_MIN, model.LANES_MAX + 1):
+        result = model.prune(bound_table, sad_table, lanes)
+        assert (result.sad, result.dx, result.dy) == (0, 2, 0)
+
+
+# ----------------------------------------------------------------------------
+# Arithmetic
+# ----------------------------------------------------------------------------
+@pytest.mark.parametrize("seed", range(4))
+def test_bound_never_exceeds_sad(seed):
+    for window, current in (random_case(seed), textured_case(seed, 3, -2)):
+        bound_table = model.bounds(window, current)
+        sad_table = model.sads(window, current)
+        assert bound_table.shape == sad_table.shape == (32, 64)
+        assert np.all(bound_table <= sad_table)
+        assert np.any(bound_table > 0)
+
+
+def test_tables_match_direct_sums():
+    window, current = random_case(11)
+    bound_table = model.bounds(window, current)
+    sad_table = model.sads(window, current)
+    for dx, dy in ((-32, -16), (31, 15), (0, 0), (-7, 9)):
+        block = window[dy + 16:dy + 32, dx + 32:dx + 48]
+        assert sad_table[dy + 16, dx + 32] == np.abs(block - current).sum()
+        assert sad_table[dy + 16, dx + 32] == model.sad_at(window, current, dx, dy)
+        direct = sum(abs(int(block[4 * j:4 * j + 4, 4 * i:4 * i + 4].sum())
+                         - int(current[4 * j:4 * j + 4, 4 * i:4 * i + 4].sum()))
+                     for j in range(4) for i in range(4))
+        assert bound_table[dy + 16, dx + 32] == direct
+
+
+def test_extreme_sad():
+    window = np.full((model.WINDOW_ROWS, model.WINDOW_COLUMNS), 255)
+    current = np.zeros((16, 16), dtype=np.int64)
+    sad_table = model.sads(window, current)
+    assert model.exhaustive(sad_table) == (65280, 0, 0)
+
+
+# ----------------------------------------------------------------------------
+# Pruning
+# ----------------------------------------------------------------------------
+CASES = [random_case(21), textured_case(22, 5, 2), textured_case(23, -30, 11),
+         textured_case(24, 23, -7), periodic_case(25)]
+
+
+@pytest.mark.parametrize("lanes", range(model.LANES_MIN, model.LANES_MAX + 1))
+def test_pruning_gives_the_exhaustive_result(lanes):
+    for window, current in CASES:
+        bound_table, sad_table = model.evaluate(window, current)
+        expected = model.exhaustive(sad_table)
+        for lag in (0, 1, 3, 17):
+            result = model.prune(bound_table, sad_table, lanes, lag)
+            assert (result.sad, result.dx, result.dy) == expected
+            assert result.passes == sum(result.strip_passes)
+            assert result.strip_passes[0] == -(-16 // lanes)
+
+
+def test_lag_never_reduces_passes():
+    window, current = textured_case(31, 19, -2)
+    bound_table, sad_table = model.evaluate(window, current)
+    counts = [model.prune(bound_table, sad_table, 12, lag).passes for lag in range(6)]
+    assert counts == sorted(counts)
+
+
+def test_lane_count_outside_range_is_refused():
+    window, current = random_case(41)
+    bound_table, sad_table = model.evaluate(window, current)
+    for lanes in (5, 17):
+        with pytest.raises(ValueError):
+            model.prune(bound_table, sad_table, lanes)
+
+
+# ----------------------------------------------------------------------------
+# Schedule
+# ----------------------------------------------------------------------------
+def test_alternating_macroblocks_cost_674_cycles():
+    light = model.search_cycles(16, stalls=0)
+    heavy = model.search_cycles(40, stalls=0)
+    assert (light, heavy) == (394, 778)
+
+    # an odd count of macroblocks gives whole light-heavy periods
+    times = [light, heavy] * 20 + [light]
+    assert model.cycles_per_mb(times, bound_cycles=570, handover=0) == pytest.approx(674.0)
+    assert (light + heavy) / 2 == 586
+
+
+def test_search_bound_limits_the_rate():
+    light = model.search_cycles(2)
+    rate = model.cycles_per_mb([light] * 9)
+    assert rate == model.BOUND_CYCLES + model.HANDOVER_CYCLES
+    heavy = model.search_cycles(60)
+    assert model.cycles_per_mb([heavy] * 9) == heavy + model.HANDOVER_CYCLES
+
+
+def test_write_stalls_stay_within_budget():
+    for passes in (0, 1, 2, 16, 40, 384):
+        assert 0 <= model.current_write_stalls(passes) <= 16
+    assert model.current_write_stalls(0) == 0
