@@ -170,6 +170,7 @@ def run_frame(reference, current, width, height, centers):
                 "x": x, "y": y, "sad": sad, "dx": dx, "dy": dy,
                 "vx": centers[y][0] + dx, "vy": centers[y][1] + dy,
                 "pruned": pruned, "lagged": lagged,
+                "bound": bound_table, "sad_table": sad_table,
             })
     return cur, fill, blocks
 
@@ -236,6 +237,23 @@ def workload_details(blocks, width):
     for lanes in SWEEP_LANES:
         rate, passes, _ = figure(blocks, lanes)
         lines.append(f"{lanes:6d} {passes:14.2f} {rate:14.1f}")
+    lines += [
+        "",
+        "Cycle-by-cycle estimate: queue of ceil(16 / SAD_LANES) + 1 passes, lane minimum",
+        f"used {model.PASS_CYCLES} + {model.SEARCH_LATENCY_CYCLES} cycles after its pass starts,"
+        " search time from search start to the last lane minimum plus write stalls.",
+        "",
+        " lanes  passes_per_mb  cycles_per_mb",
+    ]
+    for lanes in SWEEP_LANES:
+        passes, times = [], []
+        for block in blocks:
+            result, finish = model.prune_timed(block["bound"], block["sad_table"], lanes)
+            if (result.sad, result.dx, result.dy) != (block["sad"], block["dx"], block["dy"]):
+                raise RuntimeError(f"timed pruning differs from exhaustive at mb ({block['x']}, {block['y']})")
+            passes.append(result.passes)
+            times.append(finish + model.current_write_stalls(result.passes))
+        lines.append(f"{lanes:6d} {np.mean(passes):14.2f} {model.cycles_per_mb(times):14.1f}")
     lines += [
         "",
         f"Sensitivity at SAD_LANES = {FIGURE_LANES} when the best at issue lags by n strips.",

@@ -199,6 +199,68 @@ def prune(bound_table, sad_table, lanes, lag=0):
     return PruneResult(best, best_dx, best_dy, passes, survivors, strip_passes)
 
 
+def prune_timed(bound_table, sad_table, lanes, lane_min_latency=None):
+    """Strip pruning cycle by cycle, with the pass queue and a late best.
+
+    One strip is compared per cycle while the queue of ceil(16 / lanes) + 1
+    passes can take its worst case. Passes start back to back, and a pass's
+    lane minimum reaches the comparators PASS_CYCLES + lane_min_latency
+    cycles after its start, in time for the strip compared in that cycle.
+    Returns the result and the cycle of the last lane minimum.
+    """
+    if not LANES_MIN <= lanes <= LANES_MAX:
+        raise ValueError(f"lanes {lanes} outside {LANES_MIN}..{LANES_MAX}")
+    if lane_min_latency is None:
+        lane_min_latency = SEARCH_LATENCY_CYCLES
+    worst = math.ceil(16 / lanes)
+    capacity = worst + 1
+
+    order = strip_order()
+    queue = []
+    arrivals = {}
+    best = INITIAL_BEST
+    best_dx = best_dy = None
+    engine_free = 0
+    rank = 0
+    passes = 0
+    survivors = 0
+    strip_passes = []
+    cycle = 0
+    last = 0
+    while rank < STRIP_COUNT or queue or any(t >= cycle for t in arrivals):
+        for values, dx_list, dy in arrivals.pop(cycle, []):
+            lane = int(np.argmin(values))
+            if values[lane] < best:
+                best = values[lane]
+                best_dx = dx_list[lane]
+                best_dy = dy
+            last = cycle
+
+        if queue and cycle >= engine_free:
+            values, dx_list, dy = queue.pop(0)
+            engine_free = cycle + PASS_CYCLES
+            arrivals.setdefault(cycle + PASS_CYCLES + lane_min_latency, []).append((values, dx_list, dy))
+
+        if rank < STRIP_COUNT and len(queue) + worst <= capacity:
+            strip = order[rank]
+            dy = strip_dy(strip)
+            sx = strip_sx(strip)
+            alive = [p for p in positions(strip) if bound_table[dy + 16, sx + p + 32] < best]
+            count = math.ceil(len(alive) / lanes)
+            for start in range(0, len(alive), lanes):
+                group = alive[start:start + lanes]
+                queue.append(([int(sad_table[dy + 16, sx + p + 32]) for p in group],
+                              [sx + p for p in group], dy))
+            strip_passes.append(count)
+            passes += count
+            survivors += len(alive)
+            rank += 1
+            last = max(last, cycle)
+        cycle += 1
+
+    return PruneResult(best, best_dx, best_dy, passes, survivors, strip_passes), last + 1
+
+
 # ----------------------------------------------------------------------------
 # Search stage timing
 # ----------------------------------------------------------------------------

@@ -164,3 +164,15 @@ def test_write_stalls_stay_within_budget():
     for passes in (0, 1, 2, 16, 40, 384):
         assert 0 <= model.current_write_stalls(passes) <= 16
     assert model.current_write_stalls(0) == 0
+
+
+def test_timed_pruning_is_exact_and_never_below_the_ideal():
+    for window, current in CASES:
+        bound_table, sad_table = model.evaluate(window, current)
+        expected = model.exhaustive(sad_table)
+        for lanes in (6, 7, 8, 12, 16):
+            ideal = model.prune(bound_table, sad_table, lanes)
+            timed, finish = model.prune_timed(bound_table, sad_table, lanes)
+            assert (timed.sad, timed.dx, timed.dy) == expected
+            assert timed.passes >= ideal.passes
+            assert finish >= model.PASS_CYCLES * timed.passes
