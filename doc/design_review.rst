@@ -1,0 +1,97 @@
+..
+   ----------------------------------------------------------------------------
+   design_review.rst  Faults found in the plan and their fixes
+   ----------------------------------------------------------------------------
+
+=====  ====================================  ========  ====================================  ===========================
+Fault  Failing case                          Severity  Fix                                   Covered by
+=====  ====================================  ========  ====================================  ===========================
+R1     With banks paired by stripe, the      serious   Ring groups are skewed by row over    Bench run outer, with the
+       strips at sx = -16 and 0 both read              six banks (bank = (ring group + row)  bound unit's cycles per
+       the pair that holds the center                  mod 6), so every bank is free in at   macroblock from
+       stripe, so 25 back-to-back central              least 5 of 16 pass cycles. The        BOUND_CYCLES.
+       passes hold it for 400 cycles. The              integral stage reads group words in
+       integral stage stalls and the next              any order as their banks come free.
+       macroblock's bounds arrive near
+       cycle 954, against 633.
+
+R2     Macroblocks alternating 16 and 40     serious   None to the bound store, whose size   The model's two-stage
+       passes average 586 cycles by the                the requirements fix. The sustained   schedule figure beside
+       customer's formula, but with the                figure is the mean of max(bound unit  cycles_per_mb of bench run
+       bound unit only one macroblock ahead            on k+1, search on k) plus handover,   workload, and bench run
+       each step costs max(570, search),               and the model computes it before the  mixed.
+       which gives 674.                                RTL. The bound unit's start-up is
+                                                       overlapped (at most 530 cycles). A
+                                                       miss stands with its cause.
+
+R3     The first strip of every macroblock   serious   A strip takes up to ceil(16 /         The unit bench of
+       meets the initial best of 65,535, so            SAD_LANES) passes, and the pass       pruning_array and sad_array
+       all 16 candidates survive. At 6                 queue holds that many plus one.       at 6, 7, 8, 12 and 16
+       lanes that needs three passes, but                                                    lanes.
+       the plan queued two, so the engine
+       hangs or drops candidates 13 to 16.
+
+R4     With a 3-column periodic pattern,     moderate  Center-out order is defined by the    Bench run ties.
+       SAD is 0 at dx = -1 and at dx = 2.              strip rank table and the position
+       Strip order finds (2, 0) first and              within the strip, and the model
+       then drops every candidate whose                breaks ties in exactly that order.
+       bound is not below 0, while a spiral
+       order per candidate returns (-1, 0).
+
+R5     cfg_rst_n falls 0.1 ns before the     serious   Assertion and release both pass       Bench run cfg_reset, with
+       core edge that samples the enable.              through each domain's reset           the center and enable
+       The enable clears asynchronously                synchronizer. The core keeps copies   changing in mid-traffic.
+       inside the setup window, and core               of the configuration taken at frame   The sign-off timing run,
+       registers capture a mix of old and              start (the center at row start) and   which times the crossings.
+       default configuration bits.                     ignores the registers while their
+                                                       domain is in reset.
+
+R6     A core reset arrives after beat 17    serious   After a core reset the fill and       Bench run core_reset, with
+       of a macroblock and word 60 of a                current ports stay not ready until a  an access in the first
+       stripe. The sources, outside the                frame start, and the sources restart  cycle after the reset ends.
+       reset, resume at beat 18 and word               at a frame boundary.
+       61, which the block takes as beat 0
+       and word 0.
+
+R7     An insertion delay of 2.3 to 2.7 ns   moderate  None. Port budgets count from the     Setup and output slack on
+       was counted against the 2.05 ns left            mean clock arrival at the registers,  fill_* in the sign-off
+       for fill_ready after uncertainty.               so insertion cancels. The fill        timing run.
+                                                       registers must stay near the mean
+                                                       arrival, as the port skew limit
+                                                       requires anyway.
+
+R8     A write slot in every fourth cycle    moderate  Bound-bank writes use cycles without  The model's two-stage
+       on the bound banks stretches 128                a pruning read, from a two-word       schedule figure and its
+       strip issues to 171 cycles, and                 queue. Current rows are written       cycle breakdown, against
+       current-bank writes add up to 16                between passes from a two-row         SEARCH_CYCLES and
+       stalls, so a 586-cycle macroblock               buffer. The budget counts up to 16    cycles_per_mb of bench run
+       becomes 602 to 618.                             stall cycles.                         workload.
+
+R9     About 320 cfg_clk registers cannot    moderate  The 10% balance target covers the 15  The scan check and the scan
+       be balanced with fifteen core_clk               core_clk chains. The cfg_clk chain    shift simulation.
+       chains of at least 900 each.                    is shorter, because a chain never
+                                                       changes clock.
+
+R10    11,856 box-sum registers at 63.5 um2  serious   Regions are sized from each unit's    Per-unit areas at the first
+       take 0.75 mm2, so the bound unit                area at the first synthesis. The      synthesis. The first
+       needs about 1.47 mm2 of floor at                bound unit, with about 64 bits a      placement and its layout
+       62%, against 0.46 mm2 planned. The              cycle in and out, takes the south     picture, with region
+       14,000 registers fixed by the                   band. The outline follows the         utilization.
+       architecture take 0.89 mm2 alone.               measured area.
+
+R11    The estimate of 92,000 cells          moderate  SAD_LANES is set from the first       The placed run that sets
+       includes 12,000 buffers that exist              placed run, to bring the placed cell  SAD_LANES, with its cell
+       only after placement, so matching               count nearest 95,000.                 count.
+       95,000 at synthesis would set 16
+       lanes and place about 103,000 cells.
+=====  ====================================  ========  ====================================  ===========================
+
+2  Runs named above
+===================
+
+A bench run is a run of the top-level testbench ``tb/motion_estimator_tb.sv``
+selected by ``+test=NAME``. The unit bench is ``tb/search_unit_tb.sv``, and
+the two-stage schedule figure comes from the reference model,
+``model/me_model.py``. The sign-off timing run, the scan check and the scan
+shift simulation are part of sign-off. Results are kept with each run in
+``runs/``, not in this table.
