@@ -1,0 +1,81 @@
+# ----------------------------------------------------------------------------
+# synth.tcl  Synthesis of motion_estimator with gatesyn
+# ----------------------------------------------------------------------------
+# Run as: gatesyn tools/synth.tcl; every input comes from the environment that
+# tools/tools.mk exports.
+
+set top     $::env(SYNTH_TOP)
+set out     $::env(SYNTH_OUT)
+set kit     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+file mkdir $out
+
+set_thread_count $::env(SYNTH_THREADS)
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+# The standard cells come first, since the first library sets the units.
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+
+# Without the technology LEF the wire estimate falls back on the Liberty's
+# wire-load model, which doubles the area of a block this size.
+read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef       $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef       $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+read_lef       $kit/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+
+# ----------------------------------------------------------------------------
+# Cells
+# ----------------------------------------------------------------------------
+# Scan flops are swapped in by the layout flow, so none are mapped here. The
+# rest follow the kit's flow. The clock gate cell is barred from inference
+# only; the instances in the clock_gate wrapper stay.
+set_dont_use {
+    sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2
+    sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+    sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*
+}
+
+# ----------------------------------------------------------------------------
+# Design rules
+# ----------------------------------------------------------------------------
+# Registers keep their polarity and their names, and none is merged or
+# dropped for being constant, so that sign-off can pair them with the RTL.
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# Every module keeps its place in the hierarchy for the per-unit report;
+# logic is still optimised across the borders.
+set_keep_hierarchy -all -across
+
+# ----------------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------------
+set read_options [list -top $top]
+foreach folder $::env(SYNTH_INCLUDE) { lappend read_options -include $folder }
+foreach value  $::env(SYNTH_PARAMS)  { lappend read_options -parameter $value }
+read_rtl {*}$read_options {*}$::env(SYNTH_FILES)
+
+read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+synthesize -stages $out/stages
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+write_netlist $out/$top.v
+write_register_record $out/registers.tsv
+
+report_results                   > $out/results.rpt
+report_cell_usage                > $out/area_by_module.rpt
+report_cell_usage -flat          > $out/area.rpt
+report_estimate                  > $out/estimate.rpt
+report_checks -path_count 40     > $out/timing.rpt
+report_check_types -violators    > $out/checks.rpt
+report_self_check                > $out/self_check.rpt
