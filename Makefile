@@ -1,0 +1,144 @@
+# ----------------------------------------------------------------------------
+# Makefile  Build, check and sign-off targets of motion_estimator
+# ----------------------------------------------------------------------------
+# Tool command lines live in tools/tools.mk. A stage is redone when the
+# content of its inputs changes, not their dates (scripts/content_stamp.sh).
+
+TOP       := motion_estimator
+BUILD_DIR := build/$(TOP)
+STAMP_DIR := $(BUILD_DIR)/stamps
+
+CONTENT_STAMP := scripts/content_stamp.sh
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+.DELETE_ON_ERROR:
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+# design.json at the root lists the RTL; until it exists every rtl/*.sv is
+# read with motion_estimator as top.
+DESIGN_JSON := design.json
+
+ifneq ($(wildcard $(DESIGN_JSON)),)
+design_key        = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["$(1)"] or []))')
+RTL_FILES        := $(call design_key,files)
+RTL_INCLUDE_DIRS := $(call design_key,inc)
+else
+RTL_FILES        := $(sort $(wildcard rtl/*.sv))
+RTL_INCLUDE_DIRS := rtl
+endif
+RTL_HEADERS := $(sort $(foreach folder,$(RTL_INCLUDE_DIRS),$(wildcard $(folder)/*.svh)))
+
+# Parameters of the top for a trial, such as SAD_LANES=10; empty for the RTL's own
+RTL_PARAMETERS :=
+ifneq ($(SAD_LANES),)
+RTL_PARAMETERS := SAD_LANES=$(SAD_LANES)
+endif
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+KIT            := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+STD_LIB_SLOW   := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_LIBS_SLOW := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+                  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+FUNC_SDC        := constraints/func.sdc
+SHIFT_SDC       := constraints/shift.sdc
+SDC_AFTER_TREE  := constraints/after_tree.tcl
+SIGNOFF_TCL_DIR := /opt/signoff
+
+# ----------------------------------------------------------------------------
+# Stage outputs
+# ----------------------------------------------------------------------------
+SYNTH_DIR     := $(BUILD_DIR)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+# The layout include may set these to its own stage names.
+PLACED_DEF        := $(BUILD_DIR)/place/$(TOP).def
+FLOW_CI_STAGE     := place
+FLOW_FINAL_STAGE  := place
+CHECK_FLOORPLAN   := echo "check-floorplan: the layout flow gives no check yet" >&2; exit 1
+
+include tools/tools.mk
+include tools/eqcheck.mk
+-include tb/bench.mk
+-include flow/flow.mk
+
+.PHONY: all cases cases-check lint bench unit synth eqcheck floorplan place picture \
+        check-floorplan early ci signoff FORCE
+
+all: synth
+
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Test cases
+# ----------------------------------------------------------------------------
+CASES_DIR       := tests/cases
+CASES_GENERATOR := model/gen_cases.py
+
+cases:
+	python3 $(CASES_GENERATOR) --out $(CASES_DIR)
+
+# The committed cases must be exactly what the model writes today.
+cases-check:
+	rm -rf $(BUILD_DIR)/cases
+	python3 $(CASES_GENERATOR) --out $(BUILD_DIR)/cases
+	diff -r $(CASES_DIR) $(BUILD_DIR)/cases
+
+# ----------------------------------------------------------------------------
+# RTL
+# ----------------------------------------------------------------------------
+lint:
+	$(run_lint)
+
+bench unit: cases-check
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/units.rpt
+
+$(STAMP_DIR)/synth.stamp: FORCE
+	@$(CONTENT_STAMP) $@ $(SYNTH_SETTINGS) $(RTL_FILES) $(RTL_HEADERS) $(FUNC_SDC) $(SYNTH_SCRIPT)
+
+$(SYNTH_NETLIST): $(STAMP_DIR)/synth.stamp
+	$(run_synthesis)
+
+$(SYNTH_DIR)/units.rpt: $(SYNTH_NETLIST) scripts/unit_area.py
+	python3 scripts/unit_area.py $(SYNTH_NETLIST) --top $(TOP) --depth 2 \
+	    --lib $(STD_LIB_SLOW) $(addprefix --macro-lib ,$(SRAM_LIBS_SLOW)) >$@
+	head -1 $@; grep '^$(TOP) ' $@
+
+eqcheck: $(EQCHECK_DIR)/equivalent
+
+# ----------------------------------------------------------------------------
+# Layout (stages in flow/flow.mk)
+# ----------------------------------------------------------------------------
+floorplan: synth
+place: floorplan
+picture: place
+
+check-floorplan: place
+	$(CHECK_FLOORPLAN)
+
+early: place
+	$(SIGNOFF) $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+# ----------------------------------------------------------------------------
+# Continuous integration and sign-off
+# ----------------------------------------------------------------------------
+ci: cases-check lint synth eqcheck $(FLOW_CI_STAGE) early check-floorplan
+	$(SIGNOFF) $(SIGNOFF_CONFIG) --only lock,design,bench
+
+signoff: $(FLOW_FINAL_STAGE) eqcheck
+	$(SIGNOFF) $(SIGNOFF_CONFIG)
