@@ -61,36 +61,19 @@ module control_registers #(
   // Write channel
   // --------------------------------------------------------------------------
 
-  // An address or data beat that arrives alone is held until its partner
-  // comes, so a master that does not pair them still sees a legal slave.
-  logic        aw_held;
-  logic [5:0]  aw_held_index;
-  logic        w_held;
-  logic [31:0] w_held_data;
-  logic [3:0]  w_held_strobe;
-
-  logic        aw_take;
-  logic        w_take;
+  // AW and W are taken together. The ready pair rises one cycle after both
+  // valids are seen, so the two channels always transfer on the same edge.
   logic        write_fire;
   logic [5:0]  write_index;
   logic [31:0] write_data;
   logic [3:0]  write_strobe;
+  logic        response_waiting;
 
-  assign aw_take = axi_awvalid && axi_awready;
-  assign w_take  = axi_wvalid && axi_wready;
-
-  assign write_fire   = (aw_take || aw_held) && (w_take || w_held);
-  assign write_index  = aw_held ? aw_held_index : axi_awaddr[7:2];
-  assign write_data   = w_held ? w_held_data : axi_wdata;
-  assign write_strobe = w_held ? w_held_strobe : axi_wstrb;
-
-  logic response_waiting;
-  logic aw_held_next;
-  logic w_held_next;
-
+  assign write_fire       = axi_awvalid && axi_wvalid && axi_awready && axi_wready;
+  assign write_index      = axi_awaddr[7:2];
+  assign write_data       = axi_wdata;
+  assign write_strobe     = axi_wstrb;
   assign response_waiting = write_fire || (axi_bvalid && !axi_bready);
-  assign aw_held_next     = !write_fire && (aw_held || aw_take);
-  assign w_held_next      = !write_fire && (w_held || w_take);
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -98,25 +81,12 @@ module control_registers #(
       axi_wready  <= 1'b0;
       axi_bvalid  <= 1'b0;
       axi_bresp   <= RESP_OKAY;
-      aw_held     <= 1'b0;
-      w_held      <= 1'b0;
     end else begin
-      axi_awready <= !response_waiting && !aw_held_next;
-      axi_wready  <= !response_waiting && !w_held_next;
+      axi_awready <= axi_awvalid && axi_wvalid && !response_waiting;
+      axi_wready  <= axi_awvalid && axi_wvalid && !response_waiting;
       axi_bvalid  <= response_waiting;
-      aw_held     <= aw_held_next;
-      w_held      <= w_held_next;
       if (write_fire)
         axi_bresp <= (write_index <= REG_PASSES) ? RESP_OKAY : RESP_SLVERR;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (aw_take)
-      aw_held_index <= axi_awaddr[7:2];
-    if (w_take) begin
-      w_held_data   <= axi_wdata;
-      w_held_strobe <= axi_wstrb;
     end
   end
 
