@@ -1,0 +1,584 @@
+..
+   ----------------------------------------------------------------------------
+   specification.rst  Design specification of motion_estimator
+   ----------------------------------------------------------------------------
+
+=========================
+Quantock-ME Specification
+=========================
+
+1  Design
+=========
+
+Quantock-ME is one engine of the full-pel motion search of an HD broadcast
+encoder. For every 16 x 16 luma macroblock it searches 2,048 candidates (dx
+from -32 to +31, dy from -16 to +15) around a center that the encoder's
+controller sets for each macroblock row from the history of the vectors, as in
+Ogura et al., "A 1.2-W Single-Chip MPEG2 MP@ML Video Encoder LSI Including
+Wide Search Range (H: ±288, V: ±96) Motion Estimation and 81-MOPS
+Controller", Section III-B. It returns the vector with the smallest exact
+16-bit SAD. Ties go to the candidate earlier in center-out order, so the
+results are bit-exact with an exhaustive search in that order. The chip
+places two engines, one per reference picture.
+
+The encoder codes 1080-line video at 30 frames/s, 8,160 macroblocks a frame.
+At 155 MHz this leaves 633 core_clk cycles per macroblock, and the sustained
+workload must average at most 600 (Section 8.1). The block is hardened flat
+in IHP SG13G2 as the level ``motion_estimator``, with about 95,000 standard
+cells and twelve single-port SRAMs as placed.
+
+Successive elimination keeps the work small. A lower bound on the SAD of each
+candidate is formed from 4 x 4 block sums. Strips of 16 candidates are pruned
+against the running best in center-out order, and only the survivors are
+matched pixel by pixel in the SAD array. The bound unit works one macroblock
+ahead of the search (pruning array and SAD array).
+
+The block has one sizing parameter, ``SAD_LANES`` (12 planned, 6 to 16
+accepted). It is set from the first placed run, to bring the placed cell count
+nearest 95,000. The ports, stream formats and registers are specified in the
+Quantock-ME Interface.
+
+2  Units and pipeline
+=====================
+
+2.1  Units
+----------
+
+Each unit below is one RTL module in a file of its own. Data flows from the
+top of the table to the bottom.
+
+=================  =============================================  ==============
+Unit               Function                                       Rate
+=================  =============================================  ==============
+current_loader     Takes the current macroblock, forms its        1 word/cycle
+                   sixteen 12-bit 4 x 4 block sums on entry,
+                   writes 128-bit rows into the current ring
+window_fill        Takes window stripes into the window ring      1 word/cycle
+                   through an 8-word FIFO
+window_store       Six window banks, port arbitration, read       1 segment/cycle
+                   registers, 32-pixel segment assembly
+bound_unit         Integral stage (box sums of the window) and    4 bounds/cycle
+                   four bound datapaths, strip-word writes
+bound_store        Four bound banks read as one 256-bit word      1 strip/cycle
+pruning_array      16 bound comparators against the running       1 strip/cycle
+                   best, survivor packing, pass queue, running
+                   best and its vector
+sad_array          SAD_LANES lanes (``sad_lane``), lane minimum   1 pass/16 cycles
+                   with the order tie-break
+engine_control     Macroblock sequencing, raster counter, row
+                   starts, stripe release, the three counters
+result_output      Result word and its skid buffer                1 result/macroblock
+control_registers  AXI4-Lite slave on cfg_clk, configuration and
+                   status
+=================  =============================================  ==============
+
+Every cell that is not inferred sits behind a wrapper: ``sram_256x64`` and
+``sram_64x64`` for the kit's SRAM macros, ``clock_gate`` for the kit's
+integrated clock gate (test enable from scan_en) and ``reset_sync`` for the
+two-flop reset synchronizer with scan bypass.
+
+2.2  Pipeline
+-------------
+
+A macroblock passes through two stages, the bound stage and the search
+stage. engine_control starts each stage when its inputs are ready, as listed
+below.
+
+=============  ==============================================================
+Stage of m     Starts when
+=============  ==============================================================
+Bound          Macroblock m is loaded, the stripes through the last of its
+               window are filled, the bound unit is done with m - 1 and the
+               search of m - 2 is done (its bound region is free)
+Search         The bounds of m are written, the search of m - 1 is done and
+               a result place is free
+=============  ==============================================================
+
+When the search of m is done, its result goes to result_output, its current
+ring slot is freed, and one stripe is released (five at the last macroblock
+of a row). The center of a row is taken when the search of its first
+macroblock starts. The frame size and frame number are taken at frame start.
+
+3  Search order and arithmetic
+==============================
+
+3.1  Sums and bounds
+--------------------
+
+SAD(dx, dy) is the sum of ``|cur - ref|`` over the 256 pixels of the macroblock
+and the window block at window column dx + 32, row dy + 16. It is exact in
+16 bits (at most 65,280). The current block (bi, bj), with bi and bj from 0 to
+3, covers rows 4bj to 4bj+3 and columns 4bi to 4bi+3, and its block sum
+S_cur has 12 bits. S_ref is the sum of the 4 x 4 reference block at window
+column dx + 32 + 4bi, row dy + 16 + 4bj. The bound, in 16 bits, is::
+
+   Bound(dx, dy) = sum over the 16 blocks of |S_ref - S_cur|
+
+Because the absolute value of a sum never exceeds the sum of the
+absolute values, Bound(dx, dy) <= SAD(dx, dy) for every candidate.
+
+3.2  Strips and their rank
+--------------------------
+
+A strip is 16 horizontally adjacent candidates at one dy, starting at sx, one
+of -32, -16, 0 and +16. Its index is 4 dy_index + sx_index, with dy_index =
+dy + 16 (0 to 31) and sx_index = (sx + 32) / 16 (0 to 3). Candidate position
+p (0 to 15) in a strip has dx = sx + p.
+
+The strips are ranked by the key ``(|dy| + 8h, h, dy < 0, sx < 0)``, in
+ascending order, where h is 0 for sx of -16 or 0 and 1 for sx of -32 or +16,
+and false sorts before true. Within a strip, the position nearest the center
+comes first: p from 0 to 15 for sx >= 0, and p from 15 down to 0 for sx < 0.
+Center-out order is the order of strips by rank, with the positions of each
+strip in this order.
+
+This order is also the processing order. Dropping every candidate whose bound
+is not below the best is exact only for the order in which candidates are
+processed, so the tie-break must follow the same order (design review
+fault R4).
+
+The rank table is generated by ``model/gen_strip_order.py`` from the rule
+above. It writes ``rtl/strip_order.svh`` for the RTL (function
+``strip_at_rank``), and with the option ``--rst`` the table below. Each row
+gives one dy, its four strip indices and the rank of each strip.
+
+.. include:: strip_order.inc
+
+4  Pruning and scheduling
+=========================
+
+4.1  Pruning
+------------
+
+The running best starts at 65,535 for every macroblock. Each cycle in which
+the pass queue has room, the pruning array reads the bounds of the next strip
+in rank order and compares each against the best. A candidate survives when
+its bound is below the best, strictly. A strip is pruned against the best
+known at its issue, which is never lower than the final best, so pruning stays
+exact.
+
+Survivors are packed in center-out order into passes of up to SAD_LANES
+candidates, lane 0 first. A strip gives ceil(survivors / SAD_LANES) passes,
+none when nothing survives, and passes never mix strips. The lane minimum
+keeps the lowest lane on equal SADs and updates the held best only when it is
+strictly smaller, so the tie-break holds inside a pass and across passes.
+
+4.2  Pass queue
+---------------
+
+A strip can give up to ceil(16 / SAD_LANES) passes, and the pass queue holds
+one more pass than that. A strip is issued only when the queue, counting the
+strips already in the issue pipeline, can take its worst case. The resulting
+sizes are listed below.
+
+===========  ====================  ================
+SAD_LANES    Passes per strip      Queue (passes)
+===========  ====================  ================
+6, 7         at most 3             4
+8 to 15      at most 2             3
+16           at most 1             2
+===========  ====================  ================
+
+A pass reads 16 window rows, one per cycle, and passes run back to back. Each
+lane selects its offset among 16 from the shared 32-pixel segment, adds one
+16-pixel row per cycle, and is clock-gated while it holds no candidate.
+
+4.3  Running-best loop
+----------------------
+
+When a pass's lane minimum is presented, the strip issued in the same cycle is
+compared against min(held best, lane minimum). This path runs from the lane
+minimum and the held best through the compare-select and its broadcast to the
+16 comparators into the survivor mask, in one cycle, with no multicycle or
+false-path exception. It is the one latency that the architecture fixes, and
+pipelining cannot remove it. Each comparator therefore compares against the
+held best and against the lane minimum in parallel, and the result is
+selected late. The comparators are placed as one cluster beside the best
+register.
+
+5  Memories
+===========
+
+5.1  Macros
+-----------
+
+Twelve single-port SRAMs from the kit are used, as listed below.
+
+=================  ================================  =====  ==================================
+Instances          Macro                             Count  Contents
+=================  ================================  =====  ==================================
+current_bank_0..1  RM_IHPSG13_1P_64x64_c2_bm_bist    2      Ring of four current macroblocks
+window_bank_0..5   RM_IHPSG13_1P_256x64_c2_bm_bist   6      Ring of twelve window stripes
+bound_bank_0..3    RM_IHPSG13_1P_256x64_c2_bm_bist   4      Bounds of two macroblocks
+=================  ================================  =====  ==================================
+
+Each wrapper drives the macro from its own client's registers and captures
+the read data in a register next to the macro pins, with no logic in between,
+because the slow-corner clock-to-output takes most of the period
+(Section 8.3). A client drives enable, write, address and data in cycle t,
+and the read word is in the read register in cycle t + 2. The macro is
+disabled while scan_en is 1, and its BIST inputs are tied off.
+
+5.2  Window ring
+----------------
+
+The ring holds 12 stripes of 16 columns by 47 rows, which are 24 ring groups
+of 8 columns. Stripe s of the frame goes to ring stripe s mod 12, which is
+ring groups 2(s mod 12) and 2(s mod 12) + 1. Ring group g of row r is stored
+in window bank (g + r) mod 6 at address 64 (g div 6) + r. Window group i
+(0 to 9) of a macroblock whose first stripe is ring stripe b is ring group
+(2b + i) mod 24.
+
+The banks are skewed by row because the center stripe of one macroblock is
+read by nearly every early pass and also belongs to the window of the next
+macroblock (design review fault R1). A segment for a strip with sx_index q
+is four ring groups from 2b + 2q, so at any row it reads four different
+banks. The two banks left free move by one with every row of a pass, so the
+integral stage and the fill find every bank free in at least 5 of every 16
+pass cycles. The integral stage reads group words in any order as their banks
+come free and updates its vertical sums group by group.
+
+A macroblock's window is five consecutive stripes. The next macroblock of a
+row adds one stripe and the first macroblock of a row brings five, so the
+fill can run up to seven stripes ahead of the window being searched.
+
+5.3  Bound store
+----------------
+
+The four bound banks sit side by side as one 256-bit word, bank k holding
+bits 64k+63:64k. The address is {region, strip}, with region the macroblock
+number mod 2. Bits 16p+15:16p of a word hold the bound of position p. With two
+regions the bound unit can run only one macroblock ahead of the search.
+
+5.4  Current ring
+-----------------
+
+The current banks hold four macroblocks at address {slot, row}, with slot the
+macroblock number mod 4. Bank 0 holds pixels 0 to 7 of a row and bank 1
+pixels 8 to 15. The block sums of the same four macroblocks are kept in a
+register ring with the same slots.
+
+5.5  Port priorities
+--------------------
+
+Where clients meet on one bank in one cycle, the fixed order below decides.
+
+=============  ==========================================  ====================================
+Banks          Order                                       Waiting writes
+=============  ==========================================  ====================================
+Window         Search read, integral slot 0, integral      8-word FIFO in window_fill
+               slot 1, fill write
+Bound          Pruning read, then bound write              Two-word queue. A full queue writes
+                                                           in the next cycle.
+Current        Search read, then row write                 Two-row buffer, written between
+                                                           passes. A full buffer writes in the
+                                                           next cycle and holds that cycle's
+                                                           search read.
+=============  ==========================================  ====================================
+
+6  Clocks, resets and modes
+===========================
+
+6.1  Clocks
+-----------
+
+Both clocks come from one source outside the block, edge-aligned, and are
+timed together. Their periods are listed below.
+
+==========  ==================  ==========================================
+Clock       Period              Domain
+==========  ==================  ==========================================
+core_clk    6.45 ns (155 MHz)   Everything but the register interface
+cfg_clk     12.9 ns (77.5 MHz)  control_registers and the AXI4-Lite port
+Scan shift  20 ns (50 MHz)      Both clock ports, every chain
+==========  ==================  ==========================================
+
+There are no asynchronous clocks and no synchronizers on data. Every crossing
+between the domains, in both directions, is a direct path timed in one
+core_clk cycle. Frame start crosses as a toggle bit that the core compares
+with its own copy. The three counters cross to the register interface the
+same way.
+
+6.2  Resets
+-----------
+
+Each domain has its own active-low reset (core_rst_n and cfg_rst_n). Both
+assertion and release pass through the domain's ``reset_sync``, so every
+register resets on an edge of its own clock and every crossing stays timed
+(design review fault R5). Registers that need a reset take the synchronized
+reset as an asynchronous clear. Datapath registers (pixels, sums, SRAM read registers,
+box sums) have no reset.
+
+A core reset alone aborts the macroblocks in flight, empties every FIFO, ring
+and queue, and keeps the configuration registers. Because the streams carry
+no framing, the fill and current ports then stay not ready until the next
+accepted frame start, and the sources restart at a frame boundary (design
+review fault R6). A register reset alone returns the registers to their
+defaults. The core ignores the register interface while it is in reset,
+finishes the frame in progress with its own copies and then idles. What each
+reset does at the ports is given in the Quantock-ME Interface, Section 11.
+
+6.3  Modes and scan
+-------------------
+
+The block has two modes, ``func`` (scan_en = 0, scan_mode = 0) and ``shift``
+(scan_en = 1, scan_mode = 1, both clocks at 20 ns). It is fully scanned with
+16 chains. Chains 0 to 14 are on core_clk and are balanced within 10% of each
+other. Chain 15 is on cfg_clk and is shorter, because a chain never changes
+clock (design review fault R9). The chains are stitched by location after the
+first global placement, and scan_out is tied low in the RTL until then.
+
+The chain lengths are to be measured at stitching.
+
+7  Floorplan and clocking
+=========================
+
+7.1  Outline
+------------
+
+The outline is a rectangle of 1.3:1 at 62% starting utilization (cells and
+macros over the core). The first outline is an estimate from about 2.0 mm2
+of cells (Section 8.5): a core of about 2,520 x 1,940 um in a die of about
+2,550 x 1,960 um. It is fixed at RTL freeze from the area measured at the
+first synthesis.
+
+7.2  Macro stacks
+-----------------
+
+Signals cannot cross an SRAM from north to south, because the macros block
+Metal1 to Metal4 and Metal5 runs east-west. The macros therefore stand in two
+stacks flush with the west and east core edges, leaving a center column of
+about 950 um. The macro pins lie on the south edge in R0, so only R0 and MX
+are used, and every pin edge faces a logic channel that opens toward the
+center. Facing pairs are about 100 um apart, and back-to-back macros 5 um.
+The stacks are listed below from the north edge.
+
+=====  ===========================================================================
+Stack  Macros and channels, from the north edge
+=====  ===========================================================================
+West   window_bank_0 (R0), channel, window_bank_1 (MX), window_bank_2 (R0),
+       channel, bound_bank_0 (MX), bound_bank_1 (R0), channel, current_bank_0
+       (MX), current_bank_1 (R0) facing the south band
+East   window_bank_3 (R0), channel, window_bank_4 (MX), window_bank_5 (R0),
+       channel, bound_bank_2 (MX), bound_bank_3 (R0) facing the south band
+=====  ===========================================================================
+
+7.3  Regions and pins
+---------------------
+
+The regions follow the data flow. The units with wide traffic sit in the
+center column between the window and bound channels: window_fill under the
+fill pins at the top, the segment assembly below it, then the sad_array in two
+rows of lanes with the segment and current-row spine between them. The spine
+is registered, with one copy for each row of lanes, because the 248 bits of
+the segment that the lanes use and the 128-bit current row fan out to every
+lane. The pruning_array,
+with the running best and the lane minimum, sits at the middle of the spine,
+level with the bound channels. The bound_unit is the largest unit but moves
+only about 64 bits a cycle in and out, so it takes the south band, with its
+box-sum registers as one block (design review fault R10). current_loader
+sits by the current banks and the west pins, result_output by the east pins,
+and control_registers at the south center by the AXI pins.
+
+The pins follow the same flow. The fill port is on the north edge, the
+current port on the west edge and the result port on the east edge. The
+AXI4-Lite port, clocks, resets and scan ports are on the south edge.
+
+The region sizes are to be measured at the first synthesis, from each unit's
+area.
+
+7.4  Power grid
+---------------
+
+The grid has Metal1 rails under the rows and TopMetal1 stripes over the whole
+core, which are the block's supply pins. Over every SRAM, Metal5 stripes cross
+the macro's Metal4 VDD!, VDDARRAY! and VSS! stripes and tie them to the grid.
+TopMetal2 is left to the chip. Static IR drop must stay within 3% on each
+rail. The stripe widths and pitches are to be filled from the layout runs.
+
+7.5  Clock tree
+---------------
+
+The core_clk tree starts at the south center pin and is built with leaf
+clusters of at most 8, the kit's fanout limit. The lane clock gates sit at
+the roots of their lanes. The SRAM clock pins may be scheduled up to 0.4 ns
+early, since their input paths have over 4 ns of slack. The cfg_clk tree is
+small and is balanced to the insertion delay of the core tree, because the
+crossings between the domains are timed in one cycle.
+
+The insertion delay and skew of both trees are to be measured at the first
+clock tree run.
+
+8  Sizes and margins
+====================
+
+8.1  Cycles per macroblock
+--------------------------
+
+The real-time limit is 155 MHz / (8,160 x 30 /s) = 633 cycles per macroblock.
+The required workload average is 600. The stages are budgeted below, with P
+the number of passes of the macroblock. Every figure is a plan estimate.
+
+===========  ========================================================  ==========
+Stage        Cycles per macroblock                                     Basis
+===========  ========================================================  ==========
+Bound unit   2,048 / 4 = 512, plus integral start-up overlapped with   estimate
+             the previous macroblock's last rows, at most 530
+Search       128 strip issues + 16P + about 10 of pipeline latency +   estimate
+             at most 16 current-bank write stalls
+Sustained    Mean over the workload of max(bound unit on k+1, search   estimate
+             on k) plus handover, at most 600
+===========  ========================================================  ==========
+
+With all 16 stall cycles the search exceeds the bound unit's 530 cycles from
+P = 24 and exceeds 600 from P = 28. A macroblock with fewer passes is held by the bound unit,
+and its slack cannot pass to a heavy one, because the two bound regions let
+the bound unit run only one macroblock ahead (design review fault R2). The
+sustained figure is therefore taken from the reference model's two-stage
+schedule on the workload, not from the mean pass count.
+
+The measured figures go in the table below.
+
+================================================  ==========================================
+Figure                                            Value
+================================================  ==========================================
+Two-stage schedule figure, workload case          to be computed by the reference model
+Bound unit cycles per macroblock, workload run    to be measured by the workload run
+cycles_per_mb, workload run                       to be measured by the workload run
+================================================  ==========================================
+
+8.2  Accesses per bank
+----------------------
+
+Each bank serves one access per cycle. The accesses per bank and macroblock
+are estimated below.
+
+=============  ===================================================  =============
+Banks          Accesses per bank and macroblock                     Basis
+=============  ===================================================  =============
+Window         Search 64 reads a pass over six banks, 10.7P.        estimate
+               Integral stage at most 157 (940 word reads over six
+               banks). Fill 16, or 78 at a row start.
+Bound          Pruning 128 reads, bound unit 128 word writes        exact
+Current        Search 16P reads, loader 16 row writes               exact
+=============  ===================================================  =============
+
+A window bank stays within the 600-cycle budget up to P = 39, since
+10.7 x 39 + 157 + 16 = 590, and up to P = 34 at a row start, since
+10.7 x 34 + 157 + 78 = 599. A bound bank needs 256 of its cycles. A current
+bank needs 16P + 16, which stays below the search's own 128 + 16P cycles.
+
+8.3  SRAM read path
+-------------------
+
+The kit's slow-corner library gives both macros a clock-to-output of 5.15 to
+5.30 ns for clock transitions up to about 0.2 ns and loads up to about 34 fF,
+and up to 5.46 ns at the far corner of its table. The clock transition at the
+macros must therefore stay near 0.2 ns or below. With 5% OCV the planned worst
+is 5.3 x 1.05 = 5.56 ns of the 6.45 ns period. After 0.2 ns of setup uncertainty, 6.45 - 5.56 - 0.20 = 0.69 ns is
+left for the wire to the read register and its setup, about 0.6 ns of wire.
+The read register therefore sits at the macro pins with no logic in between.
+Scheduling the SRAM clock up to 0.4 ns early (Section 7.5) adds to this
+margin. These figures are estimates from the library tables at the planned
+load. The slack of the read path is to be measured at the sign-off timing run.
+
+8.4  Port budgets
+-----------------
+
+Each port budget is the period less the outside delay, counted from the mean
+clock arrival at the port registers, so the clock insertion delay cancels
+(design review fault R7). The port registers must therefore stay near the
+mean arrival. The budgets are listed below.
+
+=================  ========  ========  ========  ==========================
+Interface          Period    Outside   Inside    Inside after uncertainty
+=================  ========  ========  ========  ==========================
+Window fill        6.45 ns   4.2 ns    2.25 ns   2.05 ns
+Current            6.45 ns   2.6 ns    3.85 ns   3.65 ns
+Result             6.45 ns   2.9 ns    3.55 ns   3.35 ns
+AXI4-Lite          12.9 ns   6.45 ns   6.45 ns   6.25 ns
+=================  ========  ========  ========  ==========================
+
+The fill pins therefore sit over their registers at the north edge. The slack of each port and of the running-best loop is to be
+measured at the sign-off timing run.
+
+8.5  Area and outline
+---------------------
+
+About 14,000 registers are fixed by the architecture: 11,856 box-sum bits
+(13 rows of 76 sums of 12 bits), 768 SRAM read register bits (12 x 64), and
+the spine and port registers. At 63.5 um2 for the smallest scan flop
+(sg13g2_sdfrbpq_1) they alone take 0.89 mm2. The customer's estimate of
+1.7 mm2 of cells is therefore likely low.
+
+The macro area is 1.033 mm2: ten macros of 784.48 x 118.78 um and two of
+784.48 x 64.36 um. With about 2.0 mm2 of cells at 62%, the core is
+(2.0 + 1.033) / 0.62 = 4.89 mm2, which is 2,520 x 1,940 um at 1.3:1. The
+center column is 2,520 - 2 x 784.48 = 951 um wide. The west stack is about
+1,040 um tall (five large and two small macros, three channels and three
+5 um gaps), which leaves a south band of about 900 um.
+
+The cell estimate at 12 lanes is given below, beside the counts of the
+first synthesis. The buffers of the last row exist only after placement and
+clock tree synthesis (design review fault R11).
+
+================================================  ============  ==============================
+Unit                                              Estimate      Measured
+================================================  ============  ==============================
+sad_array (12 lanes of about 2,800, spine)        36,000        to be measured at the first
+                                                                synthesis
+bound_unit (13 box-sum rows, 4 datapaths)         26,000        to be measured at the first
+                                                                synthesis
+window_store, window_fill                         6,000         to be measured at the first
+                                                                synthesis
+pruning_array                                     3,500         to be measured at the first
+                                                                synthesis
+current_loader, bound_store                       5,000         to be measured at the first
+                                                                synthesis
+engine_control, result_output, control_registers  4,000         to be measured at the first
+                                                                synthesis
+Clock tree, hold and repair buffers               12,000        to be measured at the first
+                                                                placement
+Total                                             about 92,000  to be measured at the first
+                                                                placement
+================================================  ============  ==============================
+
+SAD_LANES is to be set from the first placed run. The outline, the region
+sizes and the placed cell count are to be measured at the first synthesis
+and placement.
+
+9  Verification and sign-off names
+==================================
+
+The reference model (``model/me_model.py``: exhaustive search in center-out
+order, the pruning schedule, its pass count and the two-stage schedule) and
+this specification come before the RTL. The self-checking testbench is
+written from the Quantock-ME Interface and compares every result with the
+model, bit for bit. Its runs are listed below.
+
+============  ==================================================================
+Run           Content
+============  ==================================================================
+workload      Sustained workload of textured, moving, slightly noisy frames
+              with static, moving and outer-strip macroblocks over two row
+              starts. Prints ``FIGURE cycles_per_mb`` and gives the activity
+              for power.
+random        Random pixels
+ties          Flat pictures and 3-column periodic stripes
+outer         True vectors in the outer strips, so central passes run long
+mixed         Alternating static and moving macroblocks
+backpressure  Back-pressure on every port
+core_reset    Core reset in mid-traffic, with an access in the first cycle
+              after it ends
+cfg_reset     Register reset in mid-traffic with the center and enable
+              changing, with an access in the first cycle after it ends
+registers     Register access, responses and requests that meet
+extreme       All 0 against all 255, all 255, all equal
+centers       A different center in every row, negative and large ones
+============  ==================================================================
+
+The level is ``motion_estimator``, configured in
+``signoff/motion_estimator.toml``, which includes the locked limits in
+``signoff/motion_estimator.limits.toml``. The modes are ``func`` and
+``shift``, the clocks ``core_clk`` and ``cfg_clk``, and the port prefixes
+``fill_``, ``cur_``, ``res_``, ``axi_`` and ``scan_``.
