@@ -1,0 +1,148 @@
+..
+   ----------------------------------------------------------------------------
+   integration.rst  Notes for placing motion_estimator in the chip
+   ----------------------------------------------------------------------------
+
+=============================
+Quantock-ME Integration Notes
+=============================
+
+1  Block
+========
+
+``motion_estimator`` is one full-pel motion search engine, hardened flat in
+IHP SG13G2 as a rectangular hard block of 1.3:1 with twelve SRAMs inside. The
+chip places two of them, one per reference picture. Each takes its reference
+window from the frame-store controller, its current macroblocks and results
+from the encoder, and its configuration over AXI4-Lite. The ports, formats and
+registers are specified in the Quantock-ME Interface, and the design in the
+Quantock-ME Specification.
+
+The outline and the figures that only the layout gives are listed below.
+
+=========================================  =====================================
+Figure                                     Value
+=========================================  =====================================
+Die size                                   to be filled from the layout runs
+Placed standard cells                      to be filled from the layout runs
+SAD_LANES of the delivered block           to be filled from the layout runs
+Clock insertion delay of each clock        to be filled from the layout runs
+Static IR drop of the block, each rail     to be filled from the layout runs
+Scan chain lengths                         to be filled from the layout runs
+Pin layers and pitch on each edge          to be filled from the layout runs
+TopMetal1 stripe width and pitch           to be filled from the layout runs
+=========================================  =====================================
+
+2  Hand-off views
+=================
+
+The Makefile builds every view from the routed database of the block. The
+views are listed below.
+
+===========  =================================================================
+View         Contents
+===========  =================================================================
+GDS          Full layout, with the SRAM layouts merged in
+LEF          Abstract with outline, pins, obstructions on Metal1 to Metal5 and
+             the TopMetal1 supply stripes
+Netlist      Routed Verilog netlist with the scan chains stitched
+Liberty      Timing of the block at the slow corner (1.08 V, 125 C) and at
+             the fast corner (1.32 V)
+SPEF         Parasitics of the routed block
+SDC          Constraints of the func and shift modes, as used at sign-off
+Pin order    Every pin with its edge, layer and position
+===========  =================================================================
+
+The block is signed off at 155 MHz with setup at the slow corner and hold at
+both corners, with 5% OCV.
+
+3  Pins and port timing
+=======================
+
+The pins sit on the edges below, in the order of the pin order file.
+
+=====  =================================================================
+Edge   Ports
+=====  =================================================================
+North  ``fill_valid``, ``fill_ready``, ``fill_data[63:0]``
+West   ``cur_valid``, ``cur_ready``, ``cur_data[63:0]``
+East   ``res_valid``, ``res_ready``, ``res_data[63:0]``
+South  ``axi_*``, ``core_clk``, ``cfg_clk``, ``core_rst_n``, ``cfg_rst_n``,
+       ``scan_en``, ``scan_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
+=====  =================================================================
+
+Every port is registered inside the block, with no path from an input to an
+output. The block assumes the outside delays of the Quantock-ME Interface,
+Section 2, and the chip must meet them. The window fill gets 4.2 ns outside
+the block in each direction, because the frame-store controller sits across
+the die. The block's constraints drive each input from an sg13g2_buf_4 and
+load each output with 10 fF. A longer wire or heavier load at the chip level
+must be buffered by the chip.
+
+4  Clocks
+=========
+
+core_clk (155 MHz) and cfg_clk (77.5 MHz) must come from one source, with
+every rising edge of cfg_clk aligned with every second rising edge of
+core_clk. The crossings between the two domains are direct paths, timed
+inside the block in one core_clk cycle (6.45 ns), with no synchronizer.
+Any skew between the two clock pins therefore comes out of the margin of
+these paths.
+
+Inside the block the cfg_clk tree is balanced to the insertion delay of the
+core_clk tree, so the chip should deliver both clocks to the pins with the
+same arrival. The chip's clock tree should treat each clock pin as a sink
+with the block's insertion delay (Section 1). The outside delays of
+Section 3 are counted from the clock edge at the block's clock pins. Both
+clocks run at 20 ns in shift mode.
+
+5  Resets
+=========
+
+core_rst_n and cfg_rst_n are active low and independent. Each is synchronized
+inside the block, assertion and release both, so either may be driven without
+regard to the clocks. Both clocks must run while a reset is low, and a reset
+must stay low for at least four cycles of its own clock. In shift mode the
+synchronizers pass the reset inputs through.
+
+After a core reset the window fill and current ports stay not ready until
+software starts a frame, and the frame-store controller and the encoder must
+restart their streams at a frame boundary. After a register reset, software
+must write the configuration again before the next frame. Software should
+wait for STATUS.CORE_RESET = 0 before it starts a frame.
+
+6  Power
+=======
+
+The supply pins are the block's TopMetal1 stripes, VDD and VSS, which run
+over the whole core. The SRAM array supply is joined to VDD inside the block.
+Signals are routed on Metal1 to Metal5 only. TopMetal2 belongs to the chip:
+the chip's grid on TopMetal2 must cross the block's TopMetal1 stripes and tie
+to them by vias along their whole length.
+
+The block meets a static IR drop of 3% on each rail, measured from its own
+TopMetal1 pins. This is the block's share of the supply budget. The drop of
+the chip's grid down to those pins adds to it, so the chip's grid must keep
+its own share within the chip's total budget at the block's full current.
+
+7  Scan
+=======
+
+The block is fully scanned with 16 chains, from ``scan_in[i]`` to
+``scan_out[i]``. Chains 0 to 14 are on core_clk and are balanced within 10%.
+Chain 15 is on cfg_clk and is shorter. The modes are func (scan_en = 0,
+scan_mode = 0) and shift (scan_en = 1, scan_mode = 1, both clocks at 50 MHz).
+scan_en and scan_mode must be held at 0 in functional operation. While
+scan_en is 1 every SRAM is disabled, so the SRAMs are not tested by scan.
+
+8  Keep-outs
+============
+
+The block expects the following of the chip:
+
+- No cell and no chip wire inside the outline on Metal1 to Metal5 or
+  TopMetal1. The LEF obstructs those layers except at the pins.
+- TopMetal2 over the block is free for the chip's grid and wiring.
+- A free channel outside each edge that carries pins, wide enough for the
+  wires to those pins. The fill, current and result ports carry 66 pins
+  each.
