@@ -112,7 +112,7 @@ must write the configuration again before the next frame. Software should
 wait for STATUS.CORE_RESET = 0 before it starts a frame.
 
 6  Power
-=======
+========
 
 The supply pins are the block's TopMetal1 stripes, VDD and VSS, which run
 over the whole core. The SRAM array supply is joined to VDD inside the block.
