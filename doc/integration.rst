@@ -116,8 +116,8 @@ wait for STATUS.CORE_RESET = 0 before it starts a frame.
 
 The supply pins are the block's TopMetal1 stripes, VDD and VSS, which run
 over the whole core. The SRAM array supply is joined to VDD inside the block.
-Signals are routed on Metal1 to Metal5 only. TopMetal2 belongs to the chip:
-the chip's grid on TopMetal2 must cross the block's TopMetal1 stripes and tie
+Signals are routed on Metal1 to Metal5 only. TopMetal2 belongs to the chip.
+The chip's grid on TopMetal2 must cross the block's TopMetal1 stripes and tie
 to them by vias along their whole length.
 
 The block meets a static IR drop of 3% on each rail, measured from its own

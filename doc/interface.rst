@@ -195,8 +195,9 @@ At an accepted frame start the core takes W = WIDTH_MB and H = HEIGHT_MB
 START_IGNORED and the three counters. The current port then takes exactly
 W x H macroblocks (32WH words), the fill port exactly H(W + 4) stripes
 (94H(W + 4) words), and the result port returns W x H results. Each input
-port holds its ready at 0 after the last word of the frame. BUSY falls when
-the last result is transferred, and only then can the next frame start.
+port holds its ready at 0 after the last word of the frame. BUSY falls at
+most two core_clk cycles after the last result is transferred, and only then
+can the next frame start.
 
 The outcome of a request shows in STATUS to a read accepted two or more
 cfg_clk cycles after the FRAME_START write.
@@ -428,8 +429,10 @@ The effects of cfg_rst_n, with core_rst_n high, are listed below.
 Item               Effect
 =================  =============================================================
 Registers          CTRL, FRAME_SIZE and CENTER return to 0.
-Register port      Every AXI output is 0 in reset. A transaction that was
-                   accepted and not yet answered is dropped without a response.
+Register port      Every AXI ready and valid output is 0 in reset, and so
+                   are bresp and rresp. axi_rdata has no meaning while
+                   axi_rvalid is 0. A transaction that was accepted and not
+                   yet answered is dropped without a response.
 Core               A frame in progress is finished with the values the core
                    took. A row whose first search starts while the register
                    interface is in reset keeps the center taken last. A row
@@ -453,9 +456,10 @@ Stream word after core reset    Not taken. The ready stays 0 until a frame
 FRAME_START after core reset    Accepted if ENABLE = 1 and the size is nonzero,
                                 because the write reaches the core after the
                                 core has left reset.
-STATUS read after core reset    Returns CORE_RESET = 1 if accepted before the
-                                third cfg_clk edge that samples core_rst_n
-                                high, and 0 from that edge on.
+STATUS read after core reset    Can return CORE_RESET = 1 if accepted on the
+                                first cfg_clk edge that samples core_rst_n
+                                high. From the second such edge on it returns
+                                CORE_RESET = 0.
 AXI request after cfg reset     Accepted at the latest on the fourth cfg_clk
                                 edge that samples cfg_rst_n high. It sees the
                                 reset values.
@@ -486,10 +490,10 @@ scan_out carries no meaning. The chain lengths are given by the layout runs
 ==========================
 
 With both sources always valid and res_ready always 1, the throughput over
-a frame of n results is
+a frame of n results is given by the formula below, rounded up::
 
-   cycles_per_mb = (c_last - c_first) / (n - 1), rounded up,
+   cycles_per_mb = (c_last - c_first) / (n - 1)
 
-where c_first and c_last are the core_clk cycles of the first and last result
+Here c_first and c_last are the core_clk cycles of the first and last result
 transfers. The sustained workload must give at most 600. BOUND_CYCLES divided
 by W x H, read after the frame, gives the bound unit's cycles per macroblock.

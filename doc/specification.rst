@@ -128,7 +128,8 @@ p (0 to 15) in a strip has dx = sx + p.
 The strips are ranked by the key ``(|dy| + 8h, h, dy < 0, sx < 0)``, in
 ascending order, where h is 0 for sx of -16 or 0 and 1 for sx of -32 or +16,
 and false sorts before true. Within a strip, the position nearest the center
-comes first: p from 0 to 15 for sx >= 0, and p from 15 down to 0 for sx < 0.
+comes first, so p runs from 0 to 15 for sx >= 0 and from 15 down to 0 for
+sx < 0.
 Center-out order is the order of strips by rank, with the positions of each
 strip in this order.
 
@@ -338,8 +339,8 @@ The chain lengths are to be measured at stitching.
 
 The outline is a rectangle of 1.3:1 at 62% starting utilization (cells and
 macros over the core). The first outline is an estimate from about 2.0 mm2
-of cells (Section 8.5): a core of about 2,520 x 1,940 um in a die of about
-2,550 x 1,960 um. It is fixed at RTL freeze from the area measured at the
+of cells (Section 8.5), which gives a core of about 2,520 x 1,940 um in a die
+of about 2,550 x 1,960 um. It is fixed at RTL freeze from the area measured at the
 first synthesis.
 
 7.2  Macro stacks
@@ -367,18 +368,18 @@ East   window_bank_3 (R0), channel, window_bank_4 (MX), window_bank_5 (R0),
 ---------------------
 
 The regions follow the data flow. The units with wide traffic sit in the
-center column between the window and bound channels: window_fill under the
-fill pins at the top, the segment assembly below it, then the sad_array in two
-rows of lanes with the segment and current-row spine between them. The spine
-is registered, with one copy for each row of lanes, because the 248 bits of
-the segment that the lanes use and the 128-bit current row fan out to every
-lane. The pruning_array,
-with the running best and the lane minimum, sits at the middle of the spine,
-level with the bound channels. The bound_unit is the largest unit but moves
-only about 64 bits a cycle in and out, so it takes the south band, with its
-box-sum registers as one block (design review fault R10). current_loader
-sits by the current banks and the west pins, result_output by the east pins,
-and control_registers at the south center by the AXI pins.
+center column between the window and bound channels. window_fill is placed
+under the fill pins at the top, with the segment assembly below it, and the
+sad_array follows in two rows of lanes with the segment and current-row spine
+between them. The spine is registered, with one copy for each row of lanes,
+because the 248 bits of the segment that the lanes use and the 128-bit current
+row fan out to every lane. The pruning_array, with the running best and the
+lane minimum, sits at the middle of the spine, level with the bound channels.
+The bound_unit is the largest unit but moves only about 64 bits a cycle in and
+out, so it takes the south band, with its box-sum registers as one block
+(design review fault R10). current_loader sits by the current banks and the
+west pins, result_output by the east pins, and control_registers at the south
+center by the AXI pins.
 
 The pins follow the same flow. The fill port is on the north edge, the
 current port on the west edge and the result port on the east edge. The
@@ -511,8 +512,8 @@ the spine and port registers. At 63.5 um2 for the smallest scan flop
 (sg13g2_sdfrbpq_1) they alone take 0.89 mm2. The customer's estimate of
 1.7 mm2 of cells is therefore likely low.
 
-The macro area is 1.033 mm2: ten macros of 784.48 x 118.78 um and two of
-784.48 x 64.36 um. With about 2.0 mm2 of cells at 62%, the core is
+The macro area is 1.033 mm2, from ten macros of 784.48 x 118.78 um and two
+of 784.48 x 64.36 um. With about 2.0 mm2 of cells at 62%, the core is
 (2.0 + 1.033) / 0.62 = 4.89 mm2, which is 2,520 x 1,940 um at 1.3:1. The
 center column is 2,520 - 2 x 784.48 = 951 um wide. The west stack is about
 1,040 um tall (five large and two small macros, three channels and three
