@@ -9,9 +9,9 @@ Fault  Failing case                          Severity  Fix                      
 R1     With banks paired by stripe, the      serious   Ring groups are skewed by row over    Bench run outer, with the
        strips at sx = -16 and 0 both read              six banks (bank = (ring group + row)  bound unit's cycles per
        the pair that holds the center                  mod 6), so every bank is free in at   macroblock from
-       stripe, so 25 back-to-back central              least 5 of 16 pass cycles. The        BOUND_CYCLES.
-       passes hold it for 400 cycles. The              integral stage reads group words in
-       integral stage stalls and the next              any order as their banks come free.
+       stripe, so 25 back-to-back central              least 5 of 16 pass cycles. The        BOUND_CYCLES, and the
+       passes hold it for 400 cycles. The              integral stage reads group words in   model's access count per
+       integral stage stalls and the next              any order as their banks come free.   bank.
        macroblock's bounds arrive near
        cycle 954, against 633.
 
@@ -90,8 +90,8 @@ R11    The estimate of 92,000 cells          moderate  SAD_LANES is set from the
 ===================
 
 A bench run is a run of the top-level testbench ``tb/motion_estimator_tb.sv``
-selected by ``+test=NAME``. The unit bench is ``tb/search_unit_tb.sv``, and
-the two-stage schedule figure comes from the reference model,
-``model/me_model.py``. The sign-off timing run, the scan check and the scan
-shift simulation are part of sign-off. Results are kept with each run in
-``runs/``, not in this table.
+selected by ``+test=NAME``. The unit bench is ``tb/search_unit_tb.sv``, and the
+two-stage schedule figure and the access count per bank come from the reference
+model, ``model/me_model.py``. The sign-off timing run, the scan check and the
+scan shift simulation belong to the sign-off run of the Makefile. Results are
+kept with each run in ``runs/``, not in this table.

@@ -261,9 +261,13 @@ Row 0 takes the CENTER value that is in place when its first search starts,
 so it is written before the frame start. The center of row y + 1 is written
 after the result of macroblock (0, y) has been transferred and before the last
 word of stripe 4 of row y + 1 is sent. The search of the first macroblock of
-a row cannot start before that word has arrived, so a write in this interval
-is always taken by row y + 1 and never by row y. When W is small the fill
-source may need to hold that word back to leave room for the write.
+a row cannot start before that word has arrived and the bounds of the
+macroblock have been formed, so a write in this interval is always taken by
+row y + 1 and never by row y. The block does not wait for the write. When W is
+small, or results are held back, the fill can reach that word before the first
+result of row y is out, and the search of row y + 1 can then start within a
+few cycles of that result. A fill source that can send the word before the
+write is done must therefore hold it back until then.
 
 9  Register interface
 =====================

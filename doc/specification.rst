@@ -155,8 +155,9 @@ The running best starts at 65,535 for every macroblock. Each cycle in which
 the pass queue has room, the pruning array reads the bounds of the next strip
 in rank order and compares each against the best. A candidate survives when
 its bound is below the best, strictly. A strip is pruned against the best
-known at its issue, which is never lower than the final best, so pruning stays
-exact.
+known at its issue. That best comes from a candidate earlier in center-out
+order and is never lower than the final best, so a dropped candidate can
+neither beat the result nor win a tie against it, and pruning stays exact.
 
 Survivors are packed in center-out order into passes of up to SAD_LANES
 candidates, lane 0 first. A strip gives ceil(survivors / SAD_LANES) passes,
@@ -297,8 +298,8 @@ Scan shift  20 ns (50 MHz)      Both clock ports, every chain
 There are no asynchronous clocks and no synchronizers on data. Every crossing
 between the domains, in both directions, is a direct path timed in one
 core_clk cycle. Frame start crosses as a toggle bit that the core compares
-with its own copy. The three counters cross to the register interface the
-same way.
+with its own copy. The register interface reads the status and the three
+counters directly over such paths.
 
 6.2  Resets
 -----------
@@ -307,15 +308,15 @@ Each domain has its own active-low reset (core_rst_n and cfg_rst_n). Both
 assertion and release pass through the domain's ``reset_sync``, so every
 register resets on an edge of its own clock and every crossing stays timed
 (design review fault R5). Registers that need a reset take the synchronized
-reset as an asynchronous clear. Datapath registers (pixels, sums, SRAM read registers,
-box sums) have no reset.
+reset as an asynchronous clear. Datapath registers (pixels, sums, SRAM read
+registers, box sums) have no reset.
 
 A core reset alone aborts the macroblocks in flight, empties every FIFO, ring
 and queue, and keeps the configuration registers. Because the streams carry
 no framing, the fill and current ports then stay not ready until the next
 accepted frame start, and the sources restart at a frame boundary (design
 review fault R6). A register reset alone returns the registers to their
-defaults. The core ignores the register interface while it is in reset,
+defaults. While the register interface is in reset the core ignores it,
 finishes the frame in progress with its own copies and then idles. What each
 reset does at the ports is given in the Quantock-ME Interface, Section 11.
 
@@ -340,8 +341,8 @@ The chain lengths are to be measured at stitching.
 The outline is a rectangle of 1.3:1 at 62% starting utilization (cells and
 macros over the core). The first outline is an estimate from about 2.0 mm2
 of cells (Section 8.5), which gives a core of about 2,520 x 1,940 um in a die
-of about 2,550 x 1,960 um. It is fixed at RTL freeze from the area measured at the
-first synthesis.
+of about 2,550 x 1,960 um. It is fixed at RTL freeze from the area measured
+at the first synthesis.
 
 7.2  Macro stacks
 -----------------
@@ -432,9 +433,10 @@ Sustained    Mean over the workload of max(bound unit on k+1, search   estimate
 ===========  ========================================================  ==========
 
 With all 16 stall cycles the search exceeds the bound unit's 530 cycles from
-P = 24 and exceeds 600 from P = 28. A macroblock with fewer passes is held by the bound unit,
-and its slack cannot pass to a heavy one, because the two bound regions let
-the bound unit run only one macroblock ahead (design review fault R2). The
+P = 24 and exceeds 600 from P = 28. A macroblock with fewer passes is held by
+the bound unit, and its slack cannot pass to a heavy one, because the two
+bound regions let the bound unit run only one macroblock ahead (design review
+fault R2). The
 sustained figure is therefore taken from the reference model's two-stage
 schedule on the workload, not from the mean pass count.
 
@@ -464,6 +466,10 @@ Bound          Pruning 128 reads, bound unit 128 word writes        exact
 Current        Search 16P reads, loader 16 row writes               exact
 =============  ===================================================  =============
 
+The reference model counts the accesses of each bank for every macroblock of
+a case. The highest window-bank count of the workload case is to be computed
+by the reference model.
+
 A window bank stays within the 600-cycle budget up to P = 39, since
 10.7 x 39 + 157 + 16 = 590, and up to P = 34 at a row start, since
 10.7 x 34 + 157 + 78 = 599. A bound bank needs 256 of its cycles. A current
@@ -476,12 +482,13 @@ The kit's slow-corner library gives both macros a clock-to-output of 5.15 to
 5.30 ns for clock transitions up to about 0.2 ns and loads up to about 34 fF,
 and up to 5.46 ns at the far corner of its table. The clock transition at the
 macros must therefore stay near 0.2 ns or below. With 5% OCV the planned worst
-is 5.3 x 1.05 = 5.56 ns of the 6.45 ns period. After 0.2 ns of setup uncertainty, 6.45 - 5.56 - 0.20 = 0.69 ns is
-left for the wire to the read register and its setup, about 0.6 ns of wire.
-The read register therefore sits at the macro pins with no logic in between.
-Scheduling the SRAM clock up to 0.4 ns early (Section 7.5) adds to this
-margin. These figures are estimates from the library tables at the planned
-load. The slack of the read path is to be measured at the sign-off timing run.
+is 5.3 x 1.05 = 5.56 ns of the 6.45 ns period. After 0.2 ns of setup
+uncertainty, 6.45 - 5.56 - 0.20 = 0.69 ns is left for the wire to the read
+register and its setup, about 0.6 ns of wire. The read register therefore sits
+at the macro pins with no logic in between. Scheduling the SRAM clock up to
+0.4 ns early (Section 7.5) adds to this margin. These figures are estimates from
+the library tables at the planned load. The slack of the read path is to be
+measured at the sign-off timing run.
 
 8.4  Port budgets
 -----------------
@@ -500,8 +507,9 @@ Result             6.45 ns   2.9 ns    3.55 ns   3.35 ns
 AXI4-Lite          12.9 ns   6.45 ns   6.45 ns   6.25 ns
 =================  ========  ========  ========  ==========================
 
-The fill pins therefore sit over their registers at the north edge. The slack of each port and of the running-best loop is to be
-measured at the sign-off timing run.
+The fill pins therefore sit over their registers at the north edge. The slack
+of each port and of the running-best loop is to be measured at the sign-off
+timing run.
 
 8.5  Area and outline
 ---------------------
@@ -551,11 +559,12 @@ and placement.
 9  Verification and sign-off names
 ==================================
 
-The reference model (``model/me_model.py``: exhaustive search in center-out
-order, the pruning schedule, its pass count and the two-stage schedule) and
-this specification come before the RTL. The self-checking testbench is
-written from the Quantock-ME Interface and compares every result with the
-model, bit for bit. Its runs are listed below.
+The reference model (``model/me_model.py``) and this specification come
+before the RTL. The model gives the exhaustive search in center-out order,
+the pruning schedule with its pass count, the accesses per bank and the
+two-stage schedule figure. The self-checking testbench is written from the
+Quantock-ME Interface and compares every result with the model, bit for bit.
+Its runs are listed below.
 
 ============  ==================================================================
 Run           Content
