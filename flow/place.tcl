@@ -1,0 +1,170 @@
+# ----------------------------------------------------------------------------
+# place.tcl  Global placement, scan stitch and detailed placement
+# ----------------------------------------------------------------------------
+set flow_stage place
+set flow_input floorplan
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+
+read_sdc $::env(SDC_FILE)
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Global placement and scan stitch
+# ----------------------------------------------------------------------------
+# A first pass for wire length alone gives the flop locations that the
+# chains are stitched by; a second pass from there takes in the chains and
+# weighs timing.
+global_placement -density $place_density
+
+source $flow_dir/scan_stitch.tcl
+
+set options [list -incremental -density $place_density]
+if {$place_timing_driven} { lappend options -timing_driven }
+global_placement {*}$options
+
+# ----------------------------------------------------------------------------
+# Electrical repair
+# ----------------------------------------------------------------------------
+# Every tie output goes to a cell of its own next to the load.
+repair_tie_fanout sg13g2_tielo/L_LO
+repair_tie_fanout sg13g2_tiehi/L_HI
+
+# The functional constraints hold scan_en by case analysis, which keeps its
+# net out of repair. It is lifted for this step alone, so that scan_en gets
+# a buffer tree to every scan-enable pin.
+unset_case_analysis [get_ports $scan_enable_port]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports $scan_enable_port]
+
+# ----------------------------------------------------------------------------
+# Detailed placement
+# ----------------------------------------------------------------------------
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+# Timing at the slow corner: worst slack, the ten worst paths, and the
+# running-best loop from its held register
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -max -digits 3                               > $reports_dir/place_timing.rpt
+report_tns -digits 3                                           >> $reports_dir/place_timing.rpt
+report_checks -path_delay max -group_path_count 10 -format end >> $reports_dir/place_timing.rpt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 \
+    >> $reports_dir/place_timing.rpt
+set best_registers [get_cells -quiet $running_best_pattern]
+if {[llength $best_registers] > 0} {
+    report_checks -path_delay max -from $best_registers -fields {slew cap fanout} -digits 3 \
+        > $reports_dir/place_running_best.rpt
+} else {
+    puts "place: no register matches $running_best_pattern"
+}
+
+# Cell count by kind
+array set kind_count {}
+array set kind_area  {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name   [$master getName]
+    switch -regexp -- $name {
+        {^RM_IHPSG13}      { set kind macro }
+        {^sg13g2_sdf}      { set kind scan_flop }
+        {^sg13g2_df}       { set kind flop }
+        {^sg13g2_(buf|inv)_} { set kind buffer_inverter }
+        {^sg13g2_tie}      { set kind tie }
+        {^sg13g2_.*gcp}    { set kind clock_gate }
+        default            { set kind logic }
+    }
+    incr kind_count($kind)
+    set kind_area($kind) [expr {[info exists kind_area($kind)] ? $kind_area($kind) : 0.0}]
+    set kind_area($kind) [expr {$kind_area($kind) + [$master getWidth] * [$master getHeight] / 1e6}]
+}
+set cells [open $reports_dir/place_cells.rpt w]
+set total 0
+foreach kind [lsort [array names kind_count]] {
+    puts $cells [format "%-16s %8d %12.0f um2" $kind $kind_count($kind) $kind_area($kind)]
+    incr total $kind_count($kind)
+}
+puts $cells [format "%-16s %8d" total $total]
+close $cells
+puts "place: $total instances"
+
+# Utilization by region: cell area over the row area that each region holds
+set dbu [$block getDbUnitsPerMicron]
+proc overlap {a b} {
+    lassign $a ax1 ay1 ax2 ay2
+    lassign $b bx1 by1 bx2 by2
+    expr {max(0, min($ax2, $bx2) - max($ax1, $bx1)) * max(0, min($ay2, $by2) - max($ay1, $by1))}
+}
+
+set core [$block getCoreArea]
+set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+set halo [expr {round($macro_halo * $dbu)}]
+set west_inner 0
+set east_inner [$core xMax]
+set west_low [$core yMax]
+set east_low [$core yMax]
+set regions {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    set box [$inst getBBox]
+    if {[$box xMin] == [$core xMin]} {
+        set west_inner [expr {max($west_inner, [$box xMax])}]
+        set west_low   [expr {min($west_low, [$box yMin])}]
+    } else {
+        set east_inner [expr {min($east_inner, [$box xMin])}]
+        set east_low   [expr {min($east_low, [$box yMin])}]
+    }
+}
+set band_top [expr {min($west_low, $east_low) - $halo}]
+lappend regions center [list [expr {$west_inner + $halo}] $band_top [expr {$east_inner - $halo}] [$core yMax]]
+lappend regions south  [list [$core xMin] [$core yMin] [$core xMax] $band_top]
+if {$east_low - $halo > $band_top} {
+    lappend regions east_pocket [list [expr {$east_inner - $halo}] $band_top [$core xMax] [expr {$east_low - $halo}]]
+}
+if {$west_low - $halo > $band_top} {
+    lappend regions west_pocket [list [$core xMin] $band_top [expr {$west_inner + $halo}] [expr {$west_low - $halo}]]
+}
+foreach {stack side} [list $west_stack west $east_stack east] {
+    set number 0
+    foreach {bank orient gap} $stack {
+        set inst [find_macro $bank]
+        if {$gap eq "channel"} {
+            set box [$inst getBBox]
+            set x1 [expr {$side eq "west" ? [$core xMin] : $east_inner - $halo}]
+            set x2 [expr {$side eq "west" ? $west_inner + $halo : [$core xMax]}]
+            lappend regions ${side}_channel_$number [list $x1 [$box yMax] $x2 [[$previous getBBox] yMin]]
+            incr number
+        }
+        set previous $inst
+    }
+}
+
+set utilization [open $reports_dir/place_regions.rpt w]
+puts $utilization [format "%-16s %12s %12s %7s" region rows_um2 cells_um2 util]
+foreach {region box} $regions {
+    set row_area 0.0
+    foreach row [$block getRows] {
+        set rbox [$row getBBox]
+        set row_area [expr {$row_area + [overlap $box [list [$rbox xMin] [$rbox yMin] [$rbox xMax] [$rbox yMax]]]}]
+    }
+    set cell_area 0.0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} { continue }
+        set ibox [$inst getBBox]
+        set cell_area [expr {$cell_area + [overlap $box [list [$ibox xMin] [$ibox yMin] [$ibox xMax] [$ibox yMax]]]}]
+    }
+    set row_area  [expr {$row_area / $dbu / $dbu}]
+    set cell_area [expr {$cell_area / $dbu / $dbu}]
+    puts $utilization [format "%-16s %12.0f %12.0f %6.1f%%" $region $row_area $cell_area \
+        [expr {$row_area > 0 ? 100.0 * $cell_area / $row_area : 0.0}]]
+}
+close $utilization
+
+write_db  $results_dir/place.odb
+write_def $results_dir/place.def

@@ -1,0 +1,162 @@
+# ----------------------------------------------------------------------------
+# settings.tcl  Layout numbers of motion_estimator by flow stage
+# ----------------------------------------------------------------------------
+# Plain Tcl only: the layout stages and the floorplan check both source it.
+
+set flow_threads 4
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+set site_name   CoreSite
+set site_width  0.48
+set row_height  3.78
+set sram_large  RM_IHPSG13_1P_256x64_c2_bm_bist
+set sram_small  RM_IHPSG13_1P_64x64_c2_bm_bist
+
+# Macro sizes from the kit's LEF (um); the floorplan stops if they differ
+set macro_size($sram_large) {784.48 118.78}
+set macro_size($sram_small) {784.48  64.36}
+
+# Signal routing stays at or below Metal5; TopMetal2 belongs to the chip
+set signal_layers     {Metal2 Metal5}
+set supply_top_layer  TopMetal1
+
+# ----------------------------------------------------------------------------
+# Floorplan: outline
+# ----------------------------------------------------------------------------
+# Cells and macros fill the target share of the core at the start, with the
+# scan flops already swapped in. The cell area is the synthesized netlist's.
+set cell_area_um2     2000000.0
+set target_util       0.62
+set util_tolerance    0.02
+set aspect_ratio      1.3
+set aspect_tolerance  0.01
+
+proc snap_down {value step} { return [expr {floor($value / $step + 1e-9) * $step}] }
+proc snap_near {value step} { return [expr {round($value / $step) * $step}] }
+
+set macro_area_um2 [expr {
+    10 * [lindex $macro_size($sram_large) 0] * [lindex $macro_size($sram_large) 1] +
+     2 * [lindex $macro_size($sram_small) 0] * [lindex $macro_size($sram_small) 1]}]
+set core_area_um2  [expr {($cell_area_um2 + $macro_area_um2) / $target_util}]
+
+# Core on whole sites and rows; margins keep the pins clear of the rows
+set core_width   [snap_near [expr {sqrt($core_area_um2 * $aspect_ratio)}] $site_width]
+set core_height  [snap_near [expr {$core_width / $aspect_ratio}] $row_height]
+set margin_x     [expr {32 * $site_width}]
+set margin_y     [expr { 3 * $row_height}]
+set die_width    [expr {$core_width  + 2 * $margin_x}]
+set die_height   [expr {$core_height + 2 * $margin_y}]
+
+# ----------------------------------------------------------------------------
+# Floorplan: macro stacks
+# ----------------------------------------------------------------------------
+# Listed from the north core edge down. The signal pins lie on the macro's
+# bottom edge, so R0 faces them south and MX north. The gap is the space
+# above each macro: a logic channel between facing pin edges, or a narrow
+# slot between back-to-back macros.
+set channel_height  100.0
+set abut_gap          5.0
+
+#   instance        orient  gap above
+set west_stack {
+    window_bank_0   R0      0
+    window_bank_1   MX      channel
+    window_bank_2   R0      abut
+    bound_bank_0    MX      channel
+    bound_bank_1    R0      abut
+    current_bank_0  MX      channel
+    current_bank_1  R0      abut
+}
+set east_stack {
+    window_bank_3   R0      0
+    window_bank_4   MX      channel
+    window_bank_5   R0      abut
+    bound_bank_2    MX      channel
+    bound_bank_3    R0      abut
+}
+
+# Keep-out ring around every macro; it also covers the back-to-back slots
+set macro_halo  10.0
+
+# Channel mouths: the last stretch of each channel toward the center column
+# takes no logic, only the buffers of later repair, because every wire of
+# the channel leaves through it.
+set mouth_depth  40.0
+
+# Least free space in front of a pin edge, for the check
+set pin_edge_clearance  80.0
+
+# ----------------------------------------------------------------------------
+# Floorplan: pins
+# ----------------------------------------------------------------------------
+set pin_layer_vertical    Metal4
+set pin_layer_horizontal  Metal3
+set pin_size_vertical     {0.20 0.72}
+set pin_size_horizontal   {0.72 0.20}
+
+# Edge of each port group, by name prefix
+set pin_edges {
+    fill_       north
+    cur_        west
+    res_        east
+    axi_        south
+    core_clk    south
+    cfg_clk     south
+    core_rst_n  south
+    cfg_rst_n   south
+    scan_       south
+}
+
+# Spans (um) over which each edge's pins are spread evenly. North pins sit
+# over the middle of the center column; west and east pins start just below
+# the stacks, next to the current banks and the result logic.
+set north_pin_span  600.0
+set side_pin_span   400.0
+set south_pin_span  900.0
+
+# ----------------------------------------------------------------------------
+# Floorplan: scan
+# ----------------------------------------------------------------------------
+# Non-scan flop and its scan twin; every kit flop has a reset pin
+set scan_twin(sg13g2_dfrbp_1)   sg13g2_sdfrbp_1
+set scan_twin(sg13g2_dfrbp_2)   sg13g2_sdfrbp_2
+set scan_twin(sg13g2_dfrbpq_1)  sg13g2_sdfrbpq_1
+set scan_twin(sg13g2_dfrbpq_2)  sg13g2_sdfrbpq_2
+
+# Reset inputs whose synchronizer first stages stay out of the chains
+set sync_reset_ports  {core_rst_n cfg_rst_n}
+set scan_enable_port  scan_en
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# TopMetal1 stripes over the whole core are the block's supply pins.
+# Metal5 stripes cross every SRAM's Metal4 supply pins: VDD! covers only
+# the lowest 39 um of the macro and VDDARRAY! the rest, so the pitch keeps
+# both nets' stripes over each of those bands.
+set rail_width        0.44
+set top_stripe_width  2.20
+set top_stripe_pitch  75.60
+set top_stripe_offset 13.60
+set sram_stripe_width  2.00
+set sram_stripe_pitch  10.00
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density      0.62
+set place_timing_driven 1
+
+# Scan chains by clock, numbered from scan_in[0] in this order
+set scan_chains {
+    core_clk  15
+    cfg_clk    1
+}
+set scan_balance_tolerance  0.10
+# Height (um) of the bands that a chain sweeps across its column
+set scan_band_height  20.0
+
+# Register of the running best, for the timing report
+set running_best_pattern  {*pruning_array*best*}
