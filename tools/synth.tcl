@@ -61,6 +61,23 @@ read_rtl {*}$read_options {*}$::env(SYNTH_FILES)
 
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
+# The scan bypass of each reset synchronizer must stay apart from the logic
+# it feeds. Merged into that logic, it lets the raw reset ports reach every
+# register in timing, since case analysis on scan_mode can no longer cut it.
+set synchronizers [get_cells * -filter "ref_name == reset_sync"]
+set reset_outputs [get_pins -of_objects $synchronizers -filter "direction == output"]
+set reset_nets    [get_nets -of_objects $reset_outputs]
+if {[llength $reset_outputs] != 2} {
+    error "expected the outputs of two reset synchronizers, found [llength $reset_outputs]"
+}
+puts "reset outputs kept: [lmap pin $reset_outputs {get_full_name $pin}]"
+set_dont_touch $reset_nets
+
+# Synthesis does not carry case analysis through logic, so it would still
+# time the raw reset ports through the bypass, which scan_mode = 0 closes in
+# this mode. This exception is for synthesis alone and is not in the SDC.
+set_false_path -from [get_ports {core_rst_n cfg_rst_n}] -through $reset_outputs
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
