@@ -63,10 +63,9 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 # The layout include may set these to its own stage names.
-PLACED_DEF        := $(BUILD_DIR)/place/$(TOP).def
-FLOW_CI_STAGE     := place
-FLOW_FINAL_STAGE  := place
-CHECK_FLOORPLAN   := echo "check-floorplan: the layout flow gives no check yet" >&2; exit 1
+PLACED_DEF       := $(BUILD_DIR)/place.def
+FLOW_CI_STAGE    := place
+FLOW_FINAL_STAGE := place
 
 include tools/tools.mk
 include tools/eqcheck.mk
@@ -124,12 +123,11 @@ eqcheck: $(EQCHECK_DIR)/equivalent
 # ----------------------------------------------------------------------------
 # Layout (stages in flow/flow.mk)
 # ----------------------------------------------------------------------------
+# The layout include gives the recipes, check-floorplan's among them.
 floorplan: synth
 place: floorplan
-picture: place
-
+picture: layout-picture
 check-floorplan: place
-	$(CHECK_FLOORPLAN)
 
 early: place
 	$(SIGNOFF) $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
