@@ -90,9 +90,7 @@ cases:
 
 # The committed cases must be exactly what the model writes today.
 cases-check:
-	rm -rf $(BUILD_DIR)/cases
-	python3 $(CASES_GENERATOR) --out $(BUILD_DIR)/cases
-	diff -r $(CASES_DIR) $(BUILD_DIR)/cases
+	python3 $(CASES_GENERATOR) --check $(CASES_DIR)
 
 # ----------------------------------------------------------------------------
 # RTL
