@@ -78,8 +78,9 @@ set east_bottom [place_stack $east_stack east]
 # back-to-back slots.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Channel mouths: soft blockages across the inner end of every channel
-# between facing pin edges
+# Channel mouths: placement blockages across the inner end of every
+# channel. Soft blockages were tried first, but the placer put logic into
+# them all the same (about 20 cells in each), so these are hard.
 set macro_width [lindex $macro_size($sram_large) 0]
 set mouths {}
 foreach {stack side} [list $west_stack west $east_stack east] {
@@ -102,10 +103,9 @@ foreach {stack side} [list $west_stack west $east_stack east] {
 }
 foreach mouth $mouths {
     lassign $mouth x1 y1 x2 y2
-    set blockage [odb::dbBlockage_create $block \
+    odb::dbBlockage_create $block \
         [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
-        [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
-    $blockage setSoft
+        [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
     puts [format "mouth blockage (%.2f %.2f) (%.2f %.2f)" $x1 $y1 $x2 $y2]
 }
 

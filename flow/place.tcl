@@ -57,12 +57,17 @@ report_tns -digits 3                                           >> $reports_dir/p
 report_checks -path_delay max -group_path_count 10 -format end >> $reports_dir/place_timing.rpt
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 \
     >> $reports_dir/place_timing.rpt
-set best_registers [get_cells -quiet $running_best_pattern]
+set best_registers {}
+foreach register [all_registers -cells] {
+    foreach pattern $running_best_registers {
+        if {[string match $pattern [get_full_name $register]]} { lappend best_registers $register }
+    }
+}
 if {[llength $best_registers] > 0} {
     report_checks -path_delay max -from $best_registers -fields {slew cap fanout} -digits 3 \
         > $reports_dir/place_running_best.rpt
 } else {
-    puts "place: no register matches $running_best_pattern"
+    puts "place: no register matches $running_best_registers"
 }
 
 # Cell count by kind
@@ -147,6 +152,7 @@ foreach {stack side} [list $west_stack west $east_stack east] {
 
 set utilization [open $reports_dir/place_regions.rpt w]
 puts $utilization [format "%-16s %12s %12s %7s" region rows_um2 cells_um2 util]
+array set unit_area {}
 foreach {region box} $regions {
     set row_area 0.0
     foreach row [$block getRows] {
@@ -157,12 +163,33 @@ foreach {region box} $regions {
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} { continue }
         set ibox [$inst getBBox]
-        set cell_area [expr {$cell_area + [overlap $box [list [$ibox xMin] [$ibox yMin] [$ibox xMax] [$ibox yMax]]]}]
+        set area [overlap $box [list [$ibox xMin] [$ibox yMin] [$ibox xMax] [$ibox yMax]]]
+        set cell_area [expr {$cell_area + $area}]
+        if {$area > 0} {
+            set unit layout
+            regexp {^(u_[^./]+)[./]} [$inst getName] -> unit
+            set key $unit,$region
+            set unit_area($key) [expr {([info exists unit_area($key)] ? $unit_area($key) : 0) + $area}]
+        }
     }
     set row_area  [expr {$row_area / $dbu / $dbu}]
     set cell_area [expr {$cell_area / $dbu / $dbu}]
     puts $utilization [format "%-16s %12.0f %12.0f %6.1f%%" $region $row_area $cell_area \
         [expr {$row_area > 0 ? 100.0 * $cell_area / $row_area : 0.0}]]
+}
+
+# Where each unit's cells went (um2), buffers of the layout under its own name
+set region_names [dict keys $regions]
+puts $utilization ""
+puts $utilization [format "%-20s %s" unit [join [lmap region $region_names {format %14s $region}] " "]]
+set units [lsort -unique [lmap key [array names unit_area] {lindex [split $key ,] 0}]]
+foreach unit $units {
+    set row {}
+    foreach region $region_names {
+        set key $unit,$region
+        lappend row [format %14.0f [expr {[info exists unit_area($key)] ? $unit_area($key) / $dbu / $dbu : 0}]]
+    }
+    puts $utilization [format "%-20s %s" $unit [join $row " "]]
 }
 close $utilization
 

@@ -81,8 +81,7 @@ set east_stack {
 set macro_halo  10.0
 
 # Channel mouths: the last stretch of each channel toward the center column
-# takes no logic, only the buffers of later repair, because every wire of
-# the channel leaves through it.
+# takes no cells, because every wire of the channel leaves through it
 set mouth_depth  40.0
 
 # Least free space in front of a pin edge, for the check
@@ -158,5 +157,5 @@ set scan_balance_tolerance  0.10
 # Height (um) of the bands that a chain sweeps across its column
 set scan_band_height  20.0
 
-# Register of the running best, for the timing report
-set running_best_pattern  {*pruning_array*best*}
+# Registers that start the running-best loop, for the timing report
+set running_best_registers {*pruning_array*held_sad* *pruning_array*minimum_sad*}
