@@ -207,3 +207,4 @@ source $flow_dir/pdn.tcl
 report_design_area
 write_db  $results_dir/floorplan.odb
 write_def $results_dir/floorplan.def
+puts [format "floorplan: %d s" [expr {[clock seconds] - $flow_start}]]

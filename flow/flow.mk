@@ -3,10 +3,12 @@
 # ----------------------------------------------------------------------------
 # Included by the top Makefile after tools/tools.mk, which sets ROUTER (the
 # place-and-route command) and PICTURE (OpenROAD for pictures). Each stage
-# writes its database and DEF, and make reruns only the stages whose inputs
-# changed.
+# writes its database and DEF, and is redone only when the content of its
+# inputs changes.
 
 LAYOUT_DIR     ?= build/motion_estimator
+STAMP_DIR      ?= $(LAYOUT_DIR)/stamps
+CONTENT_STAMP  ?= scripts/content_stamp.sh
 LAYOUT_NETLIST ?= $(LAYOUT_DIR)/synth/motion_estimator.v
 LAYOUT_SDC     ?= constraints/func.sdc
 LAYOUT_PICTURE ?= runs/layout_place.png
@@ -31,12 +33,20 @@ endef
 floorplan: $(LAYOUT_DIR)/floorplan.odb
 place:     $(LAYOUT_DIR)/place.odb
 
-$(LAYOUT_DIR)/floorplan.odb: $(FLOORPLAN_INPUTS)
+FORCE:
+
+$(STAMP_DIR)/floorplan.stamp: FORCE
+	@$(CONTENT_STAMP) $@ -s "router $(ROUTER_VERSION)" $(FLOORPLAN_INPUTS)
+
+$(STAMP_DIR)/place.stamp: $(LAYOUT_DIR)/floorplan.odb FORCE
+	@$(CONTENT_STAMP) $@ -s "router $(ROUTER_VERSION)" $(PLACE_INPUTS)
+
+$(LAYOUT_DIR)/floorplan.odb: $(STAMP_DIR)/floorplan.stamp
 	$(call run_layout_stage,floorplan)
 
-$(LAYOUT_DIR)/place.odb: $(PLACE_INPUTS)
+$(LAYOUT_DIR)/place.odb: $(STAMP_DIR)/place.stamp
 	$(call run_layout_stage,place)
-	grep -A12 '^worst slack' $(LAYOUT_DIR)/reports/place_timing.rpt | head -14
+	grep -E '^(worst slack|tns)' $(LAYOUT_DIR)/reports/place_timing.rpt
 
 $(LAYOUT_DIR)/floorplan.def: $(LAYOUT_DIR)/floorplan.odb
 $(LAYOUT_DIR)/place.def:     $(LAYOUT_DIR)/place.odb

@@ -195,3 +195,4 @@ close $utilization
 
 write_db  $results_dir/place.odb
 write_def $results_dir/place.def
+puts [format "place: %d s" [expr {[clock seconds] - $flow_start}]]

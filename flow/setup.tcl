@@ -4,7 +4,8 @@
 # The stage script sets flow_stage, and for a later stage flow_input (the
 # database of the stage before), then sources this file.
 
-set flow_dir [file dirname [file normalize [info script]]]
+set flow_start [clock seconds]
+set flow_dir   [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 set_thread_count $flow_threads
 
