@@ -94,5 +94,19 @@ report_cell_usage                > $out/area_by_module.rpt
 report_cell_usage -flat          > $out/area.rpt
 report_estimate                  > $out/estimate.rpt
 report_checks -path_count 40     > $out/timing.rpt
+report_checks -path_count 400 -format end > $out/endpoints.rpt
+
+# Worst path into the registers of each unit
+set units {}
+foreach cell [get_cells */*] {
+    set name [get_full_name $cell]
+    dict set units [string range $name 0 [string first / $name]-1] 1
+}
+set path_report $out/timing_by_unit.rpt
+file delete $path_report
+foreach unit [lsort [dict keys $units]] {
+    set ends [get_pins -quiet $unit/*/D]
+    if {[llength $ends]} { report_checks -to $ends >> $path_report }
+}
 report_check_types -violators    > $out/checks.rpt
 report_self_check                > $out/self_check.rpt
