@@ -37,33 +37,37 @@ module pruning_array #(
   localparam int QUEUE_PASSES = STRIP_PASSES + 1;
 
   // --------------------------------------------------------------------------
-  // Strip issue
+  // Bound prefetch and strip issue
   // --------------------------------------------------------------------------
+  // Bound words are read ahead in rank order. A strip issues when its word
+  // reaches the comparators and the queue, counting the strips issued before
+  // it at their real pass counts, can take its worst case. A strip that
+  // cannot issue is read again, and so are the strips read behind it.
   logic       busy;
-  logic [7:0] issue_rank;
   logic       region;
-  logic       issue;
-  logic       issue_finished;
+  logic [7:0] read_rank;
+  logic [6:0] prune_read_rank;
+  logic       read;
+  logic       read_burst;
 
-  // Strips in the read pipeline, one flag per cycle after the issue
   logic       fetch_valid_1;
   logic       fetch_valid_2;
+  logic [6:0] fetch_rank_1;
+  logic [6:0] fetch_rank_2;
   logic [6:0] fetch_strip_1;
   logic [6:0] fetch_strip_2;
 
-  // Queue occupancy in passes: a strip counts as its worst case from issue
-  // until its mask is known, then as its real pass count until every one of
-  // its passes has left the queue.
+  logic       issue;
+  logic       replay;
+  logic       room;
   logic [2:0] occupancy;
-  logic [2:0] occupancy_released;
+  logic [2:0] occupied;
   logic [2:0] mask_passes;
   logic       dequeue;
 
   logic        mask_valid;
   logic [6:0]  mask_strip;
   logic [15:0] mask;
-
-  assign issue_finished = issue_rank[7];
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -79,51 +83,55 @@ module pruning_array #(
     end
   end
 
-  always_comb begin
-    occupancy_released = occupancy;
-    if (mask_valid) begin
-      occupancy_released = occupancy_released - 3'(STRIP_PASSES) + mask_passes;
-    end
-    if (dequeue) begin
-      occupancy_released = occupancy_released - 3'd1;
-    end
-  end
+  // Occupancy counts the passes of the strips past the mask register, in the
+  // packing register and in the queue.
+  assign occupied = occupancy + (mask_valid ? mask_passes : 3'd0) - (dequeue ? 3'd1 : 3'd0);
+  assign room     = occupied + 3'(STRIP_PASSES) <= 3'(QUEUE_PASSES);
+  assign issue    = fetch_valid_2 && room;
+  assign replay   = fetch_valid_2 && !room;
 
-  assign issue = busy && !issue_finished
-              && (occupancy_released + 3'(STRIP_PASSES) <= 3'(QUEUE_PASSES));
+  // Reads are left out of every fourth cycle at most, so that a bound write
+  // always finds a free cycle at the bound unit's rate of one word in four.
+  assign read_burst = prune_read_valid && fetch_valid_1 && fetch_valid_2;
+  assign read       = busy && !read_rank[7] && room && !replay && !read_burst;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      issue_rank       <= '0;
+      read_rank        <= '0;
       prune_read_valid <= 1'b0;
-      prune_read_addr  <= '0;
       fetch_valid_1    <= 1'b0;
       fetch_valid_2    <= 1'b0;
-      fetch_strip_1    <= '0;
-      fetch_strip_2    <= '0;
       occupancy        <= '0;
     end else if (frame_clear) begin
-      issue_rank       <= '0;
+      read_rank        <= '0;
       prune_read_valid <= 1'b0;
       fetch_valid_1    <= 1'b0;
       fetch_valid_2    <= 1'b0;
       occupancy        <= '0;
     end else begin
       if (search_start) begin
-        issue_rank <= '0;
-      end else if (issue) begin
-        issue_rank <= issue_rank + 8'd1;
+        read_rank <= '0;
+      end else if (replay) begin
+        read_rank <= {1'b0, fetch_rank_2};
+      end else if (read) begin
+        read_rank <= read_rank + 8'd1;
       end
-      prune_read_valid <= issue;
-      if (issue) begin
-        prune_read_addr <= {region, strip_at_rank(issue_rank[6:0])};
-      end
-      fetch_valid_1 <= prune_read_valid;
-      fetch_strip_1 <= prune_read_addr[6:0];
-      fetch_valid_2 <= fetch_valid_1;
-      fetch_strip_2 <= fetch_strip_1;
-      occupancy     <= occupancy_released + (issue ? 3'(STRIP_PASSES) : 3'd0);
+      prune_read_valid <= read;
+      fetch_valid_1    <= prune_read_valid && !replay;
+      fetch_valid_2    <= fetch_valid_1 && !replay;
+      occupancy        <= occupied;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read) begin
+      prune_read_addr <= {region, strip_at_rank(read_rank[6:0])};
+      prune_read_rank <= read_rank[6:0];
+    end
+    fetch_rank_1  <= prune_read_rank;
+    fetch_strip_1 <= prune_read_addr[6:0];
+    fetch_rank_2  <= fetch_rank_1;
+    fetch_strip_2 <= fetch_strip_1;
   end
 
   // --------------------------------------------------------------------------
@@ -194,7 +202,7 @@ module pruning_array #(
     end else if (frame_clear) begin
       mask_valid <= 1'b0;
     end else begin
-      mask_valid <= fetch_valid_2;
+      mask_valid <= issue;
     end
   end
 
@@ -340,7 +348,7 @@ module pruning_array #(
     end
   end
 
-  assign drained = issue_finished && !prune_read_valid && !fetch_valid_1 && !fetch_valid_2
+  assign drained = read_rank[7] && !prune_read_valid && !fetch_valid_1 && !fetch_valid_2
                 && !mask_valid && !packed_valid && queue_count == 3'd0
                 && passes_out == 3'd0 && !lane_min_valid && !minimum_valid;
 
@@ -363,7 +371,7 @@ module pruning_array #(
   // Invariants
   // --------------------------------------------------------------------------
   a_occupancy_bound : assert property (@(posedge clk)
-    occupancy <= 3'(QUEUE_PASSES));
+    occupied <= 3'(QUEUE_PASSES));
   a_queue_within_occupancy : assert property (@(posedge clk)
     queue_count <= occupancy);
   a_queue_no_overflow : assert property (@(posedge clk)
