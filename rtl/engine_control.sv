@@ -30,6 +30,7 @@ module engine_control (
   output logic [3:0]  bound_base_stripe,
   output logic        bound_region,
   output logic [1:0]  bound_mb_slot,
+  input  logic        bound_ready,
   input  logic        bound_done,
 
   // search stage
@@ -116,57 +117,59 @@ module engine_control (
   // Bound stage pointer
   // --------------------------------------------------------------------------
 
-  logic        bound_busy;
+  // The bound unit can take the next macroblock while it finishes the one
+  // before, so starts and completions are counted apart.
   logic [15:0] bound_mb;
+  logic [15:0] bounds_done;
   logic [7:0]  bound_x;
   logic [16:0] bound_stripes_needed;
-  logic        bound_ready;
+  logic        bound_go;
+  logic        bound_busy;
 
   logic        search_busy;
   logic [15:0] search_mb;
   logic [7:0]  search_x;
   logic [7:0]  search_y;
-  logic        search_ready;
+  logic        search_go;
   logic [1:0]  results_pending;
 
   assign bound_region  = bound_mb[0];
   assign bound_mb_slot = bound_mb[1:0];
+  assign bound_busy    = bound_mb != bounds_done;
 
-  // Macroblock m needs its pixels, the last stripe of its window, the bound
-  // unit idle and the bound region of m-2 searched.
-  assign bound_ready = busy
-                    && !frame_clear
-                    && !bound_busy
-                    && !bound_start
-                    && bound_mb < frame_mbs
-                    && mbs_loaded > bound_mb
-                    && stripes_filled >= bound_stripes_needed
-                    && search_mb + 16'd1 >= bound_mb;
+  // Macroblock m needs its pixels, the last stripe of its window, room in
+  // the bound unit and the bound region of m-2 searched.
+  assign bound_go = busy
+                 && !frame_clear
+                 && !bound_start
+                 && bound_ready
+                 && bound_mb < frame_mbs
+                 && mbs_loaded > bound_mb
+                 && stripes_filled >= bound_stripes_needed
+                 && search_mb + 16'd1 >= bound_mb;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       bound_start          <= 1'b0;
-      bound_busy           <= 1'b0;
       bound_mb             <= 16'd0;
+      bounds_done          <= 16'd0;
       bound_x              <= 8'd0;
       bound_stripes_needed <= 17'd5;
       bound_base_stripe    <= 4'd0;
     end else if (frame_clear) begin
       bound_start          <= 1'b0;
-      bound_busy           <= 1'b0;
       bound_mb             <= 16'd0;
+      bounds_done          <= 16'd0;
       bound_x              <= 8'd0;
       bound_stripes_needed <= 17'd5;
       bound_base_stripe    <= 4'd0;
     end else begin
-      bound_start <= bound_ready;
-      if (bound_ready)
-        bound_busy <= 1'b1;
-      else if (bound_done)
-        bound_busy <= 1'b0;
+      bound_start <= bound_go;
+      if (bound_done)
+        bounds_done <= bounds_done + 16'd1;
 
       // The window moves on by one stripe, or by five to the next row.
-      if (bound_done) begin
+      if (bound_start) begin
         bound_mb <= bound_mb + 16'd1;
         if (bound_x == width - 8'd1) begin
           bound_x              <= 8'd0;
@@ -197,12 +200,12 @@ module engine_control (
   assign search_region = search_mb[0];
   assign search_slot   = search_mb[1:0];
 
-  assign search_ready = busy
-                     && !frame_clear
-                     && !search_busy
-                     && !search_start
-                     && bound_mb > search_mb
-                     && results_pending < 2'd2;
+  assign search_go = busy
+                  && !frame_clear
+                  && !search_busy
+                  && !search_start
+                  && bounds_done > search_mb
+                  && results_pending < 2'd2;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -224,8 +227,8 @@ module engine_control (
       mb_retired         <= 1'b0;
       stripes_released   <= 4'd0;
     end else begin
-      search_start <= search_ready;
-      if (search_ready)
+      search_start <= search_go;
+      if (search_go)
         search_busy <= 1'b1;
       else if (search_done)
         search_busy <= 1'b0;
@@ -255,7 +258,7 @@ module engine_control (
     if (!reset_n) begin
       center_x <= 10'sd0;
       center_y <= 10'sd0;
-    end else if (search_ready && search_x == 8'd0 && !cfg_reset_active) begin
+    end else if (search_go && search_x == 8'd0 && !cfg_reset_active) begin
       center_x <= cfg_center_x;
       center_y <= cfg_center_y;
     end
@@ -333,7 +336,7 @@ module engine_control (
       search_cycles <= 32'd0;
       pass_count    <= 32'd0;
     end else begin
-      bound_cycles  <= saturating_step(bound_cycles, bound_busy);
+      bound_cycles  <= saturating_step(bound_cycles, bound_busy || bound_start);
       search_cycles <= saturating_step(search_cycles, search_busy);
       pass_count    <= saturating_step(pass_count, pass_start);
     end
@@ -345,6 +348,8 @@ module engine_control (
 
   a_bound_done_when_busy : assert property (@(posedge clk)
     !bound_done || bound_busy);
+  a_bound_start_when_ready : assert property (@(posedge clk)
+    !bound_start || bound_ready);
   a_search_done_when_busy : assert property (@(posedge clk)
     !search_done || search_busy);
   a_result_room : assert property (@(posedge clk)

@@ -135,11 +135,14 @@ module motion_estimator #(
   logic [3:0]   bound_base_stripe;
   logic         bound_region;
   logic [1:0]   bound_mb_slot;
+  logic         bound_ready;
   logic         bound_done;
   logic         bound_write_valid;
   logic [7:0]   bound_write_addr;
   logic [255:0] bound_write_data;
+  logic         bound_write_last;
   logic         bound_write_ready;
+  logic         bound_write_done;
   logic         prune_read_valid;
   logic [7:0]   prune_read_addr;
   logic [255:0] prune_read_data;
@@ -235,6 +238,7 @@ module motion_estimator #(
     .bound_base_stripe  (bound_base_stripe),
     .bound_region       (bound_region),
     .bound_mb_slot      (bound_mb_slot),
+    .bound_ready        (bound_ready),
     .bound_done         (bound_done),
     .search_start       (search_start),
     .search_region      (search_region),
@@ -306,9 +310,9 @@ module motion_estimator #(
   current_loader u_current_loader (
     .clk                (core_clk),
     .reset_n            (core_reset_n),
-    .scan_en            (scan_en),
     .frame_clear        (frame_clear),
     .frame_mbs          (frame_mbs),
+    .scan_en            (scan_en),
     .cur_valid          (cur_valid),
     .cur_ready          (cur_ready),
     .cur_data           (cur_data),
@@ -331,10 +335,12 @@ module motion_estimator #(
     .clk                 (core_clk),
     .reset_n             (core_reset_n),
     .frame_clear         (frame_clear),
+    .scan_en             (scan_en),
     .bound_start         (bound_start),
     .bound_base_stripe   (bound_base_stripe),
     .bound_region        (bound_region),
     .bound_mb_slot       (bound_mb_slot),
+    .bound_ready         (bound_ready),
     .bound_done          (bound_done),
     .bound_slot          (bound_slot),
     .bound_block_sums    (bound_block_sums),
@@ -347,18 +353,22 @@ module motion_estimator #(
     .bound_write_valid   (bound_write_valid),
     .bound_write_addr    (bound_write_addr),
     .bound_write_data    (bound_write_data),
-    .bound_write_ready   (bound_write_ready)
+    .bound_write_last    (bound_write_last),
+    .bound_write_ready   (bound_write_ready),
+    .bound_write_done    (bound_write_done)
   );
 
   bound_store u_bound_store (
     .clk               (core_clk),
     .reset_n           (core_reset_n),
-    .scan_en           (scan_en),
     .frame_clear       (frame_clear),
+    .scan_en           (scan_en),
     .bound_write_valid (bound_write_valid),
     .bound_write_addr  (bound_write_addr),
     .bound_write_data  (bound_write_data),
+    .bound_write_last  (bound_write_last),
     .bound_write_ready (bound_write_ready),
+    .bound_write_done  (bound_write_done),
     .prune_read_valid  (prune_read_valid),
     .prune_read_addr   (prune_read_addr),
     .prune_read_data   (prune_read_data)
@@ -399,8 +409,8 @@ module motion_estimator #(
   ) u_sad_array (
     .clk                (core_clk),
     .reset_n            (core_reset_n),
-    .scan_en            (scan_en),
     .frame_clear        (frame_clear),
+    .scan_en            (scan_en),
     .search_base_stripe (search_base_stripe),
     .search_slot        (search_slot),
     .search_valid       (search_valid),
