@@ -89,14 +89,21 @@ def read_netlist(path):
     return modules
 
 
-def count(module, modules, cells, path, depth, rows):
+def count(module, modules, cells, path, depth, least):
+    """Returns the totals of one instance and the rows listed below it.
+    Instances of fewer than least cells are folded into their parent."""
     own = Counter()
     children = Counter()
+    rows = []
     for kind, instance in modules[module]:
         if kind in modules:
-            child = count(kind, modules, cells, f"{path}/{instance}" if path else instance,
-                          depth - 1, rows)
-            children.update(child)
+            child, child_rows = count(kind, modules, cells, f"{path}/{instance}" if path else instance,
+                                      depth - 1, least)
+            if child["cells"] < least:
+                own.update(child)
+            else:
+                children.update(child)
+                rows.extend(child_rows)
             continue
         if kind not in cells:
             sys.exit(f"unit_area: cell {kind} is in no library given")
@@ -104,12 +111,13 @@ def count(module, modules, cells, path, depth, rows):
         own["cells"] += 1
         own[what] += 1
         own["area_" + ("macro" if what == "macro" else "cells")] += area
-    if depth > 0 and children:
-        rows.append(((path + "/" if path else "") + "(own logic)", module, Counter(own)))
+    if depth <= 0:
+        rows = []
+    elif children:
+        rows.append(((path + "/" if path else "") + "(own logic)", Counter(own)))
     own.update(children)
-    if depth >= 0:
-        rows.append((path or module, module, own))
-    return own
+    rows.append((path or module, own))
+    return own, rows
 
 
 # ----------------------------------------------------------------------------
@@ -122,6 +130,8 @@ def main():
     parser.add_argument("--lib", action="append", default=[], help="standard cell Liberty")
     parser.add_argument("--macro-lib", action="append", default=[], help="macro Liberty")
     parser.add_argument("--depth", type=int, default=2, help="levels of instances listed")
+    parser.add_argument("--least", type=int, default=20,
+                        help="instances of fewer cells are counted with their parent")
     arguments = parser.parse_args()
 
     cells = {}
@@ -133,14 +143,13 @@ def main():
     if arguments.top not in modules:
         sys.exit(f"unit_area: no module {arguments.top} in {arguments.netlist}")
 
-    rows = []
-    count(arguments.top, modules, cells, "", arguments.depth, rows)
+    total, rows = count(arguments.top, modules, cells, "", arguments.depth, arguments.least)
     rows.sort(key=lambda row: (row[0] != arguments.top, row[0]))
 
     header = ("instance", "cells", "no_buffers", "buffers", "inverters", "registers",
               "macros", "cell_area_um2", "macro_area_um2")
     print("{:<34}{:>9}{:>11}{:>9}{:>10}{:>10}{:>7}{:>15}{:>16}".format(*header))
-    for path, module, own in rows:
+    for path, own in rows:
         standard = own["cells"] - own["macro"]
         print("{:<34}{:>9}{:>11}{:>9}{:>10}{:>10}{:>7}{:>15.1f}{:>16.1f}".format(
             path, standard,
