@@ -148,9 +148,12 @@ module pruning_array #(
   logic [6:0]  held_strip;
   logic [3:0]  held_offset;
   logic        minimum_wins;
-  logic [15:0] below_held;
-  logic [15:0] below_minimum;
   logic [15:0] survivor;
+
+  // Kept so that synthesis does not fold the two comparator banks back into
+  // one behind a select, which saves area but puts the select in the loop.
+  (* keep *) logic [15:0] below_held;
+  (* keep *) logic [15:0] below_minimum;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
