@@ -1,0 +1,704 @@
+// ----------------------------------------------------------------------------
+// bound_unit.sv  Candidate bounds from reference box sums
+// ----------------------------------------------------------------------------
+
+module bound_unit (
+  input  logic             clk,
+  input  logic             reset_n,
+  input  logic             frame_clear,
+  input  logic             scan_en,
+
+  input  logic             bound_start,
+  input  logic [3:0]       bound_base_stripe,
+  input  logic             bound_region,
+  input  logic [1:0]       bound_mb_slot,
+  output logic             bound_ready,
+  output logic             bound_done,
+
+  output logic [1:0]       bound_slot,
+  input  logic [191:0]     bound_block_sums,
+
+  output logic [1:0]       integral_valid,
+  output logic [1:0][4:0]  integral_group,
+  output logic [1:0][5:0]  integral_row,
+  input  logic [1:0]       integral_grant,
+  input  logic [1:0][63:0] integral_data,
+  input  logic [1:0]       integral_data_valid,
+
+  output logic             bound_write_valid,
+  output logic [7:0]       bound_write_addr,
+  output logic [255:0]     bound_write_data,
+  output logic             bound_write_last,
+  input  logic             bound_write_ready,
+  input  logic             bound_write_done
+);
+
+  localparam int GROUPS    = 10;
+  localparam int COLUMNS   = 80;
+  localparam int ROWS      = 13;
+  localparam int LAST_ROW  = 46;
+  localparam int TAP_WIDTH = 19;
+
+  // ==========================================================================
+  // Macroblock queue
+  // ==========================================================================
+
+  logic       start;
+  logic       mb_end;
+  logic [1:0] in_flight;
+  logic       front_region;
+  logic [1:0] front_slot;
+  logic       back_region;
+  logic [1:0] back_slot;
+  logic       integral_busy;
+  logic [3:0] integral_base;
+  logic       lanes_done;
+
+  assign start       = bound_start && bound_ready;
+  assign bound_ready = !integral_busy && (in_flight != 2'd2);
+  assign bound_slot  = front_slot;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      in_flight     <= 2'd0;
+      integral_busy <= 1'b0;
+      integral_base <= 4'd0;
+      front_region  <= 1'b0;
+      front_slot    <= 2'd0;
+      back_region   <= 1'b0;
+      back_slot     <= 2'd0;
+    end else if (frame_clear) begin
+      in_flight     <= 2'd0;
+      integral_busy <= 1'b0;
+    end else begin
+      in_flight <= in_flight + {1'b0, start} - {1'b0, mb_end};
+
+      if (mb_end) begin
+        front_region <= back_region;
+        front_slot   <= back_slot;
+      end
+      if (start) begin
+        if (in_flight == 2'd0 || (in_flight == 2'd1 && mb_end)) begin
+          front_region <= bound_region;
+          front_slot   <= bound_mb_slot;
+        end else begin
+          back_region <= bound_region;
+          back_slot   <= bound_mb_slot;
+        end
+      end
+
+      if (start) begin
+        integral_busy <= 1'b1;
+        integral_base <= bound_base_stripe;
+      end else if (lanes_done) begin
+        integral_busy <= 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Integral lanes
+  // ==========================================================================
+  // Lane i owns window group i. It reads pixel rows 0..46 of its group in
+  // order, keeps three partial column sums and hands the 4-row vertical sum
+  // of box row r-3 to the staging row when pixel row r arrives.
+
+  logic [5:0]  lane_row    [GROUPS];
+  logic [5:0]  lane_arrive [GROUPS];
+  logic [2:0]  lane_bank   [GROUPS];
+  logic [5:0]  lane_row_next    [GROUPS];
+  logic [5:0]  lane_arrive_next [GROUPS];
+  logic [2:0]  lane_bank_next   [GROUPS];
+  logic [GROUPS-1:0] lane_granted;
+  logic [GROUPS-1:0] lane_arrival;
+  logic [GROUPS-1:0] lane_writes;
+  logic [GROUPS-1:0] lane_eligible;
+  logic [GROUPS-1:0] stage_valid;
+  logic [GROUPS-1:0] stage_valid_next;
+  logic              stage_complete;
+  logic              shift;
+
+  logic [1:0]       request_valid;
+  logic [1:0][3:0]  request_lane;
+  logic [1:0][2:0]  request_bank;
+  logic [1:0][4:0]  request_group;
+  logic [1:0][5:0]  request_row;
+  logic [1:0]       granted;
+  logic [1:0]       return_valid_1;
+  logic [1:0][3:0]  return_lane_1;
+  logic [1:0]       return_valid_2;
+  logic [1:0][3:0]  return_lane_2;
+
+  assign granted        = request_valid & integral_grant;
+  assign integral_valid = request_valid;
+  assign integral_group = request_group;
+  assign integral_row   = request_row;
+  assign stage_complete = &stage_valid;
+
+  function automatic logic [2:0] mod6(input logic [4:0] value);
+    logic [4:0] reduced;
+    reduced = value;
+    if (reduced >= 5'd24) reduced = reduced - 5'd24;
+    if (reduced >= 5'd12) reduced = reduced - 5'd12;
+    if (reduced >= 5'd6)  reduced = reduced - 5'd6;
+    return reduced[2:0];
+  endfunction
+
+  // lane progress
+  always_comb begin
+    for (int i = 0; i < GROUPS; i++) begin
+      lane_granted[i] = 1'b0;
+      lane_arrival[i] = 1'b0;
+      for (int k = 0; k < 2; k++) begin
+        if (granted[k] && request_lane[k] == 4'(i))
+          lane_granted[i] = 1'b1;
+        if (return_valid_2[k] && return_lane_2[k] == 4'(i))
+          lane_arrival[i] = 1'b1;
+      end
+      lane_writes[i] = lane_arrival[i] && (lane_arrive[i] >= 6'd3);
+
+      if (start) begin
+        lane_row_next[i]    = 6'd0;
+        lane_arrive_next[i] = 6'd0;
+        lane_bank_next[i]   = mod6(5'({bound_base_stripe, 1'b0}) + 5'(i));
+      end else begin
+        lane_row_next[i]    = lane_row[i] + 6'(lane_granted[i]);
+        lane_arrive_next[i] = lane_arrive[i] + 6'(lane_arrival[i]);
+        if (lane_granted[i])
+          lane_bank_next[i] = (lane_bank[i] == 3'd5) ? 3'd0 : lane_bank[i] + 3'd1;
+        else
+          lane_bank_next[i] = lane_bank[i];
+      end
+
+      stage_valid_next[i] = (stage_valid[i] && !shift) || lane_writes[i];
+    end
+  end
+
+  always_comb begin
+    lanes_done = 1'b1;
+    for (int i = 0; i < GROUPS; i++)
+      if (lane_arrive[i] != 6'(LAST_ROW + 1))
+        lanes_done = 1'b0;
+  end
+
+  // request eligibility, next cycle
+  always_comb begin
+    logic       busy_next;
+    logic [5:0] in_transit;
+    busy_next = start || (integral_busy && !lanes_done);
+    for (int i = 0; i < GROUPS; i++) begin
+      in_transit = lane_row_next[i] - lane_arrive_next[i];
+      if (!busy_next || lane_row_next[i] > 6'(LAST_ROW))
+        lane_eligible[i] = 1'b0;
+      else if (lane_row_next[i] < 6'd3)
+        lane_eligible[i] = in_transit < 6'd2;
+      else if (lane_row_next[i] == 6'd3)
+        lane_eligible[i] = in_transit < 6'd2 && !stage_valid_next[i];
+      else
+        lane_eligible[i] = in_transit == 6'd0 && !stage_valid_next[i];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Bank choice
+  // --------------------------------------------------------------------------
+  // The search holds four adjacent banks and the free pair moves up by one
+  // bank every cycle, so a bank seen free (or busy) now is expected one bank
+  // higher next cycle. Requests go to banks believed free first.
+
+  logic [5:0] believed_free;
+  logic [5:0] believed_busy;
+  logic [5:0] seen_free;
+  logic [5:0] seen_busy;
+  logic [5:0] free_now;
+  logic [5:0] busy_now;
+  logic [5:0] free_next;
+  logic [5:0] busy_next_bank;
+
+  always_comb begin
+    seen_free = '0;
+    seen_busy = '0;
+    for (int k = 0; k < 2; k++) begin
+      if (granted[k])
+        seen_free[request_bank[k]] = 1'b1;
+      if (request_valid[k] && !integral_grant[k])
+        seen_busy[request_bank[k]] = 1'b1;
+    end
+    free_now       = (believed_free & ~seen_busy) | seen_free;
+    busy_now       = (believed_busy & ~seen_free) | seen_busy;
+    free_next      = {free_now[4:0], free_now[5]};
+    busy_next_bank = {busy_now[4:0], busy_now[5]};
+  end
+
+  logic [5:0]      bank_wanted;
+  logic [5:0][3:0] bank_lane;
+  logic [5:0][1:0] bank_score;
+  logic            pick_valid_0;
+  logic            pick_valid_1;
+  logic [2:0]      pick_bank_0;
+  logic [2:0]      pick_bank_1;
+
+  always_comb begin
+    for (int q = 0; q < 6; q++) begin
+      bank_wanted[q] = 1'b0;
+      bank_lane[q]   = 4'd0;
+      for (int i = GROUPS - 1; i >= 0; i--) begin
+        if (lane_eligible[i] && lane_bank_next[i] == 3'(q)) begin
+          bank_wanted[q] = 1'b1;
+          bank_lane[q]   = 4'(i);
+        end
+      end
+      if (free_next[q])
+        bank_score[q] = 2'd2;
+      else if (busy_next_bank[q])
+        bank_score[q] = 2'd0;
+      else
+        bank_score[q] = 2'd1;
+    end
+
+    pick_valid_0 = 1'b0;
+    pick_bank_0  = 3'd0;
+    for (int q = 0; q < 6; q++) begin
+      if (bank_wanted[q] && (!pick_valid_0 || bank_score[q] > bank_score[pick_bank_0])) begin
+        pick_valid_0 = 1'b1;
+        pick_bank_0  = 3'(q);
+      end
+    end
+
+    pick_valid_1 = 1'b0;
+    pick_bank_1  = 3'd0;
+    for (int q = 0; q < 6; q++) begin
+      if (bank_wanted[q] && !(pick_valid_0 && pick_bank_0 == 3'(q))
+          && (!pick_valid_1 || bank_score[q] > bank_score[pick_bank_1])) begin
+        pick_valid_1 = 1'b1;
+        pick_bank_1  = 3'(q);
+      end
+    end
+  end
+
+  // request and return registers
+  logic [3:0] base_next;
+  assign base_next = start ? bound_base_stripe : integral_base;
+
+  function automatic logic [4:0] ring_group(input logic [3:0] base, input logic [3:0] lane);
+    logic [5:0] sum;
+    sum = {1'b0, base, 1'b0} + 6'(lane);
+    if (sum >= 6'd24) sum = sum - 6'd24;
+    return sum[4:0];
+  endfunction
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      request_valid  <= '0;
+      request_lane   <= '0;
+      request_bank   <= '0;
+      request_group  <= '0;
+      request_row    <= '0;
+      return_valid_1 <= '0;
+      return_lane_1  <= '0;
+      return_valid_2 <= '0;
+      return_lane_2  <= '0;
+      believed_free  <= '0;
+      believed_busy  <= '0;
+      stage_valid    <= '0;
+      for (int i = 0; i < GROUPS; i++) begin
+        lane_row[i]    <= 6'(LAST_ROW + 1);
+        lane_arrive[i] <= 6'(LAST_ROW + 1);
+        lane_bank[i]   <= 3'd0;
+      end
+    end else if (frame_clear) begin
+      request_valid  <= '0;
+      return_valid_1 <= '0;
+      return_valid_2 <= '0;
+      believed_free  <= '0;
+      believed_busy  <= '0;
+      stage_valid    <= '0;
+      for (int i = 0; i < GROUPS; i++) begin
+        lane_row[i]    <= 6'(LAST_ROW + 1);
+        lane_arrive[i] <= 6'(LAST_ROW + 1);
+      end
+    end else begin
+      request_valid <= {pick_valid_1, pick_valid_0};
+      request_bank  <= {pick_bank_1, pick_bank_0};
+      request_lane  <= {bank_lane[pick_bank_1], bank_lane[pick_bank_0]};
+      request_group <= {ring_group(base_next, bank_lane[pick_bank_1]),
+                        ring_group(base_next, bank_lane[pick_bank_0])};
+      request_row   <= {lane_row_next[bank_lane[pick_bank_1]],
+                        lane_row_next[bank_lane[pick_bank_0]]};
+
+      return_valid_1 <= granted;
+      return_lane_1  <= request_lane;
+      return_valid_2 <= return_valid_1;
+      return_lane_2  <= return_lane_1;
+
+      believed_free <= free_next;
+      believed_busy <= busy_next_bank;
+      stage_valid   <= stage_valid_next;
+      for (int i = 0; i < GROUPS; i++) begin
+        lane_row[i]    <= lane_row_next[i];
+        lane_arrive[i] <= lane_arrive_next[i];
+        lane_bank[i]   <= lane_bank_next[i];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Column sums and staging row
+  // --------------------------------------------------------------------------
+
+  logic [GROUPS-1:0][7:0][9:0] stage_sums;
+
+  for (genvar i = 0; i < GROUPS; i++) begin : g_lane
+    logic            lane_clk;
+    logic            stage_clk;
+    logic [63:0]     pixels;
+    logic [7:0][7:0] one_row;
+    logic [7:0][8:0] two_rows;
+    logic [7:0][9:0] three_rows;
+
+    assign pixels = (return_valid_2[1] && return_lane_2[1] == 4'(i)) ? integral_data[1]
+                                                                     : integral_data[0];
+
+    clock_gate lane_gate (
+      .clk         (clk),
+      .enable      (lane_arrival[i]),
+      .test_enable (scan_en),
+      .gated_clk   (lane_clk)
+    );
+
+    clock_gate stage_gate (
+      .clk         (clk),
+      .enable      (lane_writes[i]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      for (int c = 0; c < 8; c++) begin
+        one_row[c]    <= pixels[8*c +: 8];
+        two_rows[c]   <= 9'(one_row[c]) + 9'(pixels[8*c +: 8]);
+        three_rows[c] <= 10'(two_rows[c]) + 10'(pixels[8*c +: 8]);
+      end
+    end
+
+    logic [7:0][9:0] four_rows;
+
+    always_ff @(posedge stage_clk) begin
+      for (int c = 0; c < 8; c++)
+        four_rows[c] <= three_rows[c] + 10'(pixels[8*c +: 8]);
+    end
+
+    assign stage_sums[i] = four_rows;
+  end
+
+  // ==========================================================================
+  // Vertical-sum rows
+  // ==========================================================================
+  // Position p holds box row y+p while candidate row y is computed. Rows move
+  // down one position per shift, the staging row enters at the top.
+
+  logic [COLUMNS-1:0][9:0] vertical_rows [ROWS];
+  logic [COLUMNS-1:0][9:0] stage_row;
+
+  assign stage_row = stage_sums;
+
+  for (genvar p = 0; p < ROWS; p++) begin : g_row
+    logic                    row_clk;
+    logic [COLUMNS-1:0][9:0] sums;
+
+    clock_gate row_gate (
+      .clk         (clk),
+      .enable      (shift),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    if (p == ROWS - 1) begin : g_top
+      always_ff @(posedge row_clk)
+        sums <= stage_row;
+    end else begin : g_below
+      always_ff @(posedge row_clk)
+        sums <= vertical_rows[p + 1];
+    end
+
+    assign vertical_rows[p] = sums;
+  end
+
+  // ==========================================================================
+  // Candidate sequencing
+  // ==========================================================================
+
+  logic       run;
+  logic [3:0] rows_filled;
+  logic [4:0] cand_row;
+  logic [3:0] cand_step;
+  logic       need_shift;
+  logic       advance;
+  logic       issue;
+  logic       row_end;
+
+  assign issue   = run && !need_shift && advance;
+  assign row_end = issue && cand_step == 4'd15;
+  assign mb_end  = row_end && cand_row == 5'd31;
+  assign shift   = stage_complete
+                && ((in_flight != 2'd0 && !run)
+                 || (run && (need_shift || (row_end && cand_row != 5'd31))));
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      run         <= 1'b0;
+      rows_filled <= 4'd0;
+      cand_row    <= 5'd0;
+      cand_step   <= 4'd0;
+      need_shift  <= 1'b0;
+    end else if (frame_clear) begin
+      run         <= 1'b0;
+      rows_filled <= 4'd0;
+      cand_row    <= 5'd0;
+      cand_step   <= 4'd0;
+      need_shift  <= 1'b0;
+    end else begin
+      if (!run) begin
+        if (shift) begin
+          if (rows_filled == 4'(ROWS - 1)) begin
+            run         <= 1'b1;
+            rows_filled <= 4'd0;
+            cand_row    <= 5'd0;
+            cand_step   <= 4'd0;
+          end else begin
+            rows_filled <= rows_filled + 4'd1;
+          end
+        end
+      end else begin
+        if (issue) begin
+          cand_step <= cand_step + 4'd1;
+          if (cand_step == 4'd15)
+            cand_row <= cand_row + 5'd1;
+        end
+        if (mb_end)
+          run <= 1'b0;
+        if (row_end && cand_row != 5'd31 && !shift)
+          need_shift <= 1'b1;
+        else if (shift)
+          need_shift <= 1'b0;
+      end
+    end
+  end
+
+  // current block sums of the macroblock in the datapath
+  logic [15:0][11:0] current_sums;
+  logic              current_clk;
+
+  clock_gate current_gate (
+    .clk         (clk),
+    .enable      (issue && cand_row == 5'd0 && cand_step == 4'd0),
+    .test_enable (scan_en),
+    .gated_clk   (current_clk)
+  );
+
+  always_ff @(posedge current_clk)
+    current_sums <= bound_block_sums;
+
+  // ==========================================================================
+  // Bound datapath, four candidates per step
+  // ==========================================================================
+  // Step j of candidate row y computes dx + 32 = 4j + m, m = 0..3. Block
+  // (bi, bj) of candidate m needs box column 4j + m + 4bi of tap row bj, which
+  // is the sum of vertical sums 4j + m + 4bi .. +3.
+
+  logic [3:0][TAP_WIDTH-1:0][9:0] taps;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++)
+      for (int x = 0; x < TAP_WIDTH; x++)
+        taps[b][x] = vertical_rows[4*b][{cand_step, 2'b00} + 7'(x)];
+  end
+
+  // stage 0: column pairs
+  logic                      pair_valid;
+  logic [4:0]                pair_row;
+  logic [3:0]                pair_step;
+  logic                      pair_region;
+  logic [3:0][17:0][10:0]    pair_sums;
+  logic                      pair_clk;
+
+  clock_gate pair_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    pair_row    <= cand_row;
+    pair_step   <= cand_step;
+    pair_region <= front_region;
+    for (int b = 0; b < 4; b++)
+      for (int x = 0; x < 18; x++)
+        pair_sums[b][x] <= 11'(taps[b][x]) + 11'(taps[b][x+1]);
+  end
+
+  // stage 1: box sums and absolute differences
+  logic                      diff_valid;
+  logic [4:0]                diff_row;
+  logic [3:0]                diff_step;
+  logic                      diff_region;
+  logic [3:0][15:0][11:0]    differences;
+  logic [3:0][15:0][11:0]    box_sums;
+  logic                      diff_clk;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++)
+      for (int x = 0; x < 16; x++)
+        box_sums[b][x] = 12'(pair_sums[b][x]) + 12'(pair_sums[b][x+2]);
+  end
+
+  clock_gate diff_gate (
+    .clk         (clk),
+    .enable      (advance && pair_valid),
+    .test_enable (scan_en),
+    .gated_clk   (diff_clk)
+  );
+
+  always_ff @(posedge diff_clk) begin
+    diff_row    <= pair_row;
+    diff_step   <= pair_step;
+    diff_region <= pair_region;
+    for (int m = 0; m < 4; m++)
+      for (int bj = 0; bj < 4; bj++)
+        for (int bi = 0; bi < 4; bi++) begin
+          if (box_sums[bj][m + 4*bi] >= current_sums[4*bj + bi])
+            differences[m][4*bj + bi] <= box_sums[bj][m + 4*bi] - current_sums[4*bj + bi];
+          else
+            differences[m][4*bj + bi] <= current_sums[4*bj + bi] - box_sums[bj][m + 4*bi];
+        end
+  end
+
+  // stage 2: block-row sums
+  logic                      part_valid;
+  logic [4:0]                part_row;
+  logic [3:0]                part_step;
+  logic                      part_region;
+  logic [3:0][3:0][13:0]     partial;
+  logic                      part_clk;
+
+  clock_gate part_gate (
+    .clk         (clk),
+    .enable      (advance && diff_valid),
+    .test_enable (scan_en),
+    .gated_clk   (part_clk)
+  );
+
+  always_ff @(posedge part_clk) begin
+    part_row    <= diff_row;
+    part_step   <= diff_step;
+    part_region <= diff_region;
+    for (int m = 0; m < 4; m++)
+      for (int bj = 0; bj < 4; bj++)
+        partial[m][bj] <= (14'(differences[m][4*bj])     + 14'(differences[m][4*bj + 1]))
+                        + (14'(differences[m][4*bj + 2]) + 14'(differences[m][4*bj + 3]));
+  end
+
+  // stage 3: bounds
+  logic                      sum_valid;
+  logic [4:0]                sum_row;
+  logic [3:0]                sum_step;
+  logic                      sum_region;
+  logic [3:0][15:0]          bounds;
+  logic                      sum_clk;
+
+  clock_gate sum_gate (
+    .clk         (clk),
+    .enable      (advance && part_valid),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    sum_row    <= part_row;
+    sum_step   <= part_step;
+    sum_region <= part_region;
+    for (int m = 0; m < 4; m++)
+      bounds[m] <= (16'(partial[m][0]) + 16'(partial[m][1]))
+                 + (16'(partial[m][2]) + 16'(partial[m][3]));
+  end
+
+  // stage 4: strip word, four steps per word, one bank word per step
+  logic         word_valid;
+  logic [255:0] word_data;
+  logic [7:0]   word_addr;
+  logic         word_last;
+  logic         word_clk;
+
+  assign advance = !(word_valid && !bound_write_ready);
+
+  clock_gate word_gate (
+    .clk         (clk),
+    .enable      (advance && sum_valid),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word_data[64*sum_step[1:0] +: 64] <= bounds;
+    word_addr <= {sum_region, sum_row, sum_step[3:2]};
+    word_last <= sum_row == 5'd31 && sum_step == 4'd15;
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      pair_valid <= 1'b0;
+      diff_valid <= 1'b0;
+      part_valid <= 1'b0;
+      sum_valid  <= 1'b0;
+      word_valid <= 1'b0;
+      bound_done <= 1'b0;
+    end else if (frame_clear) begin
+      pair_valid <= 1'b0;
+      diff_valid <= 1'b0;
+      part_valid <= 1'b0;
+      sum_valid  <= 1'b0;
+      word_valid <= 1'b0;
+      bound_done <= 1'b0;
+    end else begin
+      if (advance) begin
+        pair_valid <= issue;
+        diff_valid <= pair_valid;
+        part_valid <= diff_valid;
+        sum_valid  <= part_valid;
+        if (sum_valid && sum_step[1:0] == 2'd3)
+          word_valid <= 1'b1;
+        else if (word_valid)
+          word_valid <= 1'b0;
+      end
+      bound_done <= bound_write_done;
+    end
+  end
+
+  assign bound_write_valid = word_valid;
+  assign bound_write_addr  = word_addr;
+  assign bound_write_data  = word_data;
+  assign bound_write_last  = word_last;
+
+  // ==========================================================================
+  // Invariants
+  // ==========================================================================
+
+  property p_data_returns;
+    @(posedge clk) (return_valid_2 & ~integral_data_valid) == 2'b00;
+  endproperty
+  assert property (p_data_returns);
+
+  property p_shift_never_drops_row;
+    @(posedge clk)
+      shift |-> (lane_writes == '0);
+  endproperty
+  assert property (p_shift_never_drops_row);
+
+  property p_start_only_when_ready;
+    @(posedge clk)
+      bound_start |-> bound_ready;
+  endproperty
+  assert property (p_start_only_when_ready);
+
+endmodule
