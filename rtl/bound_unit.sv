@@ -113,8 +113,10 @@ module bound_unit (
   logic [GROUPS-1:0] lane_arrival;
   logic [GROUPS-1:0] lane_writes;
   logic [GROUPS-1:0] lane_eligible;
-  logic [GROUPS-1:0] stage_valid;
-  logic [GROUPS-1:0] stage_valid_next;
+  logic [GROUPS-1:0] lane_half;
+  logic [1:0][GROUPS-1:0] stage_valid;
+  logic [1:0][GROUPS-1:0] stage_valid_next;
+  logic              stage_front;
   logic              stage_complete;
   logic              shift;
 
@@ -133,7 +135,7 @@ module bound_unit (
   assign integral_valid = request_valid;
   assign integral_group = request_group;
   assign integral_row   = request_row;
-  assign stage_complete = &stage_valid;
+  assign stage_complete = &stage_valid[stage_front];
 
   function automatic logic [2:0] mod6(input logic [4:0] value);
     logic [4:0] reduced;
@@ -156,6 +158,7 @@ module bound_unit (
           lane_arrival[i] = 1'b1;
       end
       lane_writes[i] = lane_arrival[i] && (lane_arrive[i] >= 6'd3);
+      lane_half[i]   = !lane_arrive[i][0];
 
       if (start) begin
         lane_row_next[i]    = 6'd0;
@@ -170,7 +173,9 @@ module bound_unit (
           lane_bank_next[i] = lane_bank[i];
       end
 
-      stage_valid_next[i] = (stage_valid[i] && !shift) || lane_writes[i];
+      for (int h = 0; h < 2; h++)
+        stage_valid_next[h][i] = (stage_valid[h][i] && !(shift && stage_front == 1'(h)))
+                              || (lane_writes[i] && lane_half[i] == 1'(h));
     end
   end
 
@@ -182,20 +187,24 @@ module bound_unit (
   end
 
   // request eligibility, next cycle
+  // The choice uses registers only. A lane requested in this cycle is left
+  // out of the next choice, so that the same-cycle grant never reaches it.
+  logic [GROUPS-1:0] lane_requested;
+
   always_comb begin
-    logic       busy_next;
     logic [5:0] in_transit;
-    busy_next = start || (integral_busy && !lanes_done);
     for (int i = 0; i < GROUPS; i++) begin
-      in_transit = lane_row_next[i] - lane_arrive_next[i];
-      if (!busy_next || lane_row_next[i] > 6'(LAST_ROW))
+      lane_requested[i] = 1'b0;
+      for (int k = 0; k < 2; k++)
+        if (request_valid[k] && request_lane[k] == 4'(i))
+          lane_requested[i] = 1'b1;
+      in_transit = lane_row[i] - lane_arrive[i];
+      if (!integral_busy || lanes_done || lane_requested[i] || lane_row[i] > 6'(LAST_ROW))
         lane_eligible[i] = 1'b0;
-      else if (lane_row_next[i] < 6'd3)
+      else if (lane_row[i] < 6'd3)
         lane_eligible[i] = in_transit < 6'd2;
-      else if (lane_row_next[i] == 6'd3)
-        lane_eligible[i] = in_transit < 6'd2 && !stage_valid_next[i];
       else
-        lane_eligible[i] = in_transit == 6'd0 && !stage_valid_next[i];
+        lane_eligible[i] = in_transit < 6'd2 && !stage_valid[!lane_row[i][0]][i];
     end
   end
 
@@ -204,7 +213,9 @@ module bound_unit (
   // --------------------------------------------------------------------------
   // The search holds four adjacent banks and the free pair moves up by one
   // bank every cycle, so a bank seen free (or busy) now is expected one bank
-  // higher next cycle. Requests go to banks believed free first.
+  // higher next cycle. Requests go to banks believed free first. The belief
+  // registers hold the expectation for the current cycle from the grants of
+  // earlier cycles only.
 
   logic [5:0] believed_free;
   logic [5:0] believed_busy;
@@ -230,8 +241,14 @@ module bound_unit (
     busy_next_bank = {busy_now[4:0], busy_now[5]};
   end
 
+  logic [5:0] free_guess;
+  logic [5:0] busy_guess;
+
+  assign free_guess = {believed_free[4:0], believed_free[5]};
+  assign busy_guess = {believed_busy[4:0], believed_busy[5]};
+
   logic [5:0]      bank_wanted;
-  logic [5:0][3:0] bank_lane;
+  logic [7:0][3:0] bank_lane;
   logic [5:0][1:0] bank_score;
   logic            pick_valid_0;
   logic            pick_valid_1;
@@ -239,18 +256,19 @@ module bound_unit (
   logic [2:0]      pick_bank_1;
 
   always_comb begin
+    bank_lane[7:6] = '0;
     for (int q = 0; q < 6; q++) begin
       bank_wanted[q] = 1'b0;
       bank_lane[q]   = 4'd0;
       for (int i = GROUPS - 1; i >= 0; i--) begin
-        if (lane_eligible[i] && lane_bank_next[i] == 3'(q)) begin
+        if (lane_eligible[i] && lane_bank[i] == 3'(q)) begin
           bank_wanted[q] = 1'b1;
           bank_lane[q]   = 4'(i);
         end
       end
-      if (free_next[q])
+      if (free_guess[q])
         bank_score[q] = 2'd2;
-      else if (busy_next_bank[q])
+      else if (busy_guess[q])
         bank_score[q] = 2'd0;
       else
         bank_score[q] = 2'd1;
@@ -277,8 +295,13 @@ module bound_unit (
   end
 
   // request and return registers
-  logic [3:0] base_next;
-  assign base_next = start ? bound_base_stripe : integral_base;
+  logic [15:0][5:0] row_table;
+
+  always_comb begin
+    row_table = '0;
+    for (int i = 0; i < GROUPS; i++)
+      row_table[i] = lane_row[i];
+  end
 
   function automatic logic [4:0] ring_group(input logic [3:0] base, input logic [3:0] lane);
     logic [5:0] sum;
@@ -301,6 +324,7 @@ module bound_unit (
       believed_free  <= '0;
       believed_busy  <= '0;
       stage_valid    <= '0;
+      stage_front    <= 1'b0;
       for (int i = 0; i < GROUPS; i++) begin
         lane_row[i]    <= 6'(LAST_ROW + 1);
         lane_arrive[i] <= 6'(LAST_ROW + 1);
@@ -313,6 +337,7 @@ module bound_unit (
       believed_free  <= '0;
       believed_busy  <= '0;
       stage_valid    <= '0;
+      stage_front    <= 1'b0;
       for (int i = 0; i < GROUPS; i++) begin
         lane_row[i]    <= 6'(LAST_ROW + 1);
         lane_arrive[i] <= 6'(LAST_ROW + 1);
@@ -321,10 +346,10 @@ module bound_unit (
       request_valid <= {pick_valid_1, pick_valid_0};
       request_bank  <= {pick_bank_1, pick_bank_0};
       request_lane  <= {bank_lane[pick_bank_1], bank_lane[pick_bank_0]};
-      request_group <= {ring_group(base_next, bank_lane[pick_bank_1]),
-                        ring_group(base_next, bank_lane[pick_bank_0])};
-      request_row   <= {lane_row_next[bank_lane[pick_bank_1]],
-                        lane_row_next[bank_lane[pick_bank_0]]};
+      request_group <= {ring_group(integral_base, bank_lane[pick_bank_1]),
+                        ring_group(integral_base, bank_lane[pick_bank_0])};
+      request_row   <= {row_table[bank_lane[pick_bank_1]],
+                        row_table[bank_lane[pick_bank_0]]};
 
       return_valid_1 <= granted;
       return_lane_1  <= request_lane;
@@ -334,6 +359,8 @@ module bound_unit (
       believed_free <= free_next;
       believed_busy <= busy_next_bank;
       stage_valid   <= stage_valid_next;
+      if (shift)
+        stage_front <= !stage_front;
       for (int i = 0; i < GROUPS; i++) begin
         lane_row[i]    <= lane_row_next[i];
         lane_arrive[i] <= lane_arrive_next[i];
@@ -346,11 +373,10 @@ module bound_unit (
   // Column sums and staging row
   // --------------------------------------------------------------------------
 
-  logic [GROUPS-1:0][7:0][9:0] stage_sums;
+  logic [1:0][GROUPS-1:0][7:0][9:0] stage_sums;
 
   for (genvar i = 0; i < GROUPS; i++) begin : g_lane
     logic            lane_clk;
-    logic            stage_clk;
     logic [63:0]     pixels;
     logic [7:0][7:0] one_row;
     logic [7:0][8:0] two_rows;
@@ -366,13 +392,6 @@ module bound_unit (
       .gated_clk   (lane_clk)
     );
 
-    clock_gate stage_gate (
-      .clk         (clk),
-      .enable      (lane_writes[i]),
-      .test_enable (scan_en),
-      .gated_clk   (stage_clk)
-    );
-
     always_ff @(posedge lane_clk) begin
       for (int c = 0; c < 8; c++) begin
         one_row[c]    <= pixels[8*c +: 8];
@@ -381,44 +400,78 @@ module bound_unit (
       end
     end
 
-    logic [7:0][9:0] four_rows;
+    // two staging halves, even and odd box rows
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      logic            stage_clk;
+      logic [7:0][9:0] four_rows;
 
-    always_ff @(posedge stage_clk) begin
-      for (int c = 0; c < 8; c++)
-        four_rows[c] <= three_rows[c] + 10'(pixels[8*c +: 8]);
+      clock_gate stage_gate (
+        .clk         (clk),
+        .enable      (lane_writes[i] && lane_half[i] == 1'(h)),
+        .test_enable (scan_en),
+        .gated_clk   (stage_clk)
+      );
+
+      always_ff @(posedge stage_clk) begin
+        for (int c = 0; c < 8; c++)
+          four_rows[c] <= three_rows[c] + 10'(pixels[8*c +: 8]);
+      end
+
+      assign stage_sums[h][i] = four_rows;
     end
-
-    assign stage_sums[i] = four_rows;
   end
 
   // ==========================================================================
   // Vertical-sum rows
   // ==========================================================================
   // Position p holds box row y+p while candidate row y is computed. Rows move
-  // down one position per shift, the staging row enters at the top.
+  // down one position per shift, the staging row enters at the top. The taps
+  // (positions 0, 4, 8, 12) turn left by four columns after each of steps
+  // 0..14, so that the datapath always reads columns 0..18. A tap leaving
+  // at the end of a candidate row is fifteen turns out and goes down turned
+  // five more; during a fill it has not turned and goes down as it is.
 
   logic [COLUMNS-1:0][9:0] vertical_rows [ROWS];
   logic [COLUMNS-1:0][9:0] stage_row;
+  logic                    tap_turn;
+  logic                    turned_shift;
 
-  assign stage_row = stage_sums;
+  assign stage_row = stage_sums[stage_front];
 
   for (genvar p = 0; p < ROWS; p++) begin : g_row
     logic                    row_clk;
     logic [COLUMNS-1:0][9:0] sums;
-
-    clock_gate row_gate (
-      .clk         (clk),
-      .enable      (shift),
-      .test_enable (scan_en),
-      .gated_clk   (row_clk)
-    );
+    logic [COLUMNS-1:0][9:0] above;
 
     if (p == ROWS - 1) begin : g_top
+      assign above = stage_row;
+    end else if (p % 4 == 3) begin : g_under_tap
+      assign above = turned_shift ? {vertical_rows[p + 1][19:0], vertical_rows[p + 1][79:20]}
+                                  : vertical_rows[p + 1];
+    end else begin : g_plain
+      assign above = vertical_rows[p + 1];
+    end
+
+    if (p % 4 == 0) begin : g_tap
+      clock_gate row_gate (
+        .clk         (clk),
+        .enable      (shift || tap_turn),
+        .test_enable (scan_en),
+        .gated_clk   (row_clk)
+      );
+
       always_ff @(posedge row_clk)
-        sums <= stage_row;
-    end else begin : g_below
+        sums <= shift ? above : {sums[3:0], sums[79:4]};
+    end else begin : g_store
+      clock_gate row_gate (
+        .clk         (clk),
+        .enable      (shift),
+        .test_enable (scan_en),
+        .gated_clk   (row_clk)
+      );
+
       always_ff @(posedge row_clk)
-        sums <= vertical_rows[p + 1];
+        sums <= above;
     end
 
     assign vertical_rows[p] = sums;
@@ -438,6 +491,8 @@ module bound_unit (
   logic       row_end;
 
   assign issue   = run && !need_shift && advance;
+  assign tap_turn = issue && cand_step != 4'd15;
+  assign turned_shift = run;
   assign row_end = issue && cand_step == 4'd15;
   assign mb_end  = row_end && cand_row == 5'd31;
   assign shift   = stage_complete
@@ -511,75 +566,75 @@ module bound_unit (
   always_comb begin
     for (int b = 0; b < 4; b++)
       for (int x = 0; x < TAP_WIDTH; x++)
-        taps[b][x] = vertical_rows[4*b][{cand_step, 2'b00} + 7'(x)];
+        taps[b][x] = vertical_rows[4*b][x];
   end
 
-  // stage 0: column pairs
-  logic                      pair_valid;
-  logic [4:0]                pair_row;
-  logic [3:0]                pair_step;
-  logic                      pair_region;
-  logic [3:0][17:0][10:0]    pair_sums;
-  logic                      pair_clk;
+  // stage 0: box sums
+  logic                      box_valid;
+  logic [4:0]                box_row;
+  logic [3:0]                box_step;
+  logic                      box_region;
+  logic [3:0][15:0][11:0]    box_sums;
+  logic                      box_clk;
 
-  clock_gate pair_gate (
+  clock_gate box_gate (
     .clk         (clk),
     .enable      (issue),
     .test_enable (scan_en),
-    .gated_clk   (pair_clk)
+    .gated_clk   (box_clk)
   );
 
-  always_ff @(posedge pair_clk) begin
-    pair_row    <= cand_row;
-    pair_step   <= cand_step;
-    pair_region <= front_region;
+  always_ff @(posedge box_clk) begin
+    box_row    <= cand_row;
+    box_step   <= cand_step;
+    box_region <= front_region;
     for (int b = 0; b < 4; b++)
-      for (int x = 0; x < 18; x++)
-        pair_sums[b][x] <= 11'(taps[b][x]) + 11'(taps[b][x+1]);
+      for (int x = 0; x < 16; x++)
+        box_sums[b][x] <= (12'(taps[b][x])     + 12'(taps[b][x + 1]))
+                        + (12'(taps[b][x + 2]) + 12'(taps[b][x + 3]));
   end
 
-  // stage 1: box sums and absolute differences
+  // stage 1: absolute differences, summed in pairs of blocks
+  // A negative difference is only inverted, and its +1 joins the pair sum.
   logic                      diff_valid;
   logic [4:0]                diff_row;
   logic [3:0]                diff_step;
   logic                      diff_region;
-  logic [3:0][15:0][11:0]    differences;
-  logic [3:0][15:0][11:0]    box_sums;
+  logic [3:0][7:0][12:0]     diff_pairs;
   logic                      diff_clk;
-
-  always_comb begin
-    for (int b = 0; b < 4; b++)
-      for (int x = 0; x < 16; x++)
-        box_sums[b][x] = 12'(pair_sums[b][x]) + 12'(pair_sums[b][x+2]);
-  end
 
   clock_gate diff_gate (
     .clk         (clk),
-    .enable      (advance && pair_valid),
+    .enable      (advance && box_valid),
     .test_enable (scan_en),
     .gated_clk   (diff_clk)
   );
 
   always_ff @(posedge diff_clk) begin
-    diff_row    <= pair_row;
-    diff_step   <= pair_step;
-    diff_region <= pair_region;
+    diff_row    <= box_row;
+    diff_step   <= box_step;
+    diff_region <= box_region;
     for (int m = 0; m < 4; m++)
-      for (int bj = 0; bj < 4; bj++)
-        for (int bi = 0; bi < 4; bi++) begin
-          if (box_sums[bj][m + 4*bi] >= current_sums[4*bj + bi])
-            differences[m][4*bj + bi] <= box_sums[bj][m + 4*bi] - current_sums[4*bj + bi];
-          else
-            differences[m][4*bj + bi] <= current_sums[4*bj + bi] - box_sums[bj][m + 4*bi];
+      for (int pair = 0; pair < 8; pair++) begin
+        logic [1:0][12:0] delta;
+        for (int half = 0; half < 2; half++) begin
+          int block;
+          block = 2*pair + half;
+          delta[half] = {1'b0, box_sums[block / 4][m + 4*(block % 4)]}
+                      - {1'b0, current_sums[block]};
         end
+        diff_pairs[m][pair] <= (13'(delta[0][11:0] ^ {12{delta[0][12]}})
+                              + 13'(delta[1][11:0] ^ {12{delta[1][12]}}))
+                             + 13'(delta[0][12]) + 13'(delta[1][12]);
+      end
   end
 
-  // stage 2: block-row sums
+  // stage 2: half sums
   logic                      part_valid;
   logic [4:0]                part_row;
   logic [3:0]                part_step;
   logic                      part_region;
-  logic [3:0][3:0][13:0]     partial;
+  logic [3:0][1:0][14:0]     partial;
   logic                      part_clk;
 
   clock_gate part_gate (
@@ -594,9 +649,9 @@ module bound_unit (
     part_step   <= diff_step;
     part_region <= diff_region;
     for (int m = 0; m < 4; m++)
-      for (int bj = 0; bj < 4; bj++)
-        partial[m][bj] <= (14'(differences[m][4*bj])     + 14'(differences[m][4*bj + 1]))
-                        + (14'(differences[m][4*bj + 2]) + 14'(differences[m][4*bj + 3]));
+      for (int h = 0; h < 2; h++)
+        partial[m][h] <= (15'(diff_pairs[m][4*h])     + 15'(diff_pairs[m][4*h + 1]))
+                       + (15'(diff_pairs[m][4*h + 2]) + 15'(diff_pairs[m][4*h + 3]));
   end
 
   // stage 3: bounds
@@ -619,8 +674,7 @@ module bound_unit (
     sum_step   <= part_step;
     sum_region <= part_region;
     for (int m = 0; m < 4; m++)
-      bounds[m] <= (16'(partial[m][0]) + 16'(partial[m][1]))
-                 + (16'(partial[m][2]) + 16'(partial[m][3]));
+      bounds[m] <= 16'(partial[m][0]) + 16'(partial[m][1]);
   end
 
   // stage 4: strip word, four steps per word, one bank word per step
@@ -647,14 +701,14 @@ module bound_unit (
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      pair_valid <= 1'b0;
+      box_valid  <= 1'b0;
       diff_valid <= 1'b0;
       part_valid <= 1'b0;
       sum_valid  <= 1'b0;
       word_valid <= 1'b0;
       bound_done <= 1'b0;
     end else if (frame_clear) begin
-      pair_valid <= 1'b0;
+      box_valid  <= 1'b0;
       diff_valid <= 1'b0;
       part_valid <= 1'b0;
       sum_valid  <= 1'b0;
@@ -662,8 +716,8 @@ module bound_unit (
       bound_done <= 1'b0;
     end else begin
       if (advance) begin
-        pair_valid <= issue;
-        diff_valid <= pair_valid;
+        box_valid  <= issue;
+        diff_valid <= box_valid;
         part_valid <= diff_valid;
         sum_valid  <= part_valid;
         if (sum_valid && sum_step[1:0] == 2'd3)
@@ -689,9 +743,12 @@ module bound_unit (
   endproperty
   assert property (p_data_returns);
 
+  logic [GROUPS-1:0] front_writes;
+  assign front_writes = lane_writes & ~(lane_half ^ {GROUPS{stage_front}});
+
   property p_shift_never_drops_row;
     @(posedge clk)
-      shift |-> (lane_writes == '0);
+      shift |-> (front_writes == '0);
   endproperty
   assert property (p_shift_never_drops_row);
 
