@@ -78,20 +78,35 @@ module current_loader (
   logic        frame_open;
   logic [20:0] beats_taken;
   logic [20:0] beats_next;
-  logic [20:0] beats_worst;
   logic [15:0] mbs_retired;
   logic [15:0] mbs_retired_next;
-  logic [15:0] worst_mb;
+  logic [2:0]  frame_room;
+  logic [2:0]  slot_room;
+  logic [2:0]  frame_room_next;
+  logic [2:0]  slot_room_next;
+  logic [1:0]  beats_ahead;
   logic        ready_next;
 
+  // frame_room[k] and slot_room[k] tell whether beat number beats_taken + k
+  // still belongs to the frame and has a free slot. They are kept one cycle
+  // ahead so that cur_ready is a short function of registers.
   assign beats_next       = beats_taken + 21'(port_beat);
-  assign beats_worst      = beats_next + 21'(cur_ready);
-  assign worst_mb         = beats_worst[20:5];
   assign mbs_retired_next = mbs_retired + 16'(mb_retired);
-  assign ready_next       = (frame_open || frame_clear)
-                         && beats_worst < {frame_mbs, 5'd0}
-                         && (worst_mb - mbs_retired_next) < 16'd4
-                         && (skid_count_next + 2'(cur_ready)) <= 2'd1;
+  assign beats_ahead      = 2'(port_beat) + 2'(cur_ready);
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      logic [20:0] beat;
+      beat = beats_next + 21'(k);
+      frame_room_next[k] = beat < {frame_mbs, 5'd0};
+      slot_room_next[k]  = (beat[20:5] - mbs_retired_next) < 16'd4;
+    end
+  end
+
+  assign ready_next = frame_open
+                   && frame_room[beats_ahead]
+                   && slot_room[beats_ahead]
+                   && (skid_count_next + 2'(cur_ready)) <= 2'd1;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -102,6 +117,8 @@ module current_loader (
       frame_open  <= 1'b0;
       beats_taken <= 21'd0;
       mbs_retired <= 16'd0;
+      frame_room  <= 3'd0;
+      slot_room   <= 3'd0;
     end else if (frame_clear) begin
       port_valid  <= 1'b0;
       ready_sent  <= 1'b0;
@@ -110,6 +127,10 @@ module current_loader (
       frame_open  <= 1'b1;
       beats_taken <= 21'd0;
       mbs_retired <= 16'd0;
+      for (int k = 0; k < 3; k++) begin
+        frame_room[k] <= 21'(k) < {frame_mbs, 5'd0};
+        slot_room[k]  <= 1'b1;
+      end
     end else begin
       port_valid  <= cur_valid;
       ready_sent  <= cur_ready;
@@ -117,6 +138,8 @@ module current_loader (
       skid_count  <= skid_count_next;
       beats_taken <= beats_next;
       mbs_retired <= mbs_retired_next;
+      frame_room  <= frame_room_next;
+      slot_room   <= slot_room_next;
     end
   end
 
@@ -165,28 +188,64 @@ module current_loader (
       left_half <= head_data;
   end
 
-  // block sums of the macroblock being loaded
+  // block sums of the macroblock being loaded, two cycles behind the take
+  logic                    quad_take;
+  logic [63:0]             quad_beat;
+  logic                    quad_half;
+  logic [3:0]              quad_row;
+  logic [1:0]              quad_slot;
+  logic                    sum_take;
+  logic [1:0][9:0]         sum_quads;
+  logic                    sum_half;
+  logic [3:0]              sum_row;
+  logic [1:0]              sum_slot;
   logic [3:0][11:0]        block_acc;
   logic [1:0][11:0]        block_new;
   logic [3:0][15:0][11:0]  sum_ring;
 
-  always_comb begin
-    for (int h = 0; h < 2; h++) begin
-      logic [9:0] quad;
-      quad = 10'(head_data[32*h +: 8]) + 10'(head_data[32*h + 8 +: 8])
-           + 10'(head_data[32*h + 16 +: 8]) + 10'(head_data[32*h + 24 +: 8]);
-      block_new[h] = (row_index[1:0] == 2'd0) ? 12'(quad)
-                                              : block_acc[2*half + h] + 12'(quad);
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      quad_take <= 1'b0;
+      sum_take  <= 1'b0;
+    end else if (frame_clear) begin
+      quad_take <= 1'b0;
+      sum_take  <= 1'b0;
+    end else begin
+      quad_take <= take;
+      sum_take  <= quad_take;
     end
   end
 
   always_ff @(posedge clk) begin
     if (take) begin
-      block_acc[2*half]     <= block_new[0];
-      block_acc[2*half + 1] <= block_new[1];
-      if (row_index[1:0] == 2'd3) begin
-        sum_ring[load_slot][4*row_index[3:2] + 2*half]     <= block_new[0];
-        sum_ring[load_slot][4*row_index[3:2] + 2*half + 1] <= block_new[1];
+      quad_beat <= head_data;
+      quad_half <= half;
+      quad_row  <= row_index;
+      quad_slot <= load_slot;
+    end
+    if (quad_take) begin
+      for (int h = 0; h < 2; h++)
+        sum_quads[h] <= (10'(quad_beat[32*h +: 8])      + 10'(quad_beat[32*h + 8 +: 8]))
+                      + (10'(quad_beat[32*h + 16 +: 8]) + 10'(quad_beat[32*h + 24 +: 8]));
+      sum_half <= quad_half;
+      sum_row  <= quad_row;
+      sum_slot <= quad_slot;
+    end
+  end
+
+  always_comb begin
+    for (int h = 0; h < 2; h++)
+      block_new[h] = ((sum_row[1:0] == 2'd0) ? 12'd0 : block_acc[2*sum_half + h])
+                   + 12'(sum_quads[h]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (sum_take) begin
+      block_acc[2*sum_half]     <= block_new[0];
+      block_acc[2*sum_half + 1] <= block_new[1];
+      if (sum_row[1:0] == 2'd3) begin
+        sum_ring[sum_slot][4*sum_row[3:2] + 2*sum_half]     <= block_new[0];
+        sum_ring[sum_slot][4*sum_row[3:2] + 2*sum_half + 1] <= block_new[1];
       end
     end
   end
@@ -197,11 +256,14 @@ module current_loader (
   // Row buffer and banks
   // ==========================================================================
   // Rows wait in a two-row buffer. The banks are written in a cycle announced
-  // by current_write_next, which the search must leave free of reads.
+  // by current_write_next, which the search must leave free of reads. A
+  // macroblock is counted loaded one cycle after its last row is written, by
+  // which time its block sums are in the ring.
 
   logic [127:0] row_data [2];
   logic [5:0]   row_addr [2];
   logic         row_last [2];
+  logic         loaded_last;
   logic         bank_enable;
   logic         bank_write;
   logic [5:0]   bank_addr;
@@ -214,23 +276,25 @@ module current_loader (
       row_count  <= 2'd0;
       row_head   <= 1'b0;
       row_tail   <= 1'b0;
-      write_now  <= 1'b0;
-      mbs_loaded <= 16'd0;
+      write_now   <= 1'b0;
+      loaded_last <= 1'b0;
+      mbs_loaded  <= 16'd0;
     end else if (frame_clear) begin
-      row_count  <= 2'd0;
-      row_head   <= 1'b0;
-      row_tail   <= 1'b0;
-      write_now  <= 1'b0;
-      mbs_loaded <= 16'd0;
+      row_count   <= 2'd0;
+      row_head    <= 1'b0;
+      row_tail    <= 1'b0;
+      write_now   <= 1'b0;
+      loaded_last <= 1'b0;
+      mbs_loaded  <= 16'd0;
     end else begin
       row_count <= row_count_next;
       if (row_push)
         row_tail <= !row_tail;
-      if (write_now) begin
+      if (write_now)
         row_head <= !row_head;
-        if (row_last[row_head])
-          mbs_loaded <= mbs_loaded + 16'd1;
-      end
+      loaded_last <= write_now && row_last[row_head];
+      if (loaded_last)
+        mbs_loaded <= mbs_loaded + 16'd1;
       write_now <= current_write_next;
     end
   end
