@@ -84,8 +84,9 @@ module pruning_array #(
   end
 
   // Occupancy counts the passes of the strips past the mask register, in the
-  // packing register and in the queue.
-  assign occupied = occupancy + (mask_valid ? mask_passes : 3'd0) - (dequeue ? 3'd1 : 3'd0);
+  // packing register and in the queue. A pass taken this cycle frees its room
+  // only in the next, which keeps the ready out of the issue logic.
+  assign occupied = occupancy + (mask_valid ? mask_passes : 3'd0);
   assign room     = occupied + 3'(STRIP_PASSES) <= 3'(QUEUE_PASSES);
   assign issue    = fetch_valid_2 && room;
   assign replay   = fetch_valid_2 && !room;
@@ -119,7 +120,7 @@ module pruning_array #(
       prune_read_valid <= read;
       fetch_valid_1    <= prune_read_valid && !replay;
       fetch_valid_2    <= fetch_valid_1 && !replay;
-      occupancy        <= occupied;
+      occupancy        <= occupied - (dequeue ? 3'd1 : 3'd0);
     end
   end
 
@@ -282,7 +283,14 @@ module pruning_array #(
   logic  [2:0]              new_count;
   pass_t [QUEUE_PASSES-1:0] queue;
   logic  [2:0]              queue_count;
-  logic  [2:0]              queue_kept;
+  logic  [1:0]              queue_head;
+  logic  [1:0]              queue_tail;
+
+  function automatic logic [1:0] queue_step(logic [1:0] entry, int step);
+    int next;
+    next = int'(entry) + step;
+    return 2'(next >= QUEUE_PASSES ? next - QUEUE_PASSES : next);
+  endfunction
 
   always_comb begin
     for (int k = 0; k < STRIP_PASSES; k++) begin
@@ -300,37 +308,35 @@ module pruning_array #(
     new_count = packed_valid ? packed_passes : 3'd0;
   end
 
+  // The ready only moves the head, so it reaches no wide register.
   assign pass_valid       = queue_count != 3'd0;
   assign dequeue          = pass_valid && pass_ready;
-  assign queue_kept       = queue_count - (dequeue ? 3'd1 : 3'd0);
-  assign pass_strip       = queue[0].strip;
-  assign pass_lane_valid  = queue[0].lane_valid;
-  assign pass_lane_offset = queue[0].lane_offset;
+  assign pass_strip       = queue[queue_head].strip;
+  assign pass_lane_valid  = queue[queue_head].lane_valid;
+  assign pass_lane_offset = queue[queue_head].lane_offset;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       queue_count <= '0;
+      queue_head  <= '0;
+      queue_tail  <= '0;
     end else if (frame_clear) begin
       queue_count <= '0;
+      queue_head  <= '0;
+      queue_tail  <= '0;
     end else begin
-      queue_count <= queue_kept + new_count;
+      queue_count <= queue_count + new_count - (dequeue ? 3'd1 : 3'd0);
+      queue_tail  <= queue_step(queue_tail, int'(new_count));
+      if (dequeue) begin
+        queue_head <= queue_step(queue_head, 1);
+      end
     end
   end
 
-  // The queue shifts toward entry 0 so that the pass ports come straight
-  // from registers.
   always_ff @(posedge clk) begin
-    for (int e = 0; e < QUEUE_PASSES; e++) begin
-      if (3'(e) < queue_kept) begin
-        if (dequeue && e + 1 < QUEUE_PASSES) begin
-          queue[e] <= queue[e+1];
-        end
-      end else begin
-        for (int k = 0; k < STRIP_PASSES; k++) begin
-          if (3'(e) == queue_kept + 3'(k) && 3'(k) < new_count) begin
-            queue[e] <= new_pass[k];
-          end
-        end
+    for (int k = 0; k < STRIP_PASSES; k++) begin
+      if (3'(k) < new_count) begin
+        queue[queue_step(queue_tail, k)] <= new_pass[k];
       end
     end
   end
@@ -378,7 +384,7 @@ module pruning_array #(
   a_queue_within_occupancy : assert property (@(posedge clk)
     queue_count <= occupancy);
   a_queue_no_overflow : assert property (@(posedge clk)
-    queue_kept + new_count <= 3'(QUEUE_PASSES));
+    queue_count + new_count <= 3'(QUEUE_PASSES));
   a_pass_has_lane_0 : assert property (@(posedge clk)
     !pass_valid || pass_lane_valid[0]);
   a_start_when_idle : assert property (@(posedge clk)

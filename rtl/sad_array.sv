@@ -46,7 +46,7 @@ module sad_array #(
   // --------------------------------------------------------------------------
   // Two passes can be in flight between acceptance and the lane minimum,
   // because a pass holds the row reads for at least 16 cycles and its
-  // minimum leaves 26 cycles after acceptance.
+  // minimum leaves 25 cycles after acceptance.
   typedef struct packed {
     logic [6:0]             strip;
     logic [SAD_LANES-1:0]   lane_valid;
@@ -545,26 +545,20 @@ module sad_array #(
     end
   end
 
+  // The last compare-select feeds the lane-minimum register of the pruning
+  // array, which sits beside the comparators it drives.
+  assign lane_min_valid  = group_valid;
+  assign lane_min_sad    = array_best.sad;
+  assign lane_min_offset = array_best.offset;
+  assign lane_min_strip  = descriptor[result_pointer].strip;
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      lane_min_valid <= 1'b0;
       result_pointer <= 1'b0;
     end else if (frame_clear) begin
-      lane_min_valid <= 1'b0;
       result_pointer <= 1'b0;
-    end else begin
-      lane_min_valid <= group_valid;
-      if (group_valid) begin
-        result_pointer <= !result_pointer;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (group_valid) begin
-      lane_min_sad    <= array_best.sad;
-      lane_min_offset <= array_best.offset;
-      lane_min_strip  <= descriptor[result_pointer].strip;
+    end else if (group_valid) begin
+      result_pointer <= !result_pointer;
     end
   end
 
