@@ -107,48 +107,7 @@ proc overlap {a b} {
     expr {max(0, min($ax2, $bx2) - max($ax1, $bx1)) * max(0, min($ay2, $by2) - max($ay1, $by1))}
 }
 
-set core [$block getCoreArea]
-set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
-set halo [expr {round($macro_halo * $dbu)}]
-set west_inner 0
-set east_inner [$core xMax]
-set west_low [$core yMax]
-set east_low [$core yMax]
-set regions {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} { continue }
-    set box [$inst getBBox]
-    if {[$box xMin] == [$core xMin]} {
-        set west_inner [expr {max($west_inner, [$box xMax])}]
-        set west_low   [expr {min($west_low, [$box yMin])}]
-    } else {
-        set east_inner [expr {min($east_inner, [$box xMin])}]
-        set east_low   [expr {min($east_low, [$box yMin])}]
-    }
-}
-set band_top [expr {min($west_low, $east_low) - $halo}]
-lappend regions center [list [expr {$west_inner + $halo}] $band_top [expr {$east_inner - $halo}] [$core yMax]]
-lappend regions south  [list [$core xMin] [$core yMin] [$core xMax] $band_top]
-if {$east_low - $halo > $band_top} {
-    lappend regions east_pocket [list [expr {$east_inner - $halo}] $band_top [$core xMax] [expr {$east_low - $halo}]]
-}
-if {$west_low - $halo > $band_top} {
-    lappend regions west_pocket [list [$core xMin] $band_top [expr {$west_inner + $halo}] [expr {$west_low - $halo}]]
-}
-foreach {stack side} [list $west_stack west $east_stack east] {
-    set number 0
-    foreach {bank orient gap} $stack {
-        set inst [find_macro $bank]
-        if {$gap eq "channel"} {
-            set box [$inst getBBox]
-            set x1 [expr {$side eq "west" ? [$core xMin] : $east_inner - $halo}]
-            set x2 [expr {$side eq "west" ? $west_inner + $halo : [$core xMax]}]
-            lappend regions ${side}_channel_$number [list $x1 [$box yMax] $x2 [[$previous getBBox] yMin]]
-            incr number
-        }
-        set previous $inst
-    }
-}
+set regions [layout_regions]
 
 set utilization [open $reports_dir/place_regions.rpt w]
 puts $utilization [format "%-16s %12s %12s %7s" region rows_um2 cells_um2 util]

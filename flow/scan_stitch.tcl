@@ -62,6 +62,56 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Channels
+# ----------------------------------------------------------------------------
+# A channel opens only at its mouth, since no wire crosses a macro north to
+# south. Its flops therefore join a chain as one group standing at the
+# mouth: out along the channel's lower half and back along its upper half.
+# Each flop becomes {x y sequence inst}, where x and y are where the chain
+# sees it.
+set channels {}
+dict for {name box} [layout_regions] {
+    if {[string match *_channel_* $name]} { lappend channels $name $box }
+}
+
+foreach clock [array names domain_flops] {
+    set items {}
+    array unset members
+    foreach flop $domain_flops($clock) {
+        lassign $flop x y inst
+        set home {}
+        foreach {name box} $channels {
+            lassign $box x1 y1 x2 y2
+            if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} { set home $name; break }
+        }
+        if {$home eq ""} {
+            lappend items [list $x $y 0 $inst]
+        } else {
+            lappend members($home) $flop
+        }
+    }
+    foreach {name box} $channels {
+        if {![info exists members($name)]} { continue }
+        lassign $box x1 y1 x2 y2
+        set mouth  [expr {[string match west_* $name] ? $x2 : $x1}]
+        set middle [expr {($y1 + $y2) / 2}]
+        set lower {}
+        set upper {}
+        foreach flop $members($name) {
+            lassign $flop x y inst
+            set entry [list [expr {abs($x - $mouth)}] $inst]
+            if {$y < $middle} { lappend lower $entry } else { lappend upper $entry }
+        }
+        set sequence 0
+        foreach entry [concat [lsort -integer -index 0 $lower] [lsort -integer -decreasing -index 0 $upper]] {
+            lappend items [list $mouth $middle [incr sequence] [lindex $entry 1]]
+        }
+    }
+    # Sorts below are stable, so a group keeps this order among its ties.
+    set domain_flops($clock) [lsort -integer -index 2 $items]
+}
+
+# ----------------------------------------------------------------------------
 # Chain order
 # ----------------------------------------------------------------------------
 # Cuts a list sorted along one axis into parts whose sizes differ by one at
@@ -109,7 +159,7 @@ foreach {clock count} $scan_chains {
         lassign [cut_even [lsort -integer -index 0 $column] 2] west east
         set flops {}
         foreach flop [concat [sweep $west up $band] [sweep $east down $band]] {
-            lappend flops [lindex $flop 2]
+            lappend flops [lindex $flop 3]
         }
         lappend chain_order [list $clock $flops]
     }

@@ -57,6 +57,58 @@ proc find_macro {bank} {
     return [lindex $found 0]
 }
 
+# Regions of the floorplan in database units: the center column between
+# the stacks, the south band under them, the pocket under the shorter
+# stack, and each channel between facing pin edges, named by stack and
+# counted from the north.
+proc layout_regions {} {
+    global west_stack east_stack macro_halo
+    set block [ord::get_db_block]
+    set core  [$block getCoreArea]
+    set halo  [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+    set west_inner [$core xMin]
+    set east_inner [$core xMax]
+    set west_low   [$core yMax]
+    set east_low   [$core yMax]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} { continue }
+        set box [$inst getBBox]
+        if {[$box xMin] == [$core xMin]} {
+            set west_inner [expr {max($west_inner, [$box xMax])}]
+            set west_low   [expr {min($west_low, [$box yMin])}]
+        } else {
+            set east_inner [expr {min($east_inner, [$box xMin])}]
+            set east_low   [expr {min($east_low, [$box yMin])}]
+        }
+    }
+
+    set band_top [expr {min($west_low, $east_low) - $halo}]
+    set regions {}
+    dict set regions center [list [expr {$west_inner + $halo}] $band_top [expr {$east_inner - $halo}] [$core yMax]]
+    dict set regions south  [list [$core xMin] [$core yMin] [$core xMax] $band_top]
+    if {$west_low - $halo > $band_top} {
+        dict set regions west_pocket [list [$core xMin] $band_top [expr {$west_inner + $halo}] [expr {$west_low - $halo}]]
+    }
+    if {$east_low - $halo > $band_top} {
+        dict set regions east_pocket [list [expr {$east_inner - $halo}] $band_top [$core xMax] [expr {$east_low - $halo}]]
+    }
+    foreach {stack side} [list $west_stack west $east_stack east] {
+        set number 0
+        foreach {bank orient gap} $stack {
+            set inst [find_macro $bank]
+            if {$gap eq "channel"} {
+                set x1 [expr {$side eq "west" ? [$core xMin] : $east_inner - $halo}]
+                set x2 [expr {$side eq "west" ? $west_inner + $halo : [$core xMax]}]
+                dict set regions ${side}_channel_$number \
+                    [list $x1 [[$inst getBBox] yMax] $x2 [[$previous getBBox] yMin]]
+                incr number
+            }
+            set previous $inst
+        }
+    }
+    return $regions
+}
+
 # ----------------------------------------------------------------------------
 # Layers
 # ----------------------------------------------------------------------------
