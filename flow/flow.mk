@@ -69,12 +69,13 @@ $(LAYOUT_PICTURE): $(LAYOUT_DIR)/place.def flow/picture.tcl
 # rest. The self-test passes only if the check fails a damaged copy for
 # both of the faults put into it.
 check-floorplan: $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/place.def
-	CHECK_DEF=$(LAYOUT_DIR)/floorplan.def CHECK_STAGE=floorplan \
-	    $(ROUTER) scripts/check_floorplan.tcl >$(LAYOUT_DIR)/check_floorplan.log 2>&1; \
-	    status=$$?; grep -E '^(PASS|MISS|NOTE|FAIL|OK) ' $(LAYOUT_DIR)/check_floorplan.log; exit $$status
-	CHECK_DEF=$(LAYOUT_DIR)/place.def CHECK_STAGE=place \
-	    $(ROUTER) scripts/check_floorplan.tcl >$(LAYOUT_DIR)/check_place.log 2>&1; \
-	    status=$$?; grep -E '^(PASS|MISS|NOTE|FAIL|OK) ' $(LAYOUT_DIR)/check_place.log; exit $$status
+	status=0; \
+	for stage in floorplan place; do \
+	    CHECK_DEF=$(LAYOUT_DIR)/$$stage.def CHECK_STAGE=$$stage \
+	        $(ROUTER) scripts/check_floorplan.tcl >$(LAYOUT_DIR)/check_$$stage.log 2>&1 || status=1; \
+	    grep -E '^(PASS|MISS|NOTE|FAIL|OK) ' $(LAYOUT_DIR)/check_$$stage.log; \
+	done; \
+	exit $$status
 
 check-floorplan-selftest: $(LAYOUT_DIR)/place.def
 	CHECK_DEF=$< DAMAGED_DEF=$(LAYOUT_DIR)/place_damaged.def \
