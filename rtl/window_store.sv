@@ -36,38 +36,107 @@ module window_store (
   // --------------------------------------------------------------------------
 
   // Group g of row r sits in bank (g + r) mod 6 at address (g div 6) * 64 + r.
-  function automatic logic [2:0] bank_of(input logic [4:0] group, input logic [5:0] row);
-    logic [6:0] sum;
-    sum = 7'(group) + 7'(row);
-    bank_of = 3'(sum % 7'd6);
+  // The residues are small lookup functions rather than dividers, because
+  // the bank decode sits between the requesting registers and the macro
+  // pins and also feeds the same-cycle grants.
+  function automatic logic [2:0] group_residue(input logic [4:0] group);
+    group_residue = 3'd0;
+    for (int v = 0; v < 32; v++)
+      if (group == 5'(v))
+        group_residue = 3'(v % 6);
   endfunction
 
-  function automatic logic [7:0] address_of(input logic [4:0] group, input logic [5:0] row);
-    logic [1:0] block;
-    block = 2'(group / 5'd6);
-    address_of = {block, row};
+  function automatic logic [1:0] group_block(input logic [4:0] group);
+    group_block = 2'd0;
+    for (int v = 0; v < 24; v++)
+      if (group == 5'(v))
+        group_block = 2'(v / 6);
+  endfunction
+
+  function automatic logic [2:0] row_residue(input logic [5:0] row);
+    row_residue = 3'd0;
+    for (int v = 0; v < 64; v++)
+      if (row == 6'(v))
+        row_residue = 3'(v % 6);
+  endfunction
+
+  function automatic logic [2:0] residue_sum(input logic [2:0] first, input logic [2:0] second);
+    logic [3:0] sum;
+    sum = 4'(first) + 4'(second);
+    residue_sum = (sum >= 4'd6) ? 3'(sum - 4'd6) : sum[2:0];
+  endfunction
+
+  // One-hot residues, so that a bank is picked by AND-OR terms
+  function automatic logic [BANKS-1:0] group_phase(input logic [4:0] group);
+    group_phase = '0;
+    for (int v = 0; v < 32; v++)
+      if (group == 5'(v))
+        group_phase = BANKS'(1) << (v % BANKS);
+  endfunction
+
+  function automatic logic [BANKS-1:0] row_phase(input logic [5:0] row);
+    row_phase = '0;
+    for (int v = 0; v < 64; v++)
+      if (row == 6'(v))
+        row_phase = BANKS'(1) << (v % BANKS);
+  endfunction
+
+  function automatic logic [BANKS-1:0] rotate_sum(input logic [BANKS-1:0] first,
+                                                 input logic [BANKS-1:0] second);
+    for (int k = 0; k < BANKS; k++) begin
+      rotate_sum[k] = 1'b0;
+      for (int i = 0; i < BANKS; i++)
+        rotate_sum[k] = rotate_sum[k] | (first[i] & second[(k + BANKS - i) % BANKS]);
+    end
+  endfunction
+
+  function automatic logic [BANKS-1:0] bank_select(input logic [4:0] group, input logic [5:0] row);
+    bank_select = rotate_sum(group_phase(group), row_phase(row));
   endfunction
 
   // --------------------------------------------------------------------------
   // Search request: four consecutive banks from the first group's bank
   // --------------------------------------------------------------------------
 
+  logic [BANKS-1:0] search_group_phase;
+  logic [BANKS-1:0] search_row_phase;
+  logic [BANKS-1:0] search_first_bank;
+  logic [BANKS-1:0] search_group_above;
   logic [2:0]       search_bank;
+  logic [1:0]       search_block;
   logic [BANKS-1:0] search_use;
   logic [7:0]       search_address [BANKS];
 
-  assign search_bank = bank_of(search_group, search_row);
+  assign search_group_phase = group_phase(search_group);
+  assign search_row_phase   = row_phase(search_row);
+  assign search_first_bank  = rotate_sum(search_group_phase, search_row_phase);
+  assign search_bank        = residue_sum(group_residue(search_group), row_residue(search_row));
+  assign search_block       = group_block(search_group);
 
+  // search_group_above[t] is 1 when the first group's residue is above t
+  always_comb begin
+    for (int t = 0; t < BANKS; t++) begin
+      search_group_above[t] = 1'b0;
+      for (int j = t + 1; j < BANKS; j++)
+        search_group_above[t] = search_group_above[t] | search_group_phase[j];
+    end
+  end
+
+  // Bank k is used when the first bank is k, k-1, k-2 or k-3. It holds the
+  // group of residue t = k - row (mod 6) among the four, which lies in the
+  // next block of six when t is below the first group's residue.
   always_comb begin
     for (int k = 0; k < BANKS; k++) begin
-      logic [2:0] offset;
-      logic [5:0] group_sum;
-      logic [4:0] group;
-      offset = 3'((k + BANKS - int'(search_bank)) % BANKS);
-      group_sum = 6'(search_group) + 6'(offset);
-      group = (group_sum >= 6'd24) ? 5'(group_sum - 6'd24) : group_sum[4:0];
-      search_use[k] = search_valid && (offset < 3'd4);
-      search_address[k] = address_of(group, search_row);
+      logic carry;
+      carry = 1'b0;
+      for (int t = 0; t < BANKS; t++)
+        carry = carry | (search_row_phase[(k + BANKS - t) % BANKS] & search_group_above[t]);
+      search_use[k] = search_valid
+                   && (search_first_bank[k]
+                       || search_first_bank[(k + BANKS - 1) % BANKS]
+                       || search_first_bank[(k + BANKS - 2) % BANKS]
+                       || search_first_bank[(k + BANKS - 3) % BANKS]);
+      search_address[k] = {search_block + 2'(carry), search_row};
     end
   end
 
@@ -75,84 +144,90 @@ module window_store (
   // Integral and fill grants
   // --------------------------------------------------------------------------
 
-  logic [1:0][2:0] integral_bank;
-  logic [2:0]      fill_bank;
+  logic [1:0][BANKS-1:0] integral_select;
+  logic [BANKS-1:0]      fill_select;
+  logic [BANKS-1:0]      slot0_use;
+  logic [BANKS-1:0]      slot1_use;
+  logic [BANKS-1:0]      fill_use;
+  logic [1:0][7:0]       integral_address;
+  logic [7:0]            fill_address;
 
-  assign integral_bank[0] = bank_of(integral_group[0], integral_row[0]);
-  assign integral_bank[1] = bank_of(integral_group[1], integral_row[1]);
-  assign fill_bank        = bank_of(fill_write_group, fill_write_row);
+  assign integral_select[0] = bank_select(integral_group[0], integral_row[0]);
+  assign integral_select[1] = bank_select(integral_group[1], integral_row[1]);
+  assign fill_select        = bank_select(fill_write_group, fill_write_row);
 
-  assign integral_grant[0] = integral_valid[0]
-                           && !search_use[integral_bank[0]];
-  assign integral_grant[1] = integral_valid[1]
-                           && !search_use[integral_bank[1]]
-                           && !(integral_grant[0] && integral_bank[0] == integral_bank[1]);
-  assign fill_write_grant  = fill_write_valid
-                           && !search_use[fill_bank]
-                           && !(integral_grant[0] && integral_bank[0] == fill_bank)
-                           && !(integral_grant[1] && integral_bank[1] == fill_bank);
+  assign integral_address[0] = {group_block(integral_group[0]), integral_row[0]};
+  assign integral_address[1] = {group_block(integral_group[1]), integral_row[1]};
+  assign fill_address        = {group_block(fill_write_group), fill_write_row};
+
+  // Each bank resolves its own requests, so the address and enable of a
+  // bank never wait for a grant formed across all banks.
+  logic [BANKS-1:0] slot0_want;
+  logic [BANKS-1:0] slot1_want;
+  logic [BANKS-1:0] fill_want;
+
+  assign slot0_want = integral_valid[0] ? integral_select[0] : '0;
+  assign slot1_want = integral_valid[1] ? integral_select[1] : '0;
+  assign fill_want  = fill_write_valid ? fill_select : '0;
+
+  assign slot0_use = slot0_want & ~search_use;
+  assign slot1_use = slot1_want & ~search_use & ~slot0_want;
+  assign fill_use  = fill_want & ~search_use & ~slot0_want & ~slot1_want;
+
+  assign integral_grant[0] = |slot0_use;
+  assign integral_grant[1] = |slot1_use;
+  assign fill_write_grant  = |fill_use;
 
   // --------------------------------------------------------------------------
   // Banks
   // --------------------------------------------------------------------------
 
-  logic [63:0] bank_rdata [BANKS];
+  logic [63:0]      bank_rdata [BANKS];
+  logic [BANKS-1:0] bank_enable;
+  logic [7:0]       bank_address [BANKS];
 
-  for (genvar k = 0; k < BANKS; k++) begin : g_bank
-    logic        enable;
-    logic        write;
-    logic [7:0]  address;
-    logic        slot0_use;
-    logic        slot1_use;
-    logic        fill_use;
-
-    assign slot0_use = integral_grant[0] && integral_bank[0] == 3'(k);
-    assign slot1_use = integral_grant[1] && integral_bank[1] == 3'(k);
-    assign fill_use  = fill_write_grant && fill_bank == 3'(k);
-
-    assign enable = search_use[k] || slot0_use || slot1_use || fill_use;
-    assign write  = fill_use;
-
-    always_comb begin
+  always_comb begin
+    for (int k = 0; k < BANKS; k++) begin
+      bank_enable[k] = search_use[k] || slot0_want[k] || slot1_want[k] || fill_want[k];
       if (search_use[k])
-        address = search_address[k];
-      else if (slot0_use)
-        address = address_of(integral_group[0], integral_row[0]);
-      else if (slot1_use)
-        address = address_of(integral_group[1], integral_row[1]);
+        bank_address[k] = search_address[k];
+      else if (slot0_want[k])
+        bank_address[k] = integral_address[0];
+      else if (slot1_want[k])
+        bank_address[k] = integral_address[1];
       else
-        address = address_of(fill_write_group, fill_write_row);
+        bank_address[k] = fill_address;
     end
   end
 
-  sram_256x64 window_bank_0 (.clk(clk), .scan_en(scan_en), .enable(g_bank[0].enable), .write(g_bank[0].write),
-                             .addr(g_bank[0].address), .wdata(fill_write_data), .rdata(bank_rdata[0]));
-  sram_256x64 window_bank_1 (.clk(clk), .scan_en(scan_en), .enable(g_bank[1].enable), .write(g_bank[1].write),
-                             .addr(g_bank[1].address), .wdata(fill_write_data), .rdata(bank_rdata[1]));
-  sram_256x64 window_bank_2 (.clk(clk), .scan_en(scan_en), .enable(g_bank[2].enable), .write(g_bank[2].write),
-                             .addr(g_bank[2].address), .wdata(fill_write_data), .rdata(bank_rdata[2]));
-  sram_256x64 window_bank_3 (.clk(clk), .scan_en(scan_en), .enable(g_bank[3].enable), .write(g_bank[3].write),
-                             .addr(g_bank[3].address), .wdata(fill_write_data), .rdata(bank_rdata[3]));
-  sram_256x64 window_bank_4 (.clk(clk), .scan_en(scan_en), .enable(g_bank[4].enable), .write(g_bank[4].write),
-                             .addr(g_bank[4].address), .wdata(fill_write_data), .rdata(bank_rdata[4]));
-  sram_256x64 window_bank_5 (.clk(clk), .scan_en(scan_en), .enable(g_bank[5].enable), .write(g_bank[5].write),
-                             .addr(g_bank[5].address), .wdata(fill_write_data), .rdata(bank_rdata[5]));
+  sram_256x64 window_bank_0 (.clk(clk), .scan_en(scan_en), .enable(bank_enable[0]), .write(fill_use[0]),
+                             .addr(bank_address[0]), .wdata(fill_write_data), .rdata(bank_rdata[0]));
+  sram_256x64 window_bank_1 (.clk(clk), .scan_en(scan_en), .enable(bank_enable[1]), .write(fill_use[1]),
+                             .addr(bank_address[1]), .wdata(fill_write_data), .rdata(bank_rdata[1]));
+  sram_256x64 window_bank_2 (.clk(clk), .scan_en(scan_en), .enable(bank_enable[2]), .write(fill_use[2]),
+                             .addr(bank_address[2]), .wdata(fill_write_data), .rdata(bank_rdata[2]));
+  sram_256x64 window_bank_3 (.clk(clk), .scan_en(scan_en), .enable(bank_enable[3]), .write(fill_use[3]),
+                             .addr(bank_address[3]), .wdata(fill_write_data), .rdata(bank_rdata[3]));
+  sram_256x64 window_bank_4 (.clk(clk), .scan_en(scan_en), .enable(bank_enable[4]), .write(fill_use[4]),
+                             .addr(bank_address[4]), .wdata(fill_write_data), .rdata(bank_rdata[4]));
+  sram_256x64 window_bank_5 (.clk(clk), .scan_en(scan_en), .enable(bank_enable[5]), .write(fill_use[5]),
+                             .addr(bank_address[5]), .wdata(fill_write_data), .rdata(bank_rdata[5]));
 
   // --------------------------------------------------------------------------
   // Read routing, two cycles behind the request
   // --------------------------------------------------------------------------
 
-  logic [2:0]      search_bank_d1;
-  logic [2:0]      search_bank_d2;
-  logic [1:0][2:0] integral_bank_d1;
-  logic [1:0][2:0] integral_bank_d2;
-  logic [1:0]      integral_grant_d1;
+  logic [2:0]            search_bank_d1;
+  logic [2:0]            search_bank_d2;
+  logic [1:0][BANKS-1:0] integral_select_d1;
+  logic [1:0][BANKS-1:0] integral_select_d2;
+  logic [1:0]            integral_grant_d1;
 
   always_ff @(posedge clk) begin
-    search_bank_d1   <= search_bank;
-    search_bank_d2   <= search_bank_d1;
-    integral_bank_d1 <= integral_bank;
-    integral_bank_d2 <= integral_bank_d1;
+    search_bank_d1     <= search_bank;
+    search_bank_d2     <= search_bank_d1;
+    integral_select_d1 <= integral_select;
+    integral_select_d2 <= integral_select_d1;
   end
 
   always_ff @(posedge clk or negedge reset_n) begin
@@ -168,16 +243,20 @@ module window_store (
     end
   end
 
-  assign integral_data[0] = bank_rdata[integral_bank_d2[0]];
-  assign integral_data[1] = bank_rdata[integral_bank_d2[1]];
+  // Integral words, one-hot bank select
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      integral_data[slot] = '0;
+      for (int k = 0; k < BANKS; k++)
+        if (integral_select_d2[slot][k])
+          integral_data[slot] = integral_data[slot] | bank_rdata[k];
+    end
+  end
 
   // Segment assembly
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      logic [2:0] bank;
-      bank = 3'((int'(search_bank_d2) + i) % BANKS);
-      search_segment[64*i +: 64] <= bank_rdata[bank];
-    end
+    for (int i = 0; i < 4; i++)
+      search_segment[64*i +: 64] <= bank_rdata[residue_sum(search_bank_d2, 3'(i))];
   end
 
   // --------------------------------------------------------------------------
