@@ -102,22 +102,32 @@ module window_fill (
   assign fill_write_group = {write_stripe, write_word[0]};
   assign fill_write_row   = write_word[6:1];
 
+  // The stripe count follows the last word's write by one cycle, which
+  // keeps its adder off the same-cycle grant.
+  logic stripe_written;
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       write_word     <= 7'd0;
       write_stripe   <= 4'd0;
+      stripe_written <= 1'b0;
       stripes_filled <= 17'd0;
     end else if (frame_clear) begin
       write_word     <= 7'd0;
       write_stripe   <= 4'd0;
+      stripe_written <= 1'b0;
       stripes_filled <= 17'd0;
-    end else if (pop) begin
-      if (write_word == 7'(STRIPE_WORDS - 1)) begin
-        write_word     <= 7'd0;
-        write_stripe   <= (write_stripe == 4'(RING_STRIPES - 1)) ? 4'd0 : write_stripe + 4'd1;
+    end else begin
+      stripe_written <= pop && write_word == 7'(STRIPE_WORDS - 1);
+      if (stripe_written)
         stripes_filled <= stripes_filled + 17'd1;
-      end else begin
-        write_word <= write_word + 7'd1;
+      if (pop) begin
+        if (write_word == 7'(STRIPE_WORDS - 1)) begin
+          write_word   <= 7'd0;
+          write_stripe <= (write_stripe == 4'(RING_STRIPES - 1)) ? 4'd0 : write_stripe + 4'd1;
+        end else begin
+          write_word <= write_word + 7'd1;
+        end
       end
     end
   end
@@ -126,77 +136,96 @@ module window_fill (
   // Accept position and ring occupancy
   // --------------------------------------------------------------------------
 
+  // The frame end is tracked by a count of stripes still to come and flags
+  // for its last values, so the ready decision needs no wide compare. The
+  // flag for two stripes left lags the count by a cycle, which is safe
+  // because the count moves once per stripe.
+  logic        frame_load;
   logic        frame_open;
   logic [6:0]  accept_word;
-  logic [16:0] accept_stripe;
+  logic [16:0] stripes_left;
+  logic        two_left;
+  logic        one_left;
+  logic        none_left;
   logic [3:0]  ring_count;
+
+  logic        accept_wrap;
   logic [6:0]  accept_word_next;
-  logic [16:0] accept_stripe_next;
+  logic        one_left_next;
+  logic        none_left_next;
   logic [3:0]  ring_count_next;
 
+  assign accept_wrap = accepted && accept_word == 7'(STRIPE_WORDS - 1);
+
   always_comb begin
-    accept_word_next   = accept_word;
-    accept_stripe_next = accept_stripe;
-    ring_count_next    = ring_count - stripes_released;
-    if (accepted) begin
-      if (accept_word == 7'd0)
-        ring_count_next = ring_count_next + 4'd1;
-      if (accept_word == 7'(STRIPE_WORDS - 1)) begin
-        accept_word_next   = 7'd0;
-        accept_stripe_next = accept_stripe + 17'd1;
-      end else begin
-        accept_word_next = accept_word + 7'd1;
-      end
-    end
+    accept_word_next = accept_word;
+    if (accepted)
+      accept_word_next = accept_wrap ? 7'd0 : accept_word + 7'd1;
+    one_left_next   = accept_wrap ? two_left : one_left;
+    none_left_next  = accept_wrap ? one_left : none_left;
+    ring_count_next = ring_count - stripes_released + 4'(accepted && accept_word == 7'd0);
   end
 
   // Ready for the next cycle assumes that a word is taken in this cycle
   // whenever ready is high, because the pin is not looked at until the
   // input register holds it. The FIFO keeps room for that word and the
   // one in the input register, which makes it the port's skid buffer.
-  logic        next_ready;
-  logic [6:0]  spec_word;
-  logic [16:0] spec_stripe;
-  logic [3:0]  spec_ring;
+  // This cycle's write into the banks is left out of the count, so the
+  // late same-cycle grant does not reach the ready flop.
+  logic next_ready;
+  logic spec_wrap;
+  logic spec_stripe_start;
+  logic spec_frame_end;
+  logic ring_full;
 
   always_comb begin
-    spec_word   = accept_word_next;
-    spec_stripe = accept_stripe_next;
-    spec_ring   = ring_count_next;
-    if (fill_ready) begin
-      if (accept_word_next == 7'd0)
-        spec_ring = ring_count_next + 4'd1;
-      if (accept_word_next == 7'(STRIPE_WORDS - 1)) begin
-        spec_word   = 7'd0;
-        spec_stripe = accept_stripe_next + 17'd1;
-      end else begin
-        spec_word = accept_word_next + 7'd1;
-      end
-    end
+    spec_wrap         = fill_ready && accept_word_next == 7'(STRIPE_WORDS - 1);
+    spec_stripe_start = fill_ready ? spec_wrap : accept_word_next == 7'd0;
+    spec_frame_end    = spec_wrap ? one_left_next : none_left_next;
+    ring_full         = ring_count_next + 4'(fill_ready && accept_word_next == 7'd0) >= 4'(RING_STRIPES);
     next_ready = frame_open
-              && spec_stripe < frame_stripes
-              && (spec_word != 7'd0 || spec_ring < 4'(RING_STRIPES))
-              && (fifo_count_next + 4'(fill_ready) < 4'(FIFO_DEPTH));
+              && !spec_frame_end
+              && !(spec_stripe_start && ring_full)
+              && (fifo_count + 4'(accepted) + 4'(fill_ready) < 4'(FIFO_DEPTH));
   end
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      frame_open    <= 1'b0;
-      accept_word   <= 7'd0;
-      accept_stripe <= 17'd0;
-      ring_count    <= 4'd0;
-      fill_ready    <= 1'b0;
+      frame_load   <= 1'b0;
+      frame_open   <= 1'b0;
+      accept_word  <= 7'd0;
+      stripes_left <= 17'd0;
+      two_left     <= 1'b0;
+      one_left     <= 1'b0;
+      none_left    <= 1'b1;
+      ring_count   <= 4'd0;
+      fill_ready   <= 1'b0;
     end else if (frame_clear) begin
-      frame_open    <= 1'b1;
-      accept_word   <= 7'd0;
-      accept_stripe <= 17'd0;
-      ring_count    <= 4'd0;
-      fill_ready    <= 1'b0;
+      frame_load   <= 1'b1;
+      frame_open   <= 1'b0;
+      accept_word  <= 7'd0;
+      ring_count   <= 4'd0;
+      fill_ready   <= 1'b0;
     end else begin
-      accept_word   <= accept_word_next;
-      accept_stripe <= accept_stripe_next;
-      ring_count    <= ring_count_next;
-      fill_ready    <= next_ready;
+      // The stripe count of the frame is settled during frame_clear and
+      // loaded in the cycle after it. A frame has at least five stripes.
+      frame_load <= 1'b0;
+      if (frame_load) begin
+        frame_open   <= 1'b1;
+        stripes_left <= frame_stripes;
+        two_left     <= 1'b0;
+        one_left     <= 1'b0;
+        none_left    <= 1'b0;
+      end else begin
+        if (accept_wrap)
+          stripes_left <= stripes_left - 17'd1;
+        two_left  <= stripes_left == 17'd2;
+        one_left  <= one_left_next;
+        none_left <= none_left_next;
+      end
+      accept_word <= accept_word_next;
+      ring_count  <= ring_count_next;
+      fill_ready  <= next_ready;
     end
   end
 
