@@ -80,35 +80,65 @@ module engine_control (
                       && cfg_width != 8'd0
                       && cfg_height != 8'd0;
 
-  logic [7:0] width;
-  logic [7:0] height;
-  logic [7:0] frame_number;
+  logic [7:0]  width_last;
+  logic [7:0]  height_last;
+  logic [7:0]  frame_number;
+  logic [3:0]  sizing;
+  logic [7:0]  size_width;
+  logic [15:0] size_mbs;
+  logic [16:0] size_stripes;
 
+  // W x H and (W + 4) x H are formed by shift and add over eight cycles
+  // after the start is accepted, one narrow add a cycle, because one-cycle
+  // multipliers miss the clock. The height enters the low half of each
+  // product register and is shifted out as the sum grows into the high
+  // half. frame_clear follows.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       frame_clear   <= 1'b0;
       start_ignored <= 1'b0;
-      width         <= 8'd0;
-      height        <= 8'd0;
+      width_last    <= 8'd0;
+      height_last   <= 8'd0;
       frame_number  <= 8'hff;
+      sizing        <= 4'd0;
+      size_width    <= 8'd0;
+      size_mbs      <= 16'd0;
+      size_stripes  <= 17'd0;
       frame_stripes <= 17'd0;
       frame_mbs     <= 16'd0;
     end else begin
-      frame_clear <= start_accept;
       if (start_accept) begin
         start_ignored <= 1'b0;
-        width         <= cfg_width;
-        height        <= cfg_height;
+        width_last    <= cfg_width - 8'd1;
+        height_last   <= cfg_height - 8'd1;
         frame_number  <= frame_number + 8'd1;
       end else if (toggle_change) begin
         start_ignored <= 1'b1;
       end
 
-      // Sizes are formed from the held copies during frame_clear, before
-      // any unit looks at them.
+      if (start_accept) begin
+        sizing       <= 4'd8;
+        size_width   <= cfg_width;
+        size_mbs     <= {8'd0, cfg_height};
+        size_stripes <= {9'd0, cfg_height};
+      end else if (sizing != 4'd0) begin
+        logic [8:0] mbs_upper;
+        logic [9:0] stripes_upper;
+        mbs_upper     = 9'(size_mbs[15:8]);
+        stripes_upper = 10'(size_stripes[16:8]);
+        if (size_mbs[0])
+          mbs_upper = mbs_upper + 9'(size_width);
+        if (size_stripes[0])
+          stripes_upper = stripes_upper + 10'(size_width) + 10'd4;
+        sizing       <= sizing - 4'd1;
+        size_mbs     <= {mbs_upper, size_mbs[7:1]};
+        size_stripes <= {stripes_upper, size_stripes[7:1]};
+      end
+
+      frame_clear <= sizing == 4'd1;
       if (frame_clear) begin
-        frame_stripes <= 17'(height) * 17'(10'(width) + 10'd4);
-        frame_mbs     <= 16'(width) * 16'(height);
+        frame_mbs     <= size_mbs;
+        frame_stripes <= size_stripes;
       end
     end
   end
@@ -120,14 +150,16 @@ module engine_control (
   // The bound unit can take the next macroblock while it finishes the one
   // before, so starts and completions are counted apart.
   logic [15:0] bound_mb;
-  logic [15:0] bounds_done;
   logic [7:0]  bound_x;
   logic [16:0] bound_stripes_needed;
+  logic [1:0]  bound_in_flight;
+  logic [1:0]  bound_lead;
+  logic [1:0]  bounds_waiting;
   logic        bound_go;
   logic        bound_busy;
 
   logic        search_busy;
-  logic [15:0] search_mb;
+  logic [1:0]  search_count;
   logic [7:0]  search_x;
   logic [7:0]  search_y;
   logic        search_go;
@@ -135,43 +167,51 @@ module engine_control (
 
   assign bound_region  = bound_mb[0];
   assign bound_mb_slot = bound_mb[1:0];
-  assign bound_busy    = bound_mb != bounds_done;
+  assign bound_busy    = bound_in_flight != 2'd0;
 
   // Macroblock m needs its pixels, the last stripe of its window, room in
-  // the bound unit and the bound region of m-2 searched.
+  // the bound unit and the bound region of m-2 searched. The stage distances
+  // are kept as small counters: bound_lead is bound starts less searches
+  // done (at most 2), bounds_waiting is bounds done less searches started.
   assign bound_go = busy
+                 && sizing == 4'd0
                  && !frame_clear
                  && !bound_start
                  && bound_ready
-                 && bound_mb < frame_mbs
-                 && mbs_loaded > bound_mb
+                 && bound_mb != frame_mbs
+                 && mbs_loaded != bound_mb
                  && stripes_filled >= bound_stripes_needed
-                 && search_mb + 16'd1 >= bound_mb;
+                 && bound_lead != 2'd2;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       bound_start          <= 1'b0;
       bound_mb             <= 16'd0;
-      bounds_done          <= 16'd0;
       bound_x              <= 8'd0;
       bound_stripes_needed <= 17'd5;
       bound_base_stripe    <= 4'd0;
+      bound_in_flight      <= 2'd0;
+      bound_lead           <= 2'd0;
+      bounds_waiting       <= 2'd0;
     end else if (frame_clear) begin
       bound_start          <= 1'b0;
       bound_mb             <= 16'd0;
-      bounds_done          <= 16'd0;
       bound_x              <= 8'd0;
       bound_stripes_needed <= 17'd5;
       bound_base_stripe    <= 4'd0;
+      bound_in_flight      <= 2'd0;
+      bound_lead           <= 2'd0;
+      bounds_waiting       <= 2'd0;
     end else begin
-      bound_start <= bound_go;
-      if (bound_done)
-        bounds_done <= bounds_done + 16'd1;
+      bound_start     <= bound_go;
+      bound_in_flight <= bound_in_flight + 2'(bound_start) - 2'(bound_done);
+      bound_lead      <= bound_lead + 2'(bound_start) - 2'(search_done);
+      bounds_waiting  <= bounds_waiting + 2'(bound_done) - 2'(search_start);
 
       // The window moves on by one stripe, or by five to the next row.
       if (bound_start) begin
         bound_mb <= bound_mb + 16'd1;
-        if (bound_x == width - 8'd1) begin
+        if (bound_x == width_last) begin
           bound_x              <= 8'd0;
           bound_stripes_needed <= bound_stripes_needed + 17'd5;
           bound_base_stripe    <= ring_step(bound_base_stripe, 4'd5);
@@ -197,21 +237,22 @@ module engine_control (
   logic signed [9:0] center_x;
   logic signed [9:0] center_y;
 
-  assign search_region = search_mb[0];
-  assign search_slot   = search_mb[1:0];
+  assign search_region = search_count[0];
+  assign search_slot   = search_count;
 
   assign search_go = busy
+                  && sizing == 4'd0
                   && !frame_clear
                   && !search_busy
                   && !search_start
-                  && bounds_done > search_mb
+                  && bounds_waiting != 2'd0
                   && results_pending < 2'd2;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       search_start       <= 1'b0;
       search_busy        <= 1'b0;
-      search_mb          <= 16'd0;
+      search_count       <= 2'd0;
       search_x           <= 8'd0;
       search_y           <= 8'd0;
       search_base_stripe <= 4'd0;
@@ -220,7 +261,7 @@ module engine_control (
     end else if (frame_clear) begin
       search_start       <= 1'b0;
       search_busy        <= 1'b0;
-      search_mb          <= 16'd0;
+      search_count       <= 2'd0;
       search_x           <= 8'd0;
       search_y           <= 8'd0;
       search_base_stripe <= 4'd0;
@@ -238,8 +279,8 @@ module engine_control (
       mb_retired       <= search_done;
       stripes_released <= 4'd0;
       if (search_done) begin
-        search_mb <= search_mb + 16'd1;
-        if (search_x == width - 8'd1) begin
+        search_count <= search_count + 2'd1;
+        if (search_x == width_last) begin
           search_x           <= 8'd0;
           search_y           <= search_y + 8'd1;
           search_base_stripe <= ring_step(search_base_stripe, 4'd5);
@@ -300,9 +341,18 @@ module engine_control (
   // Frame progress
   // --------------------------------------------------------------------------
 
-  logic [15:0] mb_done_next;
+  // The frame ends with the transfer of the last waiting result after the
+  // last search.
+  logic last_searched;
 
-  assign mb_done_next = mb_done + 16'(result_transfer);
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n)
+      last_searched <= 1'b0;
+    else if (frame_clear)
+      last_searched <= 1'b0;
+    else if (search_done && search_x == width_last && search_y == height_last)
+      last_searched <= 1'b1;
+  end
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -312,8 +362,8 @@ module engine_control (
       busy    <= 1'b1;
       mb_done <= 16'd0;
     end else begin
-      mb_done <= mb_done_next;
-      if (busy && !frame_clear && result_transfer && mb_done_next == frame_mbs)
+      mb_done <= mb_done + 16'(result_transfer);
+      if (busy && last_searched && result_transfer && results_pending == 2'd1)
         busy <= 1'b0;
     end
   end
@@ -322,25 +372,41 @@ module engine_control (
   // Throughput counters
   // --------------------------------------------------------------------------
 
-  function automatic logic [31:0] saturating_step(input logic [31:0] count, input logic step);
-    saturating_step = (step && count != 32'hffff_ffff) ? count + 32'd1 : count;
-  endfunction
+  // Each counter steps in four bytes. A flag per byte, kept one cycle ahead,
+  // says the byte is all ones, so the carries are a short AND chain rather
+  // than a 32-bit ripple, and the count stops at all ones.
+  logic [2:0]       count_step;
+  logic [2:0][31:0] count_value;
+  logic [2:0][3:0]  count_full;
+
+  assign count_step = {pass_start, search_busy, bound_busy || bound_start};
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      bound_cycles  <= 32'd0;
-      search_cycles <= 32'd0;
-      pass_count    <= 32'd0;
+      count_value <= '0;
+      count_full  <= '0;
     end else if (start_accept) begin
-      bound_cycles  <= 32'd0;
-      search_cycles <= 32'd0;
-      pass_count    <= 32'd0;
+      count_value <= '0;
+      count_full  <= '0;
     end else begin
-      bound_cycles  <= saturating_step(bound_cycles, bound_busy || bound_start);
-      search_cycles <= saturating_step(search_cycles, search_busy);
-      pass_count    <= saturating_step(pass_count, pass_start);
+      for (int c = 0; c < 3; c++) begin
+        logic [3:0] carry;
+        carry[0] = count_step[c] && count_full[c] != 4'hf;
+        for (int b = 1; b < 4; b++)
+          carry[b] = carry[b-1] && count_full[c][b-1];
+        for (int b = 0; b < 4; b++) begin
+          if (carry[b]) begin
+            count_value[c][8*b +: 8] <= count_value[c][8*b +: 8] + 8'd1;
+            count_full[c][b]         <= count_value[c][8*b +: 8] == 8'hfe;
+          end
+        end
+      end
     end
   end
+
+  assign bound_cycles  = count_value[0];
+  assign search_cycles = count_value[1];
+  assign pass_count    = count_value[2];
 
   // --------------------------------------------------------------------------
   // Invariants
@@ -355,6 +421,6 @@ module engine_control (
   a_result_room : assert property (@(posedge clk)
     !search_done || results_pending < 2'd2);
   a_bound_lead : assert property (@(posedge clk)
-    !busy || bound_mb <= search_mb + 16'd2);
+    bound_lead != 2'd3 && bound_in_flight != 2'd3);
 
 endmodule
