@@ -37,10 +37,13 @@ module result_output (
     end
   end
 
+  // The spare register takes every new result. Whenever that overwrites
+  // it, its old word is moving to the output in the same cycle or it holds
+  // nothing, so res_ready reaches only the output register's enable.
   always_ff @(posedge clk) begin
     if (load_output)
       res_data <= spare_valid ? spare_data : result_data;
-    if (result_valid && (spare_valid || !load_output))
+    if (result_valid)
       spare_data <= result_data;
   end
 
