@@ -14,10 +14,10 @@ foreach sram [list $sram_large $sram_small] {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells and macros over the grid's top layer only; wires and Metal1 rails
-# would hide the placement at this scale.
+# Cells and macros alone: wires and supply stripes would hide the placement
+# at this scale.
 set options {}
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal2} {
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
     lappend options -display_option [list Layers/$layer false]
 }
 lappend options -display_option {Nets/Power false}

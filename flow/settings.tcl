@@ -25,9 +25,10 @@ set supply_top_layer  TopMetal1
 # ----------------------------------------------------------------------------
 # Floorplan: outline
 # ----------------------------------------------------------------------------
-# Cells and macros fill the target share of the core at the start, with the
-# scan flops already swapped in. The cell area is the synthesized netlist's.
-set cell_area_um2     2000000.0
+# Cells and macros fill the target share of the core at the start. The cell
+# area is the first synthesis's (2,037,625 um2) with every flop swapped for
+# its scan twin (23,758 flops, 14.5 um2 more each).
+set cell_area_um2     2383100.0
 set target_util       0.62
 set util_tolerance    0.02
 set aspect_ratio      1.3
