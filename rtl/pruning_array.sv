@@ -357,9 +357,11 @@ module pruning_array #(
     end
   end
 
+  // The last lane minimum reaches the held best on the same edge that raises
+  // search_done.
   assign drained = read_rank[7] && !prune_read_valid && !fetch_valid_1 && !fetch_valid_2
                 && !mask_valid && !packed_valid && queue_count == 3'd0
-                && passes_out == 3'd0 && !lane_min_valid && !minimum_valid;
+                && passes_out == 3'd0 && !lane_min_valid;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
