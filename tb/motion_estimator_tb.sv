@@ -1,0 +1,1222 @@
+// ----------------------------------------------------------------------------
+// motion_estimator_tb.sv  Self-checking testbench of the motion estimator
+// ----------------------------------------------------------------------------
+`timescale 1ns/1ps
+
+module motion_estimator_tb;
+
+  // --------------------------------------------------------------------------
+  // Register map and case limits
+  // --------------------------------------------------------------------------
+  localparam logic [7:0] RegCtrl         = 8'h00;
+  localparam logic [7:0] RegFrameSize    = 8'h04;
+  localparam logic [7:0] RegCenter       = 8'h08;
+  localparam logic [7:0] RegStatus       = 8'h0C;
+  localparam logic [7:0] RegId           = 8'h10;
+  localparam logic [7:0] RegBoundCycles  = 8'h14;
+  localparam logic [7:0] RegSearchCycles = 8'h18;
+  localparam logic [7:0] RegPasses       = 8'h1C;
+
+  localparam logic [1:0] RespOkay   = 2'd0;
+  localparam logic [1:0] RespSlverr = 2'd2;
+
+  localparam int MaxRows         = 256;
+  localparam int MaxMacroblocks  = 1024;
+  localparam int MaxCurrentBeats = MaxMacroblocks * 32;
+  localparam int MaxFillBeats    = 65536;
+
+  // Orders of the address and data channels of a write
+  localparam int Together     = 0;
+  localparam int AddressFirst = 1;
+  localparam int DataFirst    = 2;
+
+  // --------------------------------------------------------------------------
+  // Design under test
+  // --------------------------------------------------------------------------
+  logic        core_clk = 1'b0;
+  logic        cfg_clk = 1'b0;
+  logic        core_rst_n = 1'b0;
+  logic        cfg_rst_n = 1'b0;
+  logic        fill_valid = 1'b0;
+  logic        fill_ready;
+  logic [63:0] fill_data = '0;
+  logic        cur_valid = 1'b0;
+  logic        cur_ready;
+  logic [63:0] cur_data = '0;
+  logic        res_valid;
+  logic        res_ready = 1'b0;
+  logic [63:0] res_data;
+  logic        axi_awvalid = 1'b0;
+  logic        axi_awready;
+  logic [7:0]  axi_awaddr = '0;
+  logic        axi_wvalid = 1'b0;
+  logic        axi_wready;
+  logic [31:0] axi_wdata = '0;
+  logic [3:0]  axi_wstrb = '0;
+  logic        axi_bvalid;
+  logic        axi_bready = 1'b0;
+  logic [1:0]  axi_bresp;
+  logic        axi_arvalid = 1'b0;
+  logic        axi_arready;
+  logic [7:0]  axi_araddr = '0;
+  logic        axi_rvalid;
+  logic        axi_rready = 1'b0;
+  logic [31:0] axi_rdata;
+  logic [1:0]  axi_rresp;
+  logic [15:0] scan_out;
+
+  motion_estimator dut (
+    .core_clk    (core_clk),
+    .cfg_clk     (cfg_clk),
+    .core_rst_n  (core_rst_n),
+    .cfg_rst_n   (cfg_rst_n),
+    .fill_valid  (fill_valid),
+    .fill_ready  (fill_ready),
+    .fill_data   (fill_data),
+    .cur_valid   (cur_valid),
+    .cur_ready   (cur_ready),
+    .cur_data    (cur_data),
+    .res_valid   (res_valid),
+    .res_ready   (res_ready),
+    .res_data    (res_data),
+    .axi_awvalid (axi_awvalid),
+    .axi_awready (axi_awready),
+    .axi_awaddr  (axi_awaddr),
+    .axi_wvalid  (axi_wvalid),
+    .axi_wready  (axi_wready),
+    .axi_wdata   (axi_wdata),
+    .axi_wstrb   (axi_wstrb),
+    .axi_bvalid  (axi_bvalid),
+    .axi_bready  (axi_bready),
+    .axi_bresp   (axi_bresp),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_araddr  (axi_araddr),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .axi_rdata   (axi_rdata),
+    .axi_rresp   (axi_rresp),
+    .scan_en     (1'b0),
+    .scan_mode   (1'b0),
+    .scan_in     (16'd0),
+    .scan_out    (scan_out)
+  );
+
+  // --------------------------------------------------------------------------
+  // Failure reporting
+  // --------------------------------------------------------------------------
+  longint core_cycle = 0;
+  longint cfg_cycle = 0;
+  string  test_name = "workload";
+
+  task automatic fail(input string message);
+    $display("BENCH FAIL %s: %s (core cycle %0d, cfg cycle %0d, %0t)", test_name, message,
+             core_cycle, cfg_cycle, $realtime);
+    $error("%s", message);
+    $finish;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Clocks
+  // --------------------------------------------------------------------------
+  // Both clocks are toggled by one process so that every cfg_clk edge lands
+  // in the same time step as a core_clk rising edge.
+  real period_ns = 6.45;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      core_clk = 1'b1;
+      cfg_clk = 1'b1;
+      #(period_ns / 2.0);
+      core_clk = 1'b0;
+      #(period_ns / 2.0);
+      core_clk = 1'b1;
+      cfg_clk = 1'b0;
+      #(period_ns / 2.0);
+      core_clk = 1'b0;
+      #(period_ns / 2.0);
+    end
+  end
+
+  always @(posedge core_clk)
+    core_cycle <= core_cycle + 1;
+
+  always @(posedge cfg_clk)
+    cfg_cycle <= cfg_cycle + 1;
+
+  // --------------------------------------------------------------------------
+  // Pseudo-random numbers
+  // --------------------------------------------------------------------------
+  // Each source draws from its own xorshift state, so a seed gives the same
+  // stimulus in every simulator and in gate-level runs.
+  int unsigned seed = 1;
+
+  function automatic int unsigned scramble(input int unsigned state);
+    int unsigned next;
+    next = (state == 0) ? 32'h9E3779B9 : state;
+    next ^= next << 13;
+    next ^= next >> 17;
+    next ^= next << 5;
+    return next;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Reset tracking
+  // --------------------------------------------------------------------------
+  // Copies of the two-flop reset synchronizers: a domain counts as in reset
+  // at an edge when its synchronized reset was asserted through the cycle
+  // before it, and nothing is judged before that has happened once.
+  logic [1:0] core_sync = 2'b11;
+  logic [1:0] cfg_sync = 2'b11;
+  bit         core_acted = 1'b0;
+  bit         cfg_acted = 1'b0;
+  wire        core_in_reset = !core_sync[1];
+  wire        cfg_in_reset = !cfg_sync[1];
+
+  always @(posedge core_clk) begin
+    core_sync <= {core_sync[0], core_rst_n};
+    if (core_in_reset)
+      core_acted <= 1'b1;
+  end
+
+  always @(posedge cfg_clk) begin
+    cfg_sync <= {cfg_sync[0], cfg_rst_n};
+    if (cfg_in_reset)
+      cfg_acted <= 1'b1;
+  end
+
+  // --------------------------------------------------------------------------
+  // Test case
+  // --------------------------------------------------------------------------
+  logic [31:0] case_config [MaxRows + 1];
+  logic [63:0] case_current [MaxCurrentBeats];
+  logic [63:0] case_fill [MaxFillBeats];
+  logic [63:0] case_result [MaxMacroblocks];
+  string       case_name = "";
+  string       case_root = "tests/cases";
+  int          width_mb = 0;
+  int          height_mb = 0;
+  int          macroblocks = 0;
+  int          current_total = 0;
+  int          fill_total = 0;
+
+  task automatic require_file(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      fail($sformatf("cannot read %s", path));
+    $fclose(handle);
+  endtask
+
+  task automatic load_case(input string name);
+    string folder;
+    folder = {case_root, "/", name};
+    case_name = name;
+    require_file({folder, "/config.hex"});
+    require_file({folder, "/cur.hex"});
+    require_file({folder, "/fill.hex"});
+    require_file({folder, "/result.hex"});
+    $readmemh({folder, "/config.hex"}, case_config);
+    width_mb = int'(case_config[0][7:0]);
+    height_mb = int'(case_config[0][23:16]);
+    macroblocks = width_mb * height_mb;
+    current_total = macroblocks * 32;
+    fill_total = height_mb * (width_mb + 4) * 94;
+    if (macroblocks == 0 || macroblocks > MaxMacroblocks || fill_total > MaxFillBeats)
+      fail($sformatf("case %s has an unusable size %0d x %0d", name, width_mb, height_mb));
+    $readmemh({folder, "/cur.hex"}, case_current, 0, current_total - 1);
+    $readmemh({folder, "/fill.hex"}, case_fill, 0, fill_total - 1);
+    $readmemh({folder, "/result.hex"}, case_result, 0, macroblocks - 1);
+    if ($isunknown(case_current[current_total - 1]) || $isunknown(case_fill[fill_total - 1]) ||
+        $isunknown(case_result[macroblocks - 1]))
+      fail($sformatf("case %s is shorter than its frame size", name));
+    $display("case %s: %0d x %0d macroblocks, %0d fill beats, %0d current beats", name, width_mb,
+             height_mb, fill_total, current_total);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Traffic settings
+  // --------------------------------------------------------------------------
+  int fill_idle_percent = 0;
+  int current_idle_percent = 0;
+  int result_stall_percent = 0;
+  int axi_stall_percent = 0;
+
+  // --------------------------------------------------------------------------
+  // Frame bookkeeping
+  // --------------------------------------------------------------------------
+  // starts_requested counts frame starts that the register port accepted
+  // and that must take effect. It is bumped one cfg cycle after the write is
+  // accepted, which is before the core can raise a ready for the new frame.
+  int     starts_requested = 0;
+  int     starts_handled = 0;
+  int     starts_since_reset = 0;
+  bit     frame_active = 1'b0;
+  int     frame_number = 0;
+  int     fill_taken = 0;
+  int     current_taken = 0;
+  int     results_seen = 0;
+  int     rows_begun = 0;
+  longint first_result_cycle = 0;
+  longint last_result_cycle = 0;
+  longint last_progress_cycle = 0;
+
+  // --------------------------------------------------------------------------
+  // Core port monitor and result check
+  // --------------------------------------------------------------------------
+  logic        result_held = 1'b0;
+  logic [63:0] result_held_data = '0;
+
+  function automatic string describe_result(input logic [63:0] word);
+    return $sformatf("vector (%0d, %0d) SAD %0d mb (%0d, %0d) frame %0d",
+                     $signed(word[27:16]), $signed(word[39:28]), word[15:0], word[47:40],
+                     word[55:48], word[63:56]);
+  endfunction
+
+  always @(posedge core_clk) begin
+    bit open_fill;
+    bit open_current;
+    logic [63:0] expected;
+
+    // Accepted frame start
+    if (starts_requested != starts_handled && !core_in_reset) begin
+      starts_handled <= starts_requested;
+      frame_active = 1'b1;
+      frame_number = starts_since_reset % 256;
+      starts_since_reset = starts_since_reset + 1;
+      fill_taken = 0;
+      current_taken = 0;
+      results_seen = 0;
+      rows_begun = 0;
+      last_progress_cycle = core_cycle;
+    end
+
+    // Core reset
+    if (core_in_reset) begin
+      starts_handled <= starts_requested;
+      frame_active = 1'b0;
+      starts_since_reset = 0;
+      if (fill_ready || cur_ready || res_valid)
+        fail($sformatf("core port active in core reset: fill_ready %b cur_ready %b res_valid %b",
+                       fill_ready, cur_ready, res_valid));
+    end
+
+    if (core_acted || core_in_reset) begin
+      if ($isunknown({fill_ready, cur_ready, res_valid, scan_out}))
+        fail($sformatf("unknown core output: fill_ready %b cur_ready %b res_valid %b scan_out %h",
+                       fill_ready, cur_ready, res_valid, scan_out));
+      if (res_valid && $isunknown(res_data))
+        fail($sformatf("unknown res_data %h while res_valid", res_data));
+
+      // Stream ports open only inside a frame
+      open_fill = frame_active && fill_taken < fill_total;
+      open_current = frame_active && current_taken < current_total;
+      if (fill_ready && !open_fill)
+        fail($sformatf("fill_ready high with no fill beat due (frame active %0d, %0d of %0d beats taken)",
+                       frame_active, fill_taken, fill_total));
+      if (cur_ready && !open_current)
+        fail($sformatf("cur_ready high with no current beat due (frame active %0d, %0d of %0d beats taken)",
+                       frame_active, current_taken, current_total));
+      if (fill_valid && fill_ready)
+        fill_taken = fill_taken + 1;
+      if (cur_valid && cur_ready)
+        current_taken = current_taken + 1;
+
+      // Result hold until accepted
+      if (result_held && !core_in_reset && core_rst_n) begin
+        if (!res_valid)
+          fail("res_valid fell before res_ready");
+        else if (res_data !== result_held_data)
+          fail($sformatf("res_data changed before res_ready: %h then %h", result_held_data, res_data));
+      end
+
+      // Result against the model
+      if (res_valid && (!frame_active || results_seen >= macroblocks))
+        fail($sformatf("res_valid with no result due: %s", describe_result(res_data)));
+      if (res_valid && res_ready) begin
+        expected = case_result[results_seen];
+        expected[63:56] = 8'(frame_number);
+        if (res_data !== expected)
+          fail($sformatf("result %0d mismatch: expected %s, seen %s", results_seen,
+                         describe_result(expected), describe_result(res_data)));
+        if (results_seen == 0)
+          first_result_cycle = core_cycle;
+        last_result_cycle = core_cycle;
+        last_progress_cycle = core_cycle;
+        if (results_seen % width_mb == 0)
+          rows_begun = results_seen / width_mb + 1;
+        results_seen = results_seen + 1;
+      end
+    end
+
+    result_held <= res_valid && !res_ready && !core_in_reset;
+    result_held_data <= res_data;
+  end
+
+  // --------------------------------------------------------------------------
+  // Register port monitor
+  // --------------------------------------------------------------------------
+  bit          aw_fire = 1'b0;
+  bit          w_fire = 1'b0;
+  bit          b_fire = 1'b0;
+  bit          ar_fire = 1'b0;
+  bit          r_fire = 1'b0;
+  logic [1:0]  b_fire_resp = '0;
+  logic [1:0]  r_fire_resp = '0;
+  logic [31:0] r_fire_data = '0;
+  bit          aw_waiting = 1'b0;
+  bit          w_waiting = 1'b0;
+  int          b_owed = 0;
+  int          r_owed = 0;
+  bit          b_due = 1'b0;
+  bit          r_due = 1'b0;
+  bit          b_held = 1'b0;
+  bit          r_held = 1'b0;
+  logic [1:0]  b_held_resp = '0;
+  logic [1:0]  r_held_resp = '0;
+  logic [31:0] r_held_data = '0;
+  int          writes_accepted = 0;
+  int          reads_accepted = 0;
+
+  always @(posedge cfg_clk) begin
+    bit aw_now;
+    bit w_now;
+    bit write_done;
+    bit read_done;
+
+    aw_now = axi_awvalid && axi_awready;
+    w_now = axi_wvalid && axi_wready;
+    aw_fire <= aw_now;
+    w_fire <= w_now;
+    b_fire <= axi_bvalid && axi_bready;
+    b_fire_resp <= axi_bresp;
+    ar_fire <= axi_arvalid && axi_arready;
+    r_fire <= axi_rvalid && axi_rready;
+    r_fire_resp <= axi_rresp;
+    r_fire_data <= axi_rdata;
+
+    if (cfg_in_reset) begin
+      if (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid)
+        fail($sformatf("register port active in cfg reset: awready %b wready %b arready %b bvalid %b rvalid %b",
+                       axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid));
+      aw_waiting = 1'b0;
+      w_waiting = 1'b0;
+      b_owed = 0;
+      r_owed = 0;
+      b_due = 1'b0;
+      r_due = 1'b0;
+    end
+
+    if (cfg_acted || cfg_in_reset) begin
+      if ($isunknown({axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid}))
+        fail($sformatf("unknown register port output: awready %b wready %b arready %b bvalid %b rvalid %b",
+                       axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid));
+      if (axi_bvalid && $isunknown(axi_bresp))
+        fail("unknown bresp while bvalid");
+      if (axi_rvalid && $isunknown({axi_rresp, axi_rdata}))
+        fail($sformatf("unknown rdata %h or rresp %b while rvalid", axi_rdata, axi_rresp));
+
+      // Responses held until taken
+      if (b_held && !cfg_in_reset && cfg_rst_n && (!axi_bvalid || axi_bresp !== b_held_resp))
+        fail($sformatf("write response dropped or changed before bready: bvalid %b bresp %b, was %b",
+                       axi_bvalid, axi_bresp, b_held_resp));
+      if (r_held && !cfg_in_reset && cfg_rst_n &&
+          (!axi_rvalid || axi_rresp !== r_held_resp || axi_rdata !== r_held_data))
+        fail($sformatf("read response dropped or changed before rready: rvalid %b rdata %h rresp %b, was %h %b",
+                       axi_rvalid, axi_rdata, axi_rresp, r_held_data, r_held_resp));
+
+      // One response for each access, in the cycle after its acceptance
+      if (b_due && !axi_bvalid)
+        fail("no write response in the cycle after the write was accepted");
+      if (r_due && !axi_rvalid)
+        fail("no read response in the cycle after the read was accepted");
+      if (axi_bvalid && b_owed == 0)
+        fail("write response with no write accepted");
+      if (axi_rvalid && r_owed == 0)
+        fail("read response with no read accepted");
+      if (axi_bvalid && axi_bready)
+        b_owed = b_owed - 1;
+      if (axi_rvalid && axi_rready)
+        r_owed = r_owed - 1;
+
+      write_done = 1'b0;
+      if (aw_now && aw_waiting)
+        fail("second write address accepted before its data");
+      if (w_now && w_waiting)
+        fail("second write data accepted before its address");
+      if (aw_now && (w_now || w_waiting)) begin
+        write_done = 1'b1;
+        w_waiting = 1'b0;
+      end else if (w_now && aw_waiting) begin
+        write_done = 1'b1;
+        aw_waiting = 1'b0;
+      end else begin
+        aw_waiting = aw_waiting || aw_now;
+        w_waiting = w_waiting || w_now;
+      end
+      read_done = axi_arvalid && axi_arready;
+      if (write_done) begin
+        b_owed = b_owed + 1;
+        writes_accepted = writes_accepted + 1;
+      end
+      if (read_done) begin
+        r_owed = r_owed + 1;
+        reads_accepted = reads_accepted + 1;
+      end
+      if (b_owed > 1)
+        fail("write accepted while its previous response was still waiting");
+      if (r_owed > 1)
+        fail("read accepted while its previous response was still waiting");
+      b_due = write_done;
+      r_due = read_done;
+    end
+
+    b_held <= axi_bvalid && !axi_bready && !cfg_in_reset;
+    b_held_resp <= axi_bresp;
+    r_held <= axi_rvalid && !axi_rready && !cfg_in_reset;
+    r_held_resp <= axi_rresp;
+    r_held_data <= axi_rdata;
+  end
+
+  // --------------------------------------------------------------------------
+  // Stream sources and result sink
+  // --------------------------------------------------------------------------
+  // A source holds valid and data until the beat is taken, then may rest for
+  // a few cycles. Past the frame's last beat it offers the first beat again,
+  // as a source already holding the next frame would, and that beat must not
+  // be taken before the next frame start.
+  int          source_epoch = 0;
+  int          fill_epoch = 0;
+  int          current_epoch = 0;
+  bit          sources_on = 1'b0;
+  int          fill_index = 0;
+  int          current_index = 0;
+  int          fill_rest = 0;
+  int          current_rest = 0;
+  int unsigned fill_random = 1;
+  int unsigned current_random = 2;
+  int unsigned result_random = 3;
+  int unsigned axi_random = 4;
+  bit          fill_fire = 1'b0;
+  bit          current_fire = 1'b0;
+
+  always @(posedge core_clk) begin
+    fill_fire <= fill_valid && fill_ready;
+    current_fire <= cur_valid && cur_ready;
+  end
+
+  always @(negedge core_clk) begin
+    bit restart;
+    if (fill_fire)
+      fill_index = fill_index + 1;
+    restart = fill_epoch != source_epoch;
+    if (restart) begin
+      fill_epoch = source_epoch;
+      fill_index = 0;
+      fill_rest = 0;
+    end
+    if (fill_valid && !fill_fire && !restart) begin
+      fill_valid = 1'b1;
+    end else if (!sources_on) begin
+      fill_valid = 1'b0;
+    end else if (fill_rest > 0) begin
+      fill_rest = fill_rest - 1;
+      fill_valid = 1'b0;
+    end else begin
+      fill_valid = 1'b1;
+      fill_data = case_fill[(fill_index < fill_total) ? fill_index : 0];
+      fill_random = scramble(fill_random);
+      if (fill_random % 100 < fill_idle_percent)
+        fill_rest = 1 + int'((fill_random >> 8) % 6);
+    end
+  end
+
+  always @(negedge core_clk) begin
+    bit restart;
+    if (current_fire)
+      current_index = current_index + 1;
+    restart = current_epoch != source_epoch;
+    if (restart) begin
+      current_epoch = source_epoch;
+      current_index = 0;
+      current_rest = 0;
+    end
+    if (cur_valid && !current_fire && !restart) begin
+      cur_valid = 1'b1;
+    end else if (!sources_on) begin
+      cur_valid = 1'b0;
+    end else if (current_rest > 0) begin
+      current_rest = current_rest - 1;
+      cur_valid = 1'b0;
+    end else begin
+      cur_valid = 1'b1;
+      cur_data = case_current[(current_index < current_total) ? current_index : 0];
+      current_random = scramble(current_random);
+      if (current_random % 100 < current_idle_percent)
+        current_rest = 1 + int'((current_random >> 8) % 6);
+    end
+  end
+
+  always @(negedge core_clk) begin
+    result_random = scramble(result_random);
+    res_ready = (result_random % 100) >= result_stall_percent;
+  end
+
+  always @(negedge cfg_clk) begin
+    axi_random = scramble(axi_random);
+    axi_bready = (axi_random % 100) >= axi_stall_percent;
+    axi_rready = ((axi_random >> 8) % 100) >= axi_stall_percent;
+  end
+
+  task automatic restart_sources();
+    source_epoch = source_epoch + 1;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Register port master
+  // --------------------------------------------------------------------------
+  int unsigned master_random = 5;
+
+  function automatic int master_delay();
+    master_random = scramble(master_random);
+    if (master_random % 100 >= axi_stall_percent)
+      return 0;
+    return 1 + int'((master_random >> 8) % 4);
+  endfunction
+
+  task automatic axi_write_full(input logic [7:0] address, input logic [31:0] data,
+                                input logic [3:0] strobe, input int order,
+                                input bit starts_frame, output logic [1:0] response,
+                                output longint accepted_cycle);
+    int address_wait;
+    int data_wait;
+    bit address_done;
+    bit data_done;
+
+    address_wait = master_delay() + ((order == DataFirst) ? 2 : 0);
+    data_wait = master_delay() + ((order == AddressFirst) ? 2 : 0);
+    if (order == Together) begin
+      address_wait = 0;
+      data_wait = 0;
+    end
+    address_done = 1'b0;
+    data_done = 1'b0;
+    @(negedge cfg_clk);
+    while (!(address_done && data_done)) begin
+      if (!address_done && address_wait == 0) begin
+        axi_awvalid = 1'b1;
+        axi_awaddr = address;
+      end
+      if (!data_done && data_wait == 0) begin
+        axi_wvalid = 1'b1;
+        axi_wdata = data;
+        axi_wstrb = strobe;
+      end
+      if (address_wait > 0)
+        address_wait = address_wait - 1;
+      if (data_wait > 0)
+        data_wait = data_wait - 1;
+      @(negedge cfg_clk);
+      if (aw_fire && axi_awvalid) begin
+        address_done = 1'b1;
+        axi_awvalid = 1'b0;
+      end
+      if (w_fire && axi_wvalid) begin
+        data_done = 1'b1;
+        axi_wvalid = 1'b0;
+      end
+    end
+    accepted_cycle = cfg_cycle;
+    if (starts_frame)
+      starts_requested <= starts_requested + 1;
+    while (!b_fire)
+      @(negedge cfg_clk);
+    response = b_fire_resp;
+    @(negedge cfg_clk);
+  endtask
+
+  task automatic axi_read_full(input logic [7:0] address, output logic [31:0] data,
+                               output logic [1:0] response, output longint accepted_cycle);
+    int address_wait;
+    address_wait = master_delay();
+    @(negedge cfg_clk);
+    while (address_wait > 0) begin
+      address_wait = address_wait - 1;
+      @(negedge cfg_clk);
+    end
+    axi_arvalid = 1'b1;
+    axi_araddr = address;
+    do
+      @(negedge cfg_clk);
+    while (!ar_fire);
+    axi_arvalid = 1'b0;
+    accepted_cycle = cfg_cycle;
+    while (!r_fire)
+      @(negedge cfg_clk);
+    data = r_fire_data;
+    response = r_fire_resp;
+    @(negedge cfg_clk);
+  endtask
+
+  task automatic axi_write(input logic [7:0] address, input logic [31:0] data);
+    logic [1:0] response;
+    longint     accepted;
+    axi_write_full(address, data, 4'hF, Together, 1'b0, response, accepted);
+    if (response !== RespOkay)
+      fail($sformatf("write of %h to %h answered %b", data, address, response));
+  endtask
+
+  task automatic axi_read(input logic [7:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    longint     accepted;
+    axi_read_full(address, data, response, accepted);
+    if (response !== RespOkay)
+      fail($sformatf("read of %h answered %b", address, response));
+  endtask
+
+  task automatic expect_register(input logic [7:0] address, input logic [31:0] expected,
+                                 input string what);
+    logic [31:0] data;
+    axi_read(address, data);
+    if (data !== expected)
+      fail($sformatf("%s: register %h reads %h, expected %h", what, address, data, expected));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Frame control
+  // --------------------------------------------------------------------------
+  task automatic wait_core_cycles(input int count);
+    repeat (count)
+      @(negedge core_clk);
+  endtask
+
+  task automatic start_frame();
+    logic [1:0] response;
+    longint     accepted;
+    axi_write(RegFrameSize, case_config[0]);
+    axi_write(RegCenter, case_config[1]);
+    axi_write(RegCtrl, 32'h1);
+    axi_write_full(RegCtrl, 32'h3, 4'hF, Together, 1'b1, response, accepted);
+    if (response !== RespOkay)
+      fail($sformatf("frame start answered %b", response));
+  endtask
+
+  // The search center of a row is taken when its first macroblock's search
+  // starts, so the next row's center is written once the first result of
+  // the current row is out.
+  task automatic write_centers(input int first_row);
+    int frame;
+    frame = starts_requested;
+    for (int row = first_row; row < height_mb; row++) begin
+      while (rows_begun < row) begin
+        @(negedge cfg_clk);
+        if (starts_requested != frame)
+          return;
+      end
+      axi_write(RegCenter, case_config[row + 1]);
+    end
+  endtask
+
+  longint progress_limit = 60000;
+
+  task automatic wait_results();
+    while (results_seen < macroblocks) begin
+      @(negedge core_clk);
+      if (core_cycle - last_progress_cycle > progress_limit)
+        fail($sformatf("watchdog: no result for %0d core cycles, %0d of %0d results, %0d of %0d fill beats, %0d of %0d current beats taken",
+                       progress_limit, results_seen, macroblocks, fill_taken, fill_total,
+                       current_taken, current_total));
+    end
+  endtask
+
+  task automatic finish_frame();
+    wait_results();
+    wait_core_cycles(64);
+    if (results_seen != macroblocks)
+      fail($sformatf("%0d results, expected %0d", results_seen, macroblocks));
+    expect_register(RegStatus, 32'(macroblocks) << 16, "status after the frame");
+  endtask
+
+  task automatic run_frame();
+    start_frame();
+    fork
+      write_centers(1);
+    join_none
+    finish_frame();
+    $display("frame %0d of case %s: %0d results match", frame_number, case_name, results_seen);
+  endtask
+
+  function automatic longint rounded_up(input longint numerator, input longint denominator);
+    return (numerator + denominator - 1) / denominator;
+  endfunction
+
+  int sad_lanes = 0;
+
+  task automatic read_lanes();
+    logic [31:0] id;
+    axi_read(RegId, id);
+    if (id[31:16] !== 16'h4D45 || id[15:8] !== 8'h00 || id[7:0] < 6 || id[7:0] > 16)
+      fail($sformatf("ID reads %h", id));
+    sad_lanes = int'(id[7:0]);
+  endtask
+
+  // Counters after a frame, read over the register port
+  task automatic report_counters(input bit throughput);
+    logic [31:0] bound_cycles;
+    logic [31:0] search_cycles;
+    logic [31:0] passes;
+    longint      minimum_passes;
+
+    axi_read(RegBoundCycles, bound_cycles);
+    axi_read(RegSearchCycles, search_cycles);
+    axi_read(RegPasses, passes);
+    read_lanes();
+    minimum_passes = longint'(macroblocks) * rounded_up(16, sad_lanes);
+    if (passes < minimum_passes)
+      fail($sformatf("PASSES %0d below %0d, the first strip of each macroblock alone", passes, minimum_passes));
+    if (search_cycles < 128 * macroblocks || search_cycles < 16 * passes)
+      fail($sformatf("SEARCH_CYCLES %0d below 128 per macroblock or 16 per pass (%0d passes)",
+                     search_cycles, passes));
+    if (bound_cycles < 512 * macroblocks)
+      fail($sformatf("BOUND_CYCLES %0d below 512 per macroblock", bound_cycles));
+    if (throughput) begin
+      if (macroblocks < 2)
+        fail("throughput needs two results");
+      $display("FIGURE cycles_per_mb %0d",
+               rounded_up(last_result_cycle - first_result_cycle, macroblocks - 1));
+    end
+    $display("FIGURE bound_cycles_per_mb %0d", rounded_up(bound_cycles, macroblocks));
+    $display("FIGURE search_cycles_per_mb %0d", rounded_up(search_cycles, macroblocks));
+    $display("FIGURE passes %0d", passes);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Resets
+  // --------------------------------------------------------------------------
+  task automatic power_on_reset();
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    repeat (8)
+      @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    repeat (4)
+      @(negedge cfg_clk);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Tests
+  // --------------------------------------------------------------------------
+  task automatic test_plain(input bit throughput, input bit counters);
+    sources_on = 1'b1;
+    restart_sources();
+    run_frame();
+    if (counters)
+      report_counters(throughput);
+  endtask
+
+  task automatic test_random();
+    fill_idle_percent = 10;
+    current_idle_percent = 10;
+    result_stall_percent = 20;
+    sources_on = 1'b1;
+    restart_sources();
+    run_frame();
+  endtask
+
+  // A frame run twice: the second carries frame number 1
+  task automatic test_ties();
+    sources_on = 1'b1;
+    restart_sources();
+    run_frame();
+    wait_core_cycles(16);
+    restart_sources();
+    run_frame();
+    if (frame_number != 1)
+      fail("second frame did not carry frame number 1");
+  endtask
+
+  // Register traffic competes with the frame while every port rests at random
+  task automatic test_backpressure();
+    logic [31:0] status;
+    fill_idle_percent = 30;
+    current_idle_percent = 30;
+    result_stall_percent = 50;
+    axi_stall_percent = 40;
+    sources_on = 1'b1;
+    restart_sources();
+    start_frame();
+    fork
+      write_centers(1);
+    join_none
+    while (results_seen < macroblocks) begin
+      int         seen;
+      logic [1:0] response;
+      longint     accepted;
+      seen = results_seen;
+      axi_read(RegStatus, status);
+      if (status[0] !== 1'b1 && results_seen < macroblocks)
+        fail($sformatf("STATUS %h not busy with %0d of %0d results out", status, results_seen, macroblocks));
+      if (status[2:1] !== 2'b00 || status[15:3] !== '0 || int'(status[31:16]) < seen - 1 ||
+          int'(status[31:16]) > results_seen)
+        fail($sformatf("STATUS %h with %0d to %0d results out", status, seen, results_seen));
+      axi_write_full(RegFrameSize, case_config[0], 4'hF, int'(master_random % 3), 1'b0, response,
+                     accepted);
+      if (response !== RespOkay)
+        fail("write during the frame not answered OKAY");
+      if (core_cycle - last_progress_cycle > progress_limit)
+        fail("watchdog: no result during register traffic");
+    end
+    finish_frame();
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] data;
+    int          taken_before;
+
+    // A complete frame 0, then frame 1 cut by the reset
+    sources_on = 1'b1;
+    restart_sources();
+    run_frame();
+    wait_core_cycles(8);
+    restart_sources();
+    start_frame();
+    fork
+      write_centers(1);
+    join_none
+    while (results_seen < 1)
+      @(negedge core_clk);
+    seed = scramble(seed);
+    wait_core_cycles(1 + int'(seed % 600));
+    taken_before = current_taken;
+    $display("core reset after %0d results of frame %0d, %0d current and %0d fill beats",
+             results_seen, frame_number, current_taken, fill_taken);
+    core_rst_n = 1'b0;
+
+    // Register port answers while the core is in reset
+    repeat (4)
+      @(negedge cfg_clk);
+    expect_register(RegStatus, 32'h0000_0002, "status in core reset");
+    expect_register(RegFrameSize, case_config[0], "frame size kept through core reset");
+    expect_register(RegBoundCycles, 32'h0, "bound cycles in core reset");
+    expect_register(RegSearchCycles, 32'h0, "search cycles in core reset");
+    expect_register(RegPasses, 32'h0, "passes in core reset");
+    expect_register(RegCtrl, 32'h1, "control kept through core reset");
+
+    // Sources restart at the frame start and offer beat 0 in the first cycle
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    restart_sources();
+    wait_core_cycles(40);
+    expect_register(RegStatus, 32'h0, "status after core reset");
+
+    // Frame restarts from its start and numbers from 0 again
+    run_frame();
+    if (frame_number != 0)
+      fail($sformatf("frame after core reset numbered %0d", frame_number));
+    report_counters(1'b0);
+  endtask
+
+  task automatic test_cfg_reset();
+    logic [31:0] data;
+    logic [1:0]  response;
+    logic [1:0]  write_response;
+    longint      read_accepted;
+    longint      write_accepted;
+
+    sources_on = 1'b1;
+    restart_sources();
+    start_frame();
+    while (results_seen < 1)
+      @(negedge core_clk);
+
+    // Enable dropped before the reset, which must not touch the frame
+    axi_write(RegCtrl, 32'h0);
+    seed = scramble(seed);
+    repeat (1 + int'(seed % 5))
+      @(negedge cfg_clk);
+    $display("cfg reset after %0d results", results_seen);
+    cfg_rst_n = 1'b0;
+    repeat (10)
+      @(negedge cfg_clk);
+
+    // The next row's center is written, and read, in the first cycle after
+    // the reset ends. The read must give the reset value.
+    cfg_rst_n = 1'b1;
+    fork
+      begin
+        axi_arvalid = 1'b1;
+        axi_araddr = RegCenter;
+        do
+          @(negedge cfg_clk);
+        while (!ar_fire);
+        axi_arvalid = 1'b0;
+        read_accepted = cfg_cycle;
+        while (!r_fire)
+          @(negedge cfg_clk);
+        data = r_fire_data;
+        response = r_fire_resp;
+      end
+      begin
+        axi_awvalid = 1'b1;
+        axi_awaddr = RegCenter;
+        axi_wvalid = 1'b1;
+        axi_wdata = case_config[2];
+        axi_wstrb = 4'hF;
+        do begin
+          @(negedge cfg_clk);
+          if (aw_fire)
+            axi_awvalid = 1'b0;
+          if (w_fire)
+            axi_wvalid = 1'b0;
+        end while (axi_awvalid || axi_wvalid);
+        write_accepted = cfg_cycle;
+        while (!b_fire)
+          @(negedge cfg_clk);
+        write_response = b_fire_resp;
+      end
+    join
+    $display("first accesses after cfg reset accepted in cfg cycles %0d (read) and %0d (write)",
+             read_accepted, write_accepted);
+    if (write_response !== RespOkay)
+      fail($sformatf("first write after cfg reset answered %b", write_response));
+    if (response !== RespOkay || data !== ((read_accepted > write_accepted) ? case_config[2] : 32'h0))
+      fail($sformatf("first read after cfg reset: CENTER %h response %b", data, response));
+
+    // Reset values, with the core still in its frame
+    expect_register(RegCtrl, 32'h0, "control after cfg reset");
+    expect_register(RegFrameSize, 32'h0, "frame size after cfg reset");
+    expect_register(RegCenter, case_config[2], "center written after cfg reset");
+    read_lanes();
+    axi_read(RegStatus, data);
+    if (data[2:0] !== 3'b001 && results_seen < macroblocks)
+      fail($sformatf("STATUS %h after cfg reset, expected busy", data));
+
+    // Row 1 takes the center written after the reset
+    fork
+      write_centers(2);
+    join_none
+    finish_frame();
+
+    // ENABLE is 0 again, so a frame start is ignored
+    axi_write(RegCtrl, 32'h2);
+    wait_core_cycles(16);
+    expect_register(RegStatus, (32'(macroblocks) << 16) | 32'h4, "frame start ignored with ENABLE 0");
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] old_data;
+    logic [1:0]  response;
+    logic [1:0]  read_response;
+    longint      write_accepted;
+    longint      read_accepted;
+    logic [7:0]  unmapped [6] = '{8'h20, 8'h24, 8'h40, 8'h80, 8'hC0, 8'hFC};
+    logic [7:0]  read_only [5] = '{RegStatus, RegId, RegBoundCycles, RegSearchCycles, RegPasses};
+
+    // Reset values
+    read_lanes();
+    expect_register(RegCtrl, 32'h0, "reset value");
+    expect_register(RegFrameSize, 32'h0, "reset value");
+    expect_register(RegCenter, 32'h0, "reset value");
+    expect_register(RegStatus, 32'h0, "reset value");
+    expect_register(RegId, {16'h4D45, 8'h00, 8'(sad_lanes)}, "reset value");
+    expect_register(RegBoundCycles, 32'h0, "reset value");
+    expect_register(RegSearchCycles, 32'h0, "reset value");
+    expect_register(RegPasses, 32'h0, "reset value");
+
+    // RW fields and unused bits
+    axi_write(RegFrameSize, 32'hFFFF_FFFF);
+    expect_register(RegFrameSize, 32'h00FF_00FF, "FRAME_SIZE all ones");
+    axi_write(RegCenter, 32'hFFFF_FFFF);
+    expect_register(RegCenter, 32'h03FF_03FF, "CENTER all ones");
+    axi_write(RegCtrl, 32'hFFFF_FFFD);
+    expect_register(RegCtrl, 32'h0000_0001, "CTRL all ones but FRAME_START");
+    axi_write(RegCtrl, 32'h0);
+    axi_write(RegFrameSize, 32'h5A5A_A5A5);
+    expect_register(RegFrameSize, 32'h005A_00A5, "FRAME_SIZE pattern");
+    axi_write(RegCenter, 32'hA5A5_5A5A);
+    expect_register(RegCenter, 32'h01A5_025A, "CENTER pattern");
+
+    // Byte strobes
+    axi_write(RegFrameSize, 32'h0);
+    axi_write_full(RegFrameSize, 32'hAABB_CCDD, 4'b0001, Together, 1'b0, response, write_accepted);
+    expect_register(RegFrameSize, 32'h0000_00DD, "FRAME_SIZE byte 0");
+    axi_write_full(RegFrameSize, 32'h1122_3344, 4'b0100, Together, 1'b0, response, write_accepted);
+    expect_register(RegFrameSize, 32'h0022_00DD, "FRAME_SIZE byte 2");
+    axi_write_full(RegFrameSize, 32'h0000_0000, 4'b1010, Together, 1'b0, response, write_accepted);
+    expect_register(RegFrameSize, 32'h0022_00DD, "FRAME_SIZE bytes 1 and 3");
+    axi_write_full(RegFrameSize, 32'h0000_0000, 4'b0000, Together, 1'b0, response, write_accepted);
+    expect_register(RegFrameSize, 32'h0022_00DD, "FRAME_SIZE no byte");
+    axi_write(RegCenter, 32'h0);
+    axi_write_full(RegCenter, 32'hFFFF_FFFF, 4'b0010, Together, 1'b0, response, write_accepted);
+    expect_register(RegCenter, 32'h0000_0300, "CENTER byte 1");
+    axi_write_full(RegCenter, 32'hFFFF_FFFF, 4'b0100, Together, 1'b0, response, write_accepted);
+    expect_register(RegCenter, 32'h00FF_0300, "CENTER byte 2");
+    axi_write_full(RegCtrl, 32'hFFFF_FFFF, 4'b1110, Together, 1'b0, response, write_accepted);
+    expect_register(RegCtrl, 32'h0, "CTRL without byte 0");
+
+    // Address and data in either order
+    axi_write_full(RegCenter, 32'h0123_0321, 4'hF, AddressFirst, 1'b0, response, write_accepted);
+    if (response !== RespOkay)
+      fail("write with address first not OKAY");
+    expect_register(RegCenter, 32'h0123_0321, "write with address first");
+    axi_write_full(RegCenter, 32'h0321_0123, 4'hF, DataFirst, 1'b0, response, write_accepted);
+    if (response !== RespOkay)
+      fail("write with data first not OKAY");
+    expect_register(RegCenter, 32'h0321_0123, "write with data first");
+
+    // Read-only registers ignore writes
+    foreach (read_only[index]) begin
+      logic [7:0] address;
+      address = read_only[index];
+      axi_read(address, old_data);
+      axi_write_full(address, 32'hFFFF_FFFF, 4'hF, Together, 1'b0, response, write_accepted);
+      if (response !== RespOkay)
+        fail($sformatf("write to read-only %h answered %b", address, response));
+      expect_register(address, old_data, "read-only after a write");
+    end
+    axi_write_full(RegPasses, 32'h1234_5678, 4'hF, Together, 1'b0, response, write_accepted);
+    expect_register(RegPasses, 32'h0, "PASSES after a write");
+
+    // Unmapped addresses
+    foreach (unmapped[index]) begin
+      axi_read_full(unmapped[index], data, response, read_accepted);
+      if (response !== RespSlverr || data !== 32'h0)
+        fail($sformatf("read of unmapped %h: data %h response %b", unmapped[index], data, response));
+      axi_write_full(unmapped[index], 32'hFFFF_FFFF, 4'hF, Together, 1'b0, response, write_accepted);
+      if (response !== RespSlverr)
+        fail($sformatf("write to unmapped %h answered %b", unmapped[index], response));
+    end
+    expect_register(RegCtrl, 32'h0, "CTRL after unmapped writes");
+    expect_register(RegFrameSize, 32'h0022_00DD, "FRAME_SIZE after unmapped writes");
+    expect_register(RegCenter, 32'h0321_0123, "CENTER after unmapped writes");
+
+    // Low address bits are ignored
+    expect_register(RegFrameSize | 8'h3, 32'h0022_00DD, "FRAME_SIZE at offset 3");
+    axi_write(RegCenter | 8'h2, 32'h0002_0001);
+    expect_register(RegCenter, 32'h0002_0001, "CENTER written at offset 2");
+
+    // A write and a read of one register in the same cycle: the read sees the old value
+    for (int index = 0; index < 3; index++) begin
+      logic [7:0]  address;
+      logic [31:0] value;
+      logic [31:0] old_value;
+      address = (index == 0) ? RegFrameSize : (index == 1) ? RegCenter : RegCtrl;
+      value = (index == 0) ? 32'h0033_0044 : (index == 1) ? 32'h0155_0266 : 32'h1;
+      axi_read(address, old_value);
+      fork
+        axi_write_full(address, value, 4'hF, Together, 1'b0, response, write_accepted);
+        begin
+          @(negedge cfg_clk);
+          axi_arvalid = 1'b1;
+          axi_araddr = address;
+          do
+            @(negedge cfg_clk);
+          while (!ar_fire);
+          axi_arvalid = 1'b0;
+          read_accepted = cfg_cycle;
+          while (!r_fire)
+            @(negedge cfg_clk);
+          data = r_fire_data;
+          read_response = r_fire_resp;
+        end
+      join
+      if (write_accepted != read_accepted)
+        fail($sformatf("write and read of %h offered together were accepted in cfg cycles %0d and %0d",
+                       address, write_accepted, read_accepted));
+      if (data !== old_value || read_response !== RespOkay)
+        fail($sformatf("read beside a write of %h returned %h, expected the old %h", address, data, old_value));
+      expect_register(address, (index == 2) ? 32'h1 : value, "after the simultaneous write");
+    end
+
+    // Frame start with ENABLE = 0 is ignored
+    axi_write(RegCtrl, 32'h0);
+    axi_write(RegFrameSize, case_config[0]);
+    axi_write(RegCtrl, 32'h2);
+    wait_core_cycles(16);
+    expect_register(RegStatus, 32'h4, "frame start with ENABLE 0");
+
+    // Frame start with a zero width is ignored
+    axi_write(RegCtrl, 32'h1);
+    axi_write(RegFrameSize, case_config[0] & 32'hFFFF_FF00);
+    axi_write(RegCtrl, 32'h3);
+    wait_core_cycles(16);
+    expect_register(RegStatus, 32'h4, "frame start with zero width");
+
+    // An accepted start clears the flag, and a start while busy sets it again
+    sources_on = 1'b1;
+    restart_sources();
+    result_stall_percent = 100;
+    start_frame();
+    wait_core_cycles(16);
+    axi_read(RegStatus, data);
+    if (data !== 32'h1)
+      fail($sformatf("STATUS %h after an accepted frame start, expected busy", data));
+    axi_write(RegCtrl, 32'h3);
+    wait_core_cycles(16);
+    expect_register(RegStatus, 32'h5, "frame start while busy");
+    result_stall_percent = 0;
+    fork
+      write_centers(1);
+    join_none
+    wait_results();
+    wait_core_cycles(64);
+    expect_register(RegStatus, (32'(macroblocks) << 16) | 32'h4, "status after the frame");
+    if (frame_number != 0)
+      fail("ignored frame start counted in the frame number");
+    report_counters(1'b0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run control
+  // --------------------------------------------------------------------------
+  longint cycle_limit = 400000;
+
+  always @(posedge core_clk)
+    if (core_cycle > cycle_limit)
+      fail($sformatf("watchdog: run longer than %0d core cycles", cycle_limit));
+
+  initial begin
+    string requested_case;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("case_root=%s", case_root));
+    fill_random = scramble(seed ^ 32'h1F1F_0001);
+    current_random = scramble(seed ^ 32'h2E2E_0002);
+    result_random = scramble(seed ^ 32'h3D3D_0003);
+    axi_random = scramble(seed ^ 32'h4C4C_0004);
+    master_random = scramble(seed ^ 32'h5B5B_0005);
+
+    case (test_name)
+      "workload", "random", "ties", "outer", "mixed", "extreme", "centers": requested_case = test_name;
+      "backpressure", "cfg_reset": requested_case = "mixed";
+      "core_reset": requested_case = "mixed";
+      "registers": requested_case = "extreme";
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    void'($value$plusargs("case=%s", requested_case));
+    $display("test %s, seed %0d, core_clk period %0.3f ns", test_name, seed, period_ns);
+    load_case(requested_case);
+    power_on_reset();
+
+    case (test_name)
+      "workload": test_plain(1'b1, 1'b1);
+      "outer": test_plain(1'b0, 1'b1);
+      "mixed": test_plain(1'b1, 1'b1);
+      "random": test_random();
+      "ties": test_ties();
+      "backpressure": test_backpressure();
+      "core_reset": test_core_reset();
+      "cfg_reset": test_cfg_reset();
+      "registers": test_registers();
+      default: test_plain(1'b0, 1'b0);
+    endcase
+
+    wait_core_cycles(8);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
