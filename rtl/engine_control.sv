@@ -153,7 +153,7 @@ module engine_control (
   logic [7:0]  bound_x;
   logic [16:0] bound_stripes_needed;
   logic [1:0]  bound_in_flight;
-  logic [1:0]  bound_lead;
+  logic [1:0]  bound_ahead;
   logic [1:0]  bounds_waiting;
   logic        bound_go;
   logic        bound_busy;
@@ -171,7 +171,7 @@ module engine_control (
 
   // Macroblock m needs its pixels, the last stripe of its window, room in
   // the bound unit and the bound region of m-2 searched. The stage distances
-  // are kept as small counters: bound_lead is bound starts less searches
+  // are kept as small counters: bound_ahead is bound starts less searches
   // done (at most 2), bounds_waiting is bounds done less searches started.
   assign bound_go = busy
                  && sizing == 4'd0
@@ -181,7 +181,7 @@ module engine_control (
                  && bound_mb != frame_mbs
                  && mbs_loaded != bound_mb
                  && stripes_filled >= bound_stripes_needed
-                 && bound_lead != 2'd2;
+                 && bound_ahead != 2'd2;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -191,7 +191,7 @@ module engine_control (
       bound_stripes_needed <= 17'd5;
       bound_base_stripe    <= 4'd0;
       bound_in_flight      <= 2'd0;
-      bound_lead           <= 2'd0;
+      bound_ahead           <= 2'd0;
       bounds_waiting       <= 2'd0;
     end else if (frame_clear) begin
       bound_start          <= 1'b0;
@@ -200,12 +200,12 @@ module engine_control (
       bound_stripes_needed <= 17'd5;
       bound_base_stripe    <= 4'd0;
       bound_in_flight      <= 2'd0;
-      bound_lead           <= 2'd0;
+      bound_ahead           <= 2'd0;
       bounds_waiting       <= 2'd0;
     end else begin
       bound_start     <= bound_go;
       bound_in_flight <= bound_in_flight + 2'(bound_start) - 2'(bound_done);
-      bound_lead      <= bound_lead + 2'(bound_start) - 2'(search_done);
+      bound_ahead      <= bound_ahead + 2'(bound_start) - 2'(search_done);
       bounds_waiting  <= bounds_waiting + 2'(bound_done) - 2'(search_start);
 
       // The window moves on by one stripe, or by five to the next row.
@@ -420,7 +420,7 @@ module engine_control (
     !search_done || search_busy);
   a_result_room : assert property (@(posedge clk)
     !search_done || results_pending < 2'd2);
-  a_bound_lead : assert property (@(posedge clk)
-    bound_lead != 2'd3 && bound_in_flight != 2'd3);
+  a_stage_distance : assert property (@(posedge clk)
+    bound_ahead != 2'd3 && bound_in_flight != 2'd3);
 
 endmodule
