@@ -19,11 +19,11 @@ set block [ord::get_db_block]
 # One macro turned over, its outline kept
 foreach inst [$block getInsts] {
     if {[regexp {(^|[./])window_bank_1[./]macro$} [$inst getName]]} {
-        set box    [$inst getBBox]
+        lassign [$inst getLocation] x y
         set status [$inst getPlacementStatus]
         $inst setPlacementStatus PLACED
         $inst setOrient R180
-        $inst setLocation [$box xMin] [$box yMin]
+        $inst setLocation $x $y
         $inst setPlacementStatus $status
     }
 }
