@@ -211,41 +211,53 @@ module bound_unit (
   // --------------------------------------------------------------------------
   // Bank choice
   // --------------------------------------------------------------------------
-  // The search holds four adjacent banks and the free pair moves up by one
-  // bank every cycle, so a bank seen free (or busy) now is expected one bank
-  // higher next cycle. Requests go to banks believed free first. The belief
-  // registers hold the expectation for the current cycle from the grants of
-  // earlier cycles only.
+  // In a pass the search holds four adjacent banks, so the free banks are a
+  // pair {h, h+1} and h moves up by one every cycle. pair_start holds the
+  // values of h that the grants seen so far allow for the current cycle. A
+  // granted bank q allows h = q-1 or q, a refused one rules both out. When
+  // nothing is left (no search, or a new pass) the set starts afresh.
 
-  logic [5:0] believed_free;
-  logic [5:0] believed_busy;
-  logic [5:0] seen_free;
-  logic [5:0] seen_busy;
-  logic [5:0] free_now;
-  logic [5:0] busy_now;
-  logic [5:0] free_next;
-  logic [5:0] busy_next_bank;
+  logic [5:0] pair_start;
+  logic [5:0] pair_allowed;
+  logic [5:0] pair_seen;
+  logic [5:0] pair_kept;
+  logic [5:0] pair_guess;
+  logic [5:0] bank_possible;
+  logic [5:0] bank_certain;
+
+  function automatic logic [5:0] pair_mask(input logic [2:0] bank);
+    logic [5:0] mask;
+    mask = '0;
+    mask[bank] = 1'b1;
+    mask[(bank == 3'd0) ? 3'd5 : bank - 3'd1] = 1'b1;
+    return mask;
+  endfunction
 
   always_comb begin
-    seen_free = '0;
-    seen_busy = '0;
+    pair_seen = 6'b111111;
     for (int k = 0; k < 2; k++) begin
       if (granted[k])
-        seen_free[request_bank[k]] = 1'b1;
-      if (request_valid[k] && !integral_grant[k])
-        seen_busy[request_bank[k]] = 1'b1;
+        pair_seen = pair_seen & pair_mask(request_bank[k]);
+      else if (request_valid[k])
+        pair_seen = pair_seen & ~pair_mask(request_bank[k]);
     end
-    free_now       = (believed_free & ~seen_busy) | seen_free;
-    busy_now       = (believed_busy & ~seen_free) | seen_busy;
-    free_next      = {free_now[4:0], free_now[5]};
-    busy_next_bank = {busy_now[4:0], busy_now[5]};
+    pair_allowed = pair_start & pair_seen;
+    if (pair_allowed != '0)
+      pair_kept = pair_allowed;
+    else if (pair_seen != '0)
+      pair_kept = pair_seen;
+    else
+      pair_kept = 6'b111111;
   end
 
-  logic [5:0] free_guess;
-  logic [5:0] busy_guess;
-
-  assign free_guess = {believed_free[4:0], believed_free[5]};
-  assign busy_guess = {believed_busy[4:0], believed_busy[5]};
+  // expectation for the next cycle, from the grants of earlier cycles
+  always_comb begin
+    pair_guess = {pair_start[4:0], pair_start[5]};
+    for (int q = 0; q < 6; q++) begin
+      bank_possible[q] = (pair_guess & pair_mask(3'(q))) != '0;
+      bank_certain[q]  = (pair_guess & ~pair_mask(3'(q))) == '0;
+    end
+  end
 
   logic [5:0]      bank_wanted;
   logic [7:0][3:0] bank_lane;
@@ -266,12 +278,12 @@ module bound_unit (
           bank_lane[q]   = 4'(i);
         end
       end
-      if (free_guess[q])
+      if (bank_certain[q])
         bank_score[q] = 2'd2;
-      else if (busy_guess[q])
-        bank_score[q] = 2'd0;
-      else
+      else if (bank_possible[q])
         bank_score[q] = 2'd1;
+      else
+        bank_score[q] = 2'd0;
     end
 
     pick_valid_0 = 1'b0;
@@ -321,8 +333,7 @@ module bound_unit (
       return_lane_1  <= '0;
       return_valid_2 <= '0;
       return_lane_2  <= '0;
-      believed_free  <= '0;
-      believed_busy  <= '0;
+      pair_start     <= 6'b111111;
       stage_valid    <= '0;
       stage_front    <= 1'b0;
       for (int i = 0; i < GROUPS; i++) begin
@@ -334,8 +345,7 @@ module bound_unit (
       request_valid  <= '0;
       return_valid_1 <= '0;
       return_valid_2 <= '0;
-      believed_free  <= '0;
-      believed_busy  <= '0;
+      pair_start     <= 6'b111111;
       stage_valid    <= '0;
       stage_front    <= 1'b0;
       for (int i = 0; i < GROUPS; i++) begin
@@ -356,8 +366,7 @@ module bound_unit (
       return_valid_2 <= return_valid_1;
       return_lane_2  <= return_lane_1;
 
-      believed_free <= free_next;
-      believed_busy <= busy_next_bank;
+      pair_start    <= {pair_kept[4:0], pair_kept[5]};
       stage_valid   <= stage_valid_next;
       if (shift)
         stage_front <= !stage_front;
