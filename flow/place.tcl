@@ -7,6 +7,7 @@ source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
 read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
 # Global placement and scan stitch
@@ -87,7 +88,7 @@ foreach inst [$block getInsts] {
     }
     incr kind_count($kind)
     set kind_area($kind) [expr {[info exists kind_area($kind)] ? $kind_area($kind) : 0.0}]
-    set kind_area($kind) [expr {$kind_area($kind) + [$master getWidth] * [$master getHeight] / 1e6}]
+    set kind_area($kind) [expr {$kind_area($kind) + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 set cells [open $reports_dir/place_cells.rpt w]
 set total 0
@@ -100,7 +101,6 @@ close $cells
 puts "place: $total instances"
 
 # Utilization by region: cell area over the row area that each region holds
-set dbu [$block getDbUnitsPerMicron]
 proc overlap {a b} {
     lassign $a ax1 ay1 ax2 ay2
     lassign $b bx1 by1 bx2 by2
