@@ -91,8 +91,8 @@ module pruning_array #(
   assign issue    = fetch_valid_2 && room;
   assign replay   = fetch_valid_2 && !room;
 
-  // Reads are left out of every fourth cycle at most, so that a bound write
-  // always finds a free cycle at the bound unit's rate of one word in four.
+  // At most three reads go out in any four cycles, so that bound writes,
+  // which come at most one in four cycles, always find a free cycle.
   assign read_burst = prune_read_valid && fetch_valid_1 && fetch_valid_2;
   assign read       = busy && !read_rank[7] && room && !replay && !read_burst;
 
@@ -199,7 +199,6 @@ module pruning_array #(
   end
 
   // Survivor mask register
-
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       mask_valid <= 1'b0;
@@ -383,8 +382,8 @@ module pruning_array #(
   // --------------------------------------------------------------------------
   a_occupancy_bound : assert property (@(posedge clk)
     occupied <= 3'(QUEUE_PASSES));
-  a_queue_within_occupancy : assert property (@(posedge clk)
-    queue_count <= occupancy);
+  a_occupancy_exact : assert property (@(posedge clk)
+    occupancy == queue_count + new_count);
   a_queue_no_overflow : assert property (@(posedge clk)
     queue_count + new_count <= 3'(QUEUE_PASSES));
   a_pass_has_lane_0 : assert property (@(posedge clk)
