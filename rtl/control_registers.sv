@@ -179,6 +179,8 @@ module control_registers #(
     endcase
   end
 
+  // arready rises one cycle after arvalid, as the write readies do, so a
+  // read and a write offered together are accepted on the same edge.
   assign read_take = axi_arvalid && axi_arready;
 
   always_ff @(posedge clk or negedge reset_n) begin
@@ -193,7 +195,7 @@ module control_registers #(
       end else if (axi_rready) begin
         axi_rvalid <= 1'b0;
       end
-      axi_arready <= !(read_take || (axi_rvalid && !axi_rready));
+      axi_arready <= axi_arvalid && !(read_take || (axi_rvalid && !axi_rready));
     end
   end
 
