@@ -499,14 +499,14 @@ module bound_unit (
   logic       issue;
   logic       row_end;
 
-  assign issue   = run && !need_shift && advance;
-  assign tap_turn = issue && cand_step != 4'd15;
+  assign issue        = run && !need_shift && advance;
+  assign tap_turn     = issue && cand_step != 4'd15;
   assign turned_shift = run;
-  assign row_end = issue && cand_step == 4'd15;
-  assign mb_end  = row_end && cand_row == 5'd31;
-  assign shift   = stage_complete
-                && ((in_flight != 2'd0 && !run)
-                 || (run && (need_shift || (row_end && cand_row != 5'd31))));
+  assign row_end      = issue && cand_step == 4'd15;
+  assign mb_end       = row_end && cand_row == 5'd31;
+  assign shift        = stage_complete
+                     && ((in_flight != 2'd0 && !run)
+                      || (run && (need_shift || (row_end && cand_row != 5'd31))));
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -567,8 +567,8 @@ module bound_unit (
   // Bound datapath, four candidates per step
   // ==========================================================================
   // Step j of candidate row y computes dx + 32 = 4j + m, m = 0..3. Block
-  // (bi, bj) of candidate m needs box column 4j + m + 4bi of tap row bj, which
-  // is the sum of vertical sums 4j + m + 4bi .. +3.
+  // (bi, bj) of candidate m is box column 4j + m + 4bi of tap bj, which the
+  // turned tap holds as the sum of its columns m + 4bi .. m + 4bi + 3.
 
   logic [3:0][TAP_WIDTH-1:0][9:0] taps;
 
