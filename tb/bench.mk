@@ -68,10 +68,11 @@ bench: $(BENCH_BINARY)
 # ----------------------------------------------------------------------------
 # Unit bench of the search units, once for each lane count
 # ----------------------------------------------------------------------------
+# Unrolling the bench's table loops made a 34 MB function, so it is off here.
 UNIT_BINARIES := $(foreach lanes,$(UNIT_LANES),$(BENCH_DIR)/unit_$(lanes)/V$(UNIT_TOP))
 
 $(BENCH_DIR)/unit_%/V$(UNIT_TOP): $(UNIT_FILES) $(UNIT_RTL) $(CELL_MODELS) $(wildcard rtl/*.svh)
-	$(VERILATOR_BENCH) --top-module $(UNIT_TOP) -GSAD_LANES=$* --Mdir $(BENCH_DIR)/unit_$* \
+	$(VERILATOR_BENCH) --unroll-count 1 --top-module $(UNIT_TOP) -GSAD_LANES=$* --Mdir $(BENCH_DIR)/unit_$* \
 	    -Irtl -Itb $(UNIT_FILES) $(UNIT_RTL) $(CELL_MODELS)
 
 unit: $(UNIT_BINARIES)
