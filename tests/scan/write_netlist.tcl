@@ -1,0 +1,17 @@
+# ----------------------------------------------------------------------------
+# write_netlist.tcl  Stitched netlist of the placed database
+# ----------------------------------------------------------------------------
+# Runs in the router on PLACED_DB and writes NETLIST_OUT. Cells without
+# function (fill, decap, tap, antenna) are left out, since the simulation
+# models give them no ports.
+
+read_db $::env(PLACED_DB)
+
+set block [ord::get_db_block]
+set physical_only {}
+foreach master [lsort -unique [lmap inst [$block getInsts] {[$inst getMaster] getName}]] {
+    if {[regexp {^sg13g2_(fill|decap|antenna)} $master]} { lappend physical_only $master }
+}
+
+write_verilog -remove_cells $physical_only $::env(NETLIST_OUT)
+puts "write_netlist: [llength [$block getInsts]] instances, left out: $physical_only"
