@@ -75,10 +75,16 @@ $(RESET_DIR)/netlist.f: $(CHECKS_SYNTH) tests/reset_x/reset_x_tb.sv
 	@mkdir -p $(RESET_DIR)
 	@printf '%s\n' tests/reset_x/reset_x_tb.sv $(CHECKS_SYNTH) $(CHECKS_MODELS) >$@
 
-reset-x: $(RESET_DIR)/rtl.f $(RESET_DIR)/netlist.f
+# The stitched netlist is the only view whose scan_out is not tied low.
+$(RESET_DIR)/placed.f: $(SCAN_NETLIST) tests/reset_x/reset_x_tb.sv
+	@mkdir -p $(RESET_DIR)
+	@printf '%s\n' tests/reset_x/reset_x_tb.sv $(SCAN_NETLIST) $(CHECKS_MODELS) >$@
+
+reset-x: $(RESET_DIR)/rtl.f $(RESET_DIR)/netlist.f $(RESET_DIR)/placed.f
 	@status=0; \
 	$(RESET_RUN_RTL) rtl $(RESET_DIR)/rtl.f $(RESET_DIR)/rtl.log || status=1; \
-	$(RESET_RUN_NETLIST) netlist $(RESET_DIR)/netlist.f $(RESET_DIR)/netlist.log || status=1; \
+	$(RESET_RUN_NETLIST) synthesized $(RESET_DIR)/netlist.f $(RESET_DIR)/netlist.log || status=1; \
+	$(RESET_RUN_NETLIST) placed $(RESET_DIR)/placed.f $(RESET_DIR)/placed.log || status=1; \
 	exit $$status
 
 # res_valid of the result buffer loses its reset in a copy of its file.

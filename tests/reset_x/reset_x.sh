@@ -32,8 +32,9 @@ code=$?
 seconds=$(( $(date +%s) - start ))
 
 if [ $code -eq 0 ] && grep -q '^RESET-X PASS' "$log" && ! grep -q 'RESET-X FAIL' "$log"; then
-    echo "RESET-X PASS $view: $(grep -h '^RESET-X PASS' "$log" | cut -d: -f2-) ($seconds s)"
+    echo "RESET-X PASS $view: $(grep -h '^RESET-X PASS' "$log" | cut -d: -f2- | sed 's/^ *//') ($seconds s)"
 else
-    grep -h -E ' is [01xz]+ (while|in reset)|RESET-X FAIL|[Ee]rror' "$log" | head -12
+    grep -h -E ' is [01xz]+ (while|in reset)' "$log" | head -6
+    grep -h -E 'unknown in [0-9]+ of|RESET-X FAIL|[Ee]rror' "$log" | head -12
     fail "exit $code after $seconds s (see $log)"
 fi

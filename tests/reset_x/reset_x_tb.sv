@@ -125,6 +125,7 @@ module reset_x_tb;
   int     unknown_samples;
   int     busy_in_reset;
   int     reports;
+  int     unknown_by_output [string];
 
   function automatic void flag(string name, logic [15:0] value, int width, bit must_be_zero);
     logic [15:0] bits;
@@ -134,6 +135,7 @@ module reset_x_tb;
     shown = shown.substr(16 - width, 15);
     if ($isunknown(bits)) begin
       unknown_samples++;
+      unknown_by_output[name]++;
       if (reports++ < 20)
         $display("%t %s is %s while %s", $realtime, name, shown,
                  phase == Reset ? "in reset" : "running");
@@ -320,6 +322,8 @@ module reset_x_tb;
     end
     repeat (TailCycles) @(negedge core_clk);
 
+    foreach (unknown_by_output[name])
+      $display("%s unknown in %0d of %0d samples", name, unknown_by_output[name], core_samples);
     if (unknown_samples == 0 && busy_in_reset == 0 && axi_timeouts == 0)
       $display("RESET-X PASS: %0d samples of every control output, none unknown, none busy in reset",
                core_samples);

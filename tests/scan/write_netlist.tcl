@@ -2,8 +2,7 @@
 # write_netlist.tcl  Stitched netlist of the placed database
 # ----------------------------------------------------------------------------
 # Runs in the router on PLACED_DB and writes NETLIST_OUT. Cells without
-# function (fill, decap, tap, antenna) are left out, since the simulation
-# models give them no ports.
+# logic (fill, decap, antenna) are left out.
 
 read_db $::env(PLACED_DB)
 
