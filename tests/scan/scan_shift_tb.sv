@@ -235,14 +235,16 @@ module scan_shift_tb;
 
   task automatic report_chain(int chain);
     string verdict;
+    string seen;
     bit    good;
     good = mismatches[chain] == 0 && unknown[chain] == 0 && compared[chain] == Pattern
            && walk_seen[chain] == chain_length[chain];
     verdict = good ? "pass" : "FAIL";
     if (!good)
       failures++;
-    $display("chain %2d  length %5d  walking one out after %5d cycles  compared %4d  mismatches %4d  unknown %4d  %s",
-             chain, chain_length[chain], walk_seen[chain], compared[chain], mismatches[chain],
+    seen = walk_seen[chain] < 0 ? "never" : $sformatf("%0d", walk_seen[chain]);
+    $display("chain %2d  length %5d  walking one out after %5s cycles  compared %4d  mismatches %4d  unknown %4d  %s",
+             chain, chain_length[chain], seen, compared[chain], mismatches[chain],
              unknown[chain], verdict);
   endtask
 
