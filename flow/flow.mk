@@ -52,6 +52,31 @@ $(LAYOUT_DIR)/floorplan.def: $(LAYOUT_DIR)/floorplan.odb
 $(LAYOUT_DIR)/place.def:     $(LAYOUT_DIR)/place.odb
 
 # ----------------------------------------------------------------------------
+# Clock tree and routing
+# ----------------------------------------------------------------------------
+# From the tree on, the constraints are read a second time once the tree
+# stands, so that the port budgets count from its mean arrival.
+LAYOUT_SDC_AFTER_TREE ?= constraints/after_tree.tcl
+LAYOUT_ENV += SDC_AFTER_TREE=$(LAYOUT_SDC_AFTER_TREE)
+
+TREE_CONSTRAINTS := $(sort $(LAYOUT_SDC) $(LAYOUT_SDC_AFTER_TREE) constraints/func.sdc)
+CTS_INPUTS       := $(LAYOUT_DIR)/place.odb $(TREE_CONSTRAINTS) flow/settings.tcl flow/setup.tcl \
+                    flow/timing.tcl flow/cts.tcl
+
+.PHONY: cts
+cts: place
+cts: $(LAYOUT_DIR)/cts.odb
+
+$(STAMP_DIR)/cts.stamp: $(LAYOUT_DIR)/place.odb FORCE
+	@$(CONTENT_STAMP) $@ -s "router $(ROUTER_VERSION)" $(CTS_INPUTS)
+
+$(LAYOUT_DIR)/cts.odb: $(STAMP_DIR)/cts.stamp
+	$(call run_layout_stage,cts)
+	cat $(LAYOUT_DIR)/reports/cts_slack.rpt
+
+$(LAYOUT_DIR)/cts.def: $(LAYOUT_DIR)/cts.odb
+
+# ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------
 layout-picture: $(LAYOUT_PICTURE)

@@ -160,3 +160,49 @@ set scan_band_height  20.0
 
 # Registers that start the running-best loop, for the timing report
 set running_best_registers {*pruning_array*held_sad* *pruning_array*minimum_sad*}
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+# Placement is judged at the slow corner alone. From the tree on, hold is
+# repaired and reported at the fast corner too.
+#   corner  cells              SRAMs
+set corners {
+    slow    slow_1p08V_125C    slow_1p08V_125C
+    fast    fast_1p32V_m40C    fast_1p32V_m55C
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Leaves of 8 at most, the kit's fanout limit, which binds clocks too
+set clock_buffers          {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer      sg13g2_buf_16
+set clock_cluster_size     8
+set clock_max_skew         0.15
+
+# cfg_clk is delayed at its root to core_clk's mean arrival, within the
+# tolerance (ns); the mean of the large tree is taken from a sample
+set balance_clock        cfg_clk
+set balance_reference    core_clk
+set balance_buffer       sg13g2_buf_4
+set balance_tolerance    0.05
+set balance_sample       20
+set balance_chain_limit  40
+
+# A clock with this many registers or fewer may be left without a tree, which
+# sign-off fails
+set clock_small_tree  10
+
+# Hold margins (ns). The SRAM inputs take 0.10 beyond the constraints' 0.05
+# of uncertainty.
+set hold_margin            0.03
+set sram_hold_uncertainty  0.15
+
+# Port groups for the timing reports
+set port_groups {
+    fill  fill_*
+    cur   cur_*
+    res   res_*
+    axi   axi_*
+}

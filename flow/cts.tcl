@@ -1,0 +1,97 @@
+# ----------------------------------------------------------------------------
+# cts.tcl  Clock trees, repair after the tree and detailed placement
+# ----------------------------------------------------------------------------
+set flow_stage cts
+set flow_input place
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+source $flow_dir/timing.tcl
+
+read_constraints
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+set tree_start [clock seconds]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
+
+# A small clock can be left driven straight from its port. It gets one
+# buffer, so that every clock has a tree.
+foreach clock [all_clocks] {
+    foreach port [get_ports -quiet [get_property $clock sources]] {
+        set net [[$block findBTerm [get_name $port]] getNet]
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [$iterm isClocked]} { incr sinks }
+        }
+        if {$sinks > 0 && $sinks <= $clock_small_tree} {
+            insert_buffer -buffer_cell $clock_root_buffer -net [$net getName] \
+                -buffer_name [get_name $clock]_root -net_name [get_name $clock]_root
+            puts "cts: [get_name $clock] drove $sinks sinks from its port, buffered"
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Balance of cfg_clk
+# ----------------------------------------------------------------------------
+# The crossings between the clocks are timed single-cycle, so the small
+# cfg_clk tree is delayed at its root by a chain of buffers until its mean
+# arrival meets that of core_clk at the slow corner. The constraints are
+# read again first, and their reference registers hold through the delay.
+constraints_after_tree
+set core_mean [mean_register_arrival $balance_reference slow $balance_sample]
+set balance_net [[$block findBTerm $balance_clock] getNet]
+set chain 0
+while {[set gap [expr {$core_mean - [mean_register_arrival $balance_clock slow 1]}]] > $balance_tolerance} {
+    if {$chain >= $balance_chain_limit} {
+        error "cts: $balance_clock is still $gap ns early after $chain buffers"
+    }
+    insert_buffer -buffer_cell $balance_buffer -net [$balance_net getName] \
+        -buffer_name ${balance_clock}_delay -net_name ${balance_clock}_delay
+    estimate_parasitics -placement
+    incr chain
+}
+puts [format "cts: %d buffers put %s within %.3f ns of %s (mean %.3f ns)" \
+    $chain $balance_clock $gap $balance_reference $core_mean]
+puts [format "cts: trees in %d s" [expr {[clock seconds] - $tree_start}]]
+
+# ----------------------------------------------------------------------------
+# Repair after the tree
+# ----------------------------------------------------------------------------
+report_corner_slacks cts_tree $reports_dir/cts_tree_slack.rpt
+
+estimate_parasitics -placement
+repair_design
+
+set repair_start [clock seconds]
+repair_timing -setup
+puts [format "cts: setup repair in %d s" [expr {[clock seconds] - $repair_start}]]
+
+set repair_start [clock seconds]
+sram_hold_margin 1
+repair_timing -hold -hold_margin $hold_margin
+sram_hold_margin 0
+puts [format "cts: hold repair in %d s" [expr {[clock seconds] - $repair_start}]]
+
+# ----------------------------------------------------------------------------
+# Detailed placement
+# ----------------------------------------------------------------------------
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+report_corner_slacks cts $reports_dir/cts_slack.rpt
+report_clock_trees $reports_dir/cts_clocks.rpt
+report_cts -out_file $reports_dir/cts_tree.rpt
+report_paths cts
+report_cells cts
+
+write_db  $results_dir/cts.odb
+write_def $results_dir/cts.def
+puts [format "cts: %d s" [expr {[clock seconds] - $flow_start}]]
