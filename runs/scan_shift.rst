@@ -15,8 +15,8 @@ The stitched netlist was written from the placed database by the router
 netlist (``tests/scan/trace_chains.py``) followed each chain from its
 ``scan_in`` pin through buffers and inverters to its ``scan_out`` pin. It
 found 16 chains holding all 23,758 scan flops, none inverting, each ending on
-its own ``scan_out`` and nothing else reaching one. Its lengths and end flops
-equal those of the layout's chain report.
+its own ``scan_out``, which is driven by the chain's last flop and nothing
+else. Its lengths and end flops equal those of the layout's chain report.
 
 The simulator then ran ``tests/scan/scan_shift_tb.sv`` on that netlist in four
 states, with the kit's cell and SRAM models and their specify blocks off.

@@ -7,8 +7,9 @@ to its scan_out port and write the chain lengths for the shift testbench.
 
 A chain may pass through buffers and inverters. The trace fails when a chain
 forks, loops, ends anywhere but its own scan_out, when a scan_out is reached
-from more than one place, when a scan flop is on no chain, or when the
-lengths and end flops differ from the layout's chain report."""
+from more than one place or driven by anything but its chain's last flop,
+when a scan flop is on no chain, or when the lengths and end flops differ
+from the layout's chain report."""
 
 import argparse
 import re
@@ -16,6 +17,9 @@ import sys
 from collections import defaultdict
 
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
+# Output pins of the kit's cells
+OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "Z", "GCLK", "L_HI", "L_LO"}
+
 PASS_THROUGH = {
     # cell pattern: (input pin, output pin, inverting)
     r"^sg13g2_buf_\d+$": ("A", "X", False),
@@ -42,6 +46,7 @@ class Netlist:
         self.cells = {}
         self.loads = defaultdict(list)
         self.drivers = defaultdict(list)
+        self.sources = {}
         for match in INSTANCE.finditer(text):
             cell, name, body = match.groups()
             if cell in ("module", "assign", "input", "output", "wire"):
@@ -52,10 +57,31 @@ class Netlist:
             for pin, net in pins.items():
                 if net:
                     self.loads[net].append((name, pin))
+                if net and (pin in OUTPUT_PINS or pin.startswith("A_DOUT")):
+                    self.drivers[net].append((name, pin))
         # An output port driven by another net is written as an assign.
         self.alias = defaultdict(list)
         for target, source in ASSIGN.findall(text):
             self.alias[bare(source)].append(bare(target))
+            self.sources[bare(target)] = bare(source)
+
+    def driver(self, net):
+        """The one flop that drives net through buffers and inverters, or an
+        error naming what else drives it."""
+        while True:
+            net = self.sources.get(net, net)
+            drivers = self.drivers.get(net, [])
+            if len(drivers) != 1:
+                return None, f"{net} has {len(drivers)} drivers"
+            name, pin = drivers[0]
+            cell, pins = self.cells[name]
+            through = self.pass_through(cell)
+            if through and pin == through[1]:
+                net = pins.get(through[0], "")
+                continue
+            if SCAN_FLOP.match(cell) and pin == "Q":
+                return name, ""
+            return None, f"{net} is driven by {cell} {name}"
 
     def pass_through(self, cell):
         for pattern, pins in PASS_THROUGH.items():
@@ -134,6 +160,11 @@ def trace(netlist, chains):
     for port, sources in sorted(port_sources.items()):
         if len(sources) != 1:
             raise ValueError(f"scan_out[{port}] is reached from {len(sources)} places")
+    for chain, (_, _, _, last) in enumerate(results):
+        flop, problem = netlist.driver(f"scan_out[{chain}]")
+        if flop != last:
+            raise ValueError(f"scan_out[{chain}] is not driven by the chain's last flop {last}: "
+                             + (problem or f"it comes from {flop}"))
     scan_flops = [name for name, (cell, _) in netlist.cells.items() if SCAN_FLOP.match(cell)]
     missing = [name for name in scan_flops if name not in on_chain]
     if missing:
