@@ -130,6 +130,7 @@ module scan_shift_tb;
     for (int chain = 0; chain < Chains; chain++) begin
       chain_length[chain]   = 'x;
       chain_inverted[chain] = 'x;
+      walk_seen[chain]      = -1;
     end
     $readmemh(lengths_file, chain_length);
     $readmemh(inversions_file, chain_inverted);
@@ -247,9 +248,5 @@ module scan_shift_tb;
              chain, chain_length[chain], seen, compared[chain], mismatches[chain],
              unknown[chain], verdict);
   endtask
-
-  initial
-    for (int chain = 0; chain < Chains; chain++)
-      walk_seen[chain] = -1;
 
 endmodule
