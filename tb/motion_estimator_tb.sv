@@ -825,16 +825,30 @@ module motion_estimator_tb;
     run_frame();
   endtask
 
-  // A frame run twice: the second carries frame number 1
+  // A frame run twice: the second carries frame number 1, and the counters
+  // start again from 0 at its start.
   task automatic test_ties();
+    logic [31:0] first_passes;
+    logic [31:0] first_search;
+    logic [31:0] passes;
+    logic [31:0] search_cycles;
+
     sources_on = 1'b1;
     restart_sources();
     run_frame();
+    axi_read(RegPasses, first_passes);
+    axi_read(RegSearchCycles, first_search);
     wait_core_cycles(16);
     restart_sources();
     run_frame();
     if (frame_number != 1)
       fail("second frame did not carry frame number 1");
+    axi_read(RegPasses, passes);
+    axi_read(RegSearchCycles, search_cycles);
+    if (2 * passes > 3 * first_passes || 2 * search_cycles > 3 * first_search)
+      fail($sformatf("counters not cleared at the second frame start: PASSES %0d then %0d, SEARCH_CYCLES %0d then %0d",
+                     first_passes, passes, first_search, search_cycles));
+    report_counters(1'b0);
   endtask
 
   // Register traffic competes with the frame while every port rests at random
@@ -873,7 +887,6 @@ module motion_estimator_tb;
 
   task automatic test_core_reset();
     logic [31:0] data;
-    int          taken_before;
 
     // A complete frame 0, then frame 1 cut by the reset
     sources_on = 1'b1;
@@ -887,12 +900,30 @@ module motion_estimator_tb;
     join_none
     while (results_seen < 1)
       @(negedge core_clk);
+
+    // A start while busy is ignored and flagged until the core reset clears it
+    axi_write(RegCtrl, 32'h3);
+    axi_read(RegStatus, data);
+    if (data[2:0] !== 3'b101)
+      fail($sformatf("STATUS %h after a frame start while busy", data));
+
+    // Resting sources leave both streams part way through a macroblock and
+    // a stripe, where the reset is to land.
+    fill_idle_percent = 40;
+    current_idle_percent = 40;
     seed = scramble(seed);
-    wait_core_cycles(1 + int'(seed % 600));
-    taken_before = current_taken;
-    $display("core reset after %0d results of frame %0d, %0d current and %0d fill beats",
-             results_seen, frame_number, current_taken, fill_taken);
+    wait_core_cycles(1 + int'(seed % 300));
+    for (int wait_cycles = 0; wait_cycles < 4000; wait_cycles++) begin
+      if (current_taken % 32 > 4 && fill_taken % 94 > 4)
+        break;
+      @(negedge core_clk);
+    end
+    $display("core reset after %0d results of frame %0d, current beat %0d of macroblock %0d, fill beat %0d of stripe %0d",
+             results_seen, frame_number, current_taken % 32, current_taken / 32, fill_taken % 94,
+             fill_taken / 94);
     core_rst_n = 1'b0;
+    fill_idle_percent = 0;
+    current_idle_percent = 0;
 
     // Register port answers while the core is in reset
     repeat (4)

@@ -325,6 +325,7 @@ module search_unit_tb #(
   // Pass and lane minimum checks
   // --------------------------------------------------------------------------
   int passes_issued = 0;
+  int passes_counted = 0;
   int passes_started = 0;
   int minima_taken = 0;
   int pass_queue_strip [$];
@@ -387,7 +388,11 @@ module search_unit_tb #(
       passes_issued <= passes_issued + 1;
     end
 
-    if (reset_n && lane_min_valid) begin
+    if (frame_clear) begin
+      pass_queue_strip.delete();
+      pass_queue_sad.delete();
+      pass_queue_offset.delete();
+    end else if (reset_n && lane_min_valid) begin
       if (pass_queue_strip.size() == 0)
         fail("lane minimum with no pass outstanding");
       if (int'(lane_min_strip) != pass_queue_strip[0] || int'(lane_min_sad) != pass_queue_sad[0] ||
@@ -405,17 +410,8 @@ module search_unit_tb #(
   // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
-  task automatic search_macroblock(input int mb);
-    int     base;
-    int     passes_before;
-    longint start_cycle;
-    int     expected_sad;
-    int     expected_dx;
-    int     expected_dy;
-    int     final_sad;
-    int     ideal;
-
-    // Memories as the other units would leave them
+  // Memories as the other units would leave them
+  task automatic prepare(input int mb, output int base);
     seed = scramble(seed);
     base = int'(seed % 12);
     tabulate(mb);
@@ -438,7 +434,61 @@ module search_unit_tb #(
     next_mb_rows = 0;
     last_rank = -1;
     last_strip = -1;
-    passes_before = passes_issued;
+  endtask
+
+  // A search cut short by frame_clear leaves both units idle
+  int abandoned_issued = 0;
+  int abandoned_started = 0;
+  int abandoned_minima = 0;
+
+  task automatic abandon_search(input int mb);
+    int base;
+    int issued_before;
+    int started_before;
+    int minima_before;
+    prepare(mb, base);
+    issued_before = passes_issued;
+    started_before = passes_started;
+    minima_before = minima_taken;
+    @(negedge clk);
+    search_region = 1'(mb % 2);
+    search_base_stripe = 4'(base);
+    search_slot = 2'(mb % 4);
+    search_start = 1'b1;
+    @(negedge clk);
+    search_start = 1'b0;
+    seed = scramble(seed);
+    repeat (20 + seed % 800)
+      @(negedge clk);
+    frame_clear = 1'b1;
+    @(negedge clk);
+    frame_clear = 1'b0;
+    repeat (64) begin
+      @(negedge clk);
+      if (search_done || pass_valid || lane_min_valid || prune_read_valid || search_valid ||
+          current_read_valid)
+        fail($sformatf("activity after frame_clear: search_done %b pass_valid %b lane_min_valid %b reads %b%b%b",
+                       search_done, pass_valid, lane_min_valid, prune_read_valid, search_valid,
+                       current_read_valid));
+    end
+    $display("macroblock %0d: search abandoned by frame_clear after %0d passes", mb,
+             passes_issued - passes_counted);
+    passes_counted = passes_issued;
+    abandoned_issued += passes_issued - issued_before;
+    abandoned_started += passes_started - started_before;
+    abandoned_minima += minima_taken - minima_before;
+  endtask
+
+  task automatic search_macroblock(input int mb);
+    int     base;
+    longint start_cycle;
+    int     expected_sad;
+    int     expected_dx;
+    int     expected_dy;
+    int     final_sad;
+    int     ideal;
+
+    prepare(mb, base);
 
     // Start pulse, inputs steady until done
     @(negedge clk);
@@ -478,11 +528,12 @@ module search_unit_tb #(
     if (ideal < 0)
       fail("the case holds no ideal pass count for this lane count");
     $display("macroblock %0d: vector (%0d, %0d) SAD %0d, %0d passes (ideal %0d), %0d cycles, base stripe %0d",
-             mb, expected_dx, expected_dy, expected_sad, passes_issued - passes_before, ideal,
+             mb, expected_dx, expected_dy, expected_sad, passes_issued - passes_counted, ideal,
              cycle - start_cycle, base);
-    if (passes_issued - passes_before < ideal)
+    if (passes_issued - passes_counted < ideal)
       fail($sformatf("macroblock %0d: %0d passes, fewer than the ideal %0d", mb,
-                     passes_issued - passes_before, ideal));
+                     passes_issued - passes_counted, ideal));
+    passes_counted = passes_issued;
 
     // Result held until the next start
     seed = scramble(seed);
@@ -511,12 +562,17 @@ module search_unit_tb #(
     @(negedge clk);
     frame_clear = 1'b0;
 
-    for (int mb = 0; mb < Macroblocks; mb++)
+    for (int mb = 0; mb < Macroblocks; mb++) begin
+      if (mb == 4)
+        abandon_search(mb);
       search_macroblock(mb);
+    end
 
-    if (passes_started != passes_issued || minima_taken != passes_issued)
-      fail($sformatf("%0d passes issued, %0d pass_start pulses, %0d lane minima", passes_issued,
-                     passes_started, minima_taken));
+    if (passes_started - abandoned_started != passes_issued - abandoned_issued ||
+        minima_taken - abandoned_minima != passes_issued - abandoned_issued)
+      fail($sformatf("%0d passes issued, %0d pass_start pulses, %0d lane minima in completed searches",
+                     passes_issued - abandoned_issued, passes_started - abandoned_started,
+                     minima_taken - abandoned_minima));
     $display("%0d current row writes, %0d of them holding an announced read", writes_total, held_reads);
     $display("BENCH PASS");
     $finish;
