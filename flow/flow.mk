@@ -63,9 +63,14 @@ TREE_CONSTRAINTS := $(sort $(LAYOUT_SDC) $(LAYOUT_SDC_AFTER_TREE) constraints/fu
 CTS_INPUTS       := $(LAYOUT_DIR)/place.odb $(TREE_CONSTRAINTS) flow/settings.tcl flow/setup.tcl \
                     flow/timing.tcl flow/cts.tcl
 
-.PHONY: cts
+GROUTE_INPUTS    := $(LAYOUT_DIR)/cts.odb $(TREE_CONSTRAINTS) flow/settings.tcl flow/setup.tcl \
+                    flow/timing.tcl flow/groute.tcl
+
+.PHONY: cts groute
 cts: place
 cts: $(LAYOUT_DIR)/cts.odb
+groute: cts
+groute: $(LAYOUT_DIR)/groute.odb
 
 $(STAMP_DIR)/cts.stamp: $(LAYOUT_DIR)/place.odb FORCE
 	@$(CONTENT_STAMP) $@ -s "router $(ROUTER_VERSION)" $(CTS_INPUTS)
@@ -74,7 +79,15 @@ $(LAYOUT_DIR)/cts.odb: $(STAMP_DIR)/cts.stamp
 	$(call run_layout_stage,cts)
 	cat $(LAYOUT_DIR)/reports/cts_slack.rpt
 
-$(LAYOUT_DIR)/cts.def: $(LAYOUT_DIR)/cts.odb
+$(STAMP_DIR)/groute.stamp: $(LAYOUT_DIR)/cts.odb FORCE
+	@$(CONTENT_STAMP) $@ -s "router $(ROUTER_VERSION)" $(GROUTE_INPUTS)
+
+$(LAYOUT_DIR)/groute.odb: $(STAMP_DIR)/groute.stamp
+	$(call run_layout_stage,groute)
+	cat $(LAYOUT_DIR)/reports/groute_slack.rpt $(LAYOUT_DIR)/reports/groute_route.rpt
+
+$(LAYOUT_DIR)/cts.def:    $(LAYOUT_DIR)/cts.odb
+$(LAYOUT_DIR)/groute.def: $(LAYOUT_DIR)/groute.odb
 
 # ----------------------------------------------------------------------------
 # Picture

@@ -206,3 +206,23 @@ set port_groups {
     res   res_*
     axi   axi_*
 }
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+# Signals may use Metal1 to Metal5 here. The channels between the SRAMs
+# carry the SRAM pins' wires and the logic placed in them out through their
+# mouths, and with less than the full capacity of every layer they overflow
+# (runs/groute_1.rst), so no layer is adjusted.
+set route_layers  {Metal1 Metal5}
+set route_adjustments {
+    Metal1  0.0
+    Metal2  0.0
+    Metal3  0.0
+    Metal4  0.0
+    Metal5  0.0
+}
+
+# Antenna diodes, with a margin below the allowed ratios (percent)
+set antenna_diode         sg13g2_antennanp
+set antenna_ratio_margin  30
