@@ -885,10 +885,35 @@ module motion_estimator_tb;
     finish_frame();
   endtask
 
+  // Core reset with checks on both ports while it lasts and after it ends
+  task automatic pulse_core_reset();
+    $display("core reset after %0d results of frame %0d, current beat %0d of macroblock %0d, fill beat %0d of stripe %0d",
+             results_seen, frame_number, current_taken % 32, current_taken / 32, fill_taken % 94,
+             fill_taken / 94);
+    core_rst_n = 1'b0;
+
+    // Register port answers while the core is in reset
+    repeat (4)
+      @(negedge cfg_clk);
+    expect_register(RegStatus, 32'h0000_0002, "status in core reset");
+    expect_register(RegFrameSize, case_config[0], "frame size kept through core reset");
+    expect_register(RegBoundCycles, 32'h0, "bound cycles in core reset");
+    expect_register(RegSearchCycles, 32'h0, "search cycles in core reset");
+    expect_register(RegPasses, 32'h0, "passes in core reset");
+    expect_register(RegCtrl, 32'h1, "control kept through core reset");
+
+    // Sources restart at the frame start and offer beat 0 in the first cycle
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    restart_sources();
+    wait_core_cycles(40);
+    expect_register(RegStatus, 32'h0, "status after core reset");
+  endtask
+
   task automatic test_core_reset();
     logic [31:0] data;
 
-    // A complete frame 0, then frame 1 cut by the reset
+    // A complete frame 0, then frame 1 cut by a reset during a search
     sources_on = 1'b1;
     restart_sources();
     run_frame();
@@ -907,40 +932,30 @@ module motion_estimator_tb;
     if (data[2:0] !== 3'b101)
       fail($sformatf("STATUS %h after a frame start while busy", data));
 
-    // Resting sources leave both streams part way through a macroblock and
-    // a stripe, where the reset is to land.
+    // Random pixels keep the search busy for thousands of cycles on every
+    // macroblock, so the reset lands in the middle of one.
+    seed = scramble(seed);
+    wait_core_cycles(100 + int'(seed % 2000));
+    pulse_core_reset();
+
+    // The frame again, cut part way through a macroblock and a stripe,
+    // where resting sources leave both streams
+    start_frame();
+    fork
+      write_centers(1);
+    join_none
     fill_idle_percent = 40;
     current_idle_percent = 40;
     seed = scramble(seed);
-    wait_core_cycles(1 + int'(seed % 300));
+    wait_core_cycles(1 + int'(seed % 120));
     for (int wait_cycles = 0; wait_cycles < 4000; wait_cycles++) begin
       if (current_taken % 32 > 4 && fill_taken % 94 > 4)
         break;
       @(negedge core_clk);
     end
-    $display("core reset after %0d results of frame %0d, current beat %0d of macroblock %0d, fill beat %0d of stripe %0d",
-             results_seen, frame_number, current_taken % 32, current_taken / 32, fill_taken % 94,
-             fill_taken / 94);
-    core_rst_n = 1'b0;
+    pulse_core_reset();
     fill_idle_percent = 0;
     current_idle_percent = 0;
-
-    // Register port answers while the core is in reset
-    repeat (4)
-      @(negedge cfg_clk);
-    expect_register(RegStatus, 32'h0000_0002, "status in core reset");
-    expect_register(RegFrameSize, case_config[0], "frame size kept through core reset");
-    expect_register(RegBoundCycles, 32'h0, "bound cycles in core reset");
-    expect_register(RegSearchCycles, 32'h0, "search cycles in core reset");
-    expect_register(RegPasses, 32'h0, "passes in core reset");
-    expect_register(RegCtrl, 32'h1, "control kept through core reset");
-
-    // Sources restart at the frame start and offer beat 0 in the first cycle
-    @(negedge core_clk);
-    core_rst_n = 1'b1;
-    restart_sources();
-    wait_core_cycles(40);
-    expect_register(RegStatus, 32'h0, "status after core reset");
 
     // Frame restarts from its start and numbers from 0 again
     run_frame();
@@ -1223,7 +1238,7 @@ module motion_estimator_tb;
     case (test_name)
       "workload", "random", "ties", "outer", "mixed", "extreme", "centers": requested_case = test_name;
       "backpressure", "cfg_reset": requested_case = "mixed";
-      "core_reset": requested_case = "mixed";
+      "core_reset": requested_case = "random";
       "registers": requested_case = "extreme";
       default: fail($sformatf("unknown test %s", test_name));
     endcase
