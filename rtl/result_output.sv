@@ -47,7 +47,7 @@ module result_output (
       spare_data <= result_data;
   end
 
-  a_no_overflow : assert property (@(posedge clk)
+  a_no_overflow : assert property (@(posedge clk) disable iff (!reset_n)
     !result_valid || !spare_valid || load_output);
 
 endmodule

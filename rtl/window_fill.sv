@@ -233,11 +233,11 @@ module window_fill (
   // Invariants
   // --------------------------------------------------------------------------
 
-  a_fifo_no_overflow : assert property (@(posedge clk)
+  a_fifo_no_overflow : assert property (@(posedge clk) disable iff (!reset_n)
     !accepted || fifo_count != 4'(FIFO_DEPTH) || pop);
-  a_ring_bound : assert property (@(posedge clk)
+  a_ring_bound : assert property (@(posedge clk) disable iff (!reset_n)
     ring_count <= 4'(RING_STRIPES));
-  a_release_legal : assert property (@(posedge clk)
+  a_release_legal : assert property (@(posedge clk) disable iff (!reset_n)
     stripes_released <= ring_count);
 
 endmodule
