@@ -274,9 +274,15 @@ module motion_estimator_tb;
                      word[55:48], word[63:56]);
   endfunction
 
+  // Stripes released once the first searches of a frame have finished
+  function automatic int released_stripes(input int searches);
+    return (searches / width_mb) * (width_mb + 4) + searches % width_mb;
+  endfunction
+
   always @(posedge core_clk) begin
     bit open_fill;
     bit open_current;
+    int finished;
     logic [63:0] expected;
 
     // Accepted frame start
@@ -318,10 +324,21 @@ module motion_estimator_tb;
       if (cur_ready && !open_current)
         fail($sformatf("cur_ready high with no current beat due (frame active %0d, %0d of %0d beats taken)",
                        frame_active, current_taken, current_total));
-      if (fill_valid && fill_ready)
-        fill_taken = fill_taken + 1;
-      if (cur_valid && cur_ready)
+      // Run-ahead limits: four macroblocks and twelve stripes held
+      if (cur_valid && cur_ready) begin
+        if (current_taken % 32 == 0 && current_taken / 32 > results_seen + 5)
+          fail($sformatf("first word of macroblock %0d taken with only %0d results transferred",
+                         current_taken / 32, results_seen));
         current_taken = current_taken + 1;
+      end
+      if (fill_valid && fill_ready) begin
+        finished = results_seen + ((res_valid && res_ready) ? 3 : 2);
+        finished = (finished < macroblocks) ? finished : macroblocks;
+        if (fill_taken % 94 == 0 && fill_taken / 94 >= 12 + released_stripes(finished))
+          fail($sformatf("first word of stripe %0d taken with at most %0d stripes released",
+                         fill_taken / 94, released_stripes(finished)));
+        fill_taken = fill_taken + 1;
+      end
 
       // Result hold until accepted
       if (result_held && !core_in_reset && core_rst_n) begin
@@ -397,9 +414,10 @@ module motion_estimator_tb;
     r_fire_data <= axi_rdata;
 
     if (cfg_in_reset) begin
-      if (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid)
-        fail($sformatf("register port active in cfg reset: awready %b wready %b arready %b bvalid %b rvalid %b",
-                       axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid));
+      if (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid || axi_bresp != 2'd0 ||
+          axi_rresp != 2'd0)
+        fail($sformatf("register port active in cfg reset: awready %b wready %b arready %b bvalid %b rvalid %b bresp %b rresp %b",
+                       axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid, axi_bresp, axi_rresp));
       aw_waiting = 1'b0;
       w_waiting = 1'b0;
       b_owed = 0;
@@ -440,6 +458,13 @@ module motion_estimator_tb;
       if (axi_rvalid && axi_rready)
         r_owed = r_owed - 1;
 
+      // AW and W are taken together, and only while no write response waits
+      if (axi_awready !== axi_wready)
+        fail($sformatf("awready %b and wready %b differ", axi_awready, axi_wready));
+      if (axi_awready && !(axi_awvalid && axi_wvalid))
+        fail($sformatf("awready with awvalid %b and wvalid %b", axi_awvalid, axi_wvalid));
+      if (axi_awready && axi_bvalid)
+        fail("awready while a write response waits");
       write_done = 1'b0;
       if (aw_now && aw_waiting)
         fail("second write address accepted before its data");
@@ -482,18 +507,22 @@ module motion_estimator_tb;
   // --------------------------------------------------------------------------
   // Stream sources and result sink
   // --------------------------------------------------------------------------
-  // A source holds valid and data until the beat is taken, then may rest for
-  // a few cycles. Past the frame's last beat it offers the first beat again,
-  // as a source already holding the next frame would, and that beat must not
-  // be taken before the next frame start.
+  // A source offers the next word until it is taken and may then rest for
+  // a few cycles. While ready is 0 it may also drop valid or offer noise,
+  // which the block must not sample. Past the frame's last word it offers
+  // the first word again, as a source already holding the next frame would,
+  // and that word must not be taken before the next frame start.
   int          source_epoch = 0;
   int          fill_epoch = 0;
   int          current_epoch = 0;
   bit          sources_on = 1'b0;
+  int          noise_percent = 0;
   int          fill_index = 0;
   int          current_index = 0;
   int          fill_rest = 0;
   int          current_rest = 0;
+  int          centers_written = 0;
+  bit          result_hold = 1'b0;
   int unsigned fill_random = 1;
   int unsigned current_random = 2;
   int unsigned result_random = 3;
@@ -506,61 +535,75 @@ module motion_estimator_tb;
     current_fire <= cur_valid && cur_ready;
   end
 
+  // The last word of stripe 4 of row y waits for the CENTER write of row y,
+  // so that the row's first search cannot start before the write.
+  function automatic bit fill_word_waits(input int index);
+    int row;
+    int stripe;
+    if (index >= fill_total)
+      return 1'b0;
+    row = index / ((width_mb + 4) * 94);
+    stripe = (index / 94) % (width_mb + 4);
+    return row > 0 && stripe == 4 && index % 94 == 93 && centers_written <= row;
+  endfunction
+
   always @(negedge core_clk) begin
-    bit restart;
-    if (fill_fire)
+    if (fill_fire) begin
       fill_index = fill_index + 1;
-    restart = fill_epoch != source_epoch;
-    if (restart) begin
-      fill_epoch = source_epoch;
-      fill_index = 0;
-      fill_rest = 0;
-    end
-    if (fill_valid && !fill_fire && !restart) begin
-      fill_valid = 1'b1;
-    end else if (!sources_on) begin
-      fill_valid = 1'b0;
-    end else if (fill_rest > 0) begin
-      fill_rest = fill_rest - 1;
-      fill_valid = 1'b0;
-    end else begin
-      fill_valid = 1'b1;
-      fill_data = case_fill[(fill_index < fill_total) ? fill_index : 0];
       fill_random = scramble(fill_random);
       if (fill_random % 100 < fill_idle_percent)
         fill_rest = 1 + int'((fill_random >> 8) % 6);
     end
+    if (fill_epoch != source_epoch) begin
+      fill_epoch = source_epoch;
+      fill_index = 0;
+      fill_rest = 0;
+    end
+    fill_random = scramble(fill_random);
+    if (!sources_on || fill_word_waits(fill_index)) begin
+      fill_valid = 1'b0;
+    end else if (fill_rest > 0) begin
+      fill_rest = fill_rest - 1;
+      fill_valid = 1'b0;
+    end else if (!fill_ready && fill_random % 100 < noise_percent) begin
+      fill_valid = fill_random[20];
+      fill_data = {fill_random, ~fill_random};
+    end else begin
+      fill_valid = 1'b1;
+      fill_data = case_fill[(fill_index < fill_total) ? fill_index : 0];
+    end
   end
 
   always @(negedge core_clk) begin
-    bit restart;
-    if (current_fire)
+    if (current_fire) begin
       current_index = current_index + 1;
-    restart = current_epoch != source_epoch;
-    if (restart) begin
+      current_random = scramble(current_random);
+      if (current_random % 100 < current_idle_percent)
+        current_rest = 1 + int'((current_random >> 8) % 6);
+    end
+    if (current_epoch != source_epoch) begin
       current_epoch = source_epoch;
       current_index = 0;
       current_rest = 0;
     end
-    if (cur_valid && !current_fire && !restart) begin
-      cur_valid = 1'b1;
-    end else if (!sources_on) begin
+    current_random = scramble(current_random);
+    if (!sources_on) begin
       cur_valid = 1'b0;
     end else if (current_rest > 0) begin
       current_rest = current_rest - 1;
       cur_valid = 1'b0;
+    end else if (!cur_ready && current_random % 100 < noise_percent) begin
+      cur_valid = current_random[20];
+      cur_data = {~current_random, current_random};
     end else begin
       cur_valid = 1'b1;
       cur_data = case_current[(current_index < current_total) ? current_index : 0];
-      current_random = scramble(current_random);
-      if (current_random % 100 < current_idle_percent)
-        current_rest = 1 + int'((current_random >> 8) % 6);
     end
   end
 
   always @(negedge core_clk) begin
     result_random = scramble(result_random);
-    res_ready = (result_random % 100) >= result_stall_percent;
+    res_ready = !result_hold && (result_random % 100) >= result_stall_percent;
   end
 
   always @(negedge cfg_clk) begin
@@ -691,12 +734,17 @@ module motion_estimator_tb;
       @(negedge core_clk);
   endtask
 
+  task automatic set_up_frame();
+    axi_write(RegFrameSize, case_config[0]);
+    axi_write(RegCenter, case_config[1]);
+    centers_written = 1;
+    axi_write(RegCtrl, 32'h1);
+  endtask
+
   task automatic start_frame();
     logic [1:0] response;
     longint     accepted;
-    axi_write(RegFrameSize, case_config[0]);
-    axi_write(RegCenter, case_config[1]);
-    axi_write(RegCtrl, 32'h1);
+    set_up_frame();
     axi_write_full(RegCtrl, 32'h3, 4'hF, Together, 1'b1, response, accepted);
     if (response !== RespOkay)
       fail($sformatf("frame start answered %b", response));
@@ -715,6 +763,7 @@ module motion_estimator_tb;
           return;
       end
       axi_write(RegCenter, case_config[row + 1]);
+      centers_written = row + 1;
     end
   endtask
 
@@ -732,10 +781,11 @@ module motion_estimator_tb;
 
   task automatic finish_frame();
     wait_results();
-    wait_core_cycles(64);
+    wait_core_cycles(4);
+    expect_register(RegStatus, 32'(macroblocks) << 16, "status after the frame");
+    wait_core_cycles(60);
     if (results_seen != macroblocks)
       fail($sformatf("%0d results, expected %0d", results_seen, macroblocks));
-    expect_register(RegStatus, 32'(macroblocks) << 16, "status after the frame");
   endtask
 
   task automatic run_frame();
@@ -851,6 +901,23 @@ module motion_estimator_tb;
     report_counters(1'b0);
   endtask
 
+  // With results held back after k of them, the block finishes two searches
+  // and takes the current port up to the end of macroblock k + 5.
+  task automatic hold_results(input int after);
+    int expected;
+    while (results_seen < after)
+      @(negedge core_clk);
+    result_hold = 1'b1;
+    wait_core_cycles(4000);
+    expected = 32 * (results_seen + 6);
+    expected = (expected < current_total) ? expected : current_total;
+    if (current_taken != expected || !res_valid)
+      fail($sformatf("results held after %0d: %0d current words taken, expected %0d, res_valid %b",
+                     results_seen, current_taken, expected, res_valid));
+    $display("results held after %0d: %0d current words taken", results_seen, current_taken);
+    result_hold = 1'b0;
+  endtask
+
   // Register traffic competes with the frame while every port rests at random
   task automatic test_backpressure();
     logic [31:0] status;
@@ -858,11 +925,13 @@ module motion_estimator_tb;
     current_idle_percent = 30;
     result_stall_percent = 50;
     axi_stall_percent = 40;
+    noise_percent = 30;
     sources_on = 1'b1;
     restart_sources();
     start_frame();
     fork
       write_centers(1);
+      hold_results(2);
     join_none
     while (results_seen < macroblocks) begin
       int         seen;
@@ -887,25 +956,40 @@ module motion_estimator_tb;
 
   // Core reset with checks on both ports while it lasts and after it ends
   task automatic pulse_core_reset();
+    logic [31:0] data;
+    logic [1:0]  response;
+    longint      accepted;
+    longint      release_edge;
     $display("core reset after %0d results of frame %0d, current beat %0d of macroblock %0d, fill beat %0d of stripe %0d",
              results_seen, frame_number, current_taken % 32, current_taken / 32, fill_taken % 94,
              fill_taken / 94);
     core_rst_n = 1'b0;
 
-    // Register port answers while the core is in reset
+    // Register port answers while the core is in reset, and a frame start
+    // that reaches the core then is dropped without a flag
     repeat (4)
       @(negedge cfg_clk);
     expect_register(RegStatus, 32'h0000_0002, "status in core reset");
+    axi_write(RegCtrl, 32'h3);
     expect_register(RegFrameSize, case_config[0], "frame size kept through core reset");
     expect_register(RegBoundCycles, 32'h0, "bound cycles in core reset");
     expect_register(RegSearchCycles, 32'h0, "search cycles in core reset");
     expect_register(RegPasses, 32'h0, "passes in core reset");
     expect_register(RegCtrl, 32'h1, "control kept through core reset");
 
-    // Sources restart at the frame start and offer beat 0 in the first cycle
+    // Sources restart at the frame start and offer word 0 in the first
+    // cycle. STATUS may show the reset only to a read taken on the first
+    // cfg_clk edge that samples the reset high.
     @(negedge core_clk);
     core_rst_n = 1'b1;
+    release_edge = cfg_cycle;
     restart_sources();
+    repeat (3) begin
+      axi_read_full(RegStatus, data, response, accepted);
+      if (response !== RespOkay || (data !== 32'h0 && (data !== 32'h2 || accepted > release_edge + 1)))
+        fail($sformatf("STATUS %h taken on cfg edge %0d after the core reset rose before edge %0d",
+                       data, accepted, release_edge + 1));
+    end
     wait_core_cycles(40);
     expect_register(RegStatus, 32'h0, "status after core reset");
   endtask
@@ -970,6 +1054,7 @@ module motion_estimator_tb;
     logic [1:0]  write_response;
     longint      read_accepted;
     longint      write_accepted;
+    longint      release_edge;
 
     sources_on = 1'b1;
     restart_sources();
@@ -990,6 +1075,7 @@ module motion_estimator_tb;
     // The next row's center is written, and read, in the first cycle after
     // the reset ends. The read must give the reset value.
     cfg_rst_n = 1'b1;
+    release_edge = cfg_cycle;
     fork
       begin
         axi_arvalid = 1'b1;
@@ -1025,10 +1111,16 @@ module motion_estimator_tb;
     join
     $display("first accesses after cfg reset accepted in cfg cycles %0d (read) and %0d (write)",
              read_accepted, write_accepted);
+    if (read_accepted > release_edge + 4 || write_accepted > release_edge + 4)
+      fail($sformatf("first accesses after cfg reset taken on edges %0d and %0d, the fourth edge after release is %0d",
+                     read_accepted, write_accepted, release_edge + 4));
+    if (read_accepted != write_accepted)
+      fail("read and write of CENTER after cfg reset not accepted in one cycle");
     if (write_response !== RespOkay)
       fail($sformatf("first write after cfg reset answered %b", write_response));
-    if (response !== RespOkay || data !== ((read_accepted > write_accepted) ? case_config[2] : 32'h0))
-      fail($sformatf("first read after cfg reset: CENTER %h response %b", data, response));
+    if (response !== RespOkay || data !== 32'h0)
+      fail($sformatf("first read after cfg reset: CENTER %h response %b, expected the reset value", data, response));
+    centers_written = 2;
 
     // Reset values, with the core still in its frame
     expect_register(RegCtrl, 32'h0, "control after cfg reset");
@@ -1195,7 +1287,26 @@ module motion_estimator_tb;
     sources_on = 1'b1;
     restart_sources();
     result_stall_percent = 100;
-    start_frame();
+    set_up_frame();
+    fork
+      axi_write_full(RegCtrl, 32'h3, 4'hF, Together, 1'b1, response, write_accepted);
+      begin
+        @(negedge cfg_clk);
+        axi_arvalid = 1'b1;
+        axi_araddr = RegStatus;
+        do
+          @(negedge cfg_clk);
+        while (!ar_fire);
+        axi_arvalid = 1'b0;
+        read_accepted = cfg_cycle;
+        while (!r_fire)
+          @(negedge cfg_clk);
+        data = r_fire_data;
+      end
+    join
+    if (write_accepted != read_accepted || data !== 32'h4)
+      fail($sformatf("STATUS read beside the frame start: %h in cfg cycle %0d, write in %0d, expected 00000004 in one cycle",
+                     data, read_accepted, write_accepted));
     wait_core_cycles(16);
     axi_read(RegStatus, data);
     if (data !== 32'h1)
