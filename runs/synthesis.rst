@@ -135,14 +135,30 @@ The logic on each of the failing paths is as follows.
 The two SRAM read paths have 0.61 ns of slack with ideal clocks, as the
 plan's budget expects.
 
-4. Notes and what was not checked
+4. Equivalence and constraints
+==============================
+
+``make eqcheck`` proved the netlist equal to the RTL in 43 s, with both
+clocks, registers free, no input held and no reset assumed. A first job
+that took the reference's x as a constraint did not end within 23 minutes,
+because of the out-of-range reads named below, so the job takes them as
+free values. A job with the registers paired by name stopped at registers
+that synthesis had dropped as unread (search_segment[255:248] among them).
+
+The early sign-off run on this netlist passed its constraint checks (sdc,
+constrained, exceptions) in both modes, with 50,488 timed endpoints and the
+four case analyses as the only exceptions. It passed only with port entries
+for the resets, the clocks, the scan ports and the shift mode added to the
+sign-off configuration. Without them the run fails on those ports.
+
+5. Notes and what was not checked
 =================================
 
 Synthesis also reported three reads that can pass the end of an array:
 ``window_store.sv`` line 171 (bank_rdata, 0 to 5), ``bound_unit.sv`` line 323
 (bank_lane, 5 to 0) and line 326 (lane_row_next, 0 to 9). Simulation gives
-x there and the netlist any value, so the equivalence check has to treat
-these x as free, and they should be closed in the RTL.
+x there and the netlist any value, so the equivalence check has to take
+these x as any value, and they should be closed in the RTL.
 
 The asynchronous reset nets (core_reset_n reaches thousands of reset pins)
 are left unbuffered for the layout, so timing of the netlist as written
