@@ -51,13 +51,14 @@ endef
 SIM      := poppy sim --threads $(THREADS) --build-threads $(THREADS)
 VERILATE := poppy verilate -j $(THREADS)
 
-KIT_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+KIT_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+              $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
               $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
               $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
               $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 define run_lint
-	verilator --lint-only -Wall -Wno-SPECIFYIGN -Wno-MULTITOP --top-module $(TOP) \
+	verilator --lint-only -Wall -Wno-SPECIFYIGN -Wno-MULTITOP -Wno-TIMESCALEMOD --top-module $(TOP) tools/lint.vlt \
 	    $(addprefix -I,$(RTL_INCLUDE_DIRS)) $(addprefix -G,$(RTL_PARAMETERS)) \
 	    $(addprefix -v ,$(KIT_MODELS)) $(RTL_FILES)
 endef

@@ -1,0 +1,8 @@
+// ----------------------------------------------------------------------------
+// lint.vlt  Lint waivers for the kit's simulation models
+// ----------------------------------------------------------------------------
+`verilator_config
+
+// The kit's cell and SRAM models are read only to resolve instances; their
+// own style is not the project's to lint.
+lint_off -file "*/libs.ref/*"
