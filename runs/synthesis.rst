@@ -167,3 +167,42 @@ faults and are not in the table above.
 
 Hold is not timed in synthesis. The paths were not timed in OpenROAD, and
 the numbers above are estimates before placement.
+
+6. After the first path fixes
+=============================
+
+The RTL was reworked on the paths above (request and grant logic of the
+bound unit, ready logic of the current loader and window fill, narrower
+sequencer counters, the pass ready of the pruning array), and commit
+e7f9b77 was synthesized the same way. The figures before and after are
+compared in the following table.
+
+=======================  ============  ============
+Figure                   a7de272       e7f9b77
+=======================  ============  ============
+Cells                         115,210       118,712
+Cells without buffers         108,372       113,141
+Registers                      23,760        24,386
+Cell area (um2)             2,037,625     2,079,984
+bound_unit cells               57,807        61,429
+Worst slack (ns)                -3.68         -1.82
+Total negative slack (ns)      -3,470        -1,720
+=======================  ============  ============
+
+The worst path into each unit is now shorter than 32 levels:
+
+==================  ===============================  ==============================  =======  ======
+Unit                Start                            End                             Levels   Slack
+==================  ===============================  ==============================  =======  ======
+current_loader      beats_taken[3]                   slot_room[1]                         29   -1.82
+sad_array           lane_5/offset[3]                 lane_5/difference[2]                 28   -1.75
+pruning_array       mask_strip[1]                    read_rank[0]                         32   -1.53
+bound_unit          current_sums[38]                 diff_pairs[128]                      27   -1.51
+engine_control      pruning_array search_done        search_y[6]                          19   -0.53
+window_fill         sad_array search_row[2]          fifo_count[3]                        23   -0.49
+==================  ===============================  ==============================  =======  ======
+
+In the sad_array the lane's 4-bit offset now selects one of 16 pixel
+positions from the 32-pixel segment and feeds the absolute difference in the
+same cycle. The pruning array still counts the survivors, divides by
+SAD_LANES and tests the queue room before it steps read_rank.
