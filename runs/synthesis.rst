@@ -177,17 +177,17 @@ sequencer counters, the pass ready of the pruning array), and commit
 e7f9b77 was synthesized the same way. The figures before and after are
 compared in the following table.
 
-=======================  ============  ============
-Figure                   a7de272       e7f9b77
-=======================  ============  ============
-Cells                         115,210       118,712
-Cells without buffers         108,372       113,141
-Registers                      23,760        24,386
-Cell area (um2)             2,037,625     2,079,984
-bound_unit cells               57,807        61,429
-Worst slack (ns)                -3.68         -1.82
-Total negative slack (ns)      -3,470        -1,720
-=======================  ============  ============
+===========================  ============  ============
+Figure                       a7de272       e7f9b77
+===========================  ============  ============
+Cells                             115,210       118,712
+Cells without buffers             108,372       113,141
+Registers                          23,760        24,386
+Cell area (um2)                 2,037,625     2,079,984
+bound_unit cells                   57,807        61,429
+Worst slack (ns)                    -3.68         -1.82
+Total negative slack (ns)          -3,470        -1,720
+===========================  ============  ============
 
 The worst path into each unit is now shorter than 32 levels:
 
