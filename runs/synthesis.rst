@@ -189,7 +189,7 @@ Worst slack (ns)                    -3.68         -1.82
 Total negative slack (ns)          -3,470        -1,720
 ===========================  ============  ============
 
-The worst path into each unit is now shorter than 32 levels:
+The worst path into each unit now has at most 32 levels:
 
 ==================  ===============================  ==============================  =======  ======
 Unit                Start                            End                             Levels   Slack
