@@ -1,3 +1,5 @@
 run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,note
 synth-1,2026-12-21,a7de272,synthesis,-3.68,-3470.2,,,,115210,2037625,first full synthesis at 12 lanes; ideal clocks; 12 SRAMs (1032784 um2) aside; see synthesis.rst
 synth-2,2026-12-21,e7f9b77,synthesis,-1.82,-1719.7,,,,118712,2079984,after the first path fixes; ideal clocks; 12 SRAMs aside
+cts-1,2026-12-21,ef0febc,cts,-2.133,-378.2,0.036,,,138598,2612549,first clock trees on the placed database of 06:56; slow setup and fast hold; 12 SRAMs aside; see cts-1.rst
+groute-1,2026-12-21,d69bf5d,groute,-1.899,-198.7,0.030,13,,142336,2643248,global route on Metal1 to Metal5 with no adjustment after the planned ones overflowed by 20644 tracks; detailed route not started; see groute-1.rst
