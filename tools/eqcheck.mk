@@ -16,10 +16,9 @@ $(STAMP_DIR)/eqcheck.stamp: FORCE
 # judged here. No input is held: the netlist has no scan yet, and scan_en and
 # scan_mode must act as in the RTL.
 #
-# golden_x is dont_care because the RTL reads past the end of three arrays
-# (window_store bank_rdata, bound_unit bank_lane and lane_row_next), where
-# the reference holds x. Under free the check cannot end. Set it back to free
-# once those reads are closed in the RTL.
+# golden_x is dont_care because the RTL reads past the end of some arrays
+# (in/reference.v.findings names them), where the reference holds x. Under
+# free the check does not end. Set it back to free once no finding names x.
 $(EQCHECK_DIR)/equivalent: $(STAMP_DIR)/eqcheck.stamp
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/in
