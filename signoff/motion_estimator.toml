@@ -25,6 +25,43 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Ports beyond the specification's interfaces
+# ----------------------------------------------------------------------------
+# Each reset feeds only its synchronizer's first flop near the south pins.
+[[timing.port]]
+name     = "core_rst_n"
+modes    = ["func", "shift"]
+input_ns = [0.0, 4.2]
+driver   = "sg13g2_buf_4"
+
+[[timing.port]]
+name     = "cfg_rst_n"
+modes    = ["func", "shift"]
+input_ns = [0.0, 6.45]
+driver   = "sg13g2_buf_4"
+
+[[timing.port]]
+name   = "*_clk"
+driver = "sg13g2_buf_4"
+
+# The last flop of each chain drives its scan_out in every mode.
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+# Shift mode: the functional ports hold their place in the chains' paths.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.6]
+output_ns = [0.0, 2.6]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+# ----------------------------------------------------------------------------
 # Memories
 # ----------------------------------------------------------------------------
 [[macro]]
