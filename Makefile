@@ -71,9 +71,10 @@ include tools/tools.mk
 include tools/eqcheck.mk
 -include tb/bench.mk
 -include flow/flow.mk
+-include tests/checks.mk
 
-.PHONY: all cases cases-check lint bench unit synth eqcheck floorplan place picture \
-        check-floorplan early ci signoff FORCE
+.PHONY: all cases cases-check model-test lint bench unit synth eqcheck floorplan place picture \
+        check-floorplan early ci signoff-ci signoff FORCE
 
 all: synth
 
@@ -133,8 +134,18 @@ early: place
 # ----------------------------------------------------------------------------
 # Continuous integration and sign-off
 # ----------------------------------------------------------------------------
-ci: cases-check lint synth eqcheck $(FLOW_CI_STAGE) early check-floorplan
-	$(SIGNOFF) $(SIGNOFF_CONFIG) --only lock,design,bench
+CI_STEPS := cases-check model-test lint unit synth eqcheck $(FLOW_CI_STAGE) \
+            check-floorplan check-floorplan-selftest early \
+            scan-shift scan-shift-selftest reset-x reset-x-selftest signoff-ci
+
+ci:
+	scripts/run_steps.sh $(CI_STEPS)
+
+model-test:
+	python3 -m pytest -q model
+
+signoff-ci:
+	$(SIGNOFF) $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
 
 signoff: $(FLOW_FINAL_STAGE) eqcheck
 	$(SIGNOFF) $(SIGNOFF_CONFIG)
