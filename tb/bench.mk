@@ -61,7 +61,7 @@ bench: $(BENCH_BINARY)
 	       ! grep -q -E 'BENCH FAIL|%Error|Assertion failed' $$log; then verdict=pass; \
 	    else verdict=FAIL; status=1; fi; \
 	    printf '%-40s %-5s %6.2f s  %s\n' "$$arguments" $$verdict $$seconds \
-	        "$$(grep -h -E '^FIGURE|^BENCH FAIL' $$log | tr '\n' ' ' | cut -c1-200)"; \
+	        "$$(grep -h -E '^FIGURE|^BENCH FAIL|%Error' $$log | tr '\n' ' ' | cut -c1-200)"; \
 	done; \
 	printf 'total %.2f s\n' $$total; exit $$status
 

@@ -908,9 +908,11 @@ module motion_estimator_tb;
     while (results_seen < after)
       @(negedge core_clk);
     result_hold = 1'b1;
-    wait_core_cycles(4000);
     expected = 32 * (results_seen + 6);
     expected = (expected < current_total) ? expected : current_total;
+    for (int cycles = 0; cycles < progress_limit && current_taken < expected; cycles++)
+      @(negedge core_clk);
+    wait_core_cycles(500);
     if (current_taken != expected || !res_valid)
       fail($sformatf("results held after %0d: %0d current words taken, expected %0d, res_valid %b",
                      results_seen, current_taken, expected, res_valid));
