@@ -38,6 +38,7 @@ module bound_unit (
   localparam int ROWS      = 13;
   localparam int LAST_ROW  = 46;
   localparam int TAP_WIDTH = 19;
+  localparam int SLOTS     = 6;
 
   // ==========================================================================
   // Macroblock queue
@@ -113,11 +114,12 @@ module bound_unit (
   logic [GROUPS-1:0] lane_arrival;
   logic [GROUPS-1:0] lane_writes;
   logic [GROUPS-1:0] lane_eligible;
-  logic [GROUPS-1:0] lane_half;
-  logic [1:0][GROUPS-1:0] stage_valid;
-  logic [1:0][GROUPS-1:0] stage_valid_next;
-  logic              stage_front;
-  logic              stage_complete;
+  logic [2:0]  lane_write_slot   [GROUPS];
+  logic [2:0]  lane_request_slot [GROUPS];
+  logic [SLOTS-1:0][GROUPS-1:0] slot_valid;
+  logic [SLOTS-1:0][GROUPS-1:0] slot_valid_next;
+  logic [2:0]        slot_front;
+  logic              slot_complete;
   logic              shift;
 
   logic [1:0]       request_valid;
@@ -135,7 +137,15 @@ module bound_unit (
   assign integral_valid = request_valid;
   assign integral_group = request_group;
   assign integral_row   = request_row;
-  assign stage_complete = &stage_valid[stage_front];
+  assign slot_complete  = &slot_valid[slot_front];
+
+  function automatic logic [2:0] next6(input logic [2:0] value);
+    return (value == 3'd5) ? 3'd0 : value + 3'd1;
+  endfunction
+
+  function automatic logic [2:0] next_slot(input logic [2:0] value);
+    return (value == 3'(SLOTS - 1)) ? 3'd0 : value + 3'd1;
+  endfunction
 
   function automatic logic [2:0] mod6(input logic [4:0] value);
     logic [4:0] reduced;
@@ -158,7 +168,6 @@ module bound_unit (
           lane_arrival[i] = 1'b1;
       end
       lane_writes[i] = lane_arrival[i] && (lane_arrive[i] >= 6'd3);
-      lane_half[i]   = !lane_arrive[i][0];
 
       if (start) begin
         lane_row_next[i]    = 6'd0;
@@ -167,15 +176,12 @@ module bound_unit (
       end else begin
         lane_row_next[i]    = lane_row[i] + 6'(lane_granted[i]);
         lane_arrive_next[i] = lane_arrive[i] + 6'(lane_arrival[i]);
-        if (lane_granted[i])
-          lane_bank_next[i] = (lane_bank[i] == 3'd5) ? 3'd0 : lane_bank[i] + 3'd1;
-        else
-          lane_bank_next[i] = lane_bank[i];
+        lane_bank_next[i]   = lane_granted[i] ? next6(lane_bank[i]) : lane_bank[i];
       end
 
-      for (int h = 0; h < 2; h++)
-        stage_valid_next[h][i] = (stage_valid[h][i] && !(shift && stage_front == 1'(h)))
-                              || (lane_writes[i] && lane_half[i] == 1'(h));
+      for (int h = 0; h < SLOTS; h++)
+        slot_valid_next[h][i] = (slot_valid[h][i] && !(shift && slot_front == 3'(h)))
+                             || (lane_writes[i] && lane_write_slot[i] == 3'(h));
     end
   end
 
@@ -204,7 +210,7 @@ module bound_unit (
       else if (lane_row[i] < 6'd3)
         lane_eligible[i] = in_transit < 6'd2;
       else
-        lane_eligible[i] = in_transit < 6'd2 && !stage_valid[!lane_row[i][0]][i];
+        lane_eligible[i] = in_transit < 6'd2 && !slot_valid[lane_request_slot[i]][i];
     end
   end
 
@@ -306,13 +312,74 @@ module bound_unit (
     end
   end
 
-  // request and return registers
-  logic [15:0][5:0] row_table;
+  // --------------------------------------------------------------------------
+  // Continuation
+  // --------------------------------------------------------------------------
+  // A lane granted bank q wants bank q+1 next, which is where the free pair
+  // of a pass moves, so a granted lane keeps its request slot with its next
+  // row. Both outcomes are prepared from registers and the grant picks one.
+  // A continuing lane may have three reads in flight, so that it can follow
+  // the free pair for as long as the pass lasts.
+
+  logic [1:0]      continue_ok;
+  logic [1:0][5:0] continue_row;
+  logic [1:0][2:0] continue_bank;
 
   always_comb begin
-    row_table = '0;
-    for (int i = 0; i < GROUPS; i++)
-      row_table[i] = lane_row[i];
+    for (int k = 0; k < 2; k++) begin
+      logic [3:0] lane;
+      logic [5:0] in_transit;
+      logic [2:0] slot;
+      lane             = request_lane[k];
+      in_transit       = request_row[k] - lane_arrive_table[lane];
+      slot             = (request_row[k] >= 6'd3) ? next_slot(slot_table[lane]) : slot_table[lane];
+      continue_row[k]  = request_row[k] + 6'd1;
+      continue_bank[k] = next6(request_bank[k]);
+      continue_ok[k]   = request_valid[k]
+                      && request_row[k] < 6'(LAST_ROW)
+                      && in_transit < 6'd3
+                      && (continue_row[k] < 6'd3 || !free_table[lane][slot]);
+    end
+  end
+
+  // fresh picks that do not clash with a continuing slot
+  logic            fresh_valid_0;
+  logic            fresh_valid_1;
+  logic [2:0]      fresh_bank_0;
+  logic [2:0]      fresh_bank_1;
+
+  always_comb begin
+    logic [1:0][2:0] banks;
+    logic [1:0]      valid;
+    banks = {pick_bank_1, pick_bank_0};
+    valid = {pick_valid_1, pick_valid_0};
+
+    // slot 0 alone continues: slot 1 takes the first pick not on its bank
+    fresh_valid_1 = valid[0] && banks[0] != continue_bank[0] ? valid[0] : valid[1];
+    fresh_bank_1  = valid[0] && banks[0] != continue_bank[0] ? banks[0] : banks[1];
+    // slot 1 alone continues: slot 0 takes the first pick not on its bank
+    fresh_valid_0 = valid[0] && banks[0] != continue_bank[1] ? valid[0] : valid[1];
+    fresh_bank_0  = valid[0] && banks[0] != continue_bank[1] ? banks[0] : banks[1];
+  end
+
+  // request and return registers
+  logic [15:0][5:0] row_table;
+  logic [15:0][5:0] lane_arrive_table;
+  logic [15:0][2:0] slot_table;
+  logic [15:0][SLOTS-1:0] free_table;
+
+  always_comb begin
+    row_table         = '0;
+    lane_arrive_table = '0;
+    slot_table        = '0;
+    free_table        = '0;
+    for (int i = 0; i < GROUPS; i++) begin
+      row_table[i]         = lane_row[i];
+      lane_arrive_table[i] = lane_arrive[i];
+      slot_table[i]        = lane_request_slot[i];
+      for (int h = 0; h < SLOTS; h++)
+        free_table[i][h] = slot_valid[h][i];
+    end
   end
 
   function automatic logic [4:0] ring_group(input logic [3:0] base, input logic [3:0] lane);
@@ -334,32 +401,61 @@ module bound_unit (
       return_valid_2 <= '0;
       return_lane_2  <= '0;
       pair_start     <= 6'b111111;
-      stage_valid    <= '0;
-      stage_front    <= 1'b0;
+      slot_valid     <= '0;
+      slot_front     <= 3'd0;
       for (int i = 0; i < GROUPS; i++) begin
-        lane_row[i]    <= 6'(LAST_ROW + 1);
-        lane_arrive[i] <= 6'(LAST_ROW + 1);
-        lane_bank[i]   <= 3'd0;
+        lane_row[i]          <= 6'(LAST_ROW + 1);
+        lane_arrive[i]       <= 6'(LAST_ROW + 1);
+        lane_bank[i]         <= 3'd0;
+        lane_write_slot[i]   <= 3'd0;
+        lane_request_slot[i] <= 3'd0;
       end
     end else if (frame_clear) begin
       request_valid  <= '0;
       return_valid_1 <= '0;
       return_valid_2 <= '0;
       pair_start     <= 6'b111111;
-      stage_valid    <= '0;
-      stage_front    <= 1'b0;
+      slot_valid     <= '0;
+      slot_front     <= 3'd0;
       for (int i = 0; i < GROUPS; i++) begin
-        lane_row[i]    <= 6'(LAST_ROW + 1);
-        lane_arrive[i] <= 6'(LAST_ROW + 1);
+        lane_row[i]          <= 6'(LAST_ROW + 1);
+        lane_arrive[i]       <= 6'(LAST_ROW + 1);
+        lane_write_slot[i]   <= 3'd0;
+        lane_request_slot[i] <= 3'd0;
       end
     end else begin
-      request_valid <= {pick_valid_1, pick_valid_0};
-      request_bank  <= {pick_bank_1, pick_bank_0};
-      request_lane  <= {bank_lane[pick_bank_1], bank_lane[pick_bank_0]};
-      request_group <= {ring_group(integral_base, bank_lane[pick_bank_1]),
-                        ring_group(integral_base, bank_lane[pick_bank_0])};
-      request_row   <= {row_table[bank_lane[pick_bank_1]],
-                        row_table[bank_lane[pick_bank_0]]};
+      case ({granted[1] && continue_ok[1], granted[0] && continue_ok[0]})
+        2'b11: begin
+          request_valid <= 2'b11;
+          request_bank  <= continue_bank;
+          request_lane  <= request_lane;
+          request_group <= request_group;
+          request_row   <= continue_row;
+        end
+        2'b01: begin
+          request_valid <= {fresh_valid_1, 1'b1};
+          request_bank  <= {fresh_bank_1, continue_bank[0]};
+          request_lane  <= {bank_lane[fresh_bank_1], request_lane[0]};
+          request_group <= {ring_group(integral_base, bank_lane[fresh_bank_1]), request_group[0]};
+          request_row   <= {row_table[bank_lane[fresh_bank_1]], continue_row[0]};
+        end
+        2'b10: begin
+          request_valid <= {1'b1, fresh_valid_0};
+          request_bank  <= {continue_bank[1], fresh_bank_0};
+          request_lane  <= {request_lane[1], bank_lane[fresh_bank_0]};
+          request_group <= {request_group[1], ring_group(integral_base, bank_lane[fresh_bank_0])};
+          request_row   <= {continue_row[1], row_table[bank_lane[fresh_bank_0]]};
+        end
+        default: begin
+          request_valid <= {pick_valid_1, pick_valid_0};
+          request_bank  <= {pick_bank_1, pick_bank_0};
+          request_lane  <= {bank_lane[pick_bank_1], bank_lane[pick_bank_0]};
+          request_group <= {ring_group(integral_base, bank_lane[pick_bank_1]),
+                            ring_group(integral_base, bank_lane[pick_bank_0])};
+          request_row   <= {row_table[bank_lane[pick_bank_1]],
+                            row_table[bank_lane[pick_bank_0]]};
+        end
+      endcase
 
       return_valid_1 <= granted;
       return_lane_1  <= request_lane;
@@ -367,22 +463,30 @@ module bound_unit (
       return_lane_2  <= return_lane_1;
 
       pair_start    <= {pair_kept[4:0], pair_kept[5]};
-      stage_valid   <= stage_valid_next;
+      slot_valid    <= slot_valid_next;
       if (shift)
-        stage_front <= !stage_front;
+        slot_front <= next_slot(slot_front);
       for (int i = 0; i < GROUPS; i++) begin
         lane_row[i]    <= lane_row_next[i];
         lane_arrive[i] <= lane_arrive_next[i];
         lane_bank[i]   <= lane_bank_next[i];
+        if (lane_granted[i] && lane_row[i] >= 6'd3)
+          lane_request_slot[i] <= next_slot(lane_request_slot[i]);
+        if (lane_writes[i])
+          lane_write_slot[i] <= next_slot(lane_write_slot[i]);
       end
     end
   end
 
   // --------------------------------------------------------------------------
-  // Column sums and staging row
+  // Column sums and assembly slots
   // --------------------------------------------------------------------------
+  // A box row is assembled group by group in one of SLOTS slots. The lanes
+  // can be up to SLOTS rows apart, which keeps words in many banks wanted,
+  // and near the end of a macroblock the next one's first rows form here
+  // before its fill starts.
 
-  logic [1:0][GROUPS-1:0][7:0][9:0] stage_sums;
+  logic [SLOTS-1:0][GROUPS-1:0][7:0][9:0] slot_sums;
 
   for (genvar i = 0; i < GROUPS; i++) begin : g_lane
     logic            lane_clk;
@@ -409,24 +513,24 @@ module bound_unit (
       end
     end
 
-    // two staging halves, even and odd box rows
-    for (genvar h = 0; h < 2; h++) begin : g_half
-      logic            stage_clk;
+    // assembly slots, box row k in slot k mod SLOTS counted over the frame
+    for (genvar h = 0; h < SLOTS; h++) begin : g_slot
+      logic            slot_clk;
       logic [7:0][9:0] four_rows;
 
-      clock_gate stage_gate (
+      clock_gate slot_gate (
         .clk         (clk),
-        .enable      (lane_writes[i] && lane_half[i] == 1'(h)),
+        .enable      (lane_writes[i] && lane_write_slot[i] == 3'(h)),
         .test_enable (scan_en),
-        .gated_clk   (stage_clk)
+        .gated_clk   (slot_clk)
       );
 
-      always_ff @(posedge stage_clk) begin
+      always_ff @(posedge slot_clk) begin
         for (int c = 0; c < 8; c++)
           four_rows[c] <= three_rows[c] + 10'(pixels[8*c +: 8]);
       end
 
-      assign stage_sums[h][i] = four_rows;
+      assign slot_sums[h][i] = four_rows;
     end
   end
 
@@ -434,18 +538,18 @@ module bound_unit (
   // Vertical-sum rows
   // ==========================================================================
   // Position p holds box row y+p while candidate row y is computed. Rows move
-  // down one position per shift, the staging row enters at the top. The taps
-  // (positions 0, 4, 8, 12) turn left by four columns after each of steps
-  // 0..14, so that the datapath always reads columns 0..18. A tap leaving
-  // at the end of a candidate row is fifteen turns out and goes down turned
-  // five more; during a fill it has not turned and goes down as it is.
+  // down one position per shift, the front assembly slot enters at the top. The
+  // taps (positions 0, 4, 8, 12) turn left by four columns after each of
+  // steps 0..14, so that the datapath always reads columns 0..18. A tap
+  // leaving at the end of a candidate row is fifteen turns out and goes down
+  // turned five more; during a fill it has not turned and goes down as it is.
 
   logic [COLUMNS-1:0][9:0] vertical_rows [ROWS];
-  logic [COLUMNS-1:0][9:0] stage_row;
+  logic [COLUMNS-1:0][9:0] slot_row;
   logic                    tap_turn;
   logic                    turned_shift;
 
-  assign stage_row = stage_sums[stage_front];
+  assign slot_row = slot_sums[slot_front];
 
   for (genvar p = 0; p < ROWS; p++) begin : g_row
     logic                    row_clk;
@@ -453,7 +557,7 @@ module bound_unit (
     logic [COLUMNS-1:0][9:0] above;
 
     if (p == ROWS - 1) begin : g_top
-      assign above = stage_row;
+      assign above = slot_row;
     end else if (p % 4 == 3) begin : g_under_tap
       assign above = turned_shift ? {vertical_rows[p + 1][19:0], vertical_rows[p + 1][79:20]}
                                   : vertical_rows[p + 1];
@@ -504,7 +608,7 @@ module bound_unit (
   assign turned_shift = run;
   assign row_end      = issue && cand_step == 4'd15;
   assign mb_end       = row_end && cand_row == 5'd31;
-  assign shift        = stage_complete
+  assign shift        = slot_complete
                      && ((in_flight != 2'd0 && !run)
                       || (run && (need_shift || (row_end && cand_row != 5'd31))));
 
@@ -753,7 +857,11 @@ module bound_unit (
   assert property (p_data_returns);
 
   logic [GROUPS-1:0] front_writes;
-  assign front_writes = lane_writes & ~(lane_half ^ {GROUPS{stage_front}});
+
+  always_comb begin
+    for (int i = 0; i < GROUPS; i++)
+      front_writes[i] = lane_writes[i] && lane_write_slot[i] == slot_front;
+  end
 
   property p_shift_never_drops_row;
     @(posedge clk)
