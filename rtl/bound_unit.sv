@@ -312,6 +312,26 @@ module bound_unit (
     end
   end
 
+  // lane state by lane number
+  logic [15:0][5:0] row_table;
+  logic [15:0][5:0] lane_arrive_table;
+  logic [15:0][2:0] slot_table;
+  logic [15:0][SLOTS-1:0] free_table;
+
+  always_comb begin
+    row_table         = '0;
+    lane_arrive_table = '0;
+    slot_table        = '0;
+    free_table        = '0;
+    for (int i = 0; i < GROUPS; i++) begin
+      row_table[i]         = lane_row[i];
+      lane_arrive_table[i] = lane_arrive[i];
+      slot_table[i]        = lane_request_slot[i];
+      for (int h = 0; h < SLOTS; h++)
+        free_table[i][h] = slot_valid[h][i];
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Continuation
   // --------------------------------------------------------------------------
@@ -363,25 +383,6 @@ module bound_unit (
   end
 
   // request and return registers
-  logic [15:0][5:0] row_table;
-  logic [15:0][5:0] lane_arrive_table;
-  logic [15:0][2:0] slot_table;
-  logic [15:0][SLOTS-1:0] free_table;
-
-  always_comb begin
-    row_table         = '0;
-    lane_arrive_table = '0;
-    slot_table        = '0;
-    free_table        = '0;
-    for (int i = 0; i < GROUPS; i++) begin
-      row_table[i]         = lane_row[i];
-      lane_arrive_table[i] = lane_arrive[i];
-      slot_table[i]        = lane_request_slot[i];
-      for (int h = 0; h < SLOTS; h++)
-        free_table[i][h] = slot_valid[h][i];
-    end
-  end
-
   function automatic logic [4:0] ring_group(input logic [3:0] base, input logic [3:0] lane);
     logic [5:0] sum;
     sum = {1'b0, base, 1'b0} + 6'(lane);
