@@ -38,6 +38,8 @@ module bound_unit (
   localparam int ROWS      = 13;
   localparam int LAST_ROW  = 46;
   localparam int TAP_WIDTH = 19;
+  // A continuing lane can have three rows in flight, each in its own slot,
+  // so SLOTS must be at least 3.
   localparam int SLOTS     = 6;
 
   // ==========================================================================
