@@ -8,6 +8,7 @@ source $flow_dir/timing.tcl
 
 read_constraints
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
 # Clock trees
@@ -57,6 +58,46 @@ while {[set gap [expr {$core_mean - [mean_register_arrival $balance_clock slow 1
 puts [format "cts: %d buffers put %s within %.3f ns of %s (mean %.3f ns)" \
     $chain $balance_clock $gap $balance_reference $core_mean]
 puts [format "cts: trees in %d s" [expr {[clock seconds] - $tree_start}]]
+
+# ----------------------------------------------------------------------------
+# SRAM clocks
+# ----------------------------------------------------------------------------
+# The SRAM read path has the least room of any, while the SRAM inputs have
+# setup to spare and need hold. Each SRAM clock pin is moved up its branch,
+# to the highest net that is at most sram_clock_lead earlier, is driven
+# from near the pin, has a free place under the fanout limit and takes no
+# other SRAM. A long wire on a net of the tree would slow its other loads.
+estimate_parasitics -placement
+set moved 0
+set taken {}
+foreach pin [sram_clock_pins] {
+    set iterm  [[$block findInst [get_full_name [$pin instance]]] findITerm [get_name $pin]]
+    set start  [pin_clock_arrival [get_full_name $pin] $balance_reference slow]
+    set spot   [$iterm getBBox]
+    set net    [$iterm getNet]
+    set target NULL
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+        set cell [$driver getInst]
+        if {[lsearch -exact $clock_buffers [[$cell getMaster] getName]] < 0} { break }
+        set lead [expr {$start - [pin_clock_arrival [$cell getName]/A $balance_reference slow]}]
+        set box  [$cell getBBox]
+        set reach [expr {(abs([$box xMin] - [$spot xMin]) + abs([$box yMin] - [$spot yMin])) / double($dbu)}]
+        if {$lead > $sram_clock_lead || $reach > $sram_clock_reach} { break }
+        set net [[$cell findITerm A] getNet]
+        if {[llength [$net getITerms]] <= $clock_fanout_limit && [$net getName] ni $taken} {
+            set target $net
+            set target_lead $lead
+        }
+    }
+    if {$target ne "NULL"} {
+        $iterm disconnect
+        $iterm connect $target
+        lappend taken [$target getName]
+        incr moved
+        puts [format "cts: %s clocked %.3f ns earlier from %s" [get_full_name $pin] $target_lead [$target getName]]
+    }
+}
+puts "cts: $moved of [llength [sram_clock_pins]] SRAM clock pins moved up their branches"
 
 # ----------------------------------------------------------------------------
 # Repair after the tree

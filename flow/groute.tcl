@@ -29,16 +29,22 @@ report_corner_slacks groute_first $reports_dir/groute_first_slack.rpt
 # ----------------------------------------------------------------------------
 # Repair on global routes
 # ----------------------------------------------------------------------------
+# The incremental route after a repair can send some nets the long way
+# round the channels, so a second round repairs what that cost.
 set repair_start [clock seconds]
-global_route -start_incremental
-repair_design
-repair_timing -setup
-sram_hold_margin 1
-repair_timing -hold -hold_margin $hold_margin
-sram_hold_margin 0
-detailed_placement
-file delete $reports_dir/groute_congestion.rpt
-global_route -end_incremental -allow_congestion
+for {set round 1} {$round <= $route_repair_rounds} {incr round} {
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup
+    sram_hold_margin 1
+    repair_timing -hold -hold_margin $hold_margin
+    sram_hold_margin 0
+    detailed_placement
+    file delete $reports_dir/groute_congestion.rpt
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+    report_corner_slacks groute_round_$round $reports_dir/groute_round_${round}_slack.rpt
+}
 puts [format "groute: repair in %d s" [expr {[clock seconds] - $repair_start}]]
 
 # ----------------------------------------------------------------------------

@@ -190,6 +190,12 @@ set balance_tolerance    0.05
 set balance_sample       20
 set balance_chain_limit  40
 
+# SRAM clock pins may be clocked up to this much (ns) ahead of the registers,
+# from tree buffers within the reach (um) of the pin
+set sram_clock_lead     0.40
+set sram_clock_reach    100.0
+set clock_fanout_limit  8
+
 # A clock with this many registers or fewer may be left without a tree, which
 # sign-off fails
 set clock_small_tree  10
@@ -213,7 +219,7 @@ set port_groups {
 # Signals may use Metal1 to Metal5 here. The channels between the SRAMs
 # carry the SRAM pins' wires and the logic placed in them out through their
 # mouths, and with less than the full capacity of every layer they overflow
-# (runs/groute_1.rst), so no layer is adjusted.
+# (runs/groute-1.rst), so no layer is adjusted.
 set route_layers  {Metal1 Metal5}
 set route_adjustments {
     Metal1  0.0
@@ -222,6 +228,9 @@ set route_adjustments {
     Metal4  0.0
     Metal5  0.0
 }
+
+# Rounds of repair on the global routes, each with an incremental route
+set route_repair_rounds  2
 
 # Antenna diodes, with a margin below the allowed ratios (percent)
 set antenna_diode         sg13g2_antennanp

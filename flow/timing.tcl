@@ -37,6 +37,11 @@ proc constraints_after_tree {} {
     set_propagated_clock [all_clocks]
 }
 
+proc is_sram {instance} {
+    global sram_large sram_small
+    expr {[get_property $instance ref_name] in [list $sram_large $sram_small]}
+}
+
 proc sram_clock_pins {} {
     global sram_large sram_small
     get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $sram_large || ref_name == $sram_small"] \
@@ -99,7 +104,7 @@ proc report_clock_trees {file} {
         foreach {corner cells srams} $corners {
             set arrivals {}
             foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-                if {[get_property [$pin instance] is_macro]} { continue }
+                if {[is_sram [$pin instance]]} { continue }
                 lappend arrivals {*}[pin_clock_arrival $pin $clock $corner]
             }
             set sram_arrivals {}
@@ -142,7 +147,7 @@ proc mean_register_arrival {clock corner step} {
     set count 0
     set index 0
     foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-        if {[incr index] % $step != 0 || [get_property [$pin instance] is_macro]} { continue }
+        if {[incr index] % $step != 0 || [is_sram [$pin instance]]} { continue }
         set arrival [pin_clock_arrival $pin $clock $corner]
         if {$arrival eq ""} { continue }
         set sum [expr {$sum + $arrival}]
