@@ -66,11 +66,16 @@ CTS_INPUTS       := $(LAYOUT_DIR)/place.odb $(TREE_CONSTRAINTS) flow/settings.tc
 GROUTE_INPUTS    := $(LAYOUT_DIR)/cts.odb $(TREE_CONSTRAINTS) flow/settings.tcl flow/setup.tcl \
                     flow/timing.tcl flow/groute.tcl
 
-.PHONY: cts groute
+DROUTE_INPUTS    := $(LAYOUT_DIR)/groute.odb $(TREE_CONSTRAINTS) flow/settings.tcl flow/setup.tcl \
+                    flow/timing.tcl flow/droute.tcl
+
+.PHONY: cts groute droute
 cts: place
 cts: $(LAYOUT_DIR)/cts.odb
 groute: cts
 groute: $(LAYOUT_DIR)/groute.odb
+droute: groute
+droute: $(LAYOUT_DIR)/droute.odb
 
 $(STAMP_DIR)/cts.stamp: $(LAYOUT_DIR)/place.odb FORCE
 	@$(CONTENT_STAMP) $@ -s "router $(ROUTER_VERSION)" $(CTS_INPUTS)
@@ -86,8 +91,19 @@ $(LAYOUT_DIR)/groute.odb: $(STAMP_DIR)/groute.stamp
 	$(call run_layout_stage,groute)
 	cat $(LAYOUT_DIR)/reports/groute_slack.rpt $(LAYOUT_DIR)/reports/groute_route.rpt
 
+# The global route's summary is an input too, since the detailed route
+# reads its overflow
+$(STAMP_DIR)/droute.stamp: $(LAYOUT_DIR)/groute.odb FORCE
+	@$(CONTENT_STAMP) $@ -s "router $(ROUTER_VERSION)" $(DROUTE_INPUTS) \
+	    $(LAYOUT_DIR)/reports/groute_route.rpt
+
+$(LAYOUT_DIR)/droute.odb: $(STAMP_DIR)/droute.stamp
+	$(call run_layout_stage,droute)
+	cat $(LAYOUT_DIR)/reports/droute_slack.rpt $(LAYOUT_DIR)/reports/droute_route.rpt
+
 $(LAYOUT_DIR)/cts.def:    $(LAYOUT_DIR)/cts.odb
 $(LAYOUT_DIR)/groute.def: $(LAYOUT_DIR)/groute.odb
+$(LAYOUT_DIR)/droute.def: $(LAYOUT_DIR)/droute.odb
 
 # ----------------------------------------------------------------------------
 # Picture

@@ -235,3 +235,19 @@ set route_repair_rounds  2
 # Antenna diodes, with a margin below the allowed ratios (percent)
 set antenna_diode         sg13g2_antennanp
 set antenna_ratio_margin  30
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+# Nets listed by the length that the route added to their span
+set detour_count  25
+
+# Fill cells only: the kit's decap cells break rule M1.b
+set fill_cells  {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Extraction rules of the kit's flow by corner, under libs.tech
+#   corner  rules
+set extraction_rules {
+    slow    librelane/openrcx/ihp-sg13g2.max.magic.rules
+    fast    librelane/openrcx/ihp-sg13g2.min.magic.rules
+}

@@ -1,0 +1,106 @@
+# ----------------------------------------------------------------------------
+# droute.tcl  Detailed routing, fill and timing on extracted wires
+# ----------------------------------------------------------------------------
+set flow_stage droute
+set flow_input groute
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+source $flow_dir/timing.tcl
+
+# The route starts only from global routes without overflow
+set summary [open $reports_dir/groute_route.rpt]
+regexp {overflow\s+(\d+)} [read $summary] -> overflow
+close $summary
+if {$overflow > 0} {
+    error "droute: the global routes overflow on $overflow tracks"
+}
+
+read_constraints
+constraints_after_tree
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+set_routing_layers -signal [join $route_layers -] -clock [join $route_layers -]
+set route_start [clock seconds]
+detailed_route -output_drc $reports_dir/droute_drc.rpt -verbose 1 \
+    -bottom_routing_layer [lindex $route_layers 0] -top_routing_layer [lindex $route_layers end]
+puts [format "droute: detailed route in %d s" [expr {[clock seconds] - $route_start}]]
+
+set violations 0
+if {[file exists $reports_dir/droute_drc.rpt]} {
+    set drc [open $reports_dir/droute_drc.rpt]
+    set violations [regexp -all {violation type:} [read $drc]]
+    close $drc
+}
+set antennas [check_antennas -report_file $reports_dir/droute_antennas.rpt]
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+write_db  $results_dir/droute.odb
+write_def $results_dir/droute.def
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+# Each corner is timed on its own extraction: maximum wiring at the slow
+# corner, minimum at the fast one.
+set kit_tech $::env(PDK_ROOT)/ihp-sg13g2/libs.tech
+foreach {corner rules} $extraction_rules {
+    extract_parasitics -ext_model_file $kit_tech/$rules
+    write_spef $results_dir/droute_$corner.spef
+}
+foreach {corner rules} $extraction_rules {
+    read_spef -corner $corner $results_dir/droute_$corner.spef
+}
+
+# Routed length of each net against the span of its pins; the nets that
+# the route took furthest round are listed
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set detours {}
+set wire_length 0.0
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net getSigType] in {POWER GROUND} || $wire eq "NULL"} { continue }
+    set length [expr {[$wire getLength] / double($dbu)}]
+    set wire_length [expr {$wire_length + $length}]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [$box xMin]
+        lappend ys [$box yMin]
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    lappend detours [list [expr {$length - $span}] $length $span [$net getName]]
+}
+set detour_report [open $reports_dir/droute_detours.rpt w]
+puts $detour_report [format "%10s %10s %10s  %s" extra_um routed_um span_um net]
+foreach item [lrange [lsort -real -decreasing -index 0 $detours] 0 $detour_count-1] {
+    lassign $item extra length span name
+    puts $detour_report [format "%10.0f %10.0f %10.0f  %s" $extra $length $span $name]
+}
+close $detour_report
+
+set summary [open $reports_dir/droute_route.rpt w]
+puts $summary [format "%-20s %8d" violations $violations]
+puts $summary [format "%-20s %8d" antenna_violations $antennas]
+puts $summary [format "%-20s %8.0f" wire_length_um $wire_length]
+close $summary
+
+report_corner_slacks droute $reports_dir/droute_slack.rpt
+report_clock_trees $reports_dir/droute_clocks.rpt
+report_paths droute
+report_cells droute
+puts [format "droute: %d s" [expr {[clock seconds] - $flow_start}]]
