@@ -178,6 +178,13 @@ proc output_net {inst} {
     return [$q getNet]
 }
 
+set scan_out_gate [[ord::get_db] findMaster sg13g2_and2_1]
+set scan_mode_net [[$block findBTerm scan_mode] getNet]
+if {$scan_mode_net eq "NULL"} {
+    set scan_mode_net [odb::dbNet_create $block scan_mode]
+    [$block findBTerm scan_mode] connect $scan_mode_net
+}
+
 set report [open $reports_dir/scan_chains.rpt w]
 puts $report [format "%-6s %-9s %7s  %s" chain clock flops "first .. last"]
 set chain 0
@@ -196,10 +203,18 @@ foreach entry $chain_order {
     }
 
     # The netlist ties scan_out low until now; a tie left with no load goes.
+    # The chain's end reaches its pin through an AND with scan_mode, so that
+    # scan_out stays low in functional mode, where many chains end on a flop
+    # without a reset.
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
     set tie_net [$scan_out getNet]
     $scan_out disconnect
-    $scan_out connect $net
+    set gate [odb::dbInst_create $block $scan_out_gate "scan_out_gate_$chain"]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $scan_mode_net
+    set out_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+    [$gate findITerm X] connect $out_net
+    $scan_out connect $out_net
     if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0
         && [llength [$tie_net getITerms]] == 1} {
         set tie [[lindex [$tie_net getITerms] 0] getInst]

@@ -25,6 +25,8 @@ PASS_THROUGH = {
     r"^sg13g2_buf_\d+$": ("A", "X", False),
     r"^sg13g2_dlygate\w+$": ("A", "X", False),
     r"^sg13g2_inv_\d+$": ("A", "Y", True),
+    # scan_out gates, opened by scan_mode
+    r"^sg13g2_and2_\d+$": ("A", "X", False),
 }
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.S | re.M)
