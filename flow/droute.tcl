@@ -47,16 +47,11 @@ write_def $results_dir/droute.def
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-# Each corner is timed on its own extraction: maximum wiring at the slow
-# corner, minimum at the fast one.
-set kit_tech $::env(PDK_ROOT)/ihp-sg13g2/libs.tech
-foreach {corner rules} $extraction_rules {
-    extract_parasitics -ext_model_file $kit_tech/$rules
-    write_spef $results_dir/droute_$corner.spef
-}
-foreach {corner rules} $extraction_rules {
-    read_spef -corner $corner $results_dir/droute_$corner.spef
-}
+# The rules hold one, nominal, model, so both corners are timed on the
+# same extraction.
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/$extraction_rules
+write_spef $results_dir/droute.spef
+read_spef $results_dir/droute.spef
 
 # Routed length of each net against the span of its pins; the nets that
 # the route took furthest round are listed

@@ -18,8 +18,11 @@ foreach {layer adjustment} $route_adjustments {
 }
 
 # Overflow is allowed here so that the stage still writes its reports; the
-# detailed route refuses a database that has any.
+# detailed route refuses a database that has any. The router writes its
+# congestion report only where there is congestion, so an old one is
+# deleted before each route.
 set route_start [clock seconds]
+file delete $reports_dir/groute_congestion.rpt
 global_route -congestion_report_file $reports_dir/groute_congestion.rpt -allow_congestion -verbose
 puts [format "groute: first route in %d s" [expr {[clock seconds] - $route_start}]]
 

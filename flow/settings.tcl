@@ -229,8 +229,11 @@ set route_adjustments {
     Metal5  0.0
 }
 
-# Rounds of repair on the global routes, each with an incremental route
-set route_repair_rounds  2
+# Rounds of repair on the global routes, each with an incremental route.
+# Every round so far has left the west window channel a few tracks over
+# (runs/groute-2.rst), which stops the detailed route, so none is run
+# until the channels are wider.
+set route_repair_rounds  0
 
 # Antenna diodes, with a margin below the allowed ratios (percent)
 set antenna_diode         sg13g2_antennanp
@@ -245,9 +248,7 @@ set detour_count  25
 # Fill cells only: the kit's decap cells break rule M1.b
 set fill_cells  {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# Extraction rules of the kit's flow by corner, under libs.tech
-#   corner  rules
-set extraction_rules {
-    slow    librelane/openrcx/ihp-sg13g2.max.magic.rules
-    fast    librelane/openrcx/ihp-sg13g2.min.magic.rules
-}
+# Extraction rules of the kit's own flow, under libs.tech. The kit's other
+# rules files there, made from Magic's, give about twice the wire
+# capacitance (0.226 pF against 0.110 on the core_clk root net).
+set extraction_rules  librelane/openrcx/IHP_rcx_patterns.rules
