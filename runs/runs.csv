@@ -3,3 +3,6 @@ synth-1,2026-12-21,a7de272,synthesis,-3.68,-3470.2,,,,115210,2037625,first full 
 synth-2,2026-12-21,e7f9b77,synthesis,-1.82,-1719.7,,,,118712,2079984,after the first path fixes; ideal clocks; 12 SRAMs aside
 cts-1,2026-12-21,ef0febc,cts,-2.133,-378.2,0.036,,,138598,2612549,first clock trees on the placed database of 06:56; slow setup and fast hold; 12 SRAMs aside; see cts-1.rst
 groute-1,2026-12-21,d69bf5d,groute,-1.899,-198.7,0.030,13,,142336,2643248,global route on Metal1 to Metal5 with no adjustment after the planned ones overflowed by 20644 tracks; detailed route not started; see groute-1.rst
+cts-2,2026-12-21,4f95f0e,cts,-2.065,-231.1,0.036,,,138652,2617175,ten SRAM clock pins moved 0.12 to 0.29 ns ahead of their registers; 12 SRAMs aside; see cts-2.rst
+groute-2,2026-12-21,4f95f0e,groute,-1.785,-154.2,0.066,9,,145175,2664424,two repair rounds on the global routes each leave the west window channel over; rounds dropped in 94fb3a8; see groute-2.rst
+droute-1,2026-12-21,94fb3a8,droute,-2.331,-139.3,-0.016,0,0,138666,2617252,first detailed route in 130 s with no violation and no antenna; timed on the kit flow's extraction rules; see droute-1.rst
