@@ -105,6 +105,17 @@ $(LAYOUT_DIR)/cts.def:    $(LAYOUT_DIR)/cts.odb
 $(LAYOUT_DIR)/groute.def: $(LAYOUT_DIR)/groute.odb
 $(LAYOUT_DIR)/droute.def: $(LAYOUT_DIR)/droute.odb
 
+# The routed DEF under the name that sign-off reads
+.PHONY: final
+final: $(LAYOUT_DIR)/final.def
+
+$(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/droute.odb
+	cp $(LAYOUT_DIR)/droute.def $@
+
+# Continuous integration runs the flow through the detailed route
+FLOW_CI_STAGE    := droute
+FLOW_FINAL_STAGE := final
+
 # ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------
