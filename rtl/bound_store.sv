@@ -122,7 +122,7 @@ module bound_store (
   // ==========================================================================
 
   property p_queue_bounded;
-    @(posedge clk)
+    @(posedge clk) disable iff (reset_n !== 1'b1)
       queue_count <= 2'd2;
   endproperty
   assert property (p_queue_bounded);

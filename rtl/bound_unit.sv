@@ -810,7 +810,12 @@ module bound_unit (
   );
 
   always_ff @(posedge word_clk) begin
-    word_data[64*sum_step[1:0] +: 64] <= bounds;
+    // One constant slice for each step: a part-select at a variable base came
+    // back from synthesis's Verilog writer as a negative offset, which one
+    // simulator places at bit 0.
+    for (int q = 0; q < 4; q++)
+      if (sum_step[1:0] == 2'(q))
+        word_data[64*q +: 64] <= bounds;
     word_addr <= {sum_region, sum_row, sum_step[3:2]};
     word_last <= sum_row == 5'd31 && sum_step == 4'd15;
   end
@@ -855,7 +860,7 @@ module bound_unit (
   // ==========================================================================
 
   property p_data_returns;
-    @(posedge clk) (return_valid_2 & ~integral_data_valid) == 2'b00;
+    @(posedge clk) disable iff (reset_n !== 1'b1) (return_valid_2 & ~integral_data_valid) == 2'b00;
   endproperty
   assert property (p_data_returns);
 
@@ -867,13 +872,13 @@ module bound_unit (
   end
 
   property p_shift_never_drops_row;
-    @(posedge clk)
+    @(posedge clk) disable iff (reset_n !== 1'b1)
       shift |-> (front_writes == '0);
   endproperty
   assert property (p_shift_never_drops_row);
 
   property p_start_only_when_ready;
-    @(posedge clk)
+    @(posedge clk) disable iff (reset_n !== 1'b1)
       bound_start |-> bound_ready;
   endproperty
   assert property (p_start_only_when_ready);

@@ -336,13 +336,13 @@ module current_loader (
   // ==========================================================================
 
   property p_skid_never_overflows;
-    @(posedge clk)
+    @(posedge clk) disable iff (reset_n !== 1'b1)
       skid_count == 2'd2 |-> (take || !port_beat);
   endproperty
   assert property (p_skid_never_overflows);
 
   property p_write_slot_kept_free;
-    @(posedge clk)
+    @(posedge clk) disable iff (reset_n !== 1'b1)
       write_now |-> !current_read_valid;
   endproperty
   assert property (p_write_slot_kept_free);

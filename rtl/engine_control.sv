@@ -412,15 +412,15 @@ module engine_control (
   // Invariants
   // --------------------------------------------------------------------------
 
-  a_bound_done_when_busy : assert property (@(posedge clk) disable iff (!reset_n)
+  a_bound_done_when_busy : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !bound_done || bound_busy);
-  a_bound_start_when_ready : assert property (@(posedge clk) disable iff (!reset_n)
+  a_bound_start_when_ready : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !bound_start || bound_ready);
-  a_search_done_when_busy : assert property (@(posedge clk) disable iff (!reset_n)
+  a_search_done_when_busy : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !search_done || search_busy);
-  a_result_room : assert property (@(posedge clk) disable iff (!reset_n)
+  a_result_room : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !search_done || results_pending < 2'd2);
-  a_stage_distance : assert property (@(posedge clk) disable iff (!reset_n)
+  a_stage_distance : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     bound_ahead != 2'd3 && bound_in_flight != 2'd3);
 
 endmodule

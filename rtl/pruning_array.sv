@@ -380,21 +380,21 @@ module pruning_array #(
   // --------------------------------------------------------------------------
   // Invariants
   // --------------------------------------------------------------------------
-  a_occupancy_bound : assert property (@(posedge clk) disable iff (!reset_n)
+  a_occupancy_bound : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     occupied <= 3'(QUEUE_PASSES));
-  a_occupancy_exact : assert property (@(posedge clk) disable iff (!reset_n)
+  a_occupancy_exact : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     occupancy == queue_count + new_count);
-  a_queue_no_overflow : assert property (@(posedge clk) disable iff (!reset_n)
+  a_queue_no_overflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     queue_count + new_count <= 3'(QUEUE_PASSES));
-  a_pass_has_lane_0 : assert property (@(posedge clk) disable iff (!reset_n)
+  a_pass_has_lane_0 : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !pass_valid || pass_lane_valid[0]);
-  a_start_when_idle : assert property (@(posedge clk) disable iff (!reset_n)
+  a_start_when_idle : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !(search_start && busy));
-  a_minimum_expected : assert property (@(posedge clk) disable iff (!reset_n)
+  a_minimum_expected : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !(lane_min_valid && passes_out == 3'd0));
-  a_best_never_rises : assert property (@(posedge clk) disable iff (!reset_n)
+  a_best_never_rises : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !$past(busy && !frame_clear) || held_sad <= $past(held_sad));
-  a_done_has_best : assert property (@(posedge clk) disable iff (!reset_n)
+  a_done_has_best : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !search_done || held_sad != 16'hFFFF);
 
 endmodule

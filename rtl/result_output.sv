@@ -47,7 +47,7 @@ module result_output (
       spare_data <= result_data;
   end
 
-  a_no_overflow : assert property (@(posedge clk) disable iff (!reset_n)
+  a_no_overflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !result_valid || !spare_valid || load_output);
 
 endmodule

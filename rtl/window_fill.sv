@@ -233,11 +233,11 @@ module window_fill (
   // Invariants
   // --------------------------------------------------------------------------
 
-  a_fifo_no_overflow : assert property (@(posedge clk) disable iff (!reset_n)
+  a_fifo_no_overflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !accepted || fifo_count != 4'(FIFO_DEPTH) || pop);
-  a_ring_bound : assert property (@(posedge clk) disable iff (!reset_n)
+  a_ring_bound : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     ring_count <= 4'(RING_STRIPES));
-  a_release_legal : assert property (@(posedge clk) disable iff (!reset_n)
+  a_release_legal : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     stripes_released <= ring_count);
 
 endmodule

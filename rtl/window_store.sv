@@ -263,9 +263,9 @@ module window_store (
   // Invariants
   // --------------------------------------------------------------------------
 
-  a_search_group_range : assert property (@(posedge clk) disable iff (!reset_n)
+  a_search_group_range : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !search_valid || (search_group < 5'd24 && search_row < 6'd47));
-  a_fill_group_range : assert property (@(posedge clk) disable iff (!reset_n)
+  a_fill_group_range : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !fill_write_valid || (fill_write_group < 5'd24 && fill_write_row < 6'd47));
 
 endmodule
