@@ -21,10 +21,34 @@ constraints_after_tree
 # Detailed route
 # ----------------------------------------------------------------------------
 set_routing_layers -signal [join $route_layers -] -clock [join $route_layers -]
+set route_options [list -verbose 1 \
+    -bottom_routing_layer [lindex $route_layers 0] -top_routing_layer [lindex $route_layers end]]
 set route_start [clock seconds]
-detailed_route -output_drc $reports_dir/droute_drc.rpt -verbose 1 \
-    -bottom_routing_layer [lindex $route_layers 0] -top_routing_layer [lindex $route_layers end]
+detailed_route -output_drc $reports_dir/droute_first_drc.rpt {*}$route_options
 puts [format "droute: detailed route in %d s" [expr {[clock seconds] - $route_start}]]
+
+# ----------------------------------------------------------------------------
+# Repair on extracted wires
+# ----------------------------------------------------------------------------
+# One round of setup and hold repair on the extracted wires, whose changes
+# are then routed again. The rules hold one, nominal, model, so both
+# corners are timed on the same extraction.
+set extraction_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/$extraction_rules
+extract_parasitics -ext_model_file $extraction_file
+write_spef $results_dir/droute_first.spef
+read_spef $results_dir/droute_first.spef
+report_corner_slacks droute_first $reports_dir/droute_first_slack.rpt
+
+set repair_start [clock seconds]
+global_route -start_incremental
+repair_timing -setup
+sram_hold_margin 1
+repair_timing -hold -hold_margin $hold_margin
+sram_hold_margin 0
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $reports_dir/droute_drc.rpt {*}$route_options
+puts [format "droute: repair and second route in %d s" [expr {[clock seconds] - $repair_start}]]
 
 set violations 0
 if {[file exists $reports_dir/droute_drc.rpt]} {
@@ -47,9 +71,7 @@ write_def $results_dir/droute.def
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-# The rules hold one, nominal, model, so both corners are timed on the
-# same extraction.
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/$extraction_rules
+extract_parasitics -ext_model_file $extraction_file
 write_spef $results_dir/droute.spef
 read_spef $results_dir/droute.spef
 
