@@ -46,7 +46,7 @@ module sad_array #(
   // --------------------------------------------------------------------------
   // Two passes can be in flight between acceptance and the lane minimum,
   // because a pass holds the row reads for at least 16 cycles and its
-  // minimum leaves 25 cycles after acceptance.
+  // minimum leaves 26 cycles after acceptance.
   typedef struct packed {
     logic [6:0]             strip;
     logic [SAD_LANES-1:0]   lane_valid;
@@ -151,11 +151,12 @@ module sad_array #(
   // --------------------------------------------------------------------------
   // Stage n holds the row read n cycles earlier. The current row arrives in
   // stage 2 and the segment in stage 3, both enter the spine at the end of
-  // stage 3, the lanes select and subtract in stage 4, add the row in stage 5
-  // and accumulate in stage 6, and stage 7 reads the finished sums.
-  logic [7:1] row_valid;
-  logic [6:1] row_first;
-  logic [7:1] row_last;
+  // stage 3, the lanes select and subtract in stage 4, add quads in stage 5,
+  // add the row in stage 6 and accumulate in stage 7, and stage 8 reads the
+  // finished sums.
+  logic [8:1] row_valid;
+  logic [7:1] row_first;
+  logic [8:1] row_last;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -163,13 +164,13 @@ module sad_array #(
     end else if (frame_clear) begin
       row_valid <= '0;
     end else begin
-      row_valid <= {row_valid[6:1], search_valid};
+      row_valid <= {row_valid[7:1], search_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    row_first <= {row_first[5:1], read_first};
-    row_last  <= {row_last[6:1], read_last};
+    row_first <= {row_first[6:1], read_first};
+    row_last  <= {row_last[7:1], read_last};
   end
 
   // --------------------------------------------------------------------------
@@ -208,6 +209,7 @@ module sad_array #(
   logic                        first_row;
   logic [SAD_LANES-1:0]        lane_holds;
   logic [SAD_LANES-1:0]        lane_select;
+  logic [SAD_LANES-1:0]        lane_quad;
   logic [SAD_LANES-1:0]        lane_add;
   logic [SAD_LANES-1:0]        lane_accumulate;
   logic [SAD_LANES-1:0]        lane_done;
@@ -216,15 +218,15 @@ module sad_array #(
   logic [SAD_LANES-1:0][15:0]  lane_sad;
 
   assign load_offset = row_valid[3] && row_first[3];
-  assign accumulate  = row_valid[6];
-  assign first_row   = row_first[6];
+  assign accumulate  = row_valid[7];
+  assign first_row   = row_first[7];
 
   always_comb begin
     for (int l = 0; l < SAD_LANES; l++) begin
       lane_offset_in[l] = descriptor[load_pointer].lane_offset[4*l +: 4];
       lane_select[l]    = row_valid[4] && lane_holds[l];
       lane_enable[l]    = (load_offset && descriptor[load_pointer].lane_valid[l])
-                        || lane_select[l] || lane_add[l] || lane_accumulate[l];
+                        || lane_select[l] || lane_quad[l] || lane_add[l] || lane_accumulate[l];
     end
   end
 
@@ -232,12 +234,14 @@ module sad_array #(
     if (!reset_n) begin
       load_pointer    <= 1'b0;
       lane_holds      <= '0;
+      lane_quad       <= '0;
       lane_add        <= '0;
       lane_accumulate <= '0;
       lane_done       <= '0;
     end else if (frame_clear) begin
       load_pointer    <= 1'b0;
       lane_holds      <= '0;
+      lane_quad       <= '0;
       lane_add        <= '0;
       lane_accumulate <= '0;
       lane_done       <= '0;
@@ -246,7 +250,8 @@ module sad_array #(
         load_pointer <= !load_pointer;
         lane_holds   <= descriptor[load_pointer].lane_valid;
       end
-      lane_add        <= lane_select;
+      lane_quad       <= lane_select;
+      lane_add        <= lane_quad;
       lane_accumulate <= lane_add;
       lane_done       <= lane_accumulate;
     end
@@ -530,7 +535,7 @@ module sad_array #(
     end else if (frame_clear) begin
       group_valid <= 1'b0;
     end else begin
-      group_valid <= row_valid[7] && row_last[7];
+      group_valid <= row_valid[8] && row_last[8];
     end
   end
 
@@ -565,13 +570,13 @@ module sad_array #(
   // --------------------------------------------------------------------------
   // Invariants
   // --------------------------------------------------------------------------
-  a_pass_has_lane_0 : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  a_pass_has_lane_0 : assert property (@(posedge clk) disable iff (!reset_n)
     !accept || pass_lane_valid[0]);
-  a_lane_0_finishes : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-    !(row_valid[7] && row_last[7]) || lane_done[0]);
-  a_minimum_found : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  a_lane_0_finishes : assert property (@(posedge clk) disable iff (!reset_n)
+    !(row_valid[8] && row_last[8]) || lane_done[0]);
+  a_minimum_found : assert property (@(posedge clk) disable iff (!reset_n)
     !group_valid || array_best.valid);
-  a_read_after_write_slot : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  a_read_after_write_slot : assert property (@(posedge clk) disable iff (!reset_n)
     !$past(current_write_next) || !current_read_valid);
 
 endmodule

@@ -47,7 +47,7 @@ module sad_lane (
 
   // Pixel differences
   // Each magnitude is kept as the difference XOR its sign, and the sign is
-  // added back as a carry in the row sum, so no lane needs an incrementer.
+  // added back as a carry in the quad sum, so no lane needs an incrementer.
   logic [15:0][8:0] delta;
   logic [15:0][7:0] difference;
   logic [15:0]      negative;
@@ -65,28 +65,29 @@ module sad_lane (
     end
   end
 
-  // Row sum
-  logic [7:0][8:0]  pair_sum;
-  logic [3:0][9:0]  quad_sum;
-  logic [1:0][10:0] octet_sum;
-  logic [11:0]      row_total;
-  logic [11:0]      row_sum;
+  // Quad sums
+  // A magnitude is at most 255, so four of them fit in ten bits.
+  logic [3:0][9:0] quad_total;
+  logic [3:0][9:0] quad_sum;
 
   always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      pair_sum[i] = 9'(difference[2*i]) + 9'(difference[2*i+1]) + 9'(negative[2*i]);
-    end
     for (int i = 0; i < 4; i++) begin
-      quad_sum[i] = 10'(pair_sum[2*i]) + 10'(pair_sum[2*i+1]) + 10'(negative[4*i+1]);
+      quad_total[i] = 10'(difference[4*i])     + 10'(difference[4*i + 1])
+                    + 10'(difference[4*i + 2]) + 10'(difference[4*i + 3])
+                    + 10'(negative[4*i])       + 10'(negative[4*i + 1])
+                    + 10'(negative[4*i + 2])   + 10'(negative[4*i + 3]);
     end
-    for (int i = 0; i < 2; i++) begin
-      octet_sum[i] = 11'(quad_sum[2*i]) + 11'(quad_sum[2*i+1]) + 11'(negative[8*i+3]);
-    end
-    row_total = 12'(octet_sum[0]) + 12'(octet_sum[1]) + 12'(negative[7]) + 12'(negative[15]);
   end
 
   always_ff @(posedge lane_clk) begin
-    row_sum <= row_total;
+    quad_sum <= quad_total;
+  end
+
+  // Row sum
+  logic [11:0] row_sum;
+
+  always_ff @(posedge lane_clk) begin
+    row_sum <= 12'(quad_sum[0]) + 12'(quad_sum[1]) + 12'(quad_sum[2]) + 12'(quad_sum[3]);
   end
 
   // Accumulator over the pass
