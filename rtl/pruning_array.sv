@@ -307,12 +307,25 @@ module pruning_array #(
     new_count = packed_valid ? packed_passes : 3'd0;
   end
 
-  // The ready only moves the head, so it reaches no wide register.
+  // The ready only moves the head, so it reaches no wide register. The head
+  // is decoded against the entries that exist, so no read falls past the end
+  // of the queue.
+  pass_t head_pass;
+
+  always_comb begin
+    head_pass = '0;
+    for (int e = 0; e < QUEUE_PASSES; e++) begin
+      if (queue_head == 2'(e)) begin
+        head_pass = queue[e];
+      end
+    end
+  end
+
   assign pass_valid       = queue_count != 3'd0;
   assign dequeue          = pass_valid && pass_ready;
-  assign pass_strip       = queue[queue_head].strip;
-  assign pass_lane_valid  = queue[queue_head].lane_valid;
-  assign pass_lane_offset = queue[queue_head].lane_offset;
+  assign pass_strip       = head_pass.strip;
+  assign pass_lane_valid  = head_pass.lane_valid;
+  assign pass_lane_offset = head_pass.lane_offset;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -334,8 +347,10 @@ module pruning_array #(
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < STRIP_PASSES; k++) begin
-      if (3'(k) < new_count) begin
-        queue[queue_step(queue_tail, k)] <= new_pass[k];
+      for (int e = 0; e < QUEUE_PASSES; e++) begin
+        if (3'(k) < new_count && queue_step(queue_tail, k) == 2'(e)) begin
+          queue[e] <= new_pass[k];
+        end
       end
     end
   end

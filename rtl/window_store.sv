@@ -254,9 +254,18 @@ module window_store (
   end
 
   // Segment assembly
+  // The bank number is decoded against the six banks, so that no read falls
+  // past the end of the array.
+  function automatic logic [63:0] bank_word(input logic [2:0] bank);
+    bank_word = '0;
+    for (int k = 0; k < BANKS; k++)
+      if (bank == 3'(k))
+        bank_word = bank_rdata[k];
+  endfunction
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++)
-      search_segment[64*i +: 64] <= bank_rdata[residue_sum(search_bank_d2, 3'(i))];
+      search_segment[64*i +: 64] <= bank_word(residue_sum(search_bank_d2, 3'(i)));
   end
 
   // --------------------------------------------------------------------------
