@@ -41,6 +41,7 @@ module bound_unit (
   // A continuing lane can have three rows in flight, each in its own slot,
   // so SLOTS must be at least 3.
   localparam int SLOTS     = 6;
+  localparam int SLOT_BITS = $clog2(SLOTS);
 
   // ==========================================================================
   // Macroblock queue
@@ -116,11 +117,11 @@ module bound_unit (
   logic [GROUPS-1:0] lane_arrival;
   logic [GROUPS-1:0] lane_writes;
   logic [GROUPS-1:0] lane_eligible;
-  logic [2:0]  lane_write_slot   [GROUPS];
-  logic [2:0]  lane_request_slot [GROUPS];
+  logic [SLOT_BITS-1:0] lane_write_slot   [GROUPS];
+  logic [SLOT_BITS-1:0] lane_request_slot [GROUPS];
   logic [SLOTS-1:0][GROUPS-1:0] slot_valid;
   logic [SLOTS-1:0][GROUPS-1:0] slot_valid_next;
-  logic [2:0]        slot_front;
+  logic [SLOT_BITS-1:0] slot_front;
   logic              slot_complete;
   logic              shift;
 
@@ -145,8 +146,8 @@ module bound_unit (
     return (value == 3'd5) ? 3'd0 : value + 3'd1;
   endfunction
 
-  function automatic logic [2:0] next_slot(input logic [2:0] value);
-    return (value == 3'(SLOTS - 1)) ? 3'd0 : value + 3'd1;
+  function automatic logic [SLOT_BITS-1:0] next_slot(input logic [SLOT_BITS-1:0] value);
+    return (value == SLOT_BITS'(SLOTS - 1)) ? '0 : value + 1'b1;
   endfunction
 
   function automatic logic [2:0] mod6(input logic [4:0] value);
@@ -182,8 +183,8 @@ module bound_unit (
       end
 
       for (int h = 0; h < SLOTS; h++)
-        slot_valid_next[h][i] = (slot_valid[h][i] && !(shift && slot_front == 3'(h)))
-                             || (lane_writes[i] && lane_write_slot[i] == 3'(h));
+        slot_valid_next[h][i] = (slot_valid[h][i] && !(shift && slot_front == SLOT_BITS'(h)))
+                             || (lane_writes[i] && lane_write_slot[i] == SLOT_BITS'(h));
     end
   end
 
@@ -317,7 +318,7 @@ module bound_unit (
   // lane state by lane number
   logic [15:0][5:0] row_table;
   logic [15:0][5:0] lane_arrive_table;
-  logic [15:0][2:0] slot_table;
+  logic [15:0][SLOT_BITS-1:0] slot_table;
   logic [15:0][SLOTS-1:0] free_table;
 
   always_comb begin
@@ -351,7 +352,7 @@ module bound_unit (
     for (int k = 0; k < 2; k++) begin
       logic [3:0] lane;
       logic [5:0] in_transit;
-      logic [2:0] slot;
+      logic [SLOT_BITS-1:0] slot;
       lane             = request_lane[k];
       in_transit       = request_row[k] - lane_arrive_table[lane];
       slot             = (request_row[k] >= 6'd3) ? next_slot(slot_table[lane]) : slot_table[lane];
@@ -405,13 +406,13 @@ module bound_unit (
       return_lane_2  <= '0;
       pair_start     <= 6'b111111;
       slot_valid     <= '0;
-      slot_front     <= 3'd0;
+      slot_front     <= '0;
       for (int i = 0; i < GROUPS; i++) begin
         lane_row[i]          <= 6'(LAST_ROW + 1);
         lane_arrive[i]       <= 6'(LAST_ROW + 1);
         lane_bank[i]         <= 3'd0;
-        lane_write_slot[i]   <= 3'd0;
-        lane_request_slot[i] <= 3'd0;
+        lane_write_slot[i]   <= '0;
+        lane_request_slot[i] <= '0;
       end
     end else if (frame_clear) begin
       request_valid  <= '0;
@@ -419,12 +420,12 @@ module bound_unit (
       return_valid_2 <= '0;
       pair_start     <= 6'b111111;
       slot_valid     <= '0;
-      slot_front     <= 3'd0;
+      slot_front     <= '0;
       for (int i = 0; i < GROUPS; i++) begin
         lane_row[i]          <= 6'(LAST_ROW + 1);
         lane_arrive[i]       <= 6'(LAST_ROW + 1);
-        lane_write_slot[i]   <= 3'd0;
-        lane_request_slot[i] <= 3'd0;
+        lane_write_slot[i]   <= '0;
+        lane_request_slot[i] <= '0;
       end
     end else begin
       case ({granted[1] && continue_ok[1], granted[0] && continue_ok[0]})
@@ -523,7 +524,7 @@ module bound_unit (
 
       clock_gate slot_gate (
         .clk         (clk),
-        .enable      (lane_writes[i] && lane_write_slot[i] == 3'(h)),
+        .enable      (lane_writes[i] && lane_write_slot[i] == SLOT_BITS'(h)),
         .test_enable (scan_en),
         .gated_clk   (slot_clk)
       );
