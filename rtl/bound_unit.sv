@@ -42,6 +42,11 @@ module bound_unit (
   // so SLOTS must be at least 3.
   localparam int SLOTS     = 6;
   localparam int SLOT_BITS = $clog2(SLOTS);
+  // Rows that wait complete between the slots and the vertical-sum rows.
+  // With the slots they hold the next macroblock's first 13 box rows.
+  localparam int READY_ROWS = 7;
+  // A lane may run at most this many pixel rows ahead of the slowest lane.
+  localparam int LANE_LEAD  = 3;
 
   // ==========================================================================
   // Macroblock queue
@@ -123,6 +128,7 @@ module bound_unit (
   logic [SLOTS-1:0][GROUPS-1:0] slot_valid_next;
   logic [SLOT_BITS-1:0] slot_front;
   logic              slot_complete;
+  logic              slot_take;
   logic              shift;
 
   logic [1:0]       request_valid;
@@ -183,7 +189,7 @@ module bound_unit (
       end
 
       for (int h = 0; h < SLOTS; h++)
-        slot_valid_next[h][i] = (slot_valid[h][i] && !(shift && slot_front == SLOT_BITS'(h)))
+        slot_valid_next[h][i] = (slot_valid[h][i] && !(slot_take && slot_front == SLOT_BITS'(h)))
                              || (lane_writes[i] && lane_write_slot[i] == SLOT_BITS'(h));
     end
   end
@@ -195,9 +201,27 @@ module bound_unit (
         lanes_done = 1'b0;
   end
 
+  // slowest lane, one cycle late
+  // The lag only lets a lane run one row further ahead for a cycle.
+  logic [5:0] slowest_row;
+  logic [6:0] lead_limit;
+
+  always_ff @(posedge clk) begin
+    logic [5:0] lowest;
+    lowest = lane_row[0];
+    for (int i = 1; i < GROUPS; i++)
+      if (lane_row[i] < lowest)
+        lowest = lane_row[i];
+    slowest_row <= lowest;
+  end
+
+  assign lead_limit = 7'(slowest_row) + 7'(LANE_LEAD);
+
   // request eligibility, next cycle
   // The choice uses registers only. A lane requested in this cycle is left
   // out of the next choice, so that the same-cycle grant never reaches it.
+  // A box row is complete only when every lane has read its last pixel row,
+  // so a lane that follows the free banks alone is held near the slowest.
   logic [GROUPS-1:0] lane_requested;
 
   always_comb begin
@@ -208,7 +232,8 @@ module bound_unit (
         if (request_valid[k] && request_lane[k] == 4'(i))
           lane_requested[i] = 1'b1;
       in_transit = lane_row[i] - lane_arrive[i];
-      if (!integral_busy || lanes_done || lane_requested[i] || lane_row[i] > 6'(LAST_ROW))
+      if (!integral_busy || lanes_done || lane_requested[i] || lane_row[i] > 6'(LAST_ROW)
+          || 7'(lane_row[i]) >= lead_limit)
         lane_eligible[i] = 1'b0;
       else if (lane_row[i] < 6'd3)
         lane_eligible[i] = in_transit < 6'd2;
@@ -361,6 +386,7 @@ module bound_unit (
       continue_ok[k]   = request_valid[k]
                       && request_row[k] < 6'(LAST_ROW)
                       && in_transit < 6'd3
+                      && 7'(continue_row[k]) < lead_limit
                       && (continue_row[k] < 6'd3 || !free_table[lane][slot]);
     end
   end
@@ -468,7 +494,7 @@ module bound_unit (
 
       pair_start    <= {pair_kept[4:0], pair_kept[5]};
       slot_valid    <= slot_valid_next;
-      if (shift)
+      if (slot_take)
         slot_front <= next_slot(slot_front);
       for (int i = 0; i < GROUPS; i++) begin
         lane_row[i]    <= lane_row_next[i];
@@ -486,9 +512,9 @@ module bound_unit (
   // Column sums and assembly slots
   // --------------------------------------------------------------------------
   // A box row is assembled group by group in one of SLOTS slots. The lanes
-  // can be up to SLOTS rows apart, which keeps words in many banks wanted,
-  // and near the end of a macroblock the next one's first rows form here
-  // before its fill starts.
+  // can be a few rows apart, which keeps words in many banks wanted, and
+  // near the end of a macroblock the next one's first rows form here and in
+  // the ready rows before its fill starts.
 
   logic [SLOTS-1:0][GROUPS-1:0][7:0][9:0] slot_sums;
 
@@ -542,7 +568,7 @@ module bound_unit (
   // Vertical-sum rows
   // ==========================================================================
   // Position p holds box row y+p while candidate row y is computed. Rows move
-  // down one position per shift, the front assembly slot enters at the top. The
+  // down one position per shift, the front ready row enters at the top. The
   // taps (positions 0, 4, 8, 12) turn left by four columns after each of
   // steps 0..14, so that the datapath always reads columns 0..18. A tap
   // leaving at the end of a candidate row is fifteen turns out and goes down
@@ -555,13 +581,64 @@ module bound_unit (
 
   assign slot_row = slot_sums[slot_front];
 
+  // --------------------------------------------------------------------------
+  // Ready rows
+  // --------------------------------------------------------------------------
+  // A complete front slot moves into a queue of READY_ROWS rows, which feeds
+  // the top vertical-sum row. A row moves down when the row below is empty or
+  // leaves in the same cycle, so a full queue gives one row a cycle, and the
+  // 13 rows of a macroblock's start go in on 13 consecutive cycles.
+
+  logic [READY_ROWS-1:0]   ready_valid;
+  logic [READY_ROWS-1:0]   ready_load;
+  logic [READY_ROWS-1:0]   ready_leave;
+  logic [COLUMNS-1:0][9:0] ready_rows [READY_ROWS];
+
+  always_comb begin
+    for (int q = 0; q < READY_ROWS; q++) begin
+      ready_leave[q] = (q == 0) ? shift : ready_load[(q + READY_ROWS - 1) % READY_ROWS];
+      ready_load[q]  = ((q == READY_ROWS - 1) ? slot_complete : ready_valid[(q + 1) % READY_ROWS])
+                    && (!ready_valid[q] || ready_leave[q]);
+    end
+  end
+
+  assign slot_take = ready_load[READY_ROWS - 1];
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n)
+      ready_valid <= '0;
+    else if (frame_clear)
+      ready_valid <= '0;
+    else
+      ready_valid <= ready_load | (ready_valid & ~ready_leave);
+  end
+
+  for (genvar q = 0; q < READY_ROWS; q++) begin : g_ready
+    logic ready_clk;
+
+    clock_gate ready_gate (
+      .clk         (clk),
+      .enable      (ready_load[q]),
+      .test_enable (scan_en),
+      .gated_clk   (ready_clk)
+    );
+
+    if (q == READY_ROWS - 1) begin : g_entry
+      always_ff @(posedge ready_clk)
+        ready_rows[q] <= slot_row;
+    end else begin : g_inner
+      always_ff @(posedge ready_clk)
+        ready_rows[q] <= ready_rows[q + 1];
+    end
+  end
+
   for (genvar p = 0; p < ROWS; p++) begin : g_row
     logic                    row_clk;
     logic [COLUMNS-1:0][9:0] sums;
     logic [COLUMNS-1:0][9:0] above;
 
     if (p == ROWS - 1) begin : g_top
-      assign above = slot_row;
+      assign above = ready_rows[0];
     end else if (p % 4 == 3) begin : g_under_tap
       assign above = turned_shift ? {vertical_rows[p + 1][19:0], vertical_rows[p + 1][79:20]}
                                   : vertical_rows[p + 1];
@@ -612,7 +689,7 @@ module bound_unit (
   assign turned_shift = run;
   assign row_end      = issue && cand_step == 4'd15;
   assign mb_end       = row_end && cand_row == 5'd31;
-  assign shift        = slot_complete
+  assign shift        = ready_valid[0]
                      && ((in_flight != 2'd0 && !run)
                       || (run && (need_shift || (row_end && cand_row != 5'd31))));
 
@@ -874,7 +951,7 @@ module bound_unit (
 
   property p_shift_never_drops_row;
     @(posedge clk) disable iff (reset_n !== 1'b1)
-      shift |-> (front_writes == '0);
+      slot_take |-> (front_writes == '0);
   endproperty
   assert property (p_shift_never_drops_row);
 
