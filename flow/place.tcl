@@ -38,6 +38,10 @@ estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports $scan_enable_port]
 
+# Setup repair on the placement's wire estimate, with ideal clocks. Synthesis
+# sees no wires, so long nets between the units arrive here unbuffered.
+repair_timing -setup -setup_margin $place_setup_margin
+
 # ----------------------------------------------------------------------------
 # Detailed placement
 # ----------------------------------------------------------------------------

@@ -148,6 +148,8 @@ set sram_stripe_pitch  10.00
 # ----------------------------------------------------------------------------
 set place_density      0.62
 set place_timing_driven 1
+# Setup margin (ns) that repair keeps at placement, against the wires to come
+set place_setup_margin  0.10
 
 # Scan chains by clock, numbered from scan_in[0] in this order
 set scan_chains {
