@@ -43,7 +43,8 @@
       "+test=cfg_reset +seed=4",
       "+test=registers",
       "+test=extreme",
-      "+test=centers"
+      "+test=centers",
+      "+test=tight"
     ]
   },
   "spec": "doc/specification.rst",

@@ -175,6 +175,22 @@ def run_frame(reference, current, width, height, centers):
     return cur, fill, blocks
 
 
+def counter_figures(blocks, latencies):
+    """Frame pass count and search floor at each lane-minimum latency.
+
+    The search floor adds up, over the macroblocks, the cycles from search
+    start to the last lane minimum.
+    """
+    passes = dict.fromkeys(latencies, 0)
+    finish = dict.fromkeys(latencies, 0)
+    for block in blocks:
+        counts, lasts = model.timed_window(block["bound"], block["sad_table"], FIGURE_LANES, latencies)
+        for latency in latencies:
+            passes[latency] += counts[latency]
+            finish[latency] += lasts[latency]
+    return passes, finish
+
+
 def figure(blocks, lanes=FIGURE_LANES, lag=0):
     if lag:
         passes = [block["lagged"][lag].passes for block in blocks]
@@ -194,6 +210,12 @@ def write_frame_case(folder, name, reference, current, width, height, centers, n
     write_hex(folder / "fill.hex", fill, 16)
     results = [result_word(b["sad"], b["vx"], b["vy"], b["x"], b["y"]) for b in blocks]
     write_hex(folder / "result.hex", results, 16)
+
+    latencies = list(model.CHECK_LATENCIES)
+    passes, finish = counter_figures(blocks, latencies)
+    write_hex(folder / "counters.hex",
+              [FIGURE_LANES, latencies[0], len(latencies), finish[latencies[0]]]
+              + [passes[latency] for latency in latencies], 8)
 
     rate, mean_passes, times = figure(blocks)
     lines = [
@@ -220,7 +242,13 @@ def write_frame_case(folder, name, reference, current, width, height, centers, n
         "",
         f"predicted cycles_per_mb at SAD_LANES = {FIGURE_LANES}: {rate:.1f} (rounded up {math.ceil(rate)})",
         f"mean passes per macroblock: {mean_passes:.2f}",
+        "",
+        f"Frame counters at SAD_LANES = {FIGURE_LANES} by lane-minimum latency (counters.hex).",
+        "",
+        " latency  passes  search_floor",
     ]
+    for latency in latencies:
+        lines.append(f"{latency:8d} {passes[latency]:7d} {finish[latency]:13d}")
     if full:
         lines += workload_details(blocks, width)
     (folder / "summary.txt").write_text("\n".join(lines) + "\n")
@@ -414,6 +442,41 @@ def case_centers(folder):
                             centers, note)
 
 
+def case_tight(folder):
+    rng = np.random.default_rng(1009)
+    width, height = 8, 2
+    frame_width = 16 * width
+
+    # row 0: flat current blocks over bands of low noise, full-range noise,
+    # high noise and texture, so that every bound equals its SAD
+    band = (np.arange(frame_width) // 16) % 4
+    low = rng.integers(0, 4, (16, frame_width))
+    full = rng.integers(0, 256, (16, frame_width))
+    high = rng.integers(252, 256, (16, frame_width))
+    textured = texture(rng, 16, frame_width)
+    reference = np.zeros((32, frame_width), dtype=np.int64)
+    reference[0:16] = np.choose(band, [low, full, high, textured])
+    current = np.zeros((32, frame_width), dtype=np.int64)
+    for x, level in enumerate((0, 255, 0, 255, 0, 255, 1, 254)):
+        current[0:16, 16 * x:16 * x + 16] = level
+
+    # row 1: pictures constant over aligned 4x4 blocks and vectors in steps
+    # of 4, so that the bound equals the SAD at block-aligned candidates
+    coarse = texture(rng, 16, frame_width).reshape(4, 4, frame_width // 4, 4).mean(axis=(1, 3))
+    reference[16:32] = np.kron(np.rint(coarse).astype(np.int64), np.ones((4, 4), dtype=np.int64))
+    vectors = [(4, 0), (-8, 4), (0, -4), (12, 8), (-20, -8), (28, 4), (0, 0), (-4, 12)]
+    for x, (vx, vy) in enumerate(vectors):
+        block = sample(reference, np.arange(16, 32) + vy, np.arange(16 * x, 16 * x + 16) + vx)
+        offsets = np.kron(rng.integers(-2, 3, (4, 4)), np.ones((4, 4), dtype=np.int64))
+        current[16:32, 16 * x:16 * x + 16] = np.clip(block + offsets, 0, 255)
+
+    note = ("Row 0: flat current blocks (0, 255, 1, 254) over low-noise, full-range, high-noise"
+            " and textured bands, where every bound equals its SAD. Row 1: pictures constant"
+            " over aligned 4x4 blocks, moved in steps of 4.")
+    return write_frame_case(folder, "tight", reference, current, width, height,
+                            [(0, 0), (0, 0)], note)
+
+
 # ----------------------------------------------------------------------------
 # Unit case for pruning_array and sad_array
 # ----------------------------------------------------------------------------
@@ -550,6 +613,7 @@ CASES = {
     "mixed": case_mixed,
     "extreme": case_extreme,
     "centers": case_centers,
+    "tight": case_tight,
     "unit_search": case_unit_search,
 }
 

@@ -31,6 +31,11 @@ PASS_CYCLES = 16
 SEARCH_LATENCY_CYCLES = 10
 HANDOVER_CYCLES = 2
 
+# Lane-minimum latencies whose pass counts the testbench accepts. The RTL
+# matched the timed estimate exactly at 4 to 7 on every frame case; the
+# range leaves one cycle below that and five above for a deeper SAD pipeline.
+CHECK_LATENCIES = range(3, 13)
+
 # The first pass reads the current banks this many cycles after search start.
 # Rows of the next macroblock arrive one per two beats from then on.
 FIRST_READ_CYCLE = 4
@@ -259,6 +264,20 @@ def prune_timed(bound_table, sad_table, lanes, lane_min_latency=None):
         cycle += 1
 
     return PruneResult(best, best_dx, best_dy, passes, survivors, strip_passes), last + 1
+
+
+def timed_window(bound_table, sad_table, lanes, latencies=CHECK_LATENCIES):
+    """Passes and search finish of one macroblock at each accepted latency."""
+    passes = {}
+    finish = {}
+    expected = exhaustive(sad_table)
+    for latency in latencies:
+        result, last = prune_timed(bound_table, sad_table, lanes, latency)
+        if (result.sad, result.dx, result.dy) != expected:
+            raise RuntimeError(f"timed pruning at latency {latency} differs from exhaustive")
+        passes[latency] = result.passes
+        finish[latency] = last
+    return passes, finish
 
 
 # ----------------------------------------------------------------------------

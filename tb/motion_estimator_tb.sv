@@ -24,6 +24,14 @@ module motion_estimator_tb;
   localparam int MaxMacroblocks  = 1024;
   localparam int MaxCurrentBeats = MaxMacroblocks * 32;
   localparam int MaxFillBeats    = 65536;
+  localparam int MaxLatencies    = 32;
+
+  // Real-time limit of 1080-line video at 30 frames/s, in core cycles per
+  // macroblock, and the search stage budget on top of its passes
+  localparam int RealTimeCycles     = 633;
+  localparam int SearchIssueCycles  = 128;
+  localparam int SearchLatency      = 10;
+  localparam int SearchWriteStalls  = 16;
 
   // Orders of the address and data channels of a write
   localparam int Together     = 0;
@@ -193,6 +201,7 @@ module motion_estimator_tb;
   logic [63:0] case_current [MaxCurrentBeats];
   logic [63:0] case_fill [MaxFillBeats];
   logic [63:0] case_result [MaxMacroblocks];
+  logic [31:0] case_counters [MaxLatencies + 4];
   string       case_name = "";
   string       case_root = "tests/cases";
   int          width_mb = 0;
@@ -217,6 +226,7 @@ module motion_estimator_tb;
     require_file({folder, "/cur.hex"});
     require_file({folder, "/fill.hex"});
     require_file({folder, "/result.hex"});
+    require_file({folder, "/counters.hex"});
     $readmemh({folder, "/config.hex"}, case_config);
     width_mb = int'(case_config[0][7:0]);
     height_mb = int'(case_config[0][23:16]);
@@ -228,6 +238,10 @@ module motion_estimator_tb;
     $readmemh({folder, "/cur.hex"}, case_current, 0, current_total - 1);
     $readmemh({folder, "/fill.hex"}, case_fill, 0, fill_total - 1);
     $readmemh({folder, "/result.hex"}, case_result, 0, macroblocks - 1);
+    $readmemh({folder, "/counters.hex"}, case_counters);
+    if ($isunknown(case_counters[2]) || case_counters[2] == 0 || case_counters[2] > MaxLatencies ||
+        $isunknown(case_counters[3 + case_counters[2]]))
+      fail($sformatf("case %s has no usable counters.hex", name));
     if ($isunknown(case_current[current_total - 1]) || $isunknown(case_fill[fill_total - 1]) ||
         $isunknown(case_result[macroblocks - 1]))
       fail($sformatf("case %s is shorter than its frame size", name));
@@ -812,27 +826,64 @@ module motion_estimator_tb;
   endtask
 
   // Counters after a frame, read over the register port
+  // The pass count is fixed by the bounds and by when each lane minimum
+  // reaches the comparators. The model gives the frame's count for every
+  // accepted latency, and PASSES must equal one of them. The search must
+  // last at least until the model's last lane minimum, and at most the
+  // stage budget of 128 issues, 10 cycles of latency and 16 write stalls
+  // per macroblock on top of 16 cycles per pass.
   task automatic report_counters(input bit throughput);
     logic [31:0] bound_cycles;
     logic [31:0] search_cycles;
     logic [31:0] passes;
-    longint      minimum_passes;
+    longint      search_floor;
+    longint      search_ceiling;
+    int          first_latency;
+    int          latencies;
+    string       matched;
+    string       allowed;
 
     axi_read(RegBoundCycles, bound_cycles);
     axi_read(RegSearchCycles, search_cycles);
     axi_read(RegPasses, passes);
     read_lanes();
-    minimum_passes = longint'(macroblocks) * rounded_up(16, sad_lanes);
-    if (passes < minimum_passes)
-      fail($sformatf("PASSES %0d below %0d, the first strip of each macroblock alone", passes, minimum_passes));
-    if (search_cycles < 128 * macroblocks || search_cycles < 16 * passes)
-      fail($sformatf("SEARCH_CYCLES %0d below 128 per macroblock or 16 per pass (%0d passes)",
-                     search_cycles, passes));
+    $display("counters: BOUND_CYCLES %0d SEARCH_CYCLES %0d PASSES %0d", bound_cycles, search_cycles, passes);
+
+    // Passes against the model
+    if (sad_lanes != int'(case_counters[0]))
+      fail($sformatf("case %s holds pass counts for %0d lanes, the design has %0d",
+                     case_name, case_counters[0], sad_lanes));
+    first_latency = int'(case_counters[1]);
+    latencies = int'(case_counters[2]);
+    matched = "";
+    allowed = "";
+    for (int index = 0; index < latencies; index++) begin
+      allowed = {allowed, $sformatf(" %0d", case_counters[4 + index])};
+      if (passes == case_counters[4 + index])
+        matched = {matched, $sformatf(" %0d", first_latency + index)};
+    end
+    if (matched == "")
+      fail($sformatf("PASSES %0d is none of the model's counts for lane-minimum latencies %0d to %0d:%s",
+                     passes, first_latency, first_latency + latencies - 1, allowed));
+    $display("PASSES %0d matches the model at lane-minimum latency%s", passes, matched);
+
+    // Search cycles
+    search_floor = longint'(case_counters[3]);
+    search_ceiling = longint'(macroblocks) * (SearchIssueCycles + SearchLatency + SearchWriteStalls) +
+                     16 * longint'(passes);
+    if (search_cycles < search_floor || search_cycles > search_ceiling)
+      fail($sformatf("SEARCH_CYCLES %0d outside %0d (model's last lane minima) to %0d (stage budget with %0d passes)",
+                     search_cycles, search_floor, search_ceiling, passes));
+
+    // Bound cycles
     if (bound_cycles < 512 * macroblocks)
       fail($sformatf("BOUND_CYCLES %0d below 512 per macroblock", bound_cycles));
     if (throughput) begin
       if (macroblocks < 2)
         fail("throughput needs two results");
+      if (bound_cycles > RealTimeCycles * macroblocks)
+        fail($sformatf("BOUND_CYCLES %0d above the real-time limit of %0d per macroblock",
+                       bound_cycles, RealTimeCycles));
       $display("FIGURE cycles_per_mb %0d",
                rounded_up(last_result_cycle - first_result_cycle, macroblocks - 1));
     end
@@ -873,6 +924,7 @@ module motion_estimator_tb;
     sources_on = 1'b1;
     restart_sources();
     run_frame();
+    report_counters(1'b0);
   endtask
 
   // A frame run twice: the second carries frame number 1, and the counters
@@ -954,6 +1006,7 @@ module motion_estimator_tb;
         fail("watchdog: no result during register traffic");
     end
     finish_frame();
+    report_counters(1'b0);
   endtask
 
   // Core reset with checks on both ports while it lasts and after it ends
@@ -1143,6 +1196,7 @@ module motion_estimator_tb;
     axi_write(RegCtrl, 32'h2);
     wait_core_cycles(16);
     expect_register(RegStatus, (32'(macroblocks) << 16) | 32'h4, "frame start ignored with ENABLE 0");
+    report_counters(1'b0);
   endtask
 
   task automatic test_registers();
@@ -1349,7 +1403,8 @@ module motion_estimator_tb;
     master_random = scramble(seed ^ 32'h5B5B_0005);
 
     case (test_name)
-      "workload", "random", "ties", "outer", "mixed", "extreme", "centers": requested_case = test_name;
+      "workload", "random", "ties", "outer", "mixed", "extreme", "centers", "tight":
+        requested_case = test_name;
       "backpressure", "cfg_reset": requested_case = "mixed";
       "core_reset": requested_case = "random";
       "registers": requested_case = "extreme";
@@ -1370,7 +1425,7 @@ module motion_estimator_tb;
       "core_reset": test_core_reset();
       "cfg_reset": test_cfg_reset();
       "registers": test_registers();
-      default: test_plain(1'b0, 1'b0);
+      default: test_plain(1'b0, 1'b1);
     endcase
 
     wait_core_cycles(8);
