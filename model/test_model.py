@@ -176,3 +176,15 @@ def test_timed_pruning_is_exact_and_never_below_the_ideal():
             assert (timed.sad, timed.dx, timed.dy) == expected
             assert timed.passes >= ideal.passes
             assert finish >= model.PASS_CYCLES * timed.passes
+
+
+def test_timed_window_is_exact_and_never_below_the_ideal():
+    window, current = textured_case(1011, -9, 4)
+    bound_table, sad_table = model.evaluate(window, current)
+    ideal = model.prune(bound_table, sad_table, 12).passes
+    passes, finish = model.timed_window(bound_table, sad_table, 12)
+    assert sorted(passes) == list(model.CHECK_LATENCIES)
+    assert min(passes.values()) >= ideal
+    for latency in model.CHECK_LATENCIES:
+        result, last = model.prune_timed(bound_table, sad_table, 12, latency)
+        assert passes[latency] == result.passes and finish[latency] == last
