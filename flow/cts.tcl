@@ -63,18 +63,36 @@ puts [format "cts: trees in %d s" [expr {[clock seconds] - $tree_start}]]
 # SRAM clocks
 # ----------------------------------------------------------------------------
 # The SRAM read path has the least room of any, while the SRAM inputs have
-# setup to spare and need hold. Each SRAM clock pin is moved up its branch,
-# to the highest net that is at most sram_clock_lead earlier, is driven
-# from near the pin, has a free place under the fanout limit and takes no
-# other SRAM. A long wire on a net of the tree would slow its other loads.
+# setup to spare and need hold. Each SRAM clock pin is fed from a buffer of
+# its own on a net higher up its branch: the highest net that is at most
+# sram_clock_lead earlier once the buffer's own delay is counted, is driven
+# from near the pin, has a free place
+# under the fanout limit and feeds no other SRAM. The buffer stands by that
+# net's driver, so that the long wire to the SRAM does not slow the net's
+# other loads. A move that still slows them by more than
+# sram_clock_slowdown, or that leaves the SRAM no earlier or too early, is
+# taken back.
+proc net_load_arrivals {net clock} {
+    set arrivals {}
+    foreach iterm [$net getITerms] {
+        set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        if {[$iterm isInputSignal] && [set arrival [pin_clock_arrival $name $clock slow]] ne ""} {
+            dict set arrivals $name $arrival
+        }
+    }
+    return $arrivals
+}
+
 estimate_parasitics -placement
 set moved 0
 set taken {}
 foreach pin [sram_clock_pins] {
+    set name   [get_full_name $pin]
     set iterm  [[$block findInst [get_full_name [$pin instance]]] findITerm [get_name $pin]]
-    set start  [pin_clock_arrival [get_full_name $pin] $balance_reference slow]
+    set start  [pin_clock_arrival $name $balance_reference slow]
     set spot   [$iterm getBBox]
-    set net    [$iterm getNet]
+    set home   [$iterm getNet]
+    set net    $home
     set target NULL
     while {[set driver [$net getFirstOutput]] ne "NULL"} {
         set cell [$driver getInst]
@@ -82,20 +100,43 @@ foreach pin [sram_clock_pins] {
         set lead [expr {$start - [pin_clock_arrival [$cell getName]/A $balance_reference slow]}]
         set box  [$cell getBBox]
         set reach [expr {(abs([$box xMin] - [$spot xMin]) + abs([$box yMin] - [$spot yMin])) / double($dbu)}]
-        if {$lead > $sram_clock_lead || $reach > $sram_clock_reach} { break }
+        if {$lead > $sram_clock_lead + $sram_clock_buffer_delay || $reach > $sram_clock_reach} { break }
         set net [[$cell findITerm A] getNet]
         if {[llength [$net getITerms]] <= $clock_fanout_limit && [$net getName] ni $taken} {
             set target $net
-            set target_lead $lead
         }
     }
-    if {$target ne "NULL"} {
-        $iterm disconnect
-        $iterm connect $target
-        lappend taken [$target getName]
-        incr moved
-        puts [format "cts: %s clocked %.3f ns earlier from %s" [get_full_name $pin] $target_lead [$target getName]]
+    if {$target eq "NULL"} { continue }
+
+    set before [net_load_arrivals $target $balance_reference]
+    set source [[[$target getFirstOutput] getInst] getLocation]
+    $iterm disconnect
+    $iterm connect $target
+    set buffer [insert_buffer -buffer_cell $sram_clock_buffer -load_pins [list $name] \
+        -location [lmap value $source {expr {$value / double($dbu)}}] \
+        -buffer_name sram_clock -net_name sram_clock]
+    estimate_parasitics -placement
+
+    set after    [net_load_arrivals $target $balance_reference]
+    set slowdown 0.0
+    dict for {load old} $before {
+        set slowdown [expr {max($slowdown, [dict get $after $load] - $old)}]
     }
+    set lead [expr {$start - [pin_clock_arrival $name $balance_reference slow]}]
+    if {$slowdown > $sram_clock_slowdown || $lead <= 0.0 || $lead > $sram_clock_lead} {
+        set buffer [$block findInst [get_full_name $buffer]]
+        set stub   [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $home
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $stub
+        estimate_parasitics -placement
+        puts [format "cts: %s stays (%.3f ns ahead, %.3f ns slower loads)" $name $lead $slowdown]
+        continue
+    }
+    lappend taken [$target getName]
+    incr moved
+    puts [format "cts: %s clocked %.3f ns earlier from %s" $name $lead [$target getName]]
 }
 puts "cts: $moved of [llength [sram_clock_pins]] SRAM clock pins moved up their branches"
 

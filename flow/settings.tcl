@@ -193,10 +193,15 @@ set balance_sample       20
 set balance_chain_limit  40
 
 # SRAM clock pins may be clocked up to this much (ns) ahead of the registers,
-# from tree buffers within the reach (um) of the pin
-set sram_clock_lead     0.40
-set sram_clock_reach    100.0
-set clock_fanout_limit  8
+# each from a buffer of its own on a net of the tree driven within the reach
+# (um) of the pin, where the net's other loads slow by no more than the
+# slowdown (ns)
+set sram_clock_lead      0.40
+set sram_clock_reach     250.0
+set sram_clock_slowdown  0.02
+set sram_clock_buffer    sg13g2_buf_4
+set sram_clock_buffer_delay  0.25
+set clock_fanout_limit   8
 
 # A clock with this many registers or fewer may be left without a tree, which
 # sign-off fails
