@@ -201,18 +201,30 @@ module bound_unit (
         lanes_done = 1'b0;
   end
 
-  // slowest lane, one cycle late
-  // The lag only lets a lane run one row further ahead for a cycle.
-  logic [5:0] slowest_row;
-  logic [6:0] lead_limit;
+  // slowest lane, two cycles late
+  // The lag only lets a lane run a row or two further ahead for a moment.
+  // The minimum is split over two register stages to keep it short.
+  logic [3:0][5:0] slowest_quarter;
+  logic [5:0]      slowest_row;
+  logic [6:0]      lead_limit;
 
   always_ff @(posedge clk) begin
-    logic [5:0] lowest;
-    lowest = lane_row[0];
-    for (int i = 1; i < GROUPS; i++)
-      if (lane_row[i] < lowest)
-        lowest = lane_row[i];
-    slowest_row <= lowest;
+    logic [15:0][5:0] level;
+    level = '1;
+    for (int i = 0; i < GROUPS; i++)
+      level[i] = lane_row[i];
+    for (int width = 8; width >= 4; width = width / 2)
+      for (int i = 0; i < width; i++)
+        level[i] = (level[2*i + 1] < level[2*i]) ? level[2*i + 1] : level[2*i];
+    slowest_quarter <= level[3:0];
+  end
+
+  always_ff @(posedge clk) begin
+    logic [5:0] lower;
+    logic [5:0] upper;
+    lower = (slowest_quarter[1] < slowest_quarter[0]) ? slowest_quarter[1] : slowest_quarter[0];
+    upper = (slowest_quarter[3] < slowest_quarter[2]) ? slowest_quarter[3] : slowest_quarter[2];
+    slowest_row <= (upper < lower) ? upper : lower;
   end
 
   assign lead_limit = 7'(slowest_row) + 7'(LANE_LEAD);
