@@ -59,9 +59,11 @@ Hold repair added 671 cells (cts-1: 736), 510 of them delay cells. The
 running-best loop meets with 0.688 ns. The SRAM clock pins now arrive from
 1.936 to 2.443 ns at the slow corner, against a register mean of 2.258 ns.
 Three sad_array registers arrive at 2.48 ns, which raises the register
-spread to 0.279 ns. They are not on the nets that took an SRAM, and the tree
-builder does not give the same tree twice, so the spread is that of this
-tree and not of the move.
+spread to 0.279 ns. Their leaf hangs below clknet_11_22__f and clknet_10_6_0,
+which took window_bank_0 and bound_bank_0: the wires to those SRAMs slowed
+the whole branch by about 0.18 ns. The tree builder gives the same tree for
+the same placement, so the spread is the move's. ``cts-3.rst`` feeds each
+SRAM from a buffer of its own instead.
 
 With the constraints' uncertainty alone, the SRAM inputs keep 0.37 ns of
 hold slack at the slow corner and 0.18 ns at the fast one on the global

@@ -6,3 +6,6 @@ groute-1,2026-12-21,d69bf5d,groute,-1.899,-198.7,0.030,13,,142336,2643248,global
 cts-2,2026-12-21,4f95f0e,cts,-2.065,-231.1,0.036,,,138652,2617175,ten SRAM clock pins moved 0.12 to 0.29 ns ahead of their registers; 12 SRAMs aside; see cts-2.rst
 groute-2,2026-12-21,4f95f0e,groute,-1.785,-154.2,0.066,9,,145175,2664424,two repair rounds on the global routes each leave the west window channel over; rounds dropped in 94fb3a8; see groute-2.rst
 droute-1,2026-12-21,94fb3a8,droute,-2.331,-139.3,-0.016,0,0,138666,2617252,first detailed route in 130 s with no violation and no antenna; timed on the kit flow's extraction rules; see droute-1.rst
+droute-2,2026-12-21,182e79d,droute,-1.978,-117.0,0.069,0,0,141682,2639237,one round of setup and hold repair on the extracted wires and a second route; no violation and no antenna; see droute-2.rst
+cts-3,2026-12-21,34494a0,cts,-2.151,-239.8,0.036,,,138553,2613904,seven SRAMs fed 0.03 to 0.39 ns ahead from buffers of their own; register spread 0.100 ns; see cts-3.rst
+groute-3,2026-12-21,34494a0,groute,-3.955,-227.0,-0.100,1,,138565,2613969,global route of the cts-3 tree leaves one edge of the west window channel over so the detailed route is refused; see cts-3.rst
