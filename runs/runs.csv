@@ -9,3 +9,4 @@ droute-1,2026-12-21,94fb3a8,droute,-2.331,-139.3,-0.016,0,0,138666,2617252,first
 droute-2,2026-12-21,182e79d,droute,-1.978,-117.0,0.069,0,0,141682,2639237,one round of setup and hold repair on the extracted wires and a second route; no violation and no antenna; see droute-2.rst
 cts-3,2026-12-21,34494a0,cts,-2.151,-239.8,0.036,,,138553,2613904,seven SRAMs fed 0.03 to 0.39 ns ahead from buffers of their own; register spread 0.100 ns; see cts-3.rst
 groute-3,2026-12-21,34494a0,groute,-3.955,-227.0,-0.100,1,,138565,2613969,global route of the cts-3 tree leaves one edge of the west window channel over so the detailed route is refused; see cts-3.rst
+groute-4,2026-12-21,34494a0,groute,-1.285,-41.3,-0.116,141,,151846,2939436,netlist of 07:47 at 72% of the core; west channels 141 tracks over at full capacity so the detailed route is refused; see groute-4.rst
