@@ -66,12 +66,11 @@ puts [format "cts: trees in %d s" [expr {[clock seconds] - $tree_start}]]
 # setup to spare and need hold. Each SRAM clock pin is fed from a buffer of
 # its own on a net higher up its branch: the highest net that is at most
 # sram_clock_lead earlier once the buffer's own delay is counted, is driven
-# from near the pin, has a free place
-# under the fanout limit and feeds no other SRAM. The buffer stands by that
-# net's driver, so that the long wire to the SRAM does not slow the net's
-# other loads. A move that still slows them by more than
-# sram_clock_slowdown, or that leaves the SRAM no earlier or too early, is
-# taken back.
+# from near the pin, has a free place under the fanout limit and feeds no
+# other SRAM. The buffer stands by that net's driver, so that the long wire
+# to the SRAM does not slow the net's other loads. A move that still slows
+# them by more than sram_clock_slowdown, or that leaves the SRAM no earlier
+# or too early, is taken back.
 proc net_load_arrivals {net clock} {
     set arrivals {}
     foreach iterm [$net getITerms] {
