@@ -442,9 +442,19 @@ def case_centers(folder):
                             centers, note)
 
 
+def periodic_tile(rng):
+    """Tile of 4 rows by 3 columns whose neighbouring 4x4 block sums add up
+    to a value with bit 1 set, at every column phase."""
+    while True:
+        tile = rng.integers(60, 201, (4, 3))
+        sums = [int(sum(tile[:, (phase + k) % 3].sum() for k in range(4))) for phase in range(3)]
+        if all((sums[phase] + sums[(phase + 1) % 3]) & 2 for phase in range(3)):
+            return tile
+
+
 def case_tight(folder):
     rng = np.random.default_rng(1009)
-    width, height = 8, 2
+    width, height = 16, 17
     frame_width = 16 * width
 
     # row 0: flat current blocks over bands of low noise, full-range noise,
@@ -454,27 +464,44 @@ def case_tight(folder):
     full = rng.integers(0, 256, (16, frame_width))
     high = rng.integers(252, 256, (16, frame_width))
     textured = texture(rng, 16, frame_width)
-    reference = np.zeros((32, frame_width), dtype=np.int64)
+    reference = np.zeros((16 * height, frame_width), dtype=np.int64)
     reference[0:16] = np.choose(band, [low, full, high, textured])
-    current = np.zeros((32, frame_width), dtype=np.int64)
-    for x, level in enumerate((0, 255, 0, 255, 0, 255, 1, 254)):
-        current[0:16, 16 * x:16 * x + 16] = level
+    current = np.zeros((16 * height, frame_width), dtype=np.int64)
+    for x in range(width):
+        current[0:16, 16 * x:16 * x + 16] = (0, 255, 0, 255, 0, 255, 1, 254)[x % 8]
 
     # row 1: pictures constant over aligned 4x4 blocks and vectors in steps
     # of 4, so that the bound equals the SAD at block-aligned candidates
     coarse = texture(rng, 16, frame_width).reshape(4, 4, frame_width // 4, 4).mean(axis=(1, 3))
     reference[16:32] = np.kron(np.rint(coarse).astype(np.int64), np.ones((4, 4), dtype=np.int64))
     vectors = [(4, 0), (-8, 4), (0, -4), (12, 8), (-20, -8), (28, 4), (0, 0), (-4, 12)]
-    for x, (vx, vy) in enumerate(vectors):
+    for x in range(width):
+        vx, vy = vectors[x % 8]
         block = sample(reference, np.arange(16, 32) + vy, np.arange(16 * x, 16 * x + 16) + vx)
         offsets = np.kron(rng.integers(-2, 3, (4, 4)), np.ones((4, 4), dtype=np.int64))
         current[16:32, 16 * x:16 * x + 16] = np.clip(block + offsets, 0, 255)
 
+    # rows 2 to 16: a reference periodic over 3 columns and 4 rows against
+    # flat blocks outside its range. The SAD then depends on dx mod 3 alone
+    # and equals the bound, so a third of all candidates tie with the best
+    # and are dropped by exactly bound = best. The frame has more than 8,192
+    # current beats.
+    tile = periodic_tile(rng)
+    rows = np.arange(32, 16 * height)
+    columns = np.arange(frame_width)
+    reference[32:] = tile[rows[:, None] % 4, columns[None, :] % 3]
+    levels = (0, 255, 59, 201, 30, 230)
+    for y in range(2, height):
+        for x in range(width):
+            current[16 * y:16 * y + 16, 16 * x:16 * x + 16] = levels[(x + y) % len(levels)]
+
+    centers = [(0, 0), (0, 0), (0, 16)] + [(0, 0)] * (height - 3)
     note = ("Row 0: flat current blocks (0, 255, 1, 254) over low-noise, full-range, high-noise"
             " and textured bands, where every bound equals its SAD. Row 1: pictures constant"
-            " over aligned 4x4 blocks, moved in steps of 4.")
-    return write_frame_case(folder, "tight", reference, current, width, height,
-                            [(0, 0), (0, 0)], note)
+            " over aligned 4x4 blocks, moved in steps of 4. Rows 2 to 16: flat current blocks"
+            " against a reference periodic over 3 columns and 4 rows, where a third of the"
+            " candidates tie with the best and bound equals SAD.")
+    return write_frame_case(folder, "tight", reference, current, width, height, centers, note)
 
 
 # ----------------------------------------------------------------------------
