@@ -26,9 +26,9 @@ set supply_top_layer  TopMetal1
 # Floorplan: outline
 # ----------------------------------------------------------------------------
 # Cells and macros fill the target share of the core at the start. The cell
-# area is the first synthesis's (2,037,625 um2) with every flop swapped for
-# its scan twin (23,758 flops, 14.5 um2 more each).
-set cell_area_um2     2383100.0
+# area is the synthesis of commit 40a9c42 (2,655,889 um2 at 12 lanes) with
+# every flop swapped for its scan twin (33,820 flops, 14.5 um2 more each).
+set cell_area_um2     3146300.0
 set target_util       0.62
 set util_tolerance    0.02
 set aspect_ratio      1.3
@@ -57,7 +57,7 @@ set die_height   [expr {$core_height + 2 * $margin_y}]
 # bottom edge, so R0 faces them south and MX north. The gap is the space
 # above each macro: a logic channel between facing pin edges, or a narrow
 # slot between back-to-back macros.
-set channel_height  100.0
+set channel_height  150.0
 set abut_gap          5.0
 
 #   instance        orient  gap above

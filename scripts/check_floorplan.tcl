@@ -282,7 +282,7 @@ if {[llength $supply_high] > 0} {
 # Scan chains
 # ----------------------------------------------------------------------------
 # A chain is traced from scan_in[i] through scan flops (SCD to Q) and any
-# buffers between them, to scan_out[i]. Each flop's clock is traced back to
+# buffers between them, to scan_out[i] through its scan_mode gate. Each flop's clock is traced back to
 # a port.
 set scan_masters {}
 foreach name [array names scan_twin] { lappend scan_masters $scan_twin($name) }
@@ -306,7 +306,8 @@ proc chain_next {net} {
             set inst [$iterm getInst]
             if {[[$iterm getMTerm] getName] eq "SCD" && [[$inst getMaster] getName] in $scan_masters} {
                 lappend found [list flop $inst]
-            } elseif {[is_buffer $inst]} {
+            } elseif {[is_buffer $inst]
+                      || ([string match scan_out_gate_* [$inst getName]] && [[$iterm getMTerm] getName] eq "A")} {
                 set out [$inst findITerm X]
                 if {$out eq "NULL"} { set out [$inst findITerm Y] }
                 if {[$out getNet] ne "NULL"} { lappend queue [$out getNet] }
