@@ -65,7 +65,16 @@ module window_fill (
   logic [3:0]  fifo_count_next;
   logic        pop;
 
-  assign pop = fill_write_valid && fill_write_grant;
+  // The store takes the head word into its write buffer whenever the buffer
+  // is not full. The buffer's count is kept here as well, moved by the same
+  // pushes and by fill_write_grant, so the pop is a function of registers
+  // and the late bank grant reaches no FIFO flop.
+  logic [1:0]  buffer_count;
+  logic        buffer_head;
+  logic        buffer_tail;
+  logic [1:0]  buffer_last;
+
+  assign pop = fill_write_valid && buffer_count != 2'd2;
   assign fifo_count_next = fifo_count + 4'(accepted) - 4'(pop);
 
   always_ff @(posedge clk or negedge reset_n) begin
@@ -102,9 +111,31 @@ module window_fill (
   assign fill_write_group = {write_stripe, write_word[0]};
   assign fill_write_row   = write_word[6:1];
 
-  // The stripe count follows the last word's write by one cycle, which
-  // keeps its adder off the same-cycle grant.
+  // A stripe is counted once its last word has left the write buffer into
+  // its bank, one cycle after the grant, which keeps the adder off it.
   logic stripe_written;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      buffer_count <= 2'd0;
+      buffer_head  <= 1'b0;
+      buffer_tail  <= 1'b0;
+    end else if (frame_clear) begin
+      buffer_count <= 2'd0;
+      buffer_head  <= 1'b0;
+      buffer_tail  <= 1'b0;
+    end else begin
+      buffer_count <= buffer_count + 2'(pop) - 2'(fill_write_grant);
+      if (pop)
+        buffer_tail <= !buffer_tail;
+      if (fill_write_grant)
+        buffer_head <= !buffer_head;
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (pop)
+      buffer_last[buffer_tail] <= write_word == 7'(STRIPE_WORDS - 1);
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -118,7 +149,7 @@ module window_fill (
       stripe_written <= 1'b0;
       stripes_filled <= 17'd0;
     end else begin
-      stripe_written <= pop && write_word == 7'(STRIPE_WORDS - 1);
+      stripe_written <= fill_write_grant && buffer_last[buffer_head];
       if (stripe_written)
         stripes_filled <= stripes_filled + 17'd1;
       if (pop) begin
@@ -170,8 +201,8 @@ module window_fill (
   // whenever ready is high, because the pin is not looked at until the
   // input register holds it. The FIFO keeps room for that word and the
   // one in the input register, which makes it the port's skid buffer.
-  // This cycle's write into the banks is left out of the count, so the
-  // late same-cycle grant does not reach the ready flop.
+  // This cycle's pop is left out of the count, so the ready flop does not
+  // depend on the store.
   logic next_ready;
   logic spec_wrap;
   logic spec_stripe_start;
@@ -235,6 +266,8 @@ module window_fill (
 
   a_fifo_no_overflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !accepted || fifo_count != 4'(FIFO_DEPTH) || pop);
+  a_grant_has_word : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    !fill_write_grant || buffer_count != 2'd0);
   a_ring_bound : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     ring_count <= 4'(RING_STRIPES));
   a_release_legal : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)

@@ -141,42 +141,112 @@ module window_store (
   end
 
   // --------------------------------------------------------------------------
-  // Integral and fill grants
+  // Fill write buffer
+  // --------------------------------------------------------------------------
+  // Fill words wait in a two-word buffer with the bank already decoded. It
+  // takes a word whenever it is not full, so window_fill pops on registered
+  // state alone. The buffer is kept once for each SRAM stack (banks 0..2 west,
+  // 3..5 east), and each copy resolves the grant on its own. The write enable
+  // and data of a bank then come from flops of its own stack, and the grant
+  // only loads the head and count of each copy.
+  localparam int STACKS      = 2;
+  localparam int STACK_BANKS = BANKS / STACKS;
+
+  logic [BANKS-1:0] fill_select;
+  logic [7:0]       fill_address;
+
+  assign fill_select  = bank_select(fill_write_group, fill_write_row);
+  assign fill_address = {group_block(fill_write_group), fill_write_row};
+
+  logic [STACKS-1:0]            buffer_taken;
+  logic [STACKS-1:0][BANKS-1:0] head_want;
+  logic [STACKS-1:0][7:0]       head_address;
+  logic [STACKS-1:0][63:0]      head_data;
+
+  // --------------------------------------------------------------------------
+  // Integral grants and fill writes
   // --------------------------------------------------------------------------
 
   logic [1:0][BANKS-1:0] integral_select;
-  logic [BANKS-1:0]      fill_select;
   logic [BANKS-1:0]      slot0_use;
   logic [BANKS-1:0]      slot1_use;
   logic [BANKS-1:0]      fill_use;
+  logic [BANKS-1:0]      fill_want;
+  logic [BANKS-1:0]      bank_free;
   logic [1:0][7:0]       integral_address;
-  logic [7:0]            fill_address;
 
   assign integral_select[0] = bank_select(integral_group[0], integral_row[0]);
   assign integral_select[1] = bank_select(integral_group[1], integral_row[1]);
-  assign fill_select        = bank_select(fill_write_group, fill_write_row);
 
   assign integral_address[0] = {group_block(integral_group[0]), integral_row[0]};
   assign integral_address[1] = {group_block(integral_group[1]), integral_row[1]};
-  assign fill_address        = {group_block(fill_write_group), fill_write_row};
 
   // Each bank resolves its own requests, so the address and enable of a
   // bank never wait for a grant formed across all banks.
   logic [BANKS-1:0] slot0_want;
   logic [BANKS-1:0] slot1_want;
-  logic [BANKS-1:0] fill_want;
 
   assign slot0_want = integral_valid[0] ? integral_select[0] : '0;
   assign slot1_want = integral_valid[1] ? integral_select[1] : '0;
-  assign fill_want  = fill_write_valid ? fill_select : '0;
 
   assign slot0_use = slot0_want & ~search_use;
   assign slot1_use = slot1_want & ~search_use & ~slot0_want;
-  assign fill_use  = fill_want & ~search_use & ~slot0_want & ~slot1_want;
+  assign bank_free = ~search_use & ~slot0_want & ~slot1_want;
+
+  always_comb begin
+    for (int k = 0; k < BANKS; k++)
+      fill_want[k] = head_want[k / STACK_BANKS][k];
+  end
+
+  assign fill_use = fill_want & bank_free;
 
   assign integral_grant[0] = |slot0_use;
   assign integral_grant[1] = |slot1_use;
-  assign fill_write_grant  = |fill_use;
+
+  // The fill port reports each word written, from the west copy.
+  assign fill_write_grant = buffer_taken[0];
+
+  for (genvar s = 0; s < STACKS; s++) begin : stack
+    logic [1:0]       count;
+    logic             head;
+    logic             tail;
+    logic             push;
+    logic [BANKS-1:0] bank    [2];
+    logic [7:0]       address [2];
+    logic [63:0]      data    [2];
+
+    assign push            = fill_write_valid && count != 2'd2;
+    assign head_want[s]    = (count != 2'd0) ? bank[head] : '0;
+    assign head_address[s] = address[head];
+    assign head_data[s]    = data[head];
+    assign buffer_taken[s] = |(head_want[s] & bank_free);
+
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        count <= 2'd0;
+        head  <= 1'b0;
+        tail  <= 1'b0;
+      end else if (frame_clear) begin
+        count <= 2'd0;
+        head  <= 1'b0;
+        tail  <= 1'b0;
+      end else begin
+        count <= count + 2'(push) - 2'(buffer_taken[s]);
+        if (push)
+          tail <= !tail;
+        if (buffer_taken[s])
+          head <= !head;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (push) begin
+        bank[tail]    <= fill_select;
+        address[tail] <= fill_address;
+        data[tail]    <= fill_write_data;
+      end
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Banks
@@ -185,10 +255,12 @@ module window_store (
   logic [63:0]      bank_rdata [BANKS];
   logic [BANKS-1:0] bank_enable;
   logic [7:0]       bank_address [BANKS];
+  logic [63:0]      bank_wdata [BANKS];
 
   always_comb begin
     for (int k = 0; k < BANKS; k++) begin
       bank_enable[k] = search_use[k] || slot0_want[k] || slot1_want[k] || fill_want[k];
+      bank_wdata[k]  = head_data[k / STACK_BANKS];
       if (search_use[k])
         bank_address[k] = search_address[k];
       else if (slot0_want[k])
@@ -196,22 +268,22 @@ module window_store (
       else if (slot1_want[k])
         bank_address[k] = integral_address[1];
       else
-        bank_address[k] = fill_address;
+        bank_address[k] = head_address[k / STACK_BANKS];
     end
   end
 
   sram_256x64 window_bank_0 (.clk(clk), .scan_en(scan_en), .enable(bank_enable[0]), .write(fill_use[0]),
-                             .addr(bank_address[0]), .wdata(fill_write_data), .rdata(bank_rdata[0]));
+                             .addr(bank_address[0]), .wdata(bank_wdata[0]), .rdata(bank_rdata[0]));
   sram_256x64 window_bank_1 (.clk(clk), .scan_en(scan_en), .enable(bank_enable[1]), .write(fill_use[1]),
-                             .addr(bank_address[1]), .wdata(fill_write_data), .rdata(bank_rdata[1]));
+                             .addr(bank_address[1]), .wdata(bank_wdata[1]), .rdata(bank_rdata[1]));
   sram_256x64 window_bank_2 (.clk(clk), .scan_en(scan_en), .enable(bank_enable[2]), .write(fill_use[2]),
-                             .addr(bank_address[2]), .wdata(fill_write_data), .rdata(bank_rdata[2]));
+                             .addr(bank_address[2]), .wdata(bank_wdata[2]), .rdata(bank_rdata[2]));
   sram_256x64 window_bank_3 (.clk(clk), .scan_en(scan_en), .enable(bank_enable[3]), .write(fill_use[3]),
-                             .addr(bank_address[3]), .wdata(fill_write_data), .rdata(bank_rdata[3]));
+                             .addr(bank_address[3]), .wdata(bank_wdata[3]), .rdata(bank_rdata[3]));
   sram_256x64 window_bank_4 (.clk(clk), .scan_en(scan_en), .enable(bank_enable[4]), .write(fill_use[4]),
-                             .addr(bank_address[4]), .wdata(fill_write_data), .rdata(bank_rdata[4]));
+                             .addr(bank_address[4]), .wdata(bank_wdata[4]), .rdata(bank_rdata[4]));
   sram_256x64 window_bank_5 (.clk(clk), .scan_en(scan_en), .enable(bank_enable[5]), .write(fill_use[5]),
-                             .addr(bank_address[5]), .wdata(fill_write_data), .rdata(bank_rdata[5]));
+                             .addr(bank_address[5]), .wdata(bank_wdata[5]), .rdata(bank_rdata[5]));
 
   // --------------------------------------------------------------------------
   // Read routing, two cycles behind the request
@@ -276,5 +348,8 @@ module window_store (
     !search_valid || (search_group < 5'd24 && search_row < 6'd47));
   a_fill_group_range : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !fill_write_valid || (fill_write_group < 5'd24 && fill_write_row < 6'd47));
+  a_buffer_copies_agree : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    stack[0].count == stack[1].count && stack[0].head == stack[1].head
+    && buffer_taken[0] == buffer_taken[1]);
 
 endmodule
