@@ -604,9 +604,13 @@ module bound_unit (
   logic [READY_ROWS-1:0]   ready_valid;
   logic [READY_ROWS-1:0]   ready_load;
   logic [READY_ROWS-1:0]   ready_leave;
-  logic [COLUMNS-1:0][9:0] ready_rows [READY_ROWS];
+  // Packed, so that each queued row stays a set of plain registers on its
+  // own gated clock rather than a memory.
+  logic [READY_ROWS-1:0][COLUMNS-1:0][9:0] ready_rows;
 
   always_comb begin
+    ready_load  = '0;
+    ready_leave = '0;
     for (int q = 0; q < READY_ROWS; q++) begin
       ready_leave[q] = (q == 0) ? shift : ready_load[(q + READY_ROWS - 1) % READY_ROWS];
       ready_load[q]  = ((q == READY_ROWS - 1) ? slot_complete : ready_valid[(q + 1) % READY_ROWS])
