@@ -16,8 +16,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import me_model as model  # noqa: E402
 
 GENERATOR = "model/gen_cases.py"
-FIGURE_LANES = 12
-SWEEP_LANES = (6, 8, 12, 16)
+FIGURE_LANES = 10
+SWEEP_LANES = (6, 8, 10, 12, 16)
 UNIT_LANES = (6, 7, 8, 12, 16)
 LAGS = (0, 1, 2, 4, 8)
 

@@ -2,7 +2,7 @@
 // motion_estimator.sv  Successive-elimination motion estimator top level
 // ----------------------------------------------------------------------------
 module motion_estimator #(
-  parameter int SAD_LANES = 12
+  parameter int SAD_LANES = 10
 ) (
   input  logic        core_clk,
   input  logic        cfg_clk,
