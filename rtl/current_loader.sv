@@ -76,10 +76,12 @@ module current_loader (
   // ==========================================================================
 
   logic        frame_open;
-  logic [20:0] beats_taken;
-  logic [20:0] beats_next;
-  logic [15:0] mbs_retired;
-  logic [15:0] mbs_retired_next;
+  logic        frame_load;
+  logic [4:0]  beat_offset;
+  logic [20:0] beats_left;
+  logic [2:0]  mbs_held;
+  logic [2:0]  mbs_held_next;
+  logic        mb_taken;
   logic [2:0]  frame_room;
   logic [2:0]  slot_room;
   logic [2:0]  frame_room_next;
@@ -87,19 +89,27 @@ module current_loader (
   logic [1:0]  beats_ahead;
   logic        ready_next;
 
-  // frame_room[k] and slot_room[k] tell whether beat number beats_taken + k
-  // still belongs to the frame and has a free slot. They are kept one cycle
-  // ahead so that cur_ready is a short function of registers.
-  assign beats_next       = beats_taken + 21'(port_beat);
-  assign mbs_retired_next = mbs_retired + 16'(mb_retired);
-  assign beats_ahead      = 2'(port_beat) + 2'(cur_ready);
+  // frame_room[k] and slot_room[k] tell whether the beat k places after the
+  // ones taken still belongs to the frame and has a free slot. They are kept
+  // one cycle ahead so that cur_ready is a short function of registers.
+  // The frame is counted down in beats and the slots by the macroblocks
+  // taken whole and not yet retired (at most four), so neither needs a wide
+  // adder on the way to its flop. The frame's size is settled during
+  // frame_clear, and the count is loaded in the cycle after it, in which no
+  // beat can arrive.
+  assign mb_taken      = port_beat && beat_offset == 5'd31;
+  assign mbs_held_next = mbs_held + 3'(mb_taken) - 3'(mb_retired);
+  assign beats_ahead   = 2'(port_beat) + 2'(cur_ready);
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      logic [20:0] beat;
-      beat = beats_next + 21'(k);
-      frame_room_next[k] = beat < {frame_mbs, 5'd0};
-      slot_room_next[k]  = (beat[20:5] - mbs_retired_next) < 16'd4;
+      logic next_mb;
+      next_mb = 6'(beat_offset) + 6'(port_beat) + 6'(k) >= 6'd32;
+      if (frame_load)
+        frame_room_next[k] = 21'(k) < {frame_mbs, 5'd0};
+      else
+        frame_room_next[k] = port_beat ? beats_left > 21'(k + 1) : beats_left > 21'(k);
+      slot_room_next[k]  = mbs_held_next + 3'(next_mb) < 3'd4;
     end
   end
 
@@ -115,8 +125,10 @@ module current_loader (
       cur_ready   <= 1'b0;
       skid_count  <= 2'd0;
       frame_open  <= 1'b0;
-      beats_taken <= 21'd0;
-      mbs_retired <= 16'd0;
+      frame_load  <= 1'b0;
+      beat_offset <= 5'd0;
+      beats_left  <= 21'd0;
+      mbs_held    <= 3'd0;
       frame_room  <= 3'd0;
       slot_room   <= 3'd0;
     end else if (frame_clear) begin
@@ -125,8 +137,10 @@ module current_loader (
       cur_ready   <= 1'b0;
       skid_count  <= 2'd0;
       frame_open  <= 1'b1;
-      beats_taken <= 21'd0;
-      mbs_retired <= 16'd0;
+      frame_load  <= 1'b1;
+      beat_offset <= 5'd0;
+      beats_left  <= 21'd0;
+      mbs_held    <= 3'd0;
       for (int k = 0; k < 3; k++) begin
         frame_room[k] <= 21'(k) < {frame_mbs, 5'd0};
         slot_room[k]  <= 1'b1;
@@ -136,8 +150,13 @@ module current_loader (
       ready_sent  <= cur_ready;
       cur_ready   <= ready_next;
       skid_count  <= skid_count_next;
-      beats_taken <= beats_next;
-      mbs_retired <= mbs_retired_next;
+      frame_load  <= 1'b0;
+      beat_offset <= beat_offset + 5'(port_beat);
+      if (frame_load)
+        beats_left <= {frame_mbs, 5'd0};
+      else
+        beats_left <= beats_left - 21'(port_beat);
+      mbs_held    <= mbs_held_next;
       frame_room  <= frame_room_next;
       slot_room   <= slot_room_next;
     end
@@ -340,6 +359,18 @@ module current_loader (
       skid_count == 2'd2 |-> (take || !port_beat);
   endproperty
   assert property (p_skid_never_overflows);
+
+  property p_slots_held;
+    @(posedge clk) disable iff (reset_n !== 1'b1)
+      mbs_held <= 3'd4 && !(mb_retired && mbs_held == 3'd0 && !mb_taken);
+  endproperty
+  assert property (p_slots_held);
+
+  property p_frame_not_overrun;
+    @(posedge clk) disable iff (reset_n !== 1'b1)
+      !(port_beat && (frame_load || beats_left == 21'd0));
+  endproperty
+  assert property (p_frame_not_overrun);
 
   property p_write_slot_kept_free;
     @(posedge clk) disable iff (reset_n !== 1'b1)
