@@ -86,8 +86,17 @@ module pruning_array #(
   // Occupancy counts the passes of the strips past the mask register, in the
   // packing register and in the queue. A pass taken this cycle frees its room
   // only in the next, which keeps the ready out of the issue logic.
-  assign occupied = occupancy + (mask_valid ? mask_passes : 3'd0);
-  assign room     = occupied + 3'(STRIP_PASSES) <= 3'(QUEUE_PASSES);
+  // The queue holds one pass more than a strip's worst case, so there is room
+  // while at most one pass is counted. The mask's share is judged from its
+  // population directly, because the pass count behind it is too slow for
+  // the read address.
+  logic mask_empty;
+  logic mask_one_pass;
+
+  assign occupied      = occupancy + (mask_valid ? mask_passes : 3'd0);
+  assign mask_empty    = !mask_valid || mask == '0;
+  assign mask_one_pass = !mask_valid || $countones(mask) <= SAD_LANES;
+  assign room          = (occupancy == 3'd0 && mask_one_pass) || (occupancy == 3'd1 && mask_empty);
   assign issue    = fetch_valid_2 && room;
   assign replay   = fetch_valid_2 && !room;
 
@@ -397,6 +406,8 @@ module pruning_array #(
   // --------------------------------------------------------------------------
   a_occupancy_bound : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     occupied <= 3'(QUEUE_PASSES));
+  a_room_exact : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    room == (occupied + 3'(STRIP_PASSES) <= 3'(QUEUE_PASSES)));
   a_occupancy_exact : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     occupancy == queue_count + new_count);
   a_queue_no_overflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
