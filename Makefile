@@ -74,7 +74,7 @@ include tools/eqcheck.mk
 -include tests/checks.mk
 
 .PHONY: all cases cases-check model-test lint bench unit synth eqcheck floorplan place picture \
-        check-floorplan early ci signoff-ci signoff FORCE
+        check-floorplan early ci signoff-ci route-check route-check-selftest signoff FORCE
 
 all: synth
 
@@ -136,13 +136,21 @@ early: place
 # ----------------------------------------------------------------------------
 CI_STEPS := cases-check model-test lint unit synth eqcheck $(FLOW_CI_STAGE) \
             check-floorplan check-floorplan-selftest early \
-            scan-shift scan-shift-selftest reset-x reset-x-selftest signoff-ci
+            scan-shift scan-shift-selftest reset-x reset-x-selftest \
+            route-check route-check-selftest signoff-ci
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
 
 model-test:
 	python3 -m pytest -q model
+
+# The routed layout: no router or antenna violation, no negative slack
+route-check: droute
+	python3 scripts/check_route.py $(BUILD_DIR)/reports
+
+route-check-selftest: droute
+	python3 scripts/check_route.py --selftest $(BUILD_DIR)/reports
 
 signoff-ci:
 	$(SIGNOFF) $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
