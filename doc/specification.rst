@@ -24,8 +24,9 @@ places two engines, one per reference picture.
 The encoder codes 1080-line video at 30 frames/s, 8,160 macroblocks a frame.
 At 155 MHz this leaves 633 core_clk cycles per macroblock, and the sustained
 workload must average at most 600 (Section 8.1). The block is hardened flat
-in IHP SG13G2 as the level ``motion_estimator``, with about 95,000 standard
-cells and twelve single-port SRAMs as placed.
+in IHP SG13G2 as the level ``motion_estimator``, with twelve single-port
+SRAMs. The plan's figure of about 95,000 standard cells could not be held
+(Section 8.5).
 
 Successive elimination keeps the work small. A lower bound on the SAD of each
 candidate is formed from 4 x 4 block sums. Strips of 16 candidates are pruned
@@ -33,10 +34,9 @@ against the running best in center-out order, and only the survivors are
 matched pixel by pixel in the SAD array. The bound unit works one macroblock
 ahead of the search (pruning array and SAD array).
 
-The block has one sizing parameter, ``SAD_LANES`` (12 planned, 6 to 16
-accepted). It is set from the first placed run, to bring the placed cell count
-nearest 95,000. The ports, stream formats and registers are specified in the
-Quantock-ME Interface.
+The block has one sizing parameter, ``SAD_LANES`` (6 to 16 accepted), which
+is 10. Section 8.6 gives the reasons. The ports, stream formats and registers
+are specified in the Quantock-ME Interface.
 
 2  Units and pipeline
 =====================
@@ -53,16 +53,19 @@ Unit               Function                                       Rate
 current_loader     Takes the current macroblock, forms its        1 word/cycle
                    sixteen 12-bit 4 x 4 block sums on entry,
                    writes 128-bit rows into the current ring
-window_fill        Takes window stripes into the window ring      1 word/cycle
-                   through an 8-word FIFO
-window_store       Six window banks, port arbitration, read       1 segment/cycle
-                   registers, 32-pixel segment assembly
-bound_unit         Integral stage (box sums of the window) and    4 bounds/cycle
-                   four bound datapaths, strip-word writes
-bound_store        Four bound banks read as one 256-bit word      1 strip/cycle
-pruning_array      16 bound comparators against the running       1 strip/cycle
-                   best, survivor packing, pass queue, running
-                   best and its vector
+window_fill        Takes window stripes through an 8-word FIFO    1 word/cycle
+                   and counts the stripes written and released
+window_store       Six window banks, fill write buffer, port      1 segment/cycle
+                   arbitration, read registers, 32-pixel
+                   segment assembly
+bound_unit         Ten integral lanes, assembly slots and ready   4 bounds/cycle
+                   rows, 13 rows of vertical sums, four bound
+                   datapaths, strip-word writes
+bound_store        Four bound banks read as one 256-bit word,     1 strip/cycle
+                   two-word write queue
+pruning_array      Bound read-ahead, 16 comparators against the   1 strip/cycle
+                   running best, survivor packing, pass queue,
+                   running best and its vector
 sad_array          SAD_LANES lanes (``sad_lane``), lane minimum   1 pass/16 cycles
                    with the order tie-break
 engine_control     Macroblock sequencing, raster counter, row
@@ -88,16 +91,36 @@ below.
 Stage of m     Starts when
 =============  ==============================================================
 Bound          Macroblock m is loaded, the stripes through the last of its
-               window are filled, the bound unit is done with m - 1 and the
-               search of m - 2 is done (its bound region is free)
+               window are filled, the bound unit's integral stage is free
+               (bound_ready) and the search of m - 2 is done (its bound
+               region is free)
 Search         The bounds of m are written, the search of m - 1 is done and
                a result place is free
 =============  ==============================================================
 
-When the search of m is done, its result goes to result_output, its current
+The integral stage of m therefore runs while the bound datapath finishes
+m - 1. When the search of m is done, its result goes to result_output, its current
 ring slot is freed, and one stripe is released (five at the last macroblock
 of a row). The center of a row is taken when the search of its first
 macroblock starts. The frame size and frame number are taken at frame start.
+
+2.3  Bound unit
+---------------
+
+The bound unit keeps 13 rows of 4-row vertical sums of the window (80 sums of
+10 bits each) rather than box sums. Position p holds box row y + p while
+candidate row y is computed. The 4 x 4 box sums are formed at four taps
+(positions 0, 4, 8 and 12) as the sum of four vertical sums, and the four
+datapaths compute four bounds per cycle from them (Section 3.1).
+
+The integral lanes (Section 5.2) hand each 4-row vertical sum to one of six
+assembly slots, where a box row is assembled group by group. A complete row
+moves into a queue of seven ready rows (READY_ROWS), which feeds the top
+vertical-sum row. With the slots, the queue holds the next macroblock's 13
+start rows before the macroblock boundary, so they enter on 13 consecutive
+cycles. In steady state the bound unit therefore takes 512 + 13 cycles per
+macroblock. bound_ready is 1 while the integral stage can take a new
+macroblock.
 
 3  Search order and arithmetic
 ==============================
@@ -151,11 +174,11 @@ gives one dy, its four strip indices and the rank of each strip.
 4.1  Pruning
 ------------
 
-The running best starts at 65,535 for every macroblock. Each cycle in which
-the pass queue has room, the pruning array reads the bounds of the next strip
-in rank order and compares each against the best. A candidate survives when
-its bound is below the best, strictly. A strip is pruned against the best
-known at its issue. That best comes from a candidate earlier in center-out
+The running best starts at 65,535 for every macroblock. The pruning array
+reads the bound words of the strips in rank order, and compares the 16 bounds
+of a strip against the best when its word arrives, two cycles after the read.
+A candidate survives when its bound is below the best, strictly. A strip is
+pruned against the best known at its compare. That best comes from a candidate earlier in center-out
 order and is never lower than the final best, so a dropped candidate can
 neither beat the result nor win a tie against it, and pruning stays exact.
 
@@ -169,9 +192,11 @@ strictly smaller, so the tie-break holds inside a pass and across passes.
 ---------------
 
 A strip can give up to ceil(16 / SAD_LANES) passes, and the pass queue holds
-one more pass than that. A strip is issued only when the queue, counting the
-strips already in the issue pipeline, can take its worst case. The resulting
-sizes are listed below.
+one more pass than that. Bound words are read ahead of the compare. A strip
+issues at its compare if the queue, counting the strips already issued at
+their real pass counts, can take its worst case. Otherwise the strip is not
+issued, and it is read again together with the strips read behind it (a
+replay). The resulting sizes are listed below.
 
 ===========  ====================  ================
 SAD_LANES    Passes per strip      Queue (passes)
@@ -181,9 +206,16 @@ SAD_LANES    Passes per strip      Queue (passes)
 16           at most 1             2
 ===========  ====================  ================
 
+The pruning array reads at most three bound words in any four cycles. The
+bound unit writes at most one word in four cycles, so its writes always find
+a free cycle on the bound banks.
+
 A pass reads 16 window rows, one per cycle, and passes run back to back. Each
-lane selects its offset among 16 from the shared 32-pixel segment, adds one
-16-pixel row per cycle, and is clock-gated while it holds no candidate.
+lane selects its offset among 16 from the shared 32-pixel segment, sums its
+16 differences in quads and then the row, accumulates one row per cycle, and
+is clock-gated while it holds no candidate. The lane minimum of a pass
+reaches the comparators 26 cycles after the pass is accepted, later by any
+current-bank write that holds its row reads.
 
 4.3  Running-best loop
 ----------------------
@@ -196,7 +228,8 @@ false-path exception. It is the one latency that the architecture fixes, and
 pipelining cannot remove it. Each comparator therefore compares against the
 held best and against the lane minimum in parallel, and the result is
 selected late. The comparators are placed as one cluster beside the best
-register.
+register. On the routed layout of the fef428f netlist the loop has
++0.568 ns of slack at the slow corner, by the router's own timing.
 
 5  Memories
 ===========
@@ -237,12 +270,29 @@ macroblock (design review fault R1). A segment for a strip with sx_index q
 is four ring groups from 2b + 2q, so at any row it reads four different
 banks. The two banks left free move by one with every row of a pass, so the
 integral stage and the fill find every bank free in at least 5 of every 16
-pass cycles. The integral stage reads group words in any order as their banks
-come free and updates its vertical sums group by group.
+pass cycles.
+
+The integral stage has ten lanes, one for each window group. Lane i reads
+pixel rows 0 to 46 of group i in order, so every window word is read once
+(470 words per macroblock). Two lanes can be granted a bank in each cycle.
+The bound unit follows the free bank pair of a pass from the grants it sees,
+and a granted lane asks next for its next row, which lies in the bank that
+the pass frees next. A lane may run at most three pixel rows ahead of the
+slowest lane, because a box row is complete only when every lane has read
+its last pixel row.
 
 A macroblock's window is five consecutive stripes. The next macroblock of a
 row adds one stripe and the first macroblock of a row brings five, so the
 fill can run up to seven stripes ahead of the window being searched.
+
+Fill words pass from the 8-word FIFO of window_fill into a two-word write
+buffer in window_store, which takes a word whenever it is not full and holds
+it with its bank already decoded. window_fill keeps a copy of the buffer's
+count, so its pop depends on registers only and the late bank grant reaches
+no FIFO register. The buffer is kept once for each SRAM stack (banks 0 to 2
+west, 3 to 5 east), and each stack's banks take their write enable and data
+from registers of their own copy. A stripe counts as filled once its last
+word has left the buffer.
 
 5.3  Bound store
 ----------------
@@ -268,10 +318,13 @@ Where clients meet on one bank in one cycle, the fixed order below decides.
 =============  ==========================================  ====================================
 Banks          Order                                       Waiting writes
 =============  ==========================================  ====================================
-Window         Search read, integral slot 0, integral      8-word FIFO in window_fill
-               slot 1, fill write
-Bound          Pruning read, then bound write              Two-word queue. A full queue writes
-                                                           in the next cycle.
+Window         Search read, integral slot 0, integral      8-word FIFO in window_fill, then
+               slot 1, fill write                          a two-word write buffer in
+                                                           window_store, kept once per SRAM
+                                                           stack
+Bound          Pruning read, then bound write              Two-word queue in bound_store,
+                                                           written in a cycle without a
+                                                           pruning read
 Current        Search read, then row write                 Two-row buffer, written between
                                                            passes. A full buffer writes in the
                                                            next cycle and holds that cycle's
@@ -328,9 +381,18 @@ The block has two modes, ``func`` (scan_en = 0, scan_mode = 0) and ``shift``
 16 chains. Chains 0 to 14 are on core_clk and are balanced within 10% of each
 other. Chain 15 is on cfg_clk and is shorter, because a chain never changes
 clock (design review fault R9). The chains are stitched by location after the
-first global placement, and scan_out is tied low in the RTL until then.
+first global placement. scan_out is tied low in the RTL, and the stitch
+drives each scan_out through an AND with scan_mode, so scan_out is 0 in func
+mode.
 
-The chain lengths are to be measured at stitching.
+The chain lengths of the layout run of the fef428f netlist are given below.
+
+==========  ========  ===================
+Chains      Clock     Flops per chain
+==========  ========  ===================
+0 to 14     core_clk  2,238 or 2,239
+15          cfg_clk   80
+==========  ========  ===================
 
 7  Floorplan and clocking
 =========================
@@ -339,10 +401,21 @@ The chain lengths are to be measured at stitching.
 ------------
 
 The outline is a rectangle of 1.3:1 at 62% starting utilization (cells and
-macros over the core). The first outline is an estimate from about 2.0 mm2
-of cells (Section 8.5), which gives a core of about 2,520 x 1,940 um in a die
-of about 2,550 x 1,960 um. It is fixed at RTL freeze from the area measured
-at the first synthesis.
+macros over the core). It is derived from the synthesis of commit 40a9c42
+at 12 lanes, whose cells take 3,146,300 um2 with every flop replaced by its
+scan twin. With the macros' 1,032,784 um2 the core is
+(3,146,300 + 1,032,784) / 0.62 = 6.74 mm2, which gives the outline below
+once it is snapped to whole sites and rows.
+
+========  ==========================  ==========
+Outline   Width x height              Area
+========  ==========================  ==========
+Core      2,960.16 x 2,275.56 um      6.736 mm2
+Die       2,990.88 x 2,298.24 um      6.874 mm2
+========  ==========================  ==========
+
+The 10-lane netlist of fef428f starts at 61% in this outline, and after
+the clock tree its cells and macros fill 65.2% of the core.
 
 7.2  Macro stacks
 -----------------
@@ -350,10 +423,11 @@ at the first synthesis.
 Signals cannot cross an SRAM from north to south, because the macros block
 Metal1 to Metal4 and Metal5 runs east-west. The macros therefore stand in two
 stacks flush with the west and east core edges, leaving a center column of
-about 950 um. The macro pins lie on the south edge in R0, so only R0 and MX
-are used, and every pin edge faces a logic channel that opens toward the
-center. Facing pairs are about 100 um apart, and back-to-back macros 5 um.
-The stacks are listed below from the north edge.
+1,391 um. The signal pins lie on the macro's bottom edge, so R0 faces them
+south and MX north, and every pin edge faces a logic channel that opens
+toward the center. Facing pairs are 150 um apart, because channels of 100 um
+overflowed in global route. Back-to-back macros are 5 um apart. The stacks
+are listed below from the north edge.
 
 =====  ===========================================================================
 Stack  Macros and channels, from the north edge
@@ -377,17 +451,24 @@ because the 248 bits of the segment that the lanes use and the 128-bit current
 row fan out to every lane. The pruning_array, with the running best and the
 lane minimum, sits at the middle of the spine, level with the bound channels.
 The bound_unit is the largest unit but moves only about 64 bits a cycle in and
-out, so it takes the south band, with its box-sum registers as one block
-(design review fault R10). current_loader sits by the current banks and the
-west pins, result_output by the east pins, and control_registers at the south
-center by the AXI pins.
+out, so it takes the south band (design review fault R10). current_loader
+sits by the current banks and the west pins, result_output by the east pins,
+and control_registers at the south center by the AXI pins.
 
 The pins follow the same flow. The fill port is on the north edge, the
 current port on the west edge and the result port on the east edge. The
 AXI4-Lite port, clocks, resets and scan ports are on the south edge.
 
-The region sizes are to be measured at the first synthesis, from each unit's
-area.
+The placed utilization of the main regions, from the placement of the
+fef428f netlist, is given below. The channels between the macros hold 46% to
+59%.
+
+===========  ============  ============  ===========
+Region       Rows (um2)    Cells (um2)   Utilization
+===========  ============  ============  ===========
+Center       1,661,351     943,090       56.8%
+South        3,147,124     1,860,601     59.1%
+===========  ============  ============  ===========
 
 7.4  Power grid
 ---------------
@@ -396,20 +477,43 @@ The grid has Metal1 rails under the rows and TopMetal1 stripes over the whole
 core, which are the block's supply pins. Over every SRAM, Metal5 stripes cross
 the macro's Metal4 VDD!, VDDARRAY! and VSS! stripes and tie them to the grid.
 TopMetal2 is left to the chip. Static IR drop must stay within 3% on each
-rail. The stripe widths and pitches are to be filled from the layout runs.
+rail. The widths and pitches of the layout settings are listed below.
+
+===========================  ========  ========
+Stripes                      Width     Pitch
+===========================  ========  ========
+Metal1 rails                 0.44 um   3.78 um
+TopMetal1 supply stripes     2.20 um   75.60 um
+Metal5 stripes over SRAMs    2.00 um   10.00 um
+===========================  ========  ========
+
+The Metal5 pitch keeps stripes of both supply nets over the macro's VDD!
+band (the lowest 39 um) and over its VDDARRAY! band. Static IR drop has not
+been measured yet.
 
 7.5  Clock tree
 ---------------
 
 The core_clk tree starts at the south center pin and is built with leaf
 clusters of at most 8, the kit's fanout limit. The lane clock gates sit at
-the roots of their lanes. The SRAM clock pins may be scheduled up to 0.4 ns
-early, since their input paths have over 4 ns of slack. The cfg_clk tree is
-small and is balanced to the insertion delay of the core tree, because the
-crossings between the domains are timed in one cycle.
+the roots of their lanes. An SRAM clock pin may be clocked up to 0.4 ns
+ahead of the registers, from a buffer of its own higher up its branch, to
+give the read path margin (Section 8.3). This takes the same time from the
+SRAM's input paths. The cfg_clk tree is small and is delayed at
+its root to the mean arrival of the core tree, because the crossings between
+the domains are timed in one cycle.
 
-The insertion delay and skew of both trees are to be measured at the first
-clock tree run.
+The clock arrivals of the fef428f netlist are listed below, in ns at the
+slow corner. The tree holds 5,886 buffers for 33,666 sinks, and it moved
+five of the twelve SRAM clock pins to buffers of their own.
+
+===================  ===========================  ===========================
+Arrival              After the tree                Routed
+===================  ===========================  ===========================
+core_clk registers   2.478 to 2.607 (mean 2.548)  2.178 to 2.585 (mean 2.290)
+core_clk SRAMs       2.219 to 2.586               1.929 to 2.457
+cfg_clk registers    2.613 to 2.617 (mean 2.614)  2.521 to 2.536 (mean 2.532)
+===================  ===========================  ===========================
 
 8  Sizes and margins
 ====================
@@ -419,36 +523,41 @@ clock tree run.
 
 The real-time limit is 155 MHz / (8,160 x 30 /s) = 633 cycles per macroblock.
 The required workload average is 600. The stages are budgeted below, with P
-the number of passes of the macroblock. Every figure is a plan estimate.
+the number of passes of the macroblock.
 
 ===========  ========================================================  ==========
 Stage        Cycles per macroblock                                     Basis
 ===========  ========================================================  ==========
-Bound unit   2,048 / 4 = 512, plus integral start-up overlapped with   estimate
-             the previous macroblock's last rows, at most 530
+Bound unit   2,048 / 4 = 512, plus 13 to fill the vertical-sum rows    RTL
+             from the ready rows at the macroblock boundary
 Search       128 strip issues + 16P + about 10 of pipeline latency +   estimate
              at most 16 current-bank write stalls
 Sustained    Mean over the workload of max(bound unit on k+1, search   estimate
              on k) plus handover, at most 600
 ===========  ========================================================  ==========
 
-With all 16 stall cycles the search exceeds the bound unit's 530 cycles from
+With all 16 stall cycles the search exceeds the bound unit's 525 cycles from
 P = 24 and exceeds 600 from P = 28. A macroblock with fewer passes is held by
 the bound unit, and its slack cannot pass to a heavy one, because the two
 bound regions let the bound unit run only one macroblock ahead (design review
-fault R2). The
-sustained figure is therefore taken from the reference model's two-stage
-schedule on the workload, not from the mean pass count.
+fault R2). The sustained figure is therefore taken from the reference model's
+two-stage schedule on the workload, not from the mean pass count. The model
+assumes 530 bound cycles per macroblock.
 
-The measured figures go in the table below.
+The figures at 10 lanes are given below. The bench figures are from the
+workload run at commit 9daec99, whose other 11 runs also pass.
 
-================================================  ==========================================
-Figure                                            Value
-================================================  ==========================================
-Two-stage schedule figure, workload case          to be computed by the reference model
-Bound unit cycles per macroblock, workload run    to be measured by the workload run
-cycles_per_mb, workload run                       to be measured by the workload run
-================================================  ==========================================
+================================================  ========  ===========================
+Figure                                            Value     Source
+================================================  ========  ===========================
+Two-stage schedule figure, workload case          583.8     Reference model
+Bound unit cycles per macroblock, workload run    545       Bench, BOUND_CYCLES
+cycles_per_mb, workload run                       585       Bench, FIGURE cycles_per_mb
+Passes in the frame, workload run                 1,057     Bench, PASSES (model 1,048
+                                                            to 1,061)
+================================================  ========  ===========================
+
+The bench's 585 is one cycle above the model's figure rounded up (584).
 
 8.2  Accesses per bank
 ----------------------
@@ -460,20 +569,21 @@ are estimated below.
 Banks          Accesses per bank and macroblock                     Basis
 =============  ===================================================  =============
 Window         Search 64 reads a pass over six banks, 10.7P.        estimate
-               Integral stage at most 157 (940 word reads over six
-               banks). Fill 16, or 78 at a row start.
+               Integral stage 470 word reads, at most 79 per bank.
+               Fill 16, or 78 at a row start.
 Bound          Pruning 128 reads, bound unit 128 word writes        exact
 Current        Search 16P reads, loader 16 row writes               exact
 =============  ===================================================  =============
 
-The reference model counts the accesses of each bank for every macroblock of
-a case. The highest window-bank count of the workload case is to be computed
-by the reference model.
-
-A window bank stays within the 600-cycle budget up to P = 39, since
-10.7 x 39 + 157 + 16 = 590, and up to P = 34 at a row start, since
-10.7 x 34 + 157 + 78 = 599. A bound bank needs 256 of its cycles. A current
+A window bank stays within the 600-cycle budget up to P = 47, since
+10.7 x 47 + 79 + 16 = 598, and up to P = 41 at a row start, since
+10.7 x 41 + 79 + 78 = 596. A bound bank needs 256 of its cycles. A current
 bank needs 16P + 16, which stays below the search's own 128 + 16P cycles.
+
+The reference model counts the accesses of each bank for every macroblock of
+a case, with every window word read twice by the integral stage. On the
+workload case at 10 lanes its highest window-bank count is 936, on a
+macroblock of 68 passes whose search alone takes 1,240 cycles.
 
 8.3  SRAM read path
 -------------------
@@ -485,10 +595,15 @@ macros must therefore stay near 0.2 ns or below. With 5% OCV the planned worst
 is 5.3 x 1.05 = 5.56 ns of the 6.45 ns period. After 0.2 ns of setup
 uncertainty, 6.45 - 5.56 - 0.20 = 0.69 ns is left for the wire to the read
 register and its setup, about 0.6 ns of wire. The read register therefore sits
-at the macro pins with no logic in between. Scheduling the SRAM clock up to
-0.4 ns early (Section 7.5) adds to this margin. These figures are estimates from
-the library tables at the planned load. The slack of the read path is to be
-measured at the sign-off timing run.
+at the macro pins with no logic in between. Clocking the SRAM up to 0.4 ns
+early (Section 7.5) adds to this margin. These figures are estimates from
+the library tables at the planned load.
+
+The read path does not meet yet. On the routed layout of the fef428f netlist
+the read registers of current_bank_1 and of two bound banks miss by up to
+0.29 ns at the slow corner, by the router's own timing. The worst path of
+that layout is the write data of current_bank_0, at -1.48 ns. The sign-off
+timing run has not been made.
 
 8.4  Port budgets
 -----------------
@@ -507,54 +622,64 @@ Result             6.45 ns   2.9 ns    3.55 ns   3.35 ns
 AXI4-Lite          12.9 ns   6.45 ns   6.45 ns   6.25 ns
 =================  ========  ========  ========  ==========================
 
-The fill pins therefore sit over their registers at the north edge. The slack
-of each port and of the running-best loop is to be measured at the sign-off
-timing run.
+The fill pins therefore sit over their registers at the north edge. On the
+routed layout of the fef428f netlist every port meets setup and hold at both
+corners by the router's own timing, the fill inputs with 0.66 ns of setup
+slack.
 
-8.5  Area and outline
----------------------
+8.5  Area and cell count
+------------------------
 
-About 14,000 registers are fixed by the architecture: 11,856 box-sum bits
-(13 rows of 76 sums of 12 bits), 768 SRAM read register bits (12 x 64), and
-the spine and port registers. At 63.5 um2 for the smallest scan flop
-(sg13g2_sdfrbpq_1) they alone take 0.89 mm2. The customer's estimate of
-1.7 mm2 of cells is therefore likely low.
+The plan estimated about 14,000 registers fixed by the architecture and
+about 2.0 mm2 of cells. The synthesis of fef428f at 10 lanes has 33,654
+registers, 25,233 of them in the bound unit, and 2.57 mm2 of cells before
+scan. The macro area is 1.033 mm2, from ten macros of 784.48 x 118.78 um and
+two of 784.48 x 64.36 um.
 
-The macro area is 1.033 mm2, from ten macros of 784.48 x 118.78 um and two
-of 784.48 x 64.36 um. With about 2.0 mm2 of cells at 62%, the core is
-(2.0 + 1.033) / 0.62 = 4.89 mm2, which is 2,520 x 1,940 um at 1.3:1. The
-center column is 2,520 - 2 x 784.48 = 951 um wide. The west stack is about
-1,040 um tall (five large and two small macros, three channels and three
-5 um gaps), which leaves a south band of about 900 um.
+The cell counts of that synthesis are given below beside the plan's
+estimates at 12 lanes. The buffers of the clock tree and of repair exist only
+after placement (design review fault R11), so the totals are those of the
+layout run of the same netlist.
 
-The cell estimate at 12 lanes is given below, beside the counts of the
-first synthesis. The buffers of the last row exist only after placement and
-clock tree synthesis (design review fault R11).
+================================================  ============  ============  ============
+Unit                                              Estimate      Cells         Area (um2)
+================================================  ============  ============  ============
+sad_array (12 lanes planned, 10 built)            36,000        30,156        422,147
+bound_unit                                        26,000        77,798        1,733,962
+window_store, window_fill                         6,000         7,086         128,070
+pruning_array                                     3,500         3,265         46,607
+current_loader, bound_store                       5,000         9,578         180,403
+engine_control, result_output, control_registers  4,000         3,058         52,214
+Synthesis total, with the top level's own logic   80,500        131,767       2,570,564
+Placed, with ties and repair buffers                            152,470
+Routed, with clock tree and antenna diodes,       about 92,000  164,649
+without fill cells
+================================================  ============  ============  ============
 
-================================================  ============  ==============================
-Unit                                              Estimate      Measured
-================================================  ============  ==============================
-sad_array (12 lanes of about 2,800, spine)        36,000        to be measured at the first
-                                                                synthesis
-bound_unit (13 box-sum rows, 4 datapaths)         26,000        to be measured at the first
-                                                                synthesis
-window_store, window_fill                         6,000         to be measured at the first
-                                                                synthesis
-pruning_array                                     3,500         to be measured at the first
-                                                                synthesis
-current_loader, bound_store                       5,000         to be measured at the first
-                                                                synthesis
-engine_control, result_output, control_registers  4,000         to be measured at the first
-                                                                synthesis
-Clock tree, hold and repair buffers               12,000        to be measured at the first
-                                                                placement
-Total                                             about 92,000  to be measured at the first
-                                                                placement
-================================================  ============  ==============================
+The bound unit has about three times its estimate. Its registers alone are
+twice the plan's 11,856 box-sum bits, because besides the vertical-sum rows
+(10,400 bits) it keeps the assembly slots (4,800 bits) and the ready rows
+(5,600 bits). Every accepted lane count therefore places far above 95,000
+cells.
 
-SAD_LANES is to be set from the first placed run. The outline, the region
-sizes and the placed cell count are to be measured at the first synthesis
-and placement.
+8.6  Lane count
+---------------
+
+Because no accepted lane count places near 95,000 cells, SAD_LANES is the
+smallest lane count that keeps the workload clearly under 600 cycles per
+macroblock, which is 10. Ten lanes save about 6,000 cells against twelve.
+The workload figures by lane count are given below. The bench figures were
+measured with the bound unit of commit 40a9c42, and the model's figures are
+its two-stage schedule.
+
+=====  =============  ===================
+Lanes  Model          Bench cycles_per_mb
+=====  =============  ===================
+8      596.2          598
+10     583.8          585
+12     578.4          580
+16     572.1          571
+=====  =============  ===================
 
 9  Verification and sign-off names
 ==================================
@@ -564,7 +689,21 @@ before the RTL. The model gives the exhaustive search in center-out order,
 the pruning schedule with its pass count, the accesses per bank and the
 two-stage schedule figure. The self-checking testbench is written from the
 Quantock-ME Interface and compares every result with the model, bit for bit.
-Its runs are listed below.
+After a frame it also checks the counters against the model, with the limits
+below.
+
+=============  ===============================================================
+Counter        Accepted
+=============  ===============================================================
+PASSES         Between the model's lowest and highest frame count over
+               lane-minimum latencies of 3 to 12 cycles after a pass's rows
+SEARCH_CYCLES  At least the model's search floor, at most 128 + 10 + 16
+               cycles per macroblock plus 16 per pass
+BOUND_CYCLES   At least 512 per macroblock, and at most 633 per macroblock in
+               the workload and mixed runs
+=============  ===============================================================
+
+The 12 bench runs are listed below.
 
 ============  ==================================================================
 Run           Content
@@ -585,6 +724,11 @@ cfg_reset     Register reset in mid-traffic with the center and enable
 registers     Register access, responses and requests that meet
 extreme       All 0 against all 255, all 255, all equal
 centers       A different center in every row, negative and large ones
+tight         272 macroblocks of flat current blocks over noise bands, a
+              periodic picture and 4 x 4 block-constant pictures, where
+              bounds equal SADs, so that a bound too low or a compare that
+              is not strict changes PASSES. The frame runs past 8,192
+              current beats.
 ============  ==================================================================
 
 The level is ``motion_estimator``, configured in
