@@ -24,7 +24,7 @@ every second rising edge of core_clk. Every input is registered before any
 logic that feeds an output, and every output is driven by a register, so no
 path runs from an input to an output inside the block.
 
-The only parameter is ``SAD_LANES`` (6 to 16, 12 by default). Results do not
+The only parameter is ``SAD_LANES`` (6 to 16, 10 by default). Results do not
 depend on it. It changes the throughput and the PASSES count, and reads back
 from the ID register.
 
@@ -277,18 +277,19 @@ write is done must therefore hold it back until then.
 
 The register port is an AXI4-Lite slave with 32-bit data. Its rules are these:
 
-- awready and wready are always asserted together, only while awvalid and
-  wvalid are both 1 and no write response is waiting. AW and W therefore
-  transfer in the same cycle, whether the master presented AW first, W first
-  or both together.
+- awready and wready rise together, one cycle after awvalid and wvalid are
+  both seen at 1 while no write response is waiting, and stay 1 for one
+  cycle. AW and W therefore transfer on the same edge, whether the master
+  presented AW first, W first or both together.
 - A write takes effect at its transfer edge. A read accepted in a later cycle
   sees it.
 - bvalid rises in the cycle after the write transfer and holds until bready.
   No new write is accepted until B has been transferred.
-- arready is 1 while no read response is waiting. rvalid rises in the cycle
-  after the read transfer, with the value that the register held at the
-  transfer edge, and holds until rready.
-- One read and one write can be accepted in the same cycle.
+- arready rises one cycle after arvalid is seen at 1 while no read response
+  is waiting, and stays 1 for one cycle. rvalid rises in the cycle after the
+  read transfer, with the value that the register held at the transfer edge,
+  and holds until rready.
+- A read and a write offered together are accepted on the same edge.
 - axi_wstrb bit n enables byte n. A byte whose strobe is 0 keeps its value,
   and a frame start is requested only when byte 0 is written with bit 1 set.
 - Offsets 0x00 to 0x1C answer OKAY. A write to a read-only register changes
@@ -487,8 +488,16 @@ scan_in[i] to scan_out[i]. Chains 0 to 14 hold core_clk registers and chain
 15 holds the cfg_clk registers, because a chain never changes clock. While
 scan_en is 1 every SRAM is disabled, and while scan_mode is 1 the reset
 synchronizers pass their inputs through. In func mode scan_in is ignored and
-scan_out carries no meaning. The chain lengths are given by the layout runs
-(to be filled from the layout runs).
+every scan_out is 0, because each is driven through an AND with scan_mode.
+
+The chain lengths of the layout run of the fef428f netlist are given below.
+
+==========  ========  ===================
+Chains      Clock     Flops per chain
+==========  ========  ===================
+0 to 14     core_clk  2,238 or 2,239
+15          cfg_clk   80
+==========  ========  ===================
 
 13  Throughput measurement
 ==========================
