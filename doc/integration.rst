@@ -18,20 +18,27 @@ from the encoder, and its configuration over AXI4-Lite. The ports, formats and
 registers are specified in the Quantock-ME Interface, and the design in the
 Quantock-ME Specification.
 
-The outline and the figures that only the layout gives are listed below.
+The block has 10 SAD lanes. The outline and the figures that only the layout
+gives are listed below, from the layout run of the netlist of commit
+fef428f. That run is routed with no violation but does not yet meet timing
+(Section 2).
 
 =========================================  =====================================
 Figure                                     Value
 =========================================  =====================================
-Die size                                   to be filled from the layout runs
-Placed standard cells                      to be filled from the layout runs
-SAD_LANES of the delivered block           to be filled from the layout runs
-Clock insertion delay of each clock        to be filled from the layout runs
-Static IR drop of the block, each rail     to be filled from the layout runs
-Scan chain lengths                         to be filled from the layout runs
-Pin layers and pitch on each edge          to be filled from the layout runs
-TopMetal1 stripe width and pitch           to be filled from the layout runs
+Die size                                   2,990.88 x 2,298.24 um
+Standard cells, placed                     152,470
+Standard cells, routed, without fill       164,649
+Clock insertion delay, routed, slow        core_clk 2.290 ns mean,
+                                           cfg_clk 2.532 ns mean
+Clock insertion delay, routed, fast        core_clk 1.013 ns mean,
+                                           cfg_clk 1.088 ns mean
+Scan chain lengths                         Chains 0 to 14 2,238 or 2,239 flops,
+                                           chain 15 80 flops
+TopMetal1 stripe width and pitch           2.20 um at 75.60 um
 =========================================  =====================================
+
+Static IR drop has not been measured yet.
 
 2  Hand-off views
 =================
@@ -54,22 +61,32 @@ Pin order    Every pin with its edge, layer and position
 ===========  =================================================================
 
 The block is signed off at 155 MHz with setup at the slow corner and hold at
-both corners, with 5% OCV.
+both corners, with 5% OCV. The sign-off timing run has not been made. On the
+routed layout of the fef428f netlist the router's own timing gives a worst
+setup slack of -1.48 ns at the slow corner, on the write data of a current
+bank, and meets hold at both corners.
 
 3  Pins and port timing
 =======================
 
-The pins sit on the edges below, in the order of the pin order file.
+The pins sit on the edges below, in the order of the pin order file. The
+layers, spans and pitches are those of the layout run of the fef428f
+netlist, with spans measured from the die's lower left corner.
 
-=====  =================================================================
-Edge   Ports
-=====  =================================================================
-North  ``fill_valid``, ``fill_ready``, ``fill_data[63:0]``
-West   ``cur_valid``, ``cur_ready``, ``cur_data[63:0]``
-East   ``res_valid``, ``res_ready``, ``res_data[63:0]``
-South  ``axi_*``, ``core_clk``, ``cfg_clk``, ``core_rst_n``, ``cfg_rst_n``,
-       ``scan_en``, ``scan_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
-=====  =================================================================
+=====  ================================================  ====  =========  ===================  ============
+Edge   Ports                                             Pins  Layer      Span                 Pitch
+=====  ================================================  ====  =========  ===================  ============
+North  ``fill_valid``, ``fill_ready``,                   66    Metal4     x 1,200.0 to         8.64 or
+       ``fill_data[63:0]``                                                1,790.9 um           9.12 um
+West   ``cur_valid``, ``cur_ready``, ``cur_data[63:0]``  66    Metal3     y 674.1 to           5.88 or
+                                                                          1,068.1 um           6.30 um
+East   ``res_valid``, ``res_ready``, ``res_data[63:0]``  66    Metal3     y 961.4 to           5.88 or
+                                                                          1,355.3 um           6.30 um
+South  ``axi_*``, ``core_clk``, ``cfg_clk``,             136   Metal4     x 1,048.8 to         6.24 or
+       ``core_rst_n``, ``cfg_rst_n``, ``scan_en``,                        1,942.1 um           6.72 um
+       ``scan_mode``, ``scan_in[15:0]``,
+       ``scan_out[15:0]``
+=====  ================================================  ====  =========  ===================  ============
 
 Every port is registered inside the block, with no path from an input to an
 output. The block assumes the outside delays of the Quantock-ME Interface,
@@ -89,9 +106,10 @@ inside the block in one core_clk cycle (6.45 ns), with no synchronizer.
 Any skew between the two clock pins therefore comes out of the margin of
 these paths.
 
-Inside the block the cfg_clk tree is balanced to the insertion delay of the
-core_clk tree, so the chip should deliver both clocks to the pins with the
-same arrival. The chip's clock tree should treat each clock pin as a sink
+Inside the block the cfg_clk tree is delayed at its root to the mean
+insertion delay of the core_clk tree, so the chip should deliver both clocks
+to the pins with the same arrival. On the routed layout of the fef428f
+netlist the two means are 0.24 ns apart at the slow corner (Section 1). The chip's clock tree should treat each clock pin as a sink
 with the block's insertion delay (Section 1). The outside delays of
 Section 3 are counted from the clock edge at the block's clock pins. Both
 clocks run at 20 ns in shift mode.
@@ -132,8 +150,9 @@ The block is fully scanned with 16 chains, from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 14 are on core_clk and are balanced within 10%.
 Chain 15 is on cfg_clk and is shorter. The modes are func (scan_en = 0,
 scan_mode = 0) and shift (scan_en = 1, scan_mode = 1, both clocks at 50 MHz).
-scan_en and scan_mode must be held at 0 in functional operation. While
-scan_en is 1 every SRAM is disabled, so the SRAMs are not tested by scan.
+scan_en and scan_mode must be held at 0 in functional operation, where every
+scan_out is 0. While scan_en is 1 every SRAM is disabled, so the SRAMs are
+not tested by scan.
 
 8  Keep-outs
 ============
