@@ -3,15 +3,25 @@
    design_review.rst  Faults found in the plan and their fixes
    ----------------------------------------------------------------------------
 
+=========================
+Quantock-ME Design Review
+=========================
+
+1  Faults
+=========
+
+The faults found in the plan are listed below with their fixes and the runs
+that cover them.
+
 =====  ====================================  ========  ====================================  ===========================
 Fault  Failing case                          Severity  Fix                                   Covered by
 =====  ====================================  ========  ====================================  ===========================
-R1     With banks paired by stripe, the      serious   Ring groups are skewed by row over    Bench run outer, with the
-       strips at sx = -16 and 0 both read              six banks (bank = (ring group + row)  bound unit's cycles per
-       the pair that holds the center                  mod 6), so every bank is free in at   macroblock from
-       stripe, so 25 back-to-back central              least 5 of 16 pass cycles. The        BOUND_CYCLES, and the
-       passes hold it for 400 cycles. The              integral stage reads group words in   model's access count per
-       integral stage stalls and the next              any order as their banks come free.   bank.
+R1     With banks paired by stripe, the      serious   Ring groups are skewed by row over    Bench runs workload and
+       strips at sx = -16 and 0 both read              six banks (bank = (ring group + row)  mixed, which fail when
+       the pair that holds the center                  mod 6), so every bank is free in at   BOUND_CYCLES exceeds 633
+       stripe, so 25 back-to-back central              least 5 of 16 pass cycles. Ten        per macroblock, and the
+       passes hold it for 400 cycles. The              integral lanes, one per window        model's access count per
+       integral stage stalls and the next              group, follow the free bank pair.     bank.
        macroblock's bounds arrive near
        cycle 954, against 633.
 
@@ -20,20 +30,22 @@ R2     Macroblocks alternating 16 and 40     serious   None to the bound store, 
        customer's formula, but with the                figure is the mean of max(bound unit  cycles_per_mb of bench run
        bound unit only one macroblock ahead            on k+1, search on k) plus handover,   workload, and bench run
        each step costs max(570, search),               and the model computes it before the  mixed.
-       which gives 674.                                RTL. The bound unit's start-up is
-                                                       overlapped (at most 530 cycles). A
-                                                       miss stands with its cause.
+       which gives 674.                                RTL. The next macroblock's 13 start
+                                                       rows are formed before the boundary,
+                                                       so the bound unit takes 512 + 13
+                                                       cycles. A miss stands with its
+                                                       cause.
 
 R3     The first strip of every macroblock   serious   A strip takes up to ceil(16 /         The unit bench of
        meets the initial best of 65,535, so            SAD_LANES) passes, and the pass       pruning_array and sad_array
-       all 16 candidates survive. At 6                 queue holds that many plus one.       at 6, 7, 8, 12 and 16
-       lanes that needs three passes, but                                                    lanes.
-       the plan queued two, so the engine
+       all 16 candidates survive. At 6                 queue holds that many plus one. A     at 6, 7, 8, 12 and 16
+       lanes that needs three passes, but              strip whose worst case does not fit   lanes, and PASSES in every
+       the plan queued two, so the engine              is read again.                        frame run.
        hangs or drops candidates 13 to 16.
 
-R4     With a 3-column periodic pattern,     moderate  Center-out order is defined by the    Bench run ties.
-       SAD is 0 at dx = -1 and at dx = 2.              strip rank table and the position
-       Strip order finds (2, 0) first and              within the strip, and the model
+R4     With a 3-column periodic pattern,     moderate  Center-out order is defined by the    Bench runs ties and tight,
+       SAD is 0 at dx = -1 and at dx = 2.              strip rank table and the position     with PASSES checked
+       Strip order finds (2, 0) first and              within the strip, and the model       against the model.
        then drops every candidate whose                breaks ties in exactly that order.
        bound is not below 0, while a spiral
        order per candidate returns (-1, 0).
@@ -60,30 +72,32 @@ R7     An insertion delay of 2.3 to 2.7 ns   moderate  None. Port budgets count 
                                                        arrival, as the port skew limit
                                                        requires anyway.
 
-R8     A write slot in every fourth cycle    moderate  Bound-bank writes use cycles without  The model's two-stage
-       on the bound banks stretches 128                a pruning read, from a two-word       schedule figure and its
-       strip issues to 171 cycles, and                 queue. Current rows are written       cycle breakdown, against
-       current-bank writes add up to 16                between passes from a two-row         SEARCH_CYCLES and
-       stalls, so a 586-cycle macroblock               buffer. The budget counts up to 16    cycles_per_mb of bench run
-       becomes 602 to 618.                             stall cycles.                         workload.
+R8     A write slot in every fourth cycle    moderate  Bound-bank writes use cycles without  SEARCH_CYCLES in every
+       on the bound banks stretches 128                a pruning read, from a two-word       frame run, held to the
+       strip issues to 171 cycles, and                 queue, and the pruning array reads    stage budget with 16 write
+       current-bank writes add up to 16                at most three words in four cycles.   stalls per macroblock.
+       stalls, so a 586-cycle macroblock               Current rows are written between      cycles_per_mb of bench run
+       becomes 602 to 618.                             passes from a two-row buffer. The     workload against the
+                                                       budget counts up to 16 stall cycles.  model's figure.
 
 R9     About 320 cfg_clk registers cannot    moderate  The 10% balance target covers the 15  The scan check and the scan
        be balanced with fifteen core_clk               core_clk chains. The cfg_clk chain    shift simulation.
        chains of at least 900 each.                    is shorter, because a chain never
                                                        changes clock.
 
-R10    11,856 box-sum registers at 63.5 um2  serious   Regions are sized from each unit's    Per-unit areas at the first
-       take 0.75 mm2, so the bound unit                area at the first synthesis. The      synthesis. The first
-       needs about 1.47 mm2 of floor at                bound unit, with about 64 bits a      placement and its layout
-       62%, against 0.46 mm2 planned. The              cycle in and out, takes the south     picture, with region
-       14,000 registers fixed by the                   band. The outline follows the         utilization.
-       architecture take 0.89 mm2 alone.               measured area.
+R10    11,856 box-sum registers at 63.5 um2  serious   Regions are sized from each unit's    Per-unit areas of each
+       take 0.75 mm2, so the bound unit                area at synthesis. The bound unit,    synthesis. Each placement,
+       needs about 1.47 mm2 of floor at                with about 64 bits a cycle in and     with its utilization per
+       62%, against 0.46 mm2 planned. The              out, takes the south band. The        region.
+       14,000 registers fixed by the                   outline follows the measured area.
+       architecture take 0.89 mm2 alone.
 
-R11    The estimate of 92,000 cells          moderate  SAD_LANES is set from the first       The placed run that sets
-       includes 12,000 buffers that exist              placed run, to bring the placed cell  SAD_LANES, with its cell
-       only after placement, so matching               count nearest 95,000.                 count.
-       95,000 at synthesis would set 16
-       lanes and place about 103,000 cells.
+R11    The estimate of 92,000 cells          moderate  No accepted lane count places near    The layout run of the
+       includes 12,000 buffers that exist              95,000 cells, because the bound unit  fef428f netlist, with its
+       only after placement, so matching               is about three times its estimate.    cell count. Bench run
+       95,000 at synthesis would set 16                SAD_LANES is 10, the smallest count   workload at 8, 10, 12 and
+       lanes and place about 103,000 cells.            that keeps the workload clearly       16 lanes.
+                                                       under 600 cycles per macroblock.
 =====  ====================================  ========  ====================================  ===========================
 
 2  Runs named above
@@ -92,6 +106,8 @@ R11    The estimate of 92,000 cells          moderate  SAD_LANES is set from the
 A bench run is a run of the top-level testbench ``tb/motion_estimator_tb.sv``
 selected by ``+test=NAME``. The unit bench is ``tb/search_unit_tb.sv``, and the
 two-stage schedule figure and the access count per bank come from the reference
-model, ``model/me_model.py``. The sign-off timing run, the scan check and the
+model, ``model/me_model.py``. The bench checks PASSES, SEARCH_CYCLES and
+BOUND_CYCLES after every frame run against the limits of the Quantock-ME
+Specification, Section 9. The sign-off timing run, the scan check and the
 scan shift simulation belong to the sign-off run of the Makefile. Results are
 kept with each run in ``runs/``, not in this table.
