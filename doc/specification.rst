@@ -99,17 +99,17 @@ Search         The bounds of m are written, the search of m - 1 is done and
 =============  ==============================================================
 
 The integral stage of m therefore runs while the bound datapath finishes
-m - 1. When the search of m is done, its result goes to result_output, its current
-ring slot is freed, and one stripe is released (five at the last macroblock
-of a row). The center of a row is taken when the search of its first
+m - 1. When the search of m is done, its result goes to result_output, its
+current ring slot is freed, and one stripe is released (five at the last
+macroblock of a row). The center of a row is taken when the search of its first
 macroblock starts. The frame size and frame number are taken at frame start.
 
 2.3  Bound unit
 ---------------
 
-The bound unit keeps 13 rows of 4-row vertical sums of the window (80 sums of
-10 bits each) rather than box sums. Position p holds box row y + p while
-candidate row y is computed. The 4 x 4 box sums are formed at four taps
+The bound unit keeps 13 box rows rather than box sums. A box row holds the
+4-row vertical sums below one window row (80 sums of 10 bits). Position p
+holds box row y + p while candidate row y is computed. The 4 x 4 box sums are formed at four taps
 (positions 0, 4, 8 and 12) as the sum of four vertical sums, and the four
 datapaths compute four bounds per cycle from them (Section 3.1).
 
@@ -220,8 +220,8 @@ current-bank write that holds its row reads.
 4.3  Running-best loop
 ----------------------
 
-When a pass's lane minimum is presented, the strip issued in the same cycle is
-compared against min(held best, lane minimum). This path runs from the lane
+When a pass's lane minimum reaches the comparators, the strip compared in the
+same cycle is judged against min(held best, lane minimum). This path runs from the lane
 minimum and the held best through the compare-select and its broadcast to the
 16 comparators into the survivor mask, in one cycle, with no multicycle or
 false-path exception. It is the one latency that the architecture fixes, and
@@ -362,7 +362,7 @@ assertion and release pass through the domain's ``reset_sync``, so every
 register resets on an edge of its own clock and every crossing stays timed
 (design review fault R5). Registers that need a reset take the synchronized
 reset as an asynchronous clear. Datapath registers (pixels, sums, SRAM read
-registers, box sums) have no reset.
+registers, vertical sums) have no reset.
 
 A core reset alone aborts the macroblocks in flight, empties every FIFO, ring
 and queue, and keeps the configuration registers. Because the streams carry
