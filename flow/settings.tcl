@@ -26,9 +26,9 @@ set supply_top_layer  TopMetal1
 # Floorplan: outline
 # ----------------------------------------------------------------------------
 # Cells and macros fill the target share of the core at the start. The cell
-# area is the synthesis of commit 40a9c42 (2,655,889 um2 at 12 lanes) with
-# every flop swapped for its scan twin (33,820 flops, 14.5 um2 more each).
-set cell_area_um2     3146300.0
+# area is the synthesis of commit 9daec99 (2,570,564 um2 at 10 lanes) with
+# every flop swapped for its scan twin (33,654 flops, 14.5 um2 more each).
+set cell_area_um2     3058500.0
 set target_util       0.62
 set util_tolerance    0.02
 set aspect_ratio      1.3
