@@ -26,7 +26,7 @@ set supply_top_layer  TopMetal1
 # Floorplan: outline
 # ----------------------------------------------------------------------------
 # Cells and macros fill the target share of the core at the start. The cell
-# area is the synthesis of commit 9daec99 (2,570,564 um2 at 10 lanes) with
+# area is the synthesis of commit fef428f (2,570,564 um2 at 10 lanes) with
 # every flop swapped for its scan twin (33,654 flops, 14.5 um2 more each).
 set cell_area_um2     3058500.0
 set target_util       0.62
