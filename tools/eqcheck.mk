@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eqcheck.mk  Equivalence of the synthesized netlist with the RTL
+# eqcheck.mk  Equivalence of synthesized and routed netlists with the RTL
 # ----------------------------------------------------------------------------
 # eqcheck refuses inputs in its working folder and paths through a symbolic
 # link, so the job runs in the real folder of $(EQCHECK_DIR) with its inputs
@@ -44,3 +44,77 @@ $(EQCHECK_DIR)/equivalent: $(STAMP_DIR)/eqcheck.stamp
 	  echo "log_file: 'eqcheck.log'"; } >$(EQCHECK_DIR)/job.yaml
 	$(call run_eqcheck,$$(realpath $(EQCHECK_DIR)))
 	touch $@
+
+# ----------------------------------------------------------------------------
+# Routed netlist
+# ----------------------------------------------------------------------------
+# The netlist written from the routed database holds the scan flops, the
+# stitched chains, the clock trees and the repair buffers. The check holds
+# scan_en and scan_mode at 0, the functional mode that sign-off holds too.
+# Each scan_out then comes from an AND with scan_mode at 0, as constant as
+# the RTL's tie, so no port is removed and the gates at the chains' ends are
+# checked as well. The reset synchronizers' bypass under scan_mode = 1 is
+# left to the synthesized netlist's check.
+EQCHECK_FINAL_DIR      := $(BUILD_DIR)/eqcheck_final
+EQCHECK_SELFTEST_DIR   := $(BUILD_DIR)/eqcheck_final_selftest
+EQCHECK_FINAL_CONSTANTS := {scan_en: 0, scan_mode: 0}
+
+# Writes the job file into folder $(1), whose in/ holds the inputs
+define write_final_job
+	{ echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: '$(TOP)'"; \
+	  echo "verilog_design2_top: '$(TOP)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(STD_LIB_SLOW) $(SRAM_LIBS_SLOW),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: dont_care"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['core_clk', 'cfg_clk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: $(EQCHECK_FINAL_CONSTANTS)"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(EQCHECK_BUDGET)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; } >$(1)/job.yaml
+endef
+
+.PHONY: eqcheck-final eqcheck-final-selftest
+eqcheck-final: $(EQCHECK_FINAL_DIR)/equivalent
+
+$(STAMP_DIR)/eqcheck_final.stamp: $(FINAL_NETLIST) FORCE
+	@$(CONTENT_STAMP) $@ -s "eqcheck $(EQCHECK_VERSION)" -s "budget $(EQCHECK_BUDGET)" \
+	    -s "constants $(EQCHECK_FINAL_CONSTANTS)" \
+	    $(FINAL_NETLIST) $(RTL_FILES) $(RTL_HEADERS) tools/eqcheck.mk
+
+# The synthesis stages still guide the search, since the layout keeps every
+# register's name.
+$(EQCHECK_FINAL_DIR)/equivalent: $(STAMP_DIR)/eqcheck_final.stamp
+	rm -rf $(EQCHECK_FINAL_DIR)
+	mkdir -p $(EQCHECK_FINAL_DIR)/in
+	$(call write_reference,$(EQCHECK_FINAL_DIR)/in/reference.v) >$(EQCHECK_FINAL_DIR)/reference.log 2>&1 \
+	    || { tail -20 $(EQCHECK_FINAL_DIR)/reference.log; exit 1; }
+	cp $(FINAL_NETLIST) $(EQCHECK_FINAL_DIR)/in/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(EQCHECK_FINAL_DIR)/in/stages
+	$(call write_final_job,$(EQCHECK_FINAL_DIR))
+	$(call run_eqcheck,$$(realpath $(EQCHECK_FINAL_DIR)))
+	touch $@
+
+# The same job on a copy of the routed netlist whose first NAND2 is made a
+# NOR2. It passes only if the check finds the difference (exit 1); no answer
+# (exit 2) fails it as well.
+eqcheck-final-selftest: $(EQCHECK_FINAL_DIR)/equivalent
+	rm -rf $(EQCHECK_SELFTEST_DIR)
+	mkdir -p $(EQCHECK_SELFTEST_DIR)/in
+	cp -r $(EQCHECK_FINAL_DIR)/in/reference.v $(EQCHECK_FINAL_DIR)/in/reference.v.boxes \
+	    $(EQCHECK_FINAL_DIR)/in/stages $(EQCHECK_SELFTEST_DIR)/in/
+	awk '!done && $$1 == "sg13g2_nand2_1" { sub(/sg13g2_nand2_1/, "sg13g2_nor2_1"); \
+	        print "changed: " $$2 >"/dev/stderr"; done = 1 } { print }' \
+	    $(EQCHECK_FINAL_DIR)/in/netlist.v >$(EQCHECK_SELFTEST_DIR)/in/netlist.v
+	! cmp -s $(EQCHECK_FINAL_DIR)/in/netlist.v $(EQCHECK_SELFTEST_DIR)/in/netlist.v
+	$(call write_final_job,$(EQCHECK_SELFTEST_DIR))
+	cd $$(realpath $(EQCHECK_SELFTEST_DIR)) && eqcheck --config job.yaml >eqcheck.out 2>&1; status=$$?; \
+	    grep -h 'Verdict' eqcheck.out; \
+	    if [ $$status -ne 1 ]; then echo "eqcheck-final-selftest: exit $$status on the changed netlist, not 1"; exit 1; fi
+	@echo "eqcheck-final-selftest: the changed netlist failed as it should"
