@@ -112,6 +112,40 @@ final: $(LAYOUT_DIR)/final.def
 $(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/droute.odb
 	cp $(LAYOUT_DIR)/droute.def $@
 
+# The routed netlist for the equivalence check, without fill or antenna cells
+FINAL_NETLIST ?= $(LAYOUT_DIR)/final.v
+
+.PHONY: netlist
+netlist: $(FINAL_NETLIST)
+
+$(FINAL_NETLIST): $(LAYOUT_DIR)/droute.odb flow/write_netlist.tcl flow/setup.tcl flow/settings.tcl
+	$(call run_layout_stage,write_netlist)
+	grep '^netlist:' $(LAYOUT_DIR)/write_netlist.log
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# The routed DEF merged with the kit's cell and SRAM layouts by KLayout.
+# Every LEF is named in full, since the reader would otherwise look for it
+# beside the DEF and stream the layout without its vias.
+GDS_KIT     ?= $(PDK_ROOT)/ihp-sg13g2
+GDS_LAYERS  := $(GDS_KIT)/libs.tech/klayout/tech/sg13g2.map
+GDS_SRAMS   := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+GDS_LEFS    := $(GDS_KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
+               $(GDS_KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+               $(foreach sram,$(GDS_SRAMS),$(GDS_KIT)/libs.ref/sg13g2_sram/lef/$(sram).lef)
+GDS_CELLS   := $(GDS_KIT)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+               $(foreach sram,$(GDS_SRAMS),$(GDS_KIT)/libs.ref/sg13g2_sram/gds/$(sram).gds)
+
+.PHONY: gds
+gds: $(LAYOUT_DIR)/final.gds
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/gds.py
+	python3 flow/gds.py --def $< --top motion_estimator --map $(GDS_LAYERS) \
+	    $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
+	    --out $@ >$(LAYOUT_DIR)/gds.log 2>&1 || { rm -f $@; tail -20 $(LAYOUT_DIR)/gds.log; exit 1; }
+	grep '^gds: ' $(LAYOUT_DIR)/gds.log
+
 # Continuous integration runs the flow through the detailed route
 FLOW_CI_STAGE    := droute
 FLOW_FINAL_STAGE := final
