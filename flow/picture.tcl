@@ -6,12 +6,7 @@
 
 source [file join [file dirname [file normalize [info script]]] settings.tcl]
 
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-foreach sram [list $sram_large $sram_small] {
-    read_lef $kit/sg13g2_sram/lef/$sram.lef
-}
+foreach lef $layout_lefs { read_lef $lef }
 read_def $::env(PICTURE_DEF)
 
 # Cells and macros alone: wires and supply stripes would hide the placement

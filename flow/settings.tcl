@@ -14,6 +14,14 @@ set row_height  3.78
 set sram_large  RM_IHPSG13_1P_256x64_c2_bm_bist
 set sram_small  RM_IHPSG13_1P_64x64_c2_bm_bist
 
+# LEF views: the kit's as the open flow's IHP platform holds them, which is
+# what sign-off reads. The kit's own technology LEF names the Metal5 to
+# TopMetal1 via rule differently, and a DEF written against it cannot be
+# read back there.
+set lef_dir     $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+set layout_lefs [list $lef_dir/sg13g2_tech.lef $lef_dir/sg13g2_stdcell.lef \
+                      $lef_dir/$sram_large.lef $lef_dir/$sram_small.lef]
+
 # Macro sizes from the kit's LEF (um); the floorplan stops if they differ
 set macro_size($sram_large) {784.48 118.78}
 set macro_size($sram_small) {784.48  64.36}

@@ -19,11 +19,7 @@ file mkdir $reports_dir
 # ----------------------------------------------------------------------------
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-foreach sram [list $sram_large $sram_small] {
-    read_lef $kit/sg13g2_sram/lef/$sram.lef
-}
+foreach lef $layout_lefs { read_lef $lef }
 
 # Slow corner only: placement is judged there
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib

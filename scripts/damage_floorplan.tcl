@@ -7,12 +7,7 @@
 set repo [file dirname [file dirname [file normalize [info script]]]]
 source $repo/flow/settings.tcl
 
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-foreach sram [list $sram_large $sram_small] {
-    read_lef $kit/sg13g2_sram/lef/$sram.lef
-}
+foreach lef $layout_lefs { read_lef $lef }
 read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]
 
