@@ -43,6 +43,7 @@ BENCH_BINARY := $(BENCH_DIR)/top/V$(BENCH_TOP)
 bench-build: $(BENCH_BINARY)
 
 $(BENCH_BINARY): $(BENCH_FILES) $(BENCH_RTL) $(CELL_MODELS) $(wildcard rtl/*.svh)
+	mkdir -p $(BENCH_DIR)/top
 	$(VERILATOR_BENCH) --top-module $(BENCH_TOP) --Mdir $(BENCH_DIR)/top \
 	    $(addprefix -I,$(BENCH_INCLUDES)) $(BENCH_FILES) $(BENCH_RTL) $(CELL_MODELS) $(SRAM_MODELS)
 
@@ -72,6 +73,7 @@ bench: $(BENCH_BINARY)
 UNIT_BINARIES := $(foreach lanes,$(UNIT_LANES),$(BENCH_DIR)/unit_$(lanes)/V$(UNIT_TOP))
 
 $(BENCH_DIR)/unit_%/V$(UNIT_TOP): $(UNIT_FILES) $(UNIT_RTL) $(CELL_MODELS) $(wildcard rtl/*.svh)
+	mkdir -p $(BENCH_DIR)/unit_$*
 	$(VERILATOR_BENCH) --unroll-count 1 --top-module $(UNIT_TOP) -GSAD_LANES=$* --Mdir $(BENCH_DIR)/unit_$* \
 	    -Irtl -Itb $(UNIT_FILES) $(UNIT_RTL) $(CELL_MODELS)
 
