@@ -38,8 +38,8 @@ module bound_unit (
   localparam int ROWS      = 13;
   localparam int LAST_ROW  = 46;
   localparam int TAP_WIDTH = 19;
-  // A continuing lane can have three rows in flight, each in its own slot,
-  // so SLOTS must be at least 3.
+  // A continuing lane can have four rows in flight when it issues the next,
+  // and each of the five needs its own slot, so SLOTS must be at least 5.
   localparam int SLOTS     = 6;
   localparam int SLOT_BITS = $clog2(SLOTS);
   // Rows that wait complete between the slots and the vertical-sum rows.
@@ -120,6 +120,7 @@ module bound_unit (
   logic [2:0]  lane_bank_next   [GROUPS];
   logic [GROUPS-1:0] lane_granted;
   logic [GROUPS-1:0] lane_arrival;
+  logic [GROUPS-1:0] lane_upper;
   logic [GROUPS-1:0] lane_writes;
   logic [GROUPS-1:0] lane_eligible;
   logic [SLOT_BITS-1:0] lane_write_slot   [GROUPS];
@@ -141,6 +142,7 @@ module bound_unit (
   logic [1:0][3:0]  return_lane_1;
   logic [1:0]       return_valid_2;
   logic [1:0][3:0]  return_lane_2;
+  logic [1:0]       return_valid_3;
 
   assign granted        = request_valid & integral_grant;
   assign integral_valid = request_valid;
@@ -169,13 +171,9 @@ module bound_unit (
   always_comb begin
     for (int i = 0; i < GROUPS; i++) begin
       lane_granted[i] = 1'b0;
-      lane_arrival[i] = 1'b0;
-      for (int k = 0; k < 2; k++) begin
+      for (int k = 0; k < 2; k++)
         if (granted[k] && request_lane[k] == 4'(i))
           lane_granted[i] = 1'b1;
-        if (return_valid_2[k] && return_lane_2[k] == 4'(i))
-          lane_arrival[i] = 1'b1;
-      end
       lane_writes[i] = lane_arrival[i] && (lane_arrive[i] >= 6'd3);
 
       if (start) begin
@@ -248,9 +246,9 @@ module bound_unit (
           || 7'(lane_row[i]) >= lead_limit)
         lane_eligible[i] = 1'b0;
       else if (lane_row[i] < 6'd3)
-        lane_eligible[i] = in_transit < 6'd2;
+        lane_eligible[i] = in_transit < 6'd3;
       else
-        lane_eligible[i] = in_transit < 6'd2 && !slot_valid[lane_request_slot[i]][i];
+        lane_eligible[i] = in_transit < 6'd3 && !slot_valid[lane_request_slot[i]][i];
     end
   end
 
@@ -378,7 +376,7 @@ module bound_unit (
   // A lane granted bank q wants bank q+1 next, which is where the free pair
   // of a pass moves, so a granted lane keeps its request slot with its next
   // row. Both outcomes are prepared from registers and the grant picks one.
-  // A continuing lane may have three reads in flight, so that it can follow
+  // A continuing lane may have four reads in flight, so that it can follow
   // the free pair for as long as the pass lasts.
 
   logic [1:0]      continue_ok;
@@ -397,7 +395,7 @@ module bound_unit (
       continue_bank[k] = next6(request_bank[k]);
       continue_ok[k]   = request_valid[k]
                       && request_row[k] < 6'(LAST_ROW)
-                      && in_transit < 6'd3
+                      && in_transit < 6'd4
                       && 7'(continue_row[k]) < lead_limit
                       && (continue_row[k] < 6'd3 || !free_table[lane][slot]);
     end
@@ -442,6 +440,9 @@ module bound_unit (
       return_lane_1  <= '0;
       return_valid_2 <= '0;
       return_lane_2  <= '0;
+      return_valid_3 <= '0;
+      lane_arrival   <= '0;
+      lane_upper     <= '0;
       pair_start     <= 6'b111111;
       slot_valid     <= '0;
       slot_front     <= '0;
@@ -456,6 +457,8 @@ module bound_unit (
       request_valid  <= '0;
       return_valid_1 <= '0;
       return_valid_2 <= '0;
+      return_valid_3 <= '0;
+      lane_arrival   <= '0;
       pair_start     <= 6'b111111;
       slot_valid     <= '0;
       slot_front     <= '0;
@@ -503,6 +506,12 @@ module bound_unit (
       return_lane_1  <= request_lane;
       return_valid_2 <= return_valid_1;
       return_lane_2  <= return_lane_1;
+      return_valid_3 <= return_valid_2;
+      for (int i = 0; i < GROUPS; i++) begin
+        lane_arrival[i] <= (return_valid_2[0] && return_lane_2[0] == 4'(i))
+                        || (return_valid_2[1] && return_lane_2[1] == 4'(i));
+        lane_upper[i]   <= return_valid_2[1] && return_lane_2[1] == 4'(i);
+      end
 
       pair_start    <= {pair_kept[4:0], pair_kept[5]};
       slot_valid    <= slot_valid_next;
@@ -530,6 +539,32 @@ module bound_unit (
 
   logic [SLOTS-1:0][GROUPS-1:0][7:0][9:0] slot_sums;
 
+  // Returned words are registered once before the lanes, because the banks
+  // sit in two stacks far apart and far from the lanes.
+  logic [1:0][63:0] integral_word;
+  logic [1:0]       integral_word_valid;
+
+  for (genvar k = 0; k < 2; k++) begin : g_word
+    logic returned_clk;
+
+    clock_gate returned_gate (
+      .clk         (clk),
+      .enable      (integral_data_valid[k]),
+      .test_enable (scan_en),
+      .gated_clk   (returned_clk)
+    );
+
+    always_ff @(posedge returned_clk)
+      integral_word[k] <= integral_data[k];
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n)
+      integral_word_valid <= 2'b00;
+    else
+      integral_word_valid <= integral_data_valid;
+  end
+
   for (genvar i = 0; i < GROUPS; i++) begin : g_lane
     logic            lane_clk;
     logic [63:0]     pixels;
@@ -537,8 +572,7 @@ module bound_unit (
     logic [7:0][8:0] two_rows;
     logic [7:0][9:0] three_rows;
 
-    assign pixels = (return_valid_2[1] && return_lane_2[1] == 4'(i)) ? integral_data[1]
-                                                                     : integral_data[0];
+    assign pixels = lane_upper[i] ? integral_word[1] : integral_word[0];
 
     clock_gate lane_gate (
       .clk         (clk),
@@ -954,7 +988,7 @@ module bound_unit (
   // ==========================================================================
 
   property p_data_returns;
-    @(posedge clk) disable iff (reset_n !== 1'b1) (return_valid_2 & ~integral_data_valid) == 2'b00;
+    @(posedge clk) disable iff (reset_n !== 1'b1) (return_valid_3 & ~integral_word_valid) == 2'b00;
   endproperty
   assert property (p_data_returns);
 
