@@ -47,7 +47,7 @@ detailed routing can fill, the tightest area at the bound channel's mouth.
 3. Cause
 ========
 
-The same floorplan held the smaller netlist of ``cts-1.rst`` one track short
+The same floorplan kept the smaller netlist of ``cts-1.rst`` within a track
 of its channels' capacity. With 72% of the core filled, more logic stands in
 and around the channels and their mouths take more wires. The flow cannot
 route this netlist on this floorplan, and the channels need to be taller or
