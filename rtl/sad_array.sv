@@ -46,7 +46,7 @@ module sad_array #(
   // --------------------------------------------------------------------------
   // Two passes can be in flight between acceptance and the lane minimum,
   // because a pass holds the row reads for at least 16 cycles and its
-  // minimum leaves 26 cycles after acceptance.
+  // minimum leaves 27 cycles after acceptance.
   typedef struct packed {
     logic [6:0]             strip;
     logic [SAD_LANES-1:0]   lane_valid;
@@ -150,13 +150,14 @@ module sad_array #(
   // Row pipeline control
   // --------------------------------------------------------------------------
   // Stage n holds the row read n cycles earlier. The current row arrives in
-  // stage 2 and the segment in stage 3, both enter the spine at the end of
-  // stage 3, the lanes select and subtract in stage 4, add quads in stage 5,
-  // add the row in stage 6 and accumulate in stage 7, and stage 8 reads the
-  // finished sums.
-  logic [8:1] row_valid;
-  logic [7:1] row_first;
-  logic [8:1] row_last;
+  // stage 2 and the segment in stage 3. The segment enters the spine at the
+  // end of stage 3 and the lanes select in stage 4. The current row waits a
+  // cycle more and meets the selected pixels in stage 5, where the lanes
+  // subtract. The lanes add quads in stage 6, add the row in stage 7 and
+  // accumulate in stage 8, and stage 9 reads the finished sums.
+  logic [9:1] row_valid;
+  logic [8:1] row_first;
+  logic [9:1] row_last;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -164,13 +165,13 @@ module sad_array #(
     end else if (frame_clear) begin
       row_valid <= '0;
     end else begin
-      row_valid <= {row_valid[7:1], search_valid};
+      row_valid <= {row_valid[8:1], search_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    row_first <= {row_first[6:1], read_first};
-    row_last  <= {row_last[7:1], read_last};
+    row_first <= {row_first[7:1], read_first};
+    row_last  <= {row_last[8:1], read_last};
   end
 
   // --------------------------------------------------------------------------
@@ -179,6 +180,7 @@ module sad_array #(
   // One copy of the spine feeds each half of the lanes. The copies must stay
   // separate registers, so they are kept through synthesis.
   logic [127:0]                  current_aligned;
+  logic [127:0]                  current_delayed;
   (* keep *) logic [1:0][247:0]  spine_segment;
   (* keep *) logic [1:0][127:0]  spine_current;
   logic [SAD_LANES-1:0][247:0]   lane_segment;
@@ -186,9 +188,10 @@ module sad_array #(
 
   always_ff @(posedge clk) begin
     current_aligned <= current_read_data;
+    current_delayed <= current_aligned;
     for (int h = 0; h < 2; h++) begin
       spine_segment[h] <= search_segment[247:0];
-      spine_current[h] <= current_aligned;
+      spine_current[h] <= current_delayed;
     end
   end
 
@@ -209,6 +212,7 @@ module sad_array #(
   logic                        first_row;
   logic [SAD_LANES-1:0]        lane_holds;
   logic [SAD_LANES-1:0]        lane_select;
+  logic [SAD_LANES-1:0]        lane_subtract;
   logic [SAD_LANES-1:0]        lane_quad;
   logic [SAD_LANES-1:0]        lane_add;
   logic [SAD_LANES-1:0]        lane_accumulate;
@@ -218,15 +222,16 @@ module sad_array #(
   logic [SAD_LANES-1:0][15:0]  lane_sad;
 
   assign load_offset = row_valid[3] && row_first[3];
-  assign accumulate  = row_valid[7];
-  assign first_row   = row_first[7];
+  assign accumulate  = row_valid[8];
+  assign first_row   = row_first[8];
 
   always_comb begin
     for (int l = 0; l < SAD_LANES; l++) begin
       lane_offset_in[l] = descriptor[load_pointer].lane_offset[4*l +: 4];
       lane_select[l]    = row_valid[4] && lane_holds[l];
       lane_enable[l]    = (load_offset && descriptor[load_pointer].lane_valid[l])
-                        || lane_select[l] || lane_quad[l] || lane_add[l] || lane_accumulate[l];
+                        || lane_select[l] || lane_subtract[l] || lane_quad[l] || lane_add[l]
+                        || lane_accumulate[l];
     end
   end
 
@@ -234,6 +239,7 @@ module sad_array #(
     if (!reset_n) begin
       load_pointer    <= 1'b0;
       lane_holds      <= '0;
+      lane_subtract   <= '0;
       lane_quad       <= '0;
       lane_add        <= '0;
       lane_accumulate <= '0;
@@ -241,6 +247,7 @@ module sad_array #(
     end else if (frame_clear) begin
       load_pointer    <= 1'b0;
       lane_holds      <= '0;
+      lane_subtract   <= '0;
       lane_quad       <= '0;
       lane_add        <= '0;
       lane_accumulate <= '0;
@@ -250,7 +257,8 @@ module sad_array #(
         load_pointer <= !load_pointer;
         lane_holds   <= descriptor[load_pointer].lane_valid;
       end
-      lane_quad       <= lane_select;
+      lane_subtract   <= lane_select;
+      lane_quad       <= lane_subtract;
       lane_add        <= lane_quad;
       lane_accumulate <= lane_add;
       lane_done       <= lane_accumulate;
@@ -535,7 +543,7 @@ module sad_array #(
     end else if (frame_clear) begin
       group_valid <= 1'b0;
     end else begin
-      group_valid <= row_valid[8] && row_last[8];
+      group_valid <= row_valid[9] && row_last[9];
     end
   end
 
@@ -573,7 +581,7 @@ module sad_array #(
   a_pass_has_lane_0 : assert property (@(posedge clk) disable iff (!reset_n)
     !accept || pass_lane_valid[0]);
   a_lane_0_finishes : assert property (@(posedge clk) disable iff (!reset_n)
-    !(row_valid[8] && row_last[8]) || lane_done[0]);
+    !(row_valid[9] && row_last[9]) || lane_done[0]);
   a_minimum_found : assert property (@(posedge clk) disable iff (!reset_n)
     !group_valid || array_best.valid);
   a_read_after_write_slot : assert property (@(posedge clk) disable iff (!reset_n)

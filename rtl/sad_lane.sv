@@ -38,12 +38,20 @@ module sad_lane (
   logic [183:0] shift_8;
   logic [151:0] shift_4;
   logic [135:0] shift_2;
+  logic [127:0] selected;
   logic [127:0] reference;
 
-  assign shift_8   = offset[3] ? segment[247:64] : segment[183:0];
-  assign shift_4   = offset[2] ? shift_8[183:32] : shift_8[151:0];
-  assign shift_2   = offset[1] ? shift_4[151:16] : shift_4[135:0];
-  assign reference = offset[0] ? shift_2[135:8]  : shift_2[127:0];
+  assign shift_8  = offset[3] ? segment[247:64] : segment[183:0];
+  assign shift_4  = offset[2] ? shift_8[183:32] : shift_8[151:0];
+  assign shift_2  = offset[1] ? shift_4[151:16] : shift_4[135:0];
+  assign selected = offset[0] ? shift_2[135:8]  : shift_2[127:0];
+
+  // The selected pixels are registered before the subtraction, which keeps
+  // the offset's fan-out and the difference in separate cycles. The array
+  // delays the current row by the same cycle.
+  always_ff @(posedge lane_clk) begin
+    reference <= selected;
+  end
 
   // Pixel differences
   // Each magnitude is kept as the difference XOR its sign, and the sign is
