@@ -167,6 +167,13 @@ module bound_unit (
     return reduced[2:0];
   endfunction
 
+  function automatic logic [4:0] ring_group(input logic [3:0] base, input logic [3:0] lane);
+    logic [5:0] sum;
+    sum = {1'b0, base, 1'b0} + 6'(lane);
+    if (sum >= 6'd24) sum = sum - 6'd24;
+    return sum[4:0];
+  endfunction
+
   // lane progress
   always_comb begin
     for (int i = 0; i < GROUPS; i++) begin
@@ -204,6 +211,7 @@ module bound_unit (
   // The minimum is split over two register stages to keep it short.
   logic [3:0][5:0] slowest_quarter;
   logic [5:0]      slowest_row;
+  logic [5:0]      slowest_row_next;
   logic [6:0]      lead_limit;
 
   always_ff @(posedge clk) begin
@@ -217,39 +225,87 @@ module bound_unit (
     slowest_quarter <= level[3:0];
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     logic [5:0] lower;
     logic [5:0] upper;
     lower = (slowest_quarter[1] < slowest_quarter[0]) ? slowest_quarter[1] : slowest_quarter[0];
     upper = (slowest_quarter[3] < slowest_quarter[2]) ? slowest_quarter[3] : slowest_quarter[2];
-    slowest_row <= (upper < lower) ? upper : lower;
+    slowest_row_next = (upper < lower) ? upper : lower;
   end
+
+  always_ff @(posedge clk)
+    slowest_row <= slowest_row_next;
 
   assign lead_limit = 7'(slowest_row) + 7'(LANE_LEAD);
 
-  // request eligibility, next cycle
-  // The choice uses registers only. A lane requested in this cycle is left
-  // out of the next choice, so that the same-cycle grant never reaches it.
+  // request eligibility, a cycle ahead
+  // A lane requested in this cycle is left out of the next choice, so that
+  // the same-cycle grant never reaches it. The rest of the lane's test is
+  // taken a cycle ahead from its next state into lane_ready, so the choice
+  // starts at flops. A lane on a request in that cycle is tested both as
+  // granted and as refused, and its grant only picks the result. The
+  // macroblock's busy and done gate the choice directly, because their next
+  // values span every lane.
   // A box row is complete only when every lane has read its last pixel row,
   // so a lane that follows the free banks alone is held near the slowest.
   logic [GROUPS-1:0] lane_requested;
+  logic [GROUPS-1:0] lane_ready;
+  logic [GROUPS-1:0] lane_ready_next;
+
+  function automatic logic lane_can_ask(input logic [5:0] row, input logic [5:0] arrive,
+                                        input logic slot_held, input logic [6:0] limit);
+    logic [5:0] in_transit;
+    in_transit = row - arrive;
+    if (row > 6'(LAST_ROW) || 7'(row) >= limit)
+      return 1'b0;
+    else
+      return in_transit < 6'd3 && (row < 6'd3 || !slot_held);
+  endfunction
 
   always_comb begin
-    logic [5:0] in_transit;
+    logic [6:0] limit_next;
+    logic [5:0] held_row;
+    logic [5:0] moved_row;
+    logic [SLOT_BITS-1:0] moved_slot;
+    logic       held_kept;
+    logic       moved_kept;
+    logic       held_ok;
+    logic       moved_ok;
+
+    limit_next = 7'(slowest_row_next) + 7'(LANE_LEAD);
+
     for (int i = 0; i < GROUPS; i++) begin
       lane_requested[i] = 1'b0;
       for (int k = 0; k < 2; k++)
         if (request_valid[k] && request_lane[k] == 4'(i))
           lane_requested[i] = 1'b1;
-      in_transit = lane_row[i] - lane_arrive[i];
-      if (!integral_busy || lanes_done || lane_requested[i] || lane_row[i] > 6'(LAST_ROW)
-          || 7'(lane_row[i]) >= lead_limit)
-        lane_eligible[i] = 1'b0;
-      else if (lane_row[i] < 6'd3)
-        lane_eligible[i] = in_transit < 6'd3;
-      else
-        lane_eligible[i] = in_transit < 6'd3 && !slot_valid[lane_request_slot[i]][i];
+
+      // The slot test takes the front slot's release last, because it comes
+      // from the ready-row chain.
+      held_row   = start ? 6'd0 : lane_row[i];
+      moved_row  = start ? 6'd0 : lane_row[i] + 6'd1;
+      moved_slot = (lane_row[i] >= 6'd3) ? next_slot(lane_request_slot[i]) : lane_request_slot[i];
+      held_kept  = slot_valid[lane_request_slot[i]][i]
+                && !(slot_take && slot_front == lane_request_slot[i]);
+      moved_kept = slot_valid[moved_slot][i] && !(slot_take && slot_front == moved_slot);
+      held_ok    = lane_can_ask(held_row, lane_arrive_next[i],
+                                held_kept || (lane_writes[i] && lane_write_slot[i] == lane_request_slot[i]),
+                                limit_next);
+      moved_ok   = lane_can_ask(moved_row, lane_arrive_next[i],
+                                moved_kept || (lane_writes[i] && lane_write_slot[i] == moved_slot),
+                                limit_next);
+      lane_ready_next[i] = lane_granted[i] ? moved_ok : held_ok;
+      lane_eligible[i]   = lane_ready[i] && integral_busy && !lanes_done && !lane_requested[i];
     end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n)
+      lane_ready <= '0;
+    else if (frame_clear)
+      lane_ready <= '0;
+    else
+      lane_ready <= lane_ready_next;
   end
 
   // --------------------------------------------------------------------------
@@ -303,66 +359,119 @@ module bound_unit (
     end
   end
 
-  logic [5:0]      bank_wanted;
-  logic [7:0][3:0] bank_lane;
-  logic [5:0][1:0] bank_score;
-  logic            pick_valid_0;
-  logic            pick_valid_1;
-  logic [2:0]      pick_bank_0;
-  logic [2:0]      pick_bank_1;
+  // Banks are ranked by score, then by number. The wanted banks are laid out
+  // in that order and the first two set bits are the picks.
+  logic [5:0]             bank_wanted;
+  logic [5:0][GROUPS-1:0] bank_lanes;
+  logic [17:0]            pick_order;
+  logic [17:0]            pick_first;
+  logic [17:0]            pick_second;
+  logic [5:0]             pick_onehot_0;
+  logic [5:0]             pick_onehot_1;
+  logic                   pick_valid_0;
+  logic                   pick_valid_1;
+  logic [2:0]             pick_bank_0;
+  logic [2:0]             pick_bank_1;
+
+  function automatic logic [17:0] first_set_18(input logic [17:0] value);
+    logic [17:0] first;
+    for (int j = 0; j < 18; j++)
+      first[j] = value[j] && (j == 0 || (value & ((18'd1 << j) - 18'd1)) == '0);
+    return first;
+  endfunction
+
+  function automatic logic [GROUPS-1:0] first_set_lane(input logic [GROUPS-1:0] value);
+    logic [GROUPS-1:0] first;
+    for (int j = 0; j < GROUPS; j++)
+      first[j] = value[j] && (j == 0 || (value & ((GROUPS'(1) << j) - GROUPS'(1))) == '0);
+    return first;
+  endfunction
+
+  function automatic logic [2:0] bank_number(input logic [5:0] onehot);
+    logic [2:0] number;
+    number = '0;
+    for (int q = 0; q < 6; q++)
+      if (onehot[q])
+        number = number | 3'(q);
+    return number;
+  endfunction
+
+  // lowest eligible lane on each bank
+  always_comb begin
+    for (int q = 0; q < 6; q++) begin
+      logic [GROUPS-1:0] on_bank;
+      for (int i = 0; i < GROUPS; i++)
+        on_bank[i] = lane_eligible[i] && lane_bank[i] == 3'(q);
+      bank_wanted[q] = on_bank != '0;
+      bank_lanes[q]  = first_set_lane(on_bank);
+    end
+  end
+
+  // two picks by score
+  always_comb begin
+    pick_order    = {bank_wanted & ~bank_possible & ~bank_certain,
+                     bank_wanted & bank_possible & ~bank_certain,
+                     bank_wanted & bank_certain};
+    pick_first    = first_set_18(pick_order);
+    pick_second   = first_set_18(pick_order & ~pick_first);
+    pick_onehot_0 = pick_first[5:0] | pick_first[11:6] | pick_first[17:12];
+    pick_onehot_1 = pick_second[5:0] | pick_second[11:6] | pick_second[17:12];
+    pick_valid_0  = pick_order != '0;
+    pick_valid_1  = (pick_order & ~pick_first) != '0;
+    pick_bank_0   = bank_number(pick_onehot_0);
+    pick_bank_1   = bank_number(pick_onehot_1);
+  end
+
+  // the picked lanes and their requests
+  logic [GROUPS-1:0] lane_picked_0;
+  logic [GROUPS-1:0] lane_picked_1;
+  logic [3:0]        pick_lane_0;
+  logic [3:0]        pick_lane_1;
+  logic [5:0]        pick_row_0;
+  logic [5:0]        pick_row_1;
+  logic [4:0]        pick_group_0;
+  logic [4:0]        pick_group_1;
+  logic [4:0]        lane_group [GROUPS];
 
   always_comb begin
-    bank_lane[7:6] = '0;
+    lane_picked_0 = '0;
+    lane_picked_1 = '0;
     for (int q = 0; q < 6; q++) begin
-      bank_wanted[q] = 1'b0;
-      bank_lane[q]   = 4'd0;
-      for (int i = GROUPS - 1; i >= 0; i--) begin
-        if (lane_eligible[i] && lane_bank[i] == 3'(q)) begin
-          bank_wanted[q] = 1'b1;
-          bank_lane[q]   = 4'(i);
-        end
-      end
-      if (bank_certain[q])
-        bank_score[q] = 2'd2;
-      else if (bank_possible[q])
-        bank_score[q] = 2'd1;
-      else
-        bank_score[q] = 2'd0;
+      lane_picked_0 = lane_picked_0 | (bank_lanes[q] & {GROUPS{pick_onehot_0[q]}});
+      lane_picked_1 = lane_picked_1 | (bank_lanes[q] & {GROUPS{pick_onehot_1[q]}});
     end
 
-    pick_valid_0 = 1'b0;
-    pick_bank_0  = 3'd0;
-    for (int q = 0; q < 6; q++) begin
-      if (bank_wanted[q] && (!pick_valid_0 || bank_score[q] > bank_score[pick_bank_0])) begin
-        pick_valid_0 = 1'b1;
-        pick_bank_0  = 3'(q);
+    pick_lane_0  = '0;
+    pick_lane_1  = '0;
+    pick_row_0   = '0;
+    pick_row_1   = '0;
+    pick_group_0 = '0;
+    pick_group_1 = '0;
+    for (int i = 0; i < GROUPS; i++) begin
+      lane_group[i] = ring_group(integral_base, 4'(i));
+      if (lane_picked_0[i]) begin
+        pick_lane_0  = pick_lane_0 | 4'(i);
+        pick_row_0   = pick_row_0 | lane_row[i];
+        pick_group_0 = pick_group_0 | lane_group[i];
       end
-    end
-
-    pick_valid_1 = 1'b0;
-    pick_bank_1  = 3'd0;
-    for (int q = 0; q < 6; q++) begin
-      if (bank_wanted[q] && !(pick_valid_0 && pick_bank_0 == 3'(q))
-          && (!pick_valid_1 || bank_score[q] > bank_score[pick_bank_1])) begin
-        pick_valid_1 = 1'b1;
-        pick_bank_1  = 3'(q);
+      if (lane_picked_1[i]) begin
+        pick_lane_1  = pick_lane_1 | 4'(i);
+        pick_row_1   = pick_row_1 | lane_row[i];
+        pick_group_1 = pick_group_1 | lane_group[i];
       end
     end
   end
 
   // lane state by lane number
-  logic [15:0][5:0] row_table;
   logic [15:0][5:0] lane_arrive_table;
   logic [15:0][SLOT_BITS-1:0] slot_table;
   logic [15:0][SLOTS-1:0] free_table;
 
   always_comb begin
-    row_table         = '0;
     lane_arrive_table = '0;
     slot_table        = '0;
     free_table        = '0;
     for (int i = 0; i < GROUPS; i++) begin
-      row_table[i]         = lane_row[i];
       lane_arrive_table[i] = lane_arrive[i];
       slot_table[i]        = lane_request_slot[i];
       for (int h = 0; h < SLOTS; h++)
@@ -402,33 +511,37 @@ module bound_unit (
   end
 
   // fresh picks that do not clash with a continuing slot
-  logic            fresh_valid_0;
-  logic            fresh_valid_1;
-  logic [2:0]      fresh_bank_0;
-  logic [2:0]      fresh_bank_1;
+  // Slot k alone continues: the other slot takes the first pick unless it
+  // lies on slot k's next bank, and the second pick otherwise.
+  logic [1:0] fresh_second;
+  logic       fresh_valid_0;
+  logic       fresh_valid_1;
+  logic [2:0] fresh_bank_0;
+  logic [2:0] fresh_bank_1;
+  logic [3:0] fresh_lane_0;
+  logic [3:0] fresh_lane_1;
+  logic [5:0] fresh_row_0;
+  logic [5:0] fresh_row_1;
+  logic [4:0] fresh_group_0;
+  logic [4:0] fresh_group_1;
 
   always_comb begin
-    logic [1:0][2:0] banks;
-    logic [1:0]      valid;
-    banks = {pick_bank_1, pick_bank_0};
-    valid = {pick_valid_1, pick_valid_0};
+    fresh_second[1] = !(pick_valid_0 && pick_bank_0 != continue_bank[0]);
+    fresh_second[0] = !(pick_valid_0 && pick_bank_0 != continue_bank[1]);
 
-    // slot 0 alone continues: slot 1 takes the first pick not on its bank
-    fresh_valid_1 = valid[0] && banks[0] != continue_bank[0] ? valid[0] : valid[1];
-    fresh_bank_1  = valid[0] && banks[0] != continue_bank[0] ? banks[0] : banks[1];
-    // slot 1 alone continues: slot 0 takes the first pick not on its bank
-    fresh_valid_0 = valid[0] && banks[0] != continue_bank[1] ? valid[0] : valid[1];
-    fresh_bank_0  = valid[0] && banks[0] != continue_bank[1] ? banks[0] : banks[1];
+    fresh_valid_1 = fresh_second[1] ? pick_valid_1 : pick_valid_0;
+    fresh_bank_1  = fresh_second[1] ? pick_bank_1  : pick_bank_0;
+    fresh_lane_1  = fresh_second[1] ? pick_lane_1  : pick_lane_0;
+    fresh_row_1   = fresh_second[1] ? pick_row_1   : pick_row_0;
+    fresh_group_1 = fresh_second[1] ? pick_group_1 : pick_group_0;
+    fresh_valid_0 = fresh_second[0] ? pick_valid_1 : pick_valid_0;
+    fresh_bank_0  = fresh_second[0] ? pick_bank_1  : pick_bank_0;
+    fresh_lane_0  = fresh_second[0] ? pick_lane_1  : pick_lane_0;
+    fresh_row_0   = fresh_second[0] ? pick_row_1   : pick_row_0;
+    fresh_group_0 = fresh_second[0] ? pick_group_1 : pick_group_0;
   end
 
   // request and return registers
-  function automatic logic [4:0] ring_group(input logic [3:0] base, input logic [3:0] lane);
-    logic [5:0] sum;
-    sum = {1'b0, base, 1'b0} + 6'(lane);
-    if (sum >= 6'd24) sum = sum - 6'd24;
-    return sum[4:0];
-  endfunction
-
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       request_valid  <= '0;
@@ -480,25 +593,23 @@ module bound_unit (
         2'b01: begin
           request_valid <= {fresh_valid_1, 1'b1};
           request_bank  <= {fresh_bank_1, continue_bank[0]};
-          request_lane  <= {bank_lane[fresh_bank_1], request_lane[0]};
-          request_group <= {ring_group(integral_base, bank_lane[fresh_bank_1]), request_group[0]};
-          request_row   <= {row_table[bank_lane[fresh_bank_1]], continue_row[0]};
+          request_lane  <= {fresh_lane_1, request_lane[0]};
+          request_group <= {fresh_group_1, request_group[0]};
+          request_row   <= {fresh_row_1, continue_row[0]};
         end
         2'b10: begin
           request_valid <= {1'b1, fresh_valid_0};
           request_bank  <= {continue_bank[1], fresh_bank_0};
-          request_lane  <= {request_lane[1], bank_lane[fresh_bank_0]};
-          request_group <= {request_group[1], ring_group(integral_base, bank_lane[fresh_bank_0])};
-          request_row   <= {continue_row[1], row_table[bank_lane[fresh_bank_0]]};
+          request_lane  <= {request_lane[1], fresh_lane_0};
+          request_group <= {request_group[1], fresh_group_0};
+          request_row   <= {continue_row[1], fresh_row_0};
         end
         default: begin
           request_valid <= {pick_valid_1, pick_valid_0};
           request_bank  <= {pick_bank_1, pick_bank_0};
-          request_lane  <= {bank_lane[pick_bank_1], bank_lane[pick_bank_0]};
-          request_group <= {ring_group(integral_base, bank_lane[pick_bank_1]),
-                            ring_group(integral_base, bank_lane[pick_bank_0])};
-          request_row   <= {row_table[bank_lane[pick_bank_1]],
-                            row_table[bank_lane[pick_bank_0]]};
+          request_lane  <= {pick_lane_1, pick_lane_0};
+          request_group <= {pick_group_1, pick_group_0};
+          request_row   <= {pick_row_1, pick_row_0};
         end
       endcase
 
@@ -991,6 +1102,20 @@ module bound_unit (
     @(posedge clk) disable iff (reset_n !== 1'b1) (return_valid_3 & ~integral_word_valid) == 2'b00;
   endproperty
   assert property (p_data_returns);
+
+  // registered eligibility against the lane state it is taken from
+  logic [GROUPS-1:0] lane_ready_check;
+
+  always_comb begin
+    for (int i = 0; i < GROUPS; i++)
+      lane_ready_check[i] = lane_can_ask(lane_row[i], lane_arrive[i],
+                                         slot_valid[lane_request_slot[i]][i], lead_limit);
+  end
+
+  property p_ready_matches_lanes;
+    @(posedge clk) disable iff (reset_n !== 1'b1) lane_ready == lane_ready_check;
+  endproperty
+  assert property (p_ready_matches_lanes);
 
   logic [GROUPS-1:0] front_writes;
 
