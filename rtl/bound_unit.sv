@@ -949,13 +949,14 @@ module bound_unit (
                         + (12'(taps[b][x + 2]) + 12'(taps[b][x + 3]));
   end
 
-  // stage 1: absolute differences, summed in pairs of blocks
-  // A negative difference is only inverted, and its +1 joins the pair sum.
+  // stage 1: absolute differences
+  // A negative difference is only inverted, and its +1 joins the quad sum.
   logic                      diff_valid;
   logic [4:0]                diff_row;
   logic [3:0]                diff_step;
   logic                      diff_region;
-  logic [3:0][7:0][12:0]     diff_pairs;
+  logic [3:0][15:0][11:0]    diff_magnitude;
+  logic [3:0][15:0]          diff_negative;
   logic                      diff_clk;
 
   clock_gate diff_gate (
@@ -970,26 +971,20 @@ module bound_unit (
     diff_step   <= box_step;
     diff_region <= box_region;
     for (int m = 0; m < 4; m++)
-      for (int pair = 0; pair < 8; pair++) begin
-        logic [1:0][12:0] delta;
-        for (int half = 0; half < 2; half++) begin
-          int block;
-          block = 2*pair + half;
-          delta[half] = {1'b0, box_sums[block / 4][m + 4*(block % 4)]}
-                      - {1'b0, current_sums[block]};
-        end
-        diff_pairs[m][pair] <= (13'(delta[0][11:0] ^ {12{delta[0][12]}})
-                              + 13'(delta[1][11:0] ^ {12{delta[1][12]}}))
-                             + 13'(delta[0][12]) + 13'(delta[1][12]);
+      for (int block = 0; block < 16; block++) begin
+        logic [12:0] delta;
+        delta = {1'b0, box_sums[block / 4][m + 4*(block % 4)]} - {1'b0, current_sums[block]};
+        diff_magnitude[m][block] <= delta[11:0] ^ {12{delta[12]}};
+        diff_negative[m][block]  <= delta[12];
       end
   end
 
-  // stage 2: half sums
+  // stage 2: quad sums, block row by block row
   logic                      part_valid;
   logic [4:0]                part_row;
   logic [3:0]                part_step;
   logic                      part_region;
-  logic [3:0][1:0][14:0]     partial;
+  logic [3:0][3:0][13:0]     partial;
   logic                      part_clk;
 
   clock_gate part_gate (
@@ -1004,9 +999,10 @@ module bound_unit (
     part_step   <= diff_step;
     part_region <= diff_region;
     for (int m = 0; m < 4; m++)
-      for (int h = 0; h < 2; h++)
-        partial[m][h] <= (15'(diff_pairs[m][4*h])     + 15'(diff_pairs[m][4*h + 1]))
-                       + (15'(diff_pairs[m][4*h + 2]) + 15'(diff_pairs[m][4*h + 3]));
+      for (int quad = 0; quad < 4; quad++)
+        partial[m][quad] <= (14'(diff_magnitude[m][4*quad])     + 14'(diff_magnitude[m][4*quad + 1]))
+                          + (14'(diff_magnitude[m][4*quad + 2]) + 14'(diff_magnitude[m][4*quad + 3]))
+                          + 14'($countones(diff_negative[m][4*quad +: 4]));
   end
 
   // stage 3: bounds
@@ -1029,7 +1025,8 @@ module bound_unit (
     sum_step   <= part_step;
     sum_region <= part_region;
     for (int m = 0; m < 4; m++)
-      bounds[m] <= 16'(partial[m][0]) + 16'(partial[m][1]);
+      bounds[m] <= (16'(partial[m][0]) + 16'(partial[m][1]))
+                 + (16'(partial[m][2]) + 16'(partial[m][3]));
   end
 
   // stage 4: strip word, four steps per word, one bank word per step
