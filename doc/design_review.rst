@@ -74,7 +74,7 @@ R7     An insertion delay of 2.3 to 2.7 ns   moderate  None. Port budgets count 
 
 R8     A write slot in every fourth cycle    moderate  Bound-bank writes use cycles without  SEARCH_CYCLES in every
        on the bound banks stretches 128                a pruning read, from a two-word       frame run, held to the
-       strip issues to 171 cycles, and                 queue, and the pruning array reads    stage budget with 16 write
+       strip dispatches to 171 cycles, and             queue, and the pruning array reads    stage budget with 16 write
        current-bank writes add up to 16                at most three words in four cycles.   stalls per macroblock.
        stalls, so a 586-cycle macroblock               Current rows are written between      cycles_per_mb of bench run
        becomes 602 to 618.                             passes from a two-row buffer. The     workload against the

@@ -193,9 +193,9 @@ strictly smaller, so the tie-break holds inside a pass and across passes.
 
 A strip can give up to ceil(16 / SAD_LANES) passes, and the pass queue holds
 one more pass than that. Bound words are read ahead of the compare. A strip
-issues at its compare if the queue, counting the strips already issued at
+dispatches at its compare if the queue, counting the strips already dispatched at
 their real pass counts, can take its worst case. Otherwise the strip is not
-issued, and it is read again together with the strips read behind it (a
+dispatched, and it is read again together with the strips read behind it (a
 replay). The resulting sizes are listed below.
 
 ===========  ====================  ================
@@ -530,8 +530,8 @@ Stage        Cycles per macroblock                                     Basis
 ===========  ========================================================  ==========
 Bound unit   2,048 / 4 = 512, plus 13 to fill the vertical-sum rows    RTL
              from the ready rows at the macroblock boundary
-Search       128 strip issues + 16P + about 10 of pipeline latency +   estimate
-             at most 16 current-bank write stalls
+Search       128 strip dispatches + 16P + about 10 of pipeline         estimate
+             latency + at most 16 current-bank write stalls
 Sustained    Mean over the workload of max(bound unit on k+1, search   estimate
              on k) plus handover, at most 600
 ===========  ========================================================  ==========

@@ -65,7 +65,7 @@ puts [format "cts: trees in %d s" [expr {[clock seconds] - $tree_start}]]
 # The SRAM read path has the least room of any, while the SRAM inputs have
 # setup to spare and need hold. Each SRAM clock pin is fed from a buffer of
 # its own on a net higher up its branch: the highest net that is at most
-# sram_clock_lead earlier once the buffer's own delay is counted, is driven
+# sram_clock_advance earlier once the buffer's own delay is counted, is driven
 # from near the pin, has a free place under the fanout limit and feeds no
 # other SRAM. The buffer stands by that net's driver, so that the long wire
 # to the SRAM does not slow the net's other loads. A move that still slows
@@ -96,10 +96,10 @@ foreach pin [sram_clock_pins] {
     while {[set driver [$net getFirstOutput]] ne "NULL"} {
         set cell [$driver getInst]
         if {[lsearch -exact $clock_buffers [[$cell getMaster] getName]] < 0} { break }
-        set lead [expr {$start - [pin_clock_arrival [$cell getName]/A $balance_reference slow]}]
+        set advance [expr {$start - [pin_clock_arrival [$cell getName]/A $balance_reference slow]}]
         set box  [$cell getBBox]
         set reach [expr {(abs([$box xMin] - [$spot xMin]) + abs([$box yMin] - [$spot yMin])) / double($dbu)}]
-        if {$lead > $sram_clock_lead + $sram_clock_buffer_delay || $reach > $sram_clock_reach} { break }
+        if {$advance > $sram_clock_advance + $sram_clock_buffer_delay || $reach > $sram_clock_reach} { break }
         set net [[$cell findITerm A] getNet]
         if {[llength [$net getITerms]] <= $clock_fanout_limit && [$net getName] ni $taken} {
             set target $net
@@ -121,8 +121,8 @@ foreach pin [sram_clock_pins] {
     dict for {load old} $before {
         set slowdown [expr {max($slowdown, [dict get $after $load] - $old)}]
     }
-    set lead [expr {$start - [pin_clock_arrival $name $balance_reference slow]}]
-    if {$slowdown > $sram_clock_slowdown || $lead <= 0.0 || $lead > $sram_clock_lead} {
+    set advance [expr {$start - [pin_clock_arrival $name $balance_reference slow]}]
+    if {$slowdown > $sram_clock_slowdown || $advance <= 0.0 || $advance > $sram_clock_advance} {
         set buffer [$block findInst [get_full_name $buffer]]
         set stub   [$iterm getNet]
         $iterm disconnect
@@ -130,12 +130,12 @@ foreach pin [sram_clock_pins] {
         odb::dbInst_destroy $buffer
         odb::dbNet_destroy $stub
         estimate_parasitics -placement
-        puts [format "cts: %s stays (%.3f ns ahead, %.3f ns slower loads)" $name $lead $slowdown]
+        puts [format "cts: %s stays (%.3f ns ahead, %.3f ns slower loads)" $name $advance $slowdown]
         continue
     }
     lappend taken [$target getName]
     incr moved
-    puts [format "cts: %s clocked %.3f ns earlier from %s" $name $lead [$target getName]]
+    puts [format "cts: %s clocked %.3f ns earlier from %s" $name $advance [$target getName]]
 }
 puts "cts: $moved of [llength [sram_clock_pins]] SRAM clock pins moved up their branches"
 

@@ -204,7 +204,7 @@ set balance_chain_limit  40
 # each from a buffer of its own on a net of the tree driven within the reach
 # (um) of the pin, where the net's other loads slow by no more than the
 # slowdown (ns)
-set sram_clock_lead      0.40
+set sram_clock_advance      0.40
 set sram_clock_reach     250.0
 set sram_clock_slowdown  0.02
 set sram_clock_buffer    sg13g2_buf_4

@@ -230,7 +230,7 @@ def write_frame_case(folder, name, reference, current, width, height, centers, n
         lines.append(f"center     row {y}: ({cx}, {cy})")
     lines += [
         "",
-        f"Expected results and the model at SAD_LANES = {FIGURE_LANES} (ideal best at issue).",
+        f"Expected results and the model at SAD_LANES = {FIGURE_LANES} (ideal best at dispatch).",
         "",
         " mb_x mb_y    dx   dy  vector_x vector_y    sad  passes search_cycles",
     ]
@@ -258,7 +258,7 @@ def write_frame_case(folder, name, reference, current, width, height, centers, n
 def workload_details(blocks, width):
     lines = [
         "",
-        "Two-stage schedule by lane count (ideal best at issue).",
+        "Two-stage schedule by lane count (ideal best at dispatch).",
         "",
         " lanes  passes_per_mb  cycles_per_mb",
     ]
@@ -284,7 +284,7 @@ def workload_details(blocks, width):
         lines.append(f"{lanes:6d} {np.mean(passes):14.2f} {model.cycles_per_mb(times):14.1f}")
     lines += [
         "",
-        f"Sensitivity at SAD_LANES = {FIGURE_LANES} when the best at issue lags by n strips.",
+        f"Sensitivity at SAD_LANES = {FIGURE_LANES} when the best at dispatch lags by n strips.",
         "",
         " lag  passes_per_mb  cycles_per_mb",
     ]

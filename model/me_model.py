@@ -160,11 +160,11 @@ class PruneResult:
 
 
 def prune(bound_table, sad_table, lanes, lag=0):
-    """Strip pruning with the best known at issue.
+    """Strip pruning with the best known at dispatch.
 
     lag = 0 prunes each strip against the best after every earlier strip
     (the ideal). lag = n prunes it against the best after all strips but the
-    n issued just before it, as when their lane minima are still in flight.
+    n dispatched just before it, as when their lane minima are still in flight.
     """
     if not LANES_MIN <= lanes <= LANES_MAX:
         raise ValueError(f"lanes {lanes} outside {LANES_MIN}..{LANES_MAX}")

@@ -38,7 +38,7 @@ module bound_unit (
   localparam int ROWS      = 13;
   localparam int LAST_ROW  = 46;
   localparam int TAP_WIDTH = 19;
-  // A continuing lane can have four rows in flight when it issues the next,
+  // A continuing lane can have four rows in flight when it requests the next,
   // and each of the five needs its own slot, so SLOTS must be at least 5.
   localparam int SLOTS     = 6;
   localparam int SLOT_BITS = $clog2(SLOTS);
@@ -46,7 +46,7 @@ module bound_unit (
   // With the slots they hold the next macroblock's first 13 box rows.
   localparam int READY_ROWS = 7;
   // A lane may run at most this many pixel rows ahead of the slowest lane.
-  localparam int LANE_LEAD  = 3;
+  localparam int LANE_AHEAD = 3;
 
   // ==========================================================================
   // Macroblock queue
@@ -212,7 +212,7 @@ module bound_unit (
   logic [3:0][5:0] slowest_quarter;
   logic [5:0]      slowest_row;
   logic [5:0]      slowest_row_next;
-  logic [6:0]      lead_limit;
+  logic [6:0]      ahead_limit;
 
   always_ff @(posedge clk) begin
     logic [15:0][5:0] level;
@@ -236,7 +236,7 @@ module bound_unit (
   always_ff @(posedge clk)
     slowest_row <= slowest_row_next;
 
-  assign lead_limit = 7'(slowest_row) + 7'(LANE_LEAD);
+  assign ahead_limit = 7'(slowest_row) + 7'(LANE_AHEAD);
 
   // request eligibility, a cycle ahead
   // A lane requested in this cycle is left out of the next choice, so that
@@ -272,7 +272,7 @@ module bound_unit (
     logic       held_ok;
     logic       moved_ok;
 
-    limit_next = 7'(slowest_row_next) + 7'(LANE_LEAD);
+    limit_next = 7'(slowest_row_next) + 7'(LANE_AHEAD);
 
     for (int i = 0; i < GROUPS; i++) begin
       lane_requested[i] = 1'b0;
@@ -505,7 +505,7 @@ module bound_unit (
       continue_ok[k]   = request_valid[k]
                       && request_row[k] < 6'(LAST_ROW)
                       && in_transit < 6'd4
-                      && 7'(continue_row[k]) < lead_limit
+                      && 7'(continue_row[k]) < ahead_limit
                       && (continue_row[k] < 6'd3 || !free_table[lane][slot]);
     end
   end
@@ -842,13 +842,13 @@ module bound_unit (
   logic [3:0] cand_step;
   logic       need_shift;
   logic       advance;
-  logic       issue;
+  logic       stepping;
   logic       row_end;
 
-  assign issue        = run && !need_shift && advance;
-  assign tap_turn     = issue && cand_step != 4'd15;
+  assign stepping     = run && !need_shift && advance;
+  assign tap_turn     = stepping && cand_step != 4'd15;
   assign turned_shift = run;
-  assign row_end      = issue && cand_step == 4'd15;
+  assign row_end      = stepping && cand_step == 4'd15;
   assign mb_end       = row_end && cand_row == 5'd31;
   assign shift        = ready_valid[0]
                      && ((in_flight != 2'd0 && !run)
@@ -880,7 +880,7 @@ module bound_unit (
           end
         end
       end else begin
-        if (issue) begin
+        if (stepping) begin
           cand_step <= cand_step + 4'd1;
           if (cand_step == 4'd15)
             cand_row <= cand_row + 5'd1;
@@ -901,7 +901,7 @@ module bound_unit (
 
   clock_gate current_gate (
     .clk         (clk),
-    .enable      (issue && cand_row == 5'd0 && cand_step == 4'd0),
+    .enable      (stepping && cand_row == 5'd0 && cand_step == 4'd0),
     .test_enable (scan_en),
     .gated_clk   (current_clk)
   );
@@ -934,7 +934,7 @@ module bound_unit (
 
   clock_gate box_gate (
     .clk         (clk),
-    .enable      (issue),
+    .enable      (stepping),
     .test_enable (scan_en),
     .gated_clk   (box_clk)
   );
@@ -1073,7 +1073,7 @@ module bound_unit (
       bound_done <= 1'b0;
     end else begin
       if (advance) begin
-        box_valid  <= issue;
+        box_valid  <= stepping;
         diff_valid <= box_valid;
         part_valid <= diff_valid;
         sum_valid  <= part_valid;
@@ -1106,7 +1106,7 @@ module bound_unit (
   always_comb begin
     for (int i = 0; i < GROUPS; i++)
       lane_ready_check[i] = lane_can_ask(lane_row[i], lane_arrive[i],
-                                         slot_valid[lane_request_slot[i]][i], lead_limit);
+                                         slot_valid[lane_request_slot[i]][i], ahead_limit);
   end
 
   property p_ready_matches_lanes;

@@ -37,12 +37,12 @@ module pruning_array #(
   localparam int QUEUE_PASSES = STRIP_PASSES + 1;
 
   // --------------------------------------------------------------------------
-  // Bound prefetch and strip issue
+  // Bound prefetch and strip dispatch
   // --------------------------------------------------------------------------
-  // Bound words are read ahead in rank order. A strip issues when its word
-  // reaches the comparators and the queue, counting the strips issued before
+  // Bound words are read ahead in rank order. A strip dispatches when its word
+  // reaches the comparators and the queue, counting the strips dispatched before
   // it at their real pass counts, can take its worst case. A strip that
-  // cannot issue is read again, and so are the strips read behind it.
+  // cannot dispatch is read again, and so are the strips read behind it.
   logic       busy;
   logic       region;
   logic [7:0] read_rank;
@@ -57,7 +57,7 @@ module pruning_array #(
   logic [6:0] fetch_strip_1;
   logic [6:0] fetch_strip_2;
 
-  logic       issue;
+  logic       dispatch;
   logic       replay;
   logic       room;
   logic [2:0] occupancy;
@@ -85,7 +85,7 @@ module pruning_array #(
 
   // Occupancy counts the passes of the strips past the mask register, in the
   // packing register and in the queue. A pass taken this cycle frees its room
-  // only in the next, which keeps the ready out of the issue logic.
+  // only in the next, which keeps the ready out of the dispatch logic.
   // The queue holds one pass more than a strip's worst case, so there is room
   // while at most one pass is counted. The mask's share is judged from its
   // population directly, because the pass count behind it is too slow for
@@ -97,7 +97,7 @@ module pruning_array #(
   assign mask_empty    = !mask_valid || mask == '0;
   assign mask_one_pass = !mask_valid || $countones(mask) <= SAD_LANES;
   assign room          = (occupancy == 3'd0 && mask_one_pass) || (occupancy == 3'd1 && mask_empty);
-  assign issue    = fetch_valid_2 && room;
+  assign dispatch = fetch_valid_2 && room;
   assign replay   = fetch_valid_2 && !room;
 
   // At most three reads go out in any four cycles, so that bound writes,
@@ -214,7 +214,7 @@ module pruning_array #(
     end else if (frame_clear) begin
       mask_valid <= 1'b0;
     end else begin
-      mask_valid <= issue;
+      mask_valid <= dispatch;
     end
   end
 

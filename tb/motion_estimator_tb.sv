@@ -831,7 +831,7 @@ module motion_estimator_tb;
   // accepted latency, and PASSES must lie between the lowest and the
   // highest of them. The search must
   // last at least until the model's last lane minimum, and at most the
-  // stage budget of 128 issues, 10 cycles of latency and 16 write stalls
+  // stage budget of 128 dispatches, 10 cycles of latency and 16 write stalls
   // per macroblock on top of 16 cycles per pass.
   task automatic report_counters(input bit throughput);
     logic [31:0] bound_cycles;

@@ -369,7 +369,7 @@ module search_unit_tb #(
             fail($sformatf("strip %0d: position %0d in lane %0d out of center-out order", strip, position, lane));
           previous = order;
           if (candidate_seen[strip][position])
-            fail($sformatf("strip %0d position %0d issued twice", strip, position));
+            fail($sformatf("strip %0d position %0d dispatched twice", strip, position));
           candidate_seen[strip][position] = 1'b1;
           if (candidate_sad[strip][position] < minimum_sad) begin
             minimum_sad = candidate_sad[strip][position];
@@ -570,7 +570,7 @@ module search_unit_tb #(
 
     if (passes_started - abandoned_started != passes_issued - abandoned_issued ||
         minima_taken - abandoned_minima != passes_issued - abandoned_issued)
-      fail($sformatf("%0d passes issued, %0d pass_start pulses, %0d lane minima in completed searches",
+      fail($sformatf("%0d passes dispatched, %0d pass_start pulses, %0d lane minima in completed searches",
                      passes_issued - abandoned_issued, passes_started - abandoned_started,
                      minima_taken - abandoned_minima));
     $display("%0d current row writes, %0d of them holding an announced read", writes_total, held_reads);
