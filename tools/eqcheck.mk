@@ -90,7 +90,7 @@ $(STAMP_DIR)/eqcheck_final.stamp: $(FINAL_NETLIST) FORCE
 
 # The synthesis stages still guide the search, since the layout keeps every
 # register's name.
-$(EQCHECK_FINAL_DIR)/equivalent: $(STAMP_DIR)/eqcheck_final.stamp
+$(EQCHECK_FINAL_DIR)/job.yaml: $(STAMP_DIR)/eqcheck_final.stamp
 	rm -rf $(EQCHECK_FINAL_DIR)
 	mkdir -p $(EQCHECK_FINAL_DIR)/in
 	$(call write_reference,$(EQCHECK_FINAL_DIR)/in/reference.v) >$(EQCHECK_FINAL_DIR)/reference.log 2>&1 \
@@ -98,13 +98,15 @@ $(EQCHECK_FINAL_DIR)/equivalent: $(STAMP_DIR)/eqcheck_final.stamp
 	cp $(FINAL_NETLIST) $(EQCHECK_FINAL_DIR)/in/netlist.v
 	cp -r $(SYNTH_DIR)/stages $(EQCHECK_FINAL_DIR)/in/stages
 	$(call write_final_job,$(EQCHECK_FINAL_DIR))
+
+$(EQCHECK_FINAL_DIR)/equivalent: $(EQCHECK_FINAL_DIR)/job.yaml
 	$(call run_eqcheck,$$(realpath $(EQCHECK_FINAL_DIR)))
 	touch $@
 
 # The same job on a copy of the routed netlist whose first NAND2 is made a
 # NOR2. It passes only if the check finds the difference (exit 1); no answer
 # (exit 2) fails it as well.
-eqcheck-final-selftest: $(EQCHECK_FINAL_DIR)/equivalent
+eqcheck-final-selftest: $(EQCHECK_FINAL_DIR)/job.yaml
 	rm -rf $(EQCHECK_SELFTEST_DIR)
 	mkdir -p $(EQCHECK_SELFTEST_DIR)/in
 	cp -r $(EQCHECK_FINAL_DIR)/in/reference.v $(EQCHECK_FINAL_DIR)/in/reference.v.boxes \
