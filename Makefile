@@ -64,6 +64,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 # The layout include may set these to its own stage names.
 PLACED_DEF       := $(BUILD_DIR)/place.def
+FINAL_NETLIST    := $(BUILD_DIR)/final.v
 FLOW_CI_STAGE    := place
 FLOW_FINAL_STAGE := place
 
@@ -137,7 +138,7 @@ early: place
 CI_STEPS := cases-check model-test lint unit synth eqcheck $(FLOW_CI_STAGE) \
             check-floorplan check-floorplan-selftest early \
             scan-shift scan-shift-selftest reset-x reset-x-selftest \
-            route-check route-check-selftest signoff-ci
+            route-check route-check-selftest eqcheck-final eqcheck-final-selftest signoff-ci
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -155,5 +156,5 @@ route-check-selftest: droute
 signoff-ci:
 	$(SIGNOFF) $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
 
-signoff: $(FLOW_FINAL_STAGE) eqcheck
+signoff: $(FLOW_FINAL_STAGE) gds eqcheck
 	$(SIGNOFF) $(SIGNOFF_CONFIG)
