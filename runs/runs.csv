@@ -10,3 +10,9 @@ droute-2,2026-12-21,182e79d,droute,-1.978,-117.0,0.069,0,0,141682,2639237,one ro
 cts-3,2026-12-21,34494a0,cts,-2.151,-239.8,0.036,,,138553,2613904,seven SRAMs fed 0.03 to 0.39 ns ahead from buffers of their own; register spread 0.100 ns; see cts-3.rst
 groute-3,2026-12-21,34494a0,groute,-3.955,-227.0,-0.100,1,,138565,2613969,global route of the cts-3 tree leaves one edge of the west window channel over so the detailed route is refused; see cts-3.rst
 groute-4,2026-12-21,34494a0,groute,-1.285,-41.3,-0.116,141,,151846,2939436,netlist of 07:47 at 72% of the core; west channels 141 tracks over at full capacity so the detailed route is refused; see groute-4.rst
+place-5,2026-12-21,dc274ee,place,-0.634,-37.0,,,,150380,3191348,10 lanes on the outline of a16a8bf with 150 um channels; bound unit's integral lanes the worst; see flow-5.rst
+droute-5,2026-12-21,dc274ee,droute,-0.414,-28.0,0.053,0,0,161695,3360054,same netlist routed with no violation; worst the bound unit's request loop; see flow-5.rst
+place-6,2026-12-21,6743f0b,place,0.040,0.0,,,,149314,3299234,request choice a cycle ahead and lane select registered; placement met at the slow corner; see flow-5.rst
+cts-6,2026-12-21,6743f0b,cts,-0.165,-3.8,0.039,,,,,SRAM read registers of window_bank_5 the worst; see flow-5.rst
+groute-6,2026-12-21,6743f0b,groute,-0.594,-4.4,-0.077,0,,,,no overflow and no antenna; hold repaired at the detailed route; see flow-5.rst
+droute-6,2026-12-21,6743f0b,droute,-0.067,-0.36,0.058,0,0,166273,3524277,routed with no violation and no antenna; window_bank_5 read registers 0.07 ns short; see flow-5.rst
