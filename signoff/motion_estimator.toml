@@ -62,6 +62,16 @@ driver    = "sg13g2_buf_4"
 load_ff   = 10
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]",
+          "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]",
+          "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
+reason = "registers are 32-bit words, so byte address bits 1:0 select nothing, and no register has a field in write data bits 15:10 or 31:26"
+
+# ----------------------------------------------------------------------------
 # Memories
 # ----------------------------------------------------------------------------
 [[macro]]
