@@ -44,6 +44,11 @@ floorplan netlist                                       refused (3)    1 s
 placed netlist                                          none yet     200 s
 placed netlist, every SCE tied straight to scan_en      none yet     200 s
 placed netlist, resets named for 4 cycles               none yet     300 s
+placed netlist, tie cells written as constants          no answer    175 s
+placement redone, after stitching and tie repair        pass (0)      17 s
+same, after repair_design                               pass (0)      17 s
+same, after repair_timing -setup                        none yet     120 s
+same, with the netlist after repair_design as a hint    none yet     170 s
 routed netlist (``eqcheck-final``)                      no answer    337 s
 routed netlist, synthesized netlist added as a hint     no answer    507 s
 ======================================================  ==========  =======
@@ -61,6 +66,16 @@ so the cause lies in what the placement stage adds. Its netlist holds
 22,667 more cells than the synthesized one: 14,402 single buffers and
 8,594 inverters more, 2,470 more tie cells, and many gates resized. The
 register names are unchanged.
+
+The placement stage was then redone in scratch on the same floorplan, with
+a netlist written after each step. Stitching, tie repair and repair_design
+leave a netlist that passes in 17 s. The step that the search cannot
+follow is the setup repair, which here inserted 11,037 buffers, resized
+44,352 instances and swapped the pins of 575::
+
+   [INFO RSZ-0040] Inserted 11037 buffers.
+   [INFO RSZ-0051] Resized 44352 instances: 21890 up, 0 up match, 22462 down, 0 VT
+   [INFO RSZ-0043] Swapped pins on 575 instances.
 
 A first run on the layout of 08:48, which came from an earlier synthesis,
 ended NOT-EQUIVALENT on cur_ready after 14 min. The RTL behind cur_ready
@@ -110,8 +125,8 @@ the kit's design rule deck reads.
 =======
 
 - The routed netlist is not proven equal to the RTL, so ``eqcheck-final``
-  fails in CI. A netlist written between stitching and repair at the
-  placement stage would show whether the repair is the step that the
-  search cannot follow, and could serve as a hint.
+  fails in CI. The netlist from just before the setup repair, given as a
+  hint, did not bring an answer within 170 s. Longer budgets, and a setup
+  repair limited to sizing and buffering (no pin swaps), are untried.
 - The kit's design rule and LVS decks were not run on the GDS.
 - Labels were counted, not checked to lie inside their pin shapes.
