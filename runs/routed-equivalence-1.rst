@@ -1,6 +1,6 @@
 ..
    ---------------------------------------------------------------------------
-   eqcheck-final-1.rst  Routed netlist equivalence and GDS stream, first run
+   routed-equivalence-1.rst  Routed netlist equivalence and GDS stream
    ---------------------------------------------------------------------------
 
 ====================================================
@@ -40,7 +40,7 @@ synthesized netlist                                     pass (0)      35 s
 synthesized netlist, flattened by the router            pass (0)      36 s
 same, every flop its scan twin, SCD at 0                pass (0)      34 s
 same, SCD chained from flop to flop                     pass (0)      28 s
-floorplan netlist                                       refused (3)    1 s
+floorplan netlist                                       refused        1 s
 placed netlist                                          none yet     200 s
 placed netlist, every SCE tied straight to scan_en      none yet     200 s
 placed netlist, resets named for 4 cycles               none yet     300 s
@@ -55,27 +55,20 @@ routed netlist, synthesized netlist added as a hint     no answer    507 s
 
 "None yet" marks a run stopped by its time limit. The floorplan netlist is
 refused because the scan inputs stay open until the chains are stitched.
-The routed run ended with::
-
-   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the
-   registers was found
-
-Its report leaves 19,955 compare points undecided along the synthesis
-stages. Scan flops, chains and the scan_en constant are followed easily,
-so the cause lies in what the placement stage adds. Its netlist holds
-22,667 more cells than the synthesized one: 14,402 single buffers and
-8,594 inverters more, 2,470 more tie cells, and many gates resized. The
-register names are unchanged.
+The routed run ended with no proof, because no relation between the
+registers of the two designs was found (excerpt in
+tools/logs/eqcheck_final_f9b91b9.txt). Its report leaves 19,955 compare
+points undecided along the synthesis stages. Scan flops, chains and the
+scan_en constant are followed easily, so the cause lies in what the
+placement stage adds. Its netlist holds 22,667 more cells than the
+synthesized one: 14,402 single buffers and 8,594 inverters more, 2,470
+more tie cells, and many gates resized. The register names are unchanged.
 
 The placement stage was then redone in scratch on the same floorplan, with
 a netlist written after each step. Stitching, tie repair and repair_design
 leave a netlist that passes in 17 s. The step that the search cannot
 follow is the setup repair, which here inserted 11,037 buffers, resized
-44,352 instances and swapped the pins of 575::
-
-   [INFO RSZ-0040] Inserted 11037 buffers.
-   [INFO RSZ-0051] Resized 44352 instances: 21890 up, 0 up match, 22462 down, 0 VT
-   [INFO RSZ-0043] Swapped pins on 575 instances.
+44,352 instances (21,890 up and 22,462 down) and swapped the pins of 575.
 
 A first run on the layout of 08:48, which came from an earlier synthesis,
 ended NOT-EQUIVALENT on cur_ready after 14 min. The RTL behind cur_ready
@@ -89,15 +82,10 @@ The self-test runs the same job on a copy of the routed netlist in which
 the first NAND2 (_4032_) is made a NOR2, and passes only on exit 1. It was
 run once by hand with the reference of the run above, because the RTL had
 changed again by then and a fresh reference would no longer match the
-layout. It failed the copy as it should, in 272 s::
-
-   Found difference for PO: u_window_store.window_bank_0.macro.A_REN
-   diagnosis: suspect: _4032_ (sg13g2_nor2_1) net _3338_
-   Verdict: NOT-EQUIVALENT (exit 1)
-
-The changed gate is the first suspect named, so the check does see a
-single wrong gate in the routed netlist even where it cannot prove the
-whole netlist equal.
+layout. It failed the copy as it should, in 272 s, with exit 1: the read
+enable of window_bank_0 differs, and the changed gate is the first suspect
+named. The check therefore does see a single wrong gate in the routed
+netlist, even where it cannot prove the whole netlist equal.
 
 4. GDS
 ======
