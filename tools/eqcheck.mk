@@ -104,19 +104,21 @@ $(EQCHECK_FINAL_DIR)/equivalent: $(EQCHECK_FINAL_DIR)/job.yaml
 	touch $@
 
 # The same job on a copy of the routed netlist whose first NAND2 is made a
-# NOR2. It passes only if the check finds the difference (exit 1); no answer
-# (exit 2) fails it as well.
+# NOR2. It passes only if the check finds the difference (exit 1) and names
+# that gate among its suspects, since a layout older than the RTL would also
+# differ. No answer (exit 2) fails it as well.
 eqcheck-final-selftest: $(EQCHECK_FINAL_DIR)/job.yaml
 	rm -rf $(EQCHECK_SELFTEST_DIR)
 	mkdir -p $(EQCHECK_SELFTEST_DIR)/in
 	cp -r $(EQCHECK_FINAL_DIR)/in/reference.v $(EQCHECK_FINAL_DIR)/in/reference.v.boxes \
 	    $(EQCHECK_FINAL_DIR)/in/stages $(EQCHECK_SELFTEST_DIR)/in/
 	awk '!done && $$1 == "sg13g2_nand2_1" { sub(/sg13g2_nand2_1/, "sg13g2_nor2_1"); \
-	        print "changed: " $$2 >"/dev/stderr"; done = 1 } { print }' \
+	        print $$2 >"$(EQCHECK_SELFTEST_DIR)/changed"; done = 1 } { print }' \
 	    $(EQCHECK_FINAL_DIR)/in/netlist.v >$(EQCHECK_SELFTEST_DIR)/in/netlist.v
 	! cmp -s $(EQCHECK_FINAL_DIR)/in/netlist.v $(EQCHECK_SELFTEST_DIR)/in/netlist.v
 	$(call write_final_job,$(EQCHECK_SELFTEST_DIR))
 	cd $$(realpath $(EQCHECK_SELFTEST_DIR)) && eqcheck --config job.yaml >eqcheck.out 2>&1; status=$$?; \
 	    grep -h 'Verdict' eqcheck.out; \
 	    if [ $$status -ne 1 ]; then echo "eqcheck-final-selftest: exit $$status on the changed netlist, not 1"; exit 1; fi
+	grep "suspect: $$(cat $(EQCHECK_SELFTEST_DIR)/changed) " $(EQCHECK_SELFTEST_DIR)/eqcheck.out
 	@echo "eqcheck-final-selftest: the changed netlist failed as it should"
