@@ -70,7 +70,7 @@ puts [format "cts: trees in %d s" [expr {[clock seconds] - $tree_start}]]
 # other SRAM. The buffer stands by that net's driver, so that the long wire
 # to the SRAM does not slow the net's other loads. A move that still slows
 # them by more than sram_clock_slowdown, or that leaves the SRAM no earlier
-# or too early, is taken back.
+# or too early, is taken back, and the next net down the branch is tried.
 proc net_load_arrivals {net clock} {
     set arrivals {}
     foreach iterm [$net getITerms] {
@@ -91,8 +91,10 @@ foreach pin [sram_clock_pins] {
     set start  [pin_clock_arrival $name $balance_reference slow]
     set spot   [$iterm getBBox]
     set home   [$iterm getNet]
-    set net    $home
-    set target NULL
+
+    # Nets up the branch that may feed the buffer, nearest first
+    set targets {}
+    set net $home
     while {[set driver [$net getFirstOutput]] ne "NULL"} {
         set cell [$driver getInst]
         if {[lsearch -exact $clock_buffers [[$cell getMaster] getName]] < 0} { break }
@@ -102,27 +104,35 @@ foreach pin [sram_clock_pins] {
         if {$advance > $sram_clock_advance + $sram_clock_buffer_delay || $reach > $sram_clock_reach} { break }
         set net [[$cell findITerm A] getNet]
         if {[llength [$net getITerms]] <= $clock_fanout_limit && [$net getName] ni $taken} {
-            set target $net
+            lappend targets $net
         }
     }
-    if {$target eq "NULL"} { continue }
 
-    set before [net_load_arrivals $target $balance_reference]
-    set source [[[$target getFirstOutput] getInst] getLocation]
-    $iterm disconnect
-    $iterm connect $target
-    set buffer [insert_buffer -buffer_cell $sram_clock_buffer -load_pins [list $name] \
-        -location [lmap value $source {expr {$value / double($dbu)}}] \
-        -buffer_name sram_clock -net_name sram_clock]
-    estimate_parasitics -placement
+    # The highest net whose move is kept; a move that overshoots tries the
+    # next net down
+    set result "no net up its branch"
+    foreach target [lreverse $targets] {
+        set before [net_load_arrivals $target $balance_reference]
+        set source [[[$target getFirstOutput] getInst] getLocation]
+        $iterm disconnect
+        $iterm connect $target
+        set buffer [insert_buffer -buffer_cell $sram_clock_buffer -load_pins [list $name] \
+            -location [lmap value $source {expr {$value / double($dbu)}}] \
+            -buffer_name sram_clock -net_name sram_clock]
+        estimate_parasitics -placement
 
-    set after    [net_load_arrivals $target $balance_reference]
-    set slowdown 0.0
-    dict for {load old} $before {
-        set slowdown [expr {max($slowdown, [dict get $after $load] - $old)}]
-    }
-    set advance [expr {$start - [pin_clock_arrival $name $balance_reference slow]}]
-    if {$slowdown > $sram_clock_slowdown || $advance <= 0.0 || $advance > $sram_clock_advance} {
+        set after    [net_load_arrivals $target $balance_reference]
+        set slowdown 0.0
+        dict for {load old} $before {
+            set slowdown [expr {max($slowdown, [dict get $after $load] - $old)}]
+        }
+        set advance [expr {$start - [pin_clock_arrival $name $balance_reference slow]}]
+        if {$slowdown <= $sram_clock_slowdown && $advance > 0.0 && $advance <= $sram_clock_advance} {
+            set result [format "clocked %.3f ns earlier from %s" $advance [$target getName]]
+            lappend taken [$target getName]
+            incr moved
+            break
+        }
         set buffer [$block findInst [get_full_name $buffer]]
         set stub   [$iterm getNet]
         $iterm disconnect
@@ -130,12 +140,10 @@ foreach pin [sram_clock_pins] {
         odb::dbInst_destroy $buffer
         odb::dbNet_destroy $stub
         estimate_parasitics -placement
-        puts [format "cts: %s stays (%.3f ns ahead, %.3f ns slower loads)" $name $advance $slowdown]
-        continue
+        set result [format "stays (%.3f ns ahead from %s, %.3f ns slower loads)" \
+            $advance [$target getName] $slowdown]
     }
-    lappend taken [$target getName]
-    incr moved
-    puts [format "cts: %s clocked %.3f ns earlier from %s" $name $advance [$target getName]]
+    puts "cts: $name $result"
 }
 puts "cts: $moved of [llength [sram_clock_pins]] SRAM clock pins moved up their branches"
 

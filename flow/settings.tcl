@@ -203,11 +203,14 @@ set balance_chain_limit  40
 # SRAM clock pins may be clocked up to this much (ns) ahead of the registers,
 # each from a buffer of its own on a net of the tree driven within the reach
 # (um) of the pin, where the net's other loads slow by no more than the
-# slowdown (ns)
+# slowdown (ns). Within 250 um the SRAMs' branches gave 0.04 to 0.39 ns and
+# left the read path of window_bank_5 0.067 ns short after routing; within
+# 500 um, with a buffer strong enough for that wire, they give 0.03 to 0.36
+# (runs/flow-7.rst).
 set sram_clock_advance      0.40
-set sram_clock_reach     250.0
+set sram_clock_reach     500.0
 set sram_clock_slowdown  0.02
-set sram_clock_buffer    sg13g2_buf_4
+set sram_clock_buffer    sg13g2_buf_8
 set sram_clock_buffer_delay  0.25
 set clock_fanout_limit   8
 
