@@ -60,6 +60,23 @@ proc sram_hold_margin {on} {
     }
 }
 
+# Reads an extracted SPEF for every corner, its capacitance scaled by the
+# corner's factor; the scaled copies are removed once read
+proc read_extraction {spef} {
+    global corners extraction_scale flow_dir
+    foreach {corner cells srams} $corners {
+        set factor [dict get $extraction_scale $corner]
+        if {$factor == 1.0} {
+            read_spef -corner $corner $spef
+            continue
+        }
+        set scaled [file rootname $spef]_$corner.spef
+        exec python3 [file join $flow_dir .. scripts scale_spef.py] $factor $spef $scaled
+        read_spef -corner $corner $scaled
+        file delete $scaled
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
