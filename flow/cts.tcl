@@ -153,7 +153,7 @@ puts "cts: $moved of [llength [sram_clock_pins]] SRAM clock pins moved up their 
 report_corner_slacks cts_tree $reports_dir/cts_tree_slack.rpt
 
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 
 set repair_start [clock seconds]
 repair_timing -setup

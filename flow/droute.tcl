@@ -30,17 +30,20 @@ puts [format "droute: detailed route in %d s" [expr {[clock seconds] - $route_st
 # ----------------------------------------------------------------------------
 # Repair on extracted wires
 # ----------------------------------------------------------------------------
-# One round of setup and hold repair on the extracted wires, whose changes
-# are then routed again. The rules hold one, nominal, model, so both
-# corners are timed on the same extraction.
+# One round of electrical, setup and hold repair on the extracted wires,
+# whose changes are then routed again. Each corner is timed on the
+# extraction scaled by its factor.
 set extraction_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/$extraction_rules
 extract_parasitics -ext_model_file $extraction_file
 write_spef $results_dir/droute_first.spef
-read_spef $results_dir/droute_first.spef
+read_extraction $results_dir/droute_first.spef
 report_corner_slacks droute_first $reports_dir/droute_first_slack.rpt
+report_check_types -max_slew -max_capacitance -violators > $reports_dir/droute_first_electrical.rpt
 
 set repair_start [clock seconds]
+set_opt_config -area_per_period $route_area_per_period
 global_route -start_incremental
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup
 sram_hold_margin 1
 repair_timing -hold -hold_margin $hold_margin
@@ -73,7 +76,8 @@ write_def $results_dir/droute.def
 # ----------------------------------------------------------------------------
 extract_parasitics -ext_model_file $extraction_file
 write_spef $results_dir/droute.spef
-read_spef $results_dir/droute.spef
+read_extraction $results_dir/droute.spef
+report_check_types -max_slew -max_capacitance -violators > $reports_dir/droute_electrical.rpt
 
 # Routed length of each net against the span of its pins; the nets that
 # the route took furthest round are listed
@@ -110,9 +114,15 @@ foreach item [lrange [lsort -real -decreasing -index 0 $detours] 0 $detour_count
 }
 close $detour_report
 
+# Pins over a slew or capacitance limit at any corner
+set electrical [open $reports_dir/droute_electrical.rpt]
+set electrical_violations [regexp -all {\(VIOLATED\)} [read $electrical]]
+close $electrical
+
 set summary [open $reports_dir/droute_route.rpt w]
 puts $summary [format "%-20s %8d" violations $violations]
 puts $summary [format "%-20s %8d" antenna_violations $antennas]
+puts $summary [format "%-22s %6d" electrical_violations $electrical_violations]
 puts $summary [format "%-20s %8.0f" wire_length_um $wire_length]
 close $summary
 

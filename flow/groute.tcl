@@ -37,8 +37,8 @@ report_corner_slacks groute_first $reports_dir/groute_first_slack.rpt
 set repair_start [clock seconds]
 for {set round 1} {$round <= $route_repair_rounds} {incr round} {
     global_route -start_incremental
-    repair_design
-    repair_timing -setup
+    repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+    repair_timing -setup -setup_margin $route_setup_margin
     sram_hold_margin 1
     repair_timing -hold -hold_margin $hold_margin
     sram_hold_margin 0

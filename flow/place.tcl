@@ -35,7 +35,7 @@ repair_tie_fanout sg13g2_tiehi/L_HI
 # a buffer tree to every scan-enable pin.
 unset_case_analysis [get_ports $scan_enable_port]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 set_case_analysis 0 [get_ports $scan_enable_port]
 
 # Setup repair on the placement's wire estimate, with ideal clocks. Synthesis

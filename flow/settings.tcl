@@ -175,12 +175,30 @@ set running_best_registers {*pruning_array*held_sad* *pruning_array*minimum_sad*
 # Corners
 # ----------------------------------------------------------------------------
 # Placement is judged at the slow corner alone. From the tree on, hold is
-# repaired and reported at the fast corner too.
+# repaired and reported at the fast corner too, and slew and capacitance
+# limits are kept at all three.
 #   corner  cells              SRAMs
 set corners {
     slow    slow_1p08V_125C    slow_1p08V_125C
+    typ     typ_1p20V_25C      typ_1p20V_25C
     fast    fast_1p32V_m40C    fast_1p32V_m55C
 }
+
+# The extraction rules hold one, nominal, model. Each corner is timed on the
+# extracted capacitance times its factor, as sign-off times them: the slow
+# corner at 1.12, the fast at 0.88.
+set extraction_scale {
+    slow  1.12
+    typ   1.00
+    fast  0.88
+}
+
+# Share of each slew and capacitance limit (percent) that electrical repair
+# keeps in hand. Without it, routed nets driven by the smallest cells ended
+# at slews of 2 to 5 ns, over the 2.5 ns limit, once extracted at the slow
+# corner's capacitance (runs/flow-7.rst).
+set repair_slew_margin  20
+set repair_cap_margin   20
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -248,10 +266,17 @@ set route_adjustments {
 }
 
 # Rounds of repair on the global routes, each with an incremental route.
-# Every round so far has left the west window channel a few tracks over
-# (runs/groute-2.rst), which stops the detailed route, so none is run
-# until the channels are wider.
-set route_repair_rounds  0
+# With 100 um channels every round left the west window channel a few
+# tracks over (runs/groute-2.rst). With the 150 um channels one round runs:
+# the repair on the routed wires only resizes a few cells, and without a
+# round here the bound unit's request paths reached the routed, scaled
+# extraction 0.55 ns short (runs/flow-7.rst).
+set route_repair_rounds  1
+
+# Setup margin (ns) of that round against the routed extraction, which at
+# the slow corner's 1.12 times the capacitance read the request paths about
+# 0.3 ns worse than the global routes did
+set route_setup_margin  0.30
 
 # Antenna diodes, with a margin below the allowed ratios (percent)
 set antenna_diode         sg13g2_antennanp
@@ -260,6 +285,11 @@ set antenna_ratio_margin  30
 # ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------
+# Cell area that one percent of the period is worth in the repair on the
+# extracted wires (percent). With the repair's own price it stopped at
+# -0.55 ns with over half the core free, as its log said (runs/flow-7.rst).
+set route_area_per_period  20
+
 # Nets listed by the length that the route added to their span
 set detour_count  25
 
