@@ -2,9 +2,10 @@
 # ----------------------------------------------------------------------------
 # check_route.py  Hold the routed layout to zero violations and slack
 # ----------------------------------------------------------------------------
-"""Reads the detailed route's reports and fails on a router or antenna
-violation, or on negative setup or hold slack at any corner. With --selftest
-it damages a copy of the reports and passes only if the check fails there."""
+"""Reads the detailed route's reports and fails on a router, antenna, slew or
+capacitance violation, or on negative setup or hold slack at any corner. With
+--selftest it damages a copy of the reports and passes only if the check
+fails there."""
 
 import argparse
 import pathlib
@@ -42,7 +43,7 @@ def read_slack(path):
 def check(reports):
     misses = []
     counts = read_counts(reports / "droute_route.rpt")
-    for key in ("violations", "antenna_violations"):
+    for key in ("violations", "antenna_violations", "electrical_violations"):
         if key not in counts:
             raise ValueError(f"droute_route.rpt has no {key} line")
         if counts[key] != 0:
@@ -51,6 +52,7 @@ def check(reports):
     for corner in ("slow", "fast"):
         if corner not in slack:
             raise ValueError(f"droute_slack.rpt has no {corner} corner")
+    for corner in slack:
         for kind in ("setup", "hold"):
             worst = slack[corner][f"{kind}_ws"]
             total = slack[corner][f"{kind}_tns"]
@@ -71,7 +73,9 @@ def main():
             for name in ("droute_route.rpt", "droute_slack.rpt"):
                 shutil.copy(arguments.reports / name, damaged / name)
             route = damaged / "droute_route.rpt"
-            route.write_text(re.sub(r"(?m)^(violations\s+)\d+", r"\g<1>3", route.read_text()))
+            text = re.sub(r"(?m)^(violations\s+)\d+", r"\g<1>3", route.read_text())
+            text = re.sub(r"(?m)^(electrical_violations\s+)\d+", r"\g<1>2", text)
+            route.write_text(text)
             slack = damaged / "droute_slack.rpt"
             lines = slack.read_text().splitlines()
             fields = lines[-1].split()
@@ -79,7 +83,7 @@ def main():
             lines[-1] = "  ".join(fields)
             slack.write_text("\n".join(lines) + "\n")
             misses = check(damaged)
-        wanted = ["violations 3", "hold at"]
+        wanted = ["violations 3", "electrical_violations 2", "hold at"]
         found = all(any(miss.startswith(w) for miss in misses) for w in wanted)
         print(("ROUTE-CHECK-SELFTEST PASS" if found else "ROUTE-CHECK-SELFTEST FAIL")
               + ": the damaged reports gave " + ("; ".join(misses) or "no miss"))
