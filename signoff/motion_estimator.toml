@@ -95,3 +95,12 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 [power]
 workload = "test=workload"
 mode     = "func"
+
+# ----------------------------------------------------------------------------
+# Design rule decks
+# ----------------------------------------------------------------------------
+# The kit's main rules run in full. Its extra rules are left out, as a
+# release run of a design over 10,000 cells leaves them out: on this 3.0 x
+# 2.3 mm die they ran on one core each and had not ended after an hour.
+[decks]
+extra_rules = false
