@@ -9,11 +9,15 @@ source [file join [file dirname [file normalize [info script]]] settings.tcl]
 foreach lef $layout_lefs { read_lef $lef }
 read_def $::env(PICTURE_DEF)
 
-# Cells and macros alone: wires and supply stripes would hide the placement
-# at this scale.
+# Cells and macros alone by default: wires and supply stripes would hide the
+# placement at this scale. With PICTURE_WIRES set to 1 the signal wires of
+# Metal2 to Metal5 are drawn too, and the supply stripes still left out.
+set wires [expr {[info exists ::env(PICTURE_WIRES)] && $::env(PICTURE_WIRES)}]
 set options {}
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
-    lappend options -display_option [list Layers/$layer false]
+    set shown [expr {$wires && $layer in {Metal2 Metal3 Metal4 Metal5}}]
+    lappend options -display_option [list Layers/$layer $shown]
 }
 lappend options -display_option {Nets/Power false}
+lappend options -display_option {Nets/Ground false}
 save_image -width $::env(PICTURE_WIDTH) {*}$options $::env(PICTURE_PNG)
