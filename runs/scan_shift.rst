@@ -155,5 +155,22 @@ The simulation has no delays, so shift timing and hold are left to static
 timing in shift mode. The simulator was not seen to lose a bit across the clock gates
 with zero-delay models, and a lost bit would show as a wrong length, not as a
 pass. Capture (``scan_en`` low in scan mode) and the clock tree's netlist
-were not run. The shift check should be repeated on the routed database once
-it exists, by pointing ``CHECKS_PLACED_DB`` at it.
+were not run here; section 6 repeats the checks on the routed netlist.
+
+6. Routed netlist
+=================
+
+The checks now read the routed database (``CHECKS_LAYOUT_DB``, by default
+``droute.odb``), whose chains hold the clock trees and the repair and hold
+buffers. On the routed layout of commit c7bfb34 (run 11 of
+runs/flow-7.rst), from a clean check folder on the default threads:
+
+- ``make scan-shift``: every one of the 16 chains (15 of 2,377 or 2,378 flops
+  on core_clk and 80 on cfg_clk, 35,748 in all) traced and shifted each
+  bit out after exactly its length, in 19 s of simulation.
+- ``make scan-shift-selftest``: the cut chain and the crossed chains both
+  failed, the trace and the simulation alike.
+- ``make reset-x``: the RTL, the synthesized netlist and the routed netlist
+  each gave 677 samples of every control output with none unknown.
+- ``make reset-x-selftest``: the RTL without the reset of ``res_valid`` failed
+  with 12 unknown samples.

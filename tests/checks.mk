@@ -10,7 +10,9 @@ CHECKS_DIR := build/checks
 SCAN_DIR   := $(CHECKS_DIR)/scan
 RESET_DIR  := $(CHECKS_DIR)/reset_x
 
-CHECKS_PLACED_DB    ?= $(BUILD_DIR)/place.odb
+# The routed database: its chains hold the clock trees and the repair and
+# hold buffers that the layout put in them
+CHECKS_LAYOUT_DB    ?= $(BUILD_DIR)/droute.odb
 CHECKS_CHAIN_REPORT ?= $(BUILD_DIR)/reports/scan_chains.rpt
 CHECKS_SYNTH        ?= $(SYNTH_NETLIST)
 
@@ -27,12 +29,12 @@ CHECKS_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 # ----------------------------------------------------------------------------
 # Scan shift
 # ----------------------------------------------------------------------------
-SCAN_NETLIST := $(SCAN_DIR)/place.v
+SCAN_NETLIST := $(SCAN_DIR)/routed.v
 SCAN_RUN     := SCAN_SIM='$(CHECKS_SIM_NETLIST)' SCAN_MODELS='$(CHECKS_MODELS)' tests/scan/scan_shift.sh
 
-$(SCAN_NETLIST): $(CHECKS_PLACED_DB) tests/scan/write_netlist.tcl
+$(SCAN_NETLIST): $(CHECKS_LAYOUT_DB) tests/scan/write_netlist.tcl
 	@mkdir -p $(SCAN_DIR)
-	PLACED_DB=$< NETLIST_OUT=$@ $(CHECKS_ROUTER) tests/scan/write_netlist.tcl >$(SCAN_DIR)/write_netlist.log 2>&1 \
+	LAYOUT_DB=$< NETLIST_OUT=$@ $(CHECKS_ROUTER) tests/scan/write_netlist.tcl >$(SCAN_DIR)/write_netlist.log 2>&1 \
 	    || { tail -20 $(SCAN_DIR)/write_netlist.log; echo "SCAN-SHIFT FAIL: no netlist from $<"; exit 1; }
 
 scan-shift: $(SCAN_NETLIST)
@@ -45,12 +47,12 @@ scan-shift-selftest: $(SCAN_NETLIST)
 	@status=0; \
 	for fault in cut cross; do \
 	    work=$(SCAN_DIR)/$$fault; mkdir -p $$work; \
-	    python3 tests/scan/damage_netlist.py --fault $$fault $(SCAN_NETLIST) $$work/place.v || status=1; \
-	    python3 tests/scan/trace_chains.py $$work/place.v --report $(CHECKS_CHAIN_REPORT) \
+	    python3 tests/scan/damage_netlist.py --fault $$fault $(SCAN_NETLIST) $$work/routed.v || status=1; \
+	    python3 tests/scan/trace_chains.py $$work/routed.v --report $(CHECKS_CHAIN_REPORT) \
 	        >$$work/trace_only.log 2>&1; \
 	    if grep -q '^TRACE FAIL' $$work/trace_only.log; then grep -h '^TRACE FAIL' $$work/trace_only.log; \
 	    else echo "the trace passed the $$fault netlist"; status=1; fi; \
-	    if $(SCAN_RUN) $$work/place.v $(CHECKS_CHAIN_REPORT) $$work --no-trace >$$work/verdict.log 2>&1; then \
+	    if $(SCAN_RUN) $$work/routed.v $(CHECKS_CHAIN_REPORT) $$work --no-trace >$$work/verdict.log 2>&1; then \
 	        echo "the simulation passed the $$fault netlist"; status=1; \
 	    elif grep -q 'SCAN FAIL' $$work/sim.log 2>/dev/null; then \
 	        grep -h -E 'FAIL$$|SCAN FAIL' $$work/verdict.log | sed 's/^/  /'; \
@@ -76,15 +78,15 @@ $(RESET_DIR)/netlist.f: $(CHECKS_SYNTH) tests/reset_x/reset_x_tb.sv
 	@printf '%s\n' tests/reset_x/reset_x_tb.sv $(CHECKS_SYNTH) $(CHECKS_MODELS) >$@
 
 # The stitched netlist is the only view whose scan_out is not tied low.
-$(RESET_DIR)/placed.f: $(SCAN_NETLIST) tests/reset_x/reset_x_tb.sv
+$(RESET_DIR)/routed.f: $(SCAN_NETLIST) tests/reset_x/reset_x_tb.sv
 	@mkdir -p $(RESET_DIR)
 	@printf '%s\n' tests/reset_x/reset_x_tb.sv $(SCAN_NETLIST) $(CHECKS_MODELS) >$@
 
-reset-x: $(RESET_DIR)/rtl.f $(RESET_DIR)/netlist.f $(RESET_DIR)/placed.f
+reset-x: $(RESET_DIR)/rtl.f $(RESET_DIR)/netlist.f $(RESET_DIR)/routed.f
 	@status=0; \
 	$(RESET_RUN_RTL) rtl $(RESET_DIR)/rtl.f $(RESET_DIR)/rtl.log || status=1; \
 	$(RESET_RUN_NETLIST) synthesized $(RESET_DIR)/netlist.f $(RESET_DIR)/netlist.log || status=1; \
-	$(RESET_RUN_NETLIST) placed $(RESET_DIR)/placed.f $(RESET_DIR)/placed.log || status=1; \
+	$(RESET_RUN_NETLIST) routed $(RESET_DIR)/routed.f $(RESET_DIR)/routed.log || status=1; \
 	exit $$status
 
 # res_valid of the result buffer loses its reset in a copy of its file.

@@ -1,10 +1,10 @@
 # ----------------------------------------------------------------------------
-# write_netlist.tcl  Stitched netlist of the placed database
+# write_netlist.tcl  Stitched netlist of a layout database
 # ----------------------------------------------------------------------------
-# Runs in the router on PLACED_DB and writes NETLIST_OUT. Cells without
+# Runs in the router on LAYOUT_DB and writes NETLIST_OUT. Cells without
 # logic (fill, decap, antenna) are left out.
 
-read_db $::env(PLACED_DB)
+read_db $::env(LAYOUT_DB)
 
 set block [ord::get_db_block]
 set physical_only {}
