@@ -16,6 +16,6 @@ CHECKS_SIM         := poppy sim --threads $(CHECKS_THREADS) --build-threads $(CH
 CHECKS_SIM_NETLIST := $(CHECKS_SIM) -nospecify
 
 # ----------------------------------------------------------------------------
-# Netlist from the placed database (laypnr)
+# Netlist from a layout database (laypnr)
 # ----------------------------------------------------------------------------
 CHECKS_ROUTER := laypnr -threads $(CHECKS_THREADS) -no_splash -exit
