@@ -17,15 +17,71 @@ set dbu   [$block getDbUnitsPerMicron]
 # weighs timing.
 global_placement -density $place_density
 
+# ----------------------------------------------------------------------------
+# SRAM read registers at their pins
+# ----------------------------------------------------------------------------
+# The read path from an SRAM's clock through its data output has the least
+# room of any. Left to the placer, its registers went up to 1.3 mm toward
+# the logic that they feed, and sign-off missed the path by 0.078 ns
+# (runs/flow-8.rst). Each register that an SRAM data output drives is put
+# just outside the keep-out, in front of its pin, and held there until the
+# chains are stitched and the timing-driven pass is done; repair then
+# buffers the wires from the registers onward, and detailed placement
+# legalizes them.
+proc sram_read_registers {} {
+    global sram_large sram_small macro_halo row_height
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set moved {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni [list $sram_large $sram_small]} { continue }
+        set box [$inst getBBox]
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        foreach iterm [$inst getITerms] {
+            if {![string match {A_DOUT*} [[$iterm getMTerm] getName]]} { continue }
+            set net [$iterm getNet]
+            if {$net eq "NULL"} { continue }
+            set pin [$iterm getBBox]
+            set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+            # Pins on the edge that faces away from the macro's centre
+            if {[$pin yMin] < $centre} {
+                set y [expr {[$box yMin] - round(($macro_halo + 2 * $row_height) * $dbu)}]
+            } else {
+                set y [expr {[$box yMax] + round(($macro_halo + $row_height) * $dbu)}]
+            }
+            foreach load [$net getITerms] {
+                set cell [$load getInst]
+                if {$cell eq $inst || ![$load isInputSignal]} { continue }
+                if {[[$cell getMaster] isSequential]} {
+                    $cell setLocation $x $y
+                    $cell setPlacementStatus FIRM
+                    lappend moved $cell
+                }
+            }
+        }
+    }
+    return $moved
+}
+set read_registers [sram_read_registers]
+puts "place: [llength $read_registers] SRAM read registers put at their pins"
+
 source $flow_dir/scan_stitch.tcl
 
 set options [list -incremental -density $place_density]
 if {$place_timing_driven} { lappend options -timing_driven }
 global_placement {*}$options
+foreach register $read_registers { $register setPlacementStatus PLACED }
 
 # ----------------------------------------------------------------------------
 # Electrical repair
 # ----------------------------------------------------------------------------
+# Every port gets a buffer of its own at its pin. The constraints hold
+# scan_en and scan_mode by case analysis, which buffer_ports skips, so it
+# is lifted for this step.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+buffer_ports -inputs -outputs
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
 # Every tie output goes to a cell of its own next to the load.
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI

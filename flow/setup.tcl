@@ -132,6 +132,11 @@ set_layer_rc -via TopVia2 -resistance 0.22e-03
 set_wire_rc -signal -resistance 2.07259e-03 -capacitance 1.73072e-04
 set_wire_rc -clock  -resistance 2.48603e-03 -capacitance 1.44812e-04
 
+# Every port keeps a buffer of its own through all repairs
+if {$flow_stage ni {floorplan netlist}} {
+    set_opt_config -keep_port_buffers 1
+}
+
 # Cells kept out of repair and resizing
 set_dont_use {
     sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
