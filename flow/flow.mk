@@ -202,3 +202,46 @@ check-floorplan-selftest: $(LAYOUT_DIR)/place.def
 	grep '^MISS macro: window_bank_1 is R180' $(LAYOUT_DIR)/check_damaged.log
 	grep '^MISS pins: fill_valid is on the west edge' $(LAYOUT_DIR)/check_damaged.log
 	@echo "check-floorplan-selftest: the damaged layout failed as it should"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# The abstract and each corner's timing view come from sessions of their
+# own; the rest are copies of the routed stage's own outputs.
+VIEWS_DIR     := $(LAYOUT_DIR)/views
+VIEW_CORNERS  := slow typ fast
+VIEW_INPUTS   := $(LAYOUT_DIR)/droute.odb flow/views.tcl flow/setup.tcl flow/settings.tcl
+
+.PHONY: views
+views: $(VIEWS_DIR)/motion_estimator.lef \
+       $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/motion_estimator_$(corner).lib) \
+       $(VIEWS_DIR)/motion_estimator.spef $(VIEWS_DIR)/motion_estimator.v \
+       $(VIEWS_DIR)/motion_estimator.gds \
+       $(VIEWS_DIR)/motion_estimator_func.sdc $(VIEWS_DIR)/motion_estimator_shift.sdc
+	ls -l $(VIEWS_DIR)
+
+$(VIEWS_DIR)/motion_estimator.lef: $(VIEW_INPUTS)
+	mkdir -p $(VIEWS_DIR)
+	VIEW_KIND=abstract $(LAYOUT_ENV) $(ROUTER) flow/views.tcl >$(VIEWS_DIR)/abstract.log 2>&1 \
+	    || { tail -20 $(VIEWS_DIR)/abstract.log; exit 1; }
+
+$(VIEWS_DIR)/motion_estimator_%.lib: $(VIEW_INPUTS) $(LAYOUT_DIR)/droute.spef scripts/scale_spef.py
+	mkdir -p $(VIEWS_DIR)
+	VIEW_KIND=timing VIEW_CORNER=$* $(LAYOUT_ENV) $(ROUTER) flow/views.tcl >$(VIEWS_DIR)/timing_$*.log 2>&1 \
+	    || { tail -20 $(VIEWS_DIR)/timing_$*.log; exit 1; }
+
+$(VIEWS_DIR)/motion_estimator.spef: $(LAYOUT_DIR)/droute.spef
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/motion_estimator.v: $(FINAL_NETLIST)
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/motion_estimator.gds: $(LAYOUT_DIR)/final.gds
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/motion_estimator_%.sdc: constraints/%.sdc
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
