@@ -92,8 +92,8 @@ R10    11,856 box-sum registers at 63.5 um2  serious   Regions are sized from ea
        14,000 registers fixed by the                   outline follows the measured area.
        architecture take 0.89 mm2 alone.
 
-R11    The estimate of 92,000 cells          moderate  No accepted lane count places near    The layout run of the
-       includes 12,000 buffers that exist              95,000 cells, because the bound unit  fef428f netlist, with its
+R11    The estimate of 92,000 cells          moderate  No accepted lane count places near    The routed layout of
+       includes 12,000 buffers that exist              95,000 cells, because the bound unit  commit 6466f9e, with its
        only after placement, so matching               is about three times its estimate.    cell count. Bench run
        95,000 at synthesis would set 16                SAD_LANES is 10, the smallest count   workload at 8, 10, 12 and
        lanes and place about 103,000 cells.            that keeps the workload clearly       16 lanes.

@@ -19,21 +19,23 @@ registers are specified in the Quantock-ME Interface, and the design in the
 Quantock-ME Specification.
 
 The block has 10 SAD lanes. The outline and the figures that only the layout
-gives are listed below, from the layout run of the netlist of commit
-fef428f. That run is routed with no violation but does not yet meet timing
-(Section 2).
+gives are listed below, from the routed layout of commit 6466f9e (run 14).
+That layout is routed with no router, antenna, slew or load violation and
+meets the flow's own timing (Section 2).
 
 =========================================  =====================================
 Figure                                     Value
 =========================================  =====================================
-Die size                                   2,990.88 x 2,298.24 um
-Standard cells, placed                     152,470
-Standard cells, routed, without fill       164,649
-Clock insertion delay, routed, slow        core_clk 2.290 ns mean,
-                                           cfg_clk 2.532 ns mean
-Clock insertion delay, routed, fast        core_clk 1.013 ns mean,
-                                           cfg_clk 1.088 ns mean
-Scan chain lengths                         Chains 0 to 14 2,238 or 2,239 flops,
+Die size                                   2,959.68 x 2,275.56 um
+Instances, placed                          149,544, the 12 SRAMs included
+Instances, routed, without fill            171,477, the 12 SRAMs included
+Clock insertion delay, routed, slow        core_clk 2.343 ns mean,
+                                           cfg_clk 2.603 ns mean
+Clock insertion delay, routed, typical     core_clk 1.492 ns mean,
+                                           cfg_clk 1.609 ns mean
+Clock insertion delay, routed, fast        core_clk 1.006 ns mean,
+                                           cfg_clk 1.078 ns mean
+Scan chain lengths                         Chains 0 to 14 2,377 or 2,378 flops,
                                            chain 15 80 flops
 TopMetal1 stripe width and pitch           2.20 um at 75.60 um
 =========================================  =====================================
@@ -43,47 +45,55 @@ Static IR drop has not been measured yet.
 2  Hand-off views
 =================
 
-The Makefile builds every view from the routed database of the block. The
-views are listed below.
+``make views`` builds every view from the routed database of the block into
+``build/motion_estimator/views/``. The views are listed below.
 
 ===========  =================================================================
 View         Contents
 ===========  =================================================================
 GDS          Full layout, with the SRAM layouts merged in
-LEF          Abstract with outline, pins, obstructions on Metal1 to Metal5 and
-             the TopMetal1 supply stripes
-Netlist      Routed Verilog netlist with the scan chains stitched
-Liberty      Timing of the block at the slow corner (1.08 V, 125 C) and at
-             the fast corner (1.32 V)
-SPEF         Parasitics of the routed block
+LEF          Abstract with outline, pins, the TopMetal1 supply stripes as
+             VDD and VSS pins, and every layer up to TopMetal1 obstructed
+Netlist      Routed Verilog netlist with the scan chains stitched, without
+             fill, decap and antenna cells
+Liberty      One cell for the block at each corner, slow (1.08 V, 125 C),
+             typical (1.20 V, 25 C) and fast (1.32 V, -40 C), each written
+             in a session of its own on that corner's scaled extraction,
+             without the block's own port drivers and loads
+SPEF         Parasitics of the routed block at the nominal extraction
 SDC          Constraints of the func and shift modes, as used at sign-off
-Pin order    Every pin with its edge, layer and position
+Pin order    Every pin with its direction, edge, layer and center (CSV)
 ===========  =================================================================
 
 The block is signed off at 155 MHz with setup at the slow corner and hold at
-both corners, with 5% OCV. The sign-off timing run has not been made. On the
-routed layout of the fef428f netlist the router's own timing gives a worst
-setup slack of -1.48 ns at the slow corner, on the write data of a current
-bank, and meets hold at both corners.
+both corners, with 5% OCV. The flow times the routed layout as sign-off
+does, with the extracted capacitance scaled by 1.12 at the slow corner and
+by 0.88 at the fast corner. On the routed layout of commit 6466f9e (run 14)
+it gives a worst setup slack of +0.074 ns at the slow corner, on a request
+path of the bound unit, and a worst hold slack of +0.065 ns at the fast
+corner. The typical corner has +0.840 ns of setup slack and +0.135 ns of
+hold slack. The sign-off result of this layout is given in the table of
+targets and results of the Quantock-ME README.
 
 3  Pins and port timing
 =======================
 
 The pins sit on the edges below, in the order of the pin order file. The
-layers, spans and pitches are those of the layout run of the fef428f
-netlist, with spans measured from the die's lower left corner.
+layers, spans and pitches are those of the routed layout of commit 6466f9e
+(run 14). A span runs between the outermost pin centers and is measured from
+the die's lower left corner.
 
 =====  ================================================  ====  =========  ===================  ============
 Edge   Ports                                             Pins  Layer      Span                 Pitch
 =====  ================================================  ====  =========  ===================  ============
-North  ``fill_valid``, ``fill_ready``,                   66    Metal4     x 1,200.0 to         8.64 or
-       ``fill_data[63:0]``                                                1,790.9 um           9.12 um
-West   ``cur_valid``, ``cur_ready``, ``cur_data[63:0]``  66    Metal3     y 674.1 to           5.88 or
-                                                                          1,068.1 um           6.30 um
-East   ``res_valid``, ``res_ready``, ``res_data[63:0]``  66    Metal3     y 961.4 to           5.88 or
-                                                                          1,355.3 um           6.30 um
-South  ``axi_*``, ``core_clk``, ``cfg_clk``,             136   Metal4     x 1,048.8 to         6.24 or
-       ``core_rst_n``, ``cfg_rst_n``, ``scan_en``,                        1,942.1 um           6.72 um
+North  ``fill_valid``, ``fill_ready``,                   66    Metal4     x 1,184.2 to         8.64 or
+       ``fill_data[63:0]``                                                1,775.5 um           9.12 um
+West   ``cur_valid``, ``cur_ready``, ``cur_data[63:0]``  66    Metal3     y 651.4 to           5.88 or
+                                                                          1,045.4 um           6.30 um
+East   ``res_valid``, ``res_ready``, ``res_data[63:0]``  66    Metal3     y 938.7 to           5.88 or
+                                                                          1,332.7 um           6.30 um
+South  ``axi_*``, ``core_clk``, ``cfg_clk``,             136   Metal4     x 1,033.0 to         6.24 or
+       ``core_rst_n``, ``cfg_rst_n``, ``scan_en``,                        1,926.7 um           6.72 um
        ``scan_mode``, ``scan_in[15:0]``,
        ``scan_out[15:0]``
 =====  ================================================  ====  =========  ===================  ============
@@ -108,11 +118,12 @@ these paths.
 
 Inside the block the cfg_clk tree is delayed at its root to the mean
 insertion delay of the core_clk tree, so the chip should deliver both clocks
-to the pins with the same arrival. On the routed layout of the fef428f
-netlist the two means are 0.24 ns apart at the slow corner (Section 1). The chip's clock tree should treat each clock pin as a sink
-with the block's insertion delay (Section 1). The outside delays of
-Section 3 are counted from the clock edge at the block's clock pins. Both
-clocks run at 20 ns in shift mode.
+to the pins with the same arrival. On the routed layout of commit 6466f9e
+(run 14) the two means are 0.26 ns apart at the slow corner (Section 1).
+The chip's clock tree should treat each clock pin as a sink with the block's
+insertion delay (Section 1). The outside delays of Section 3 are counted
+from the clock edge at the block's clock pins. Both clocks run at 20 ns in
+shift mode.
 
 5  Resets
 =========

@@ -228,8 +228,9 @@ false-path exception. It is the one latency that the architecture fixes, and
 pipelining cannot remove it. Each comparator therefore compares against the
 held best and against the lane minimum in parallel, and the result is
 selected late. The comparators are placed as one cluster beside the best
-register. On the routed layout of the fef428f netlist the loop has
-+0.568 ns of slack at the slow corner, by the router's own timing.
+register. On the routed layout of commit 6466f9e (run 14) the loop has
++0.692 ns of slack at the slow corner, by the router's own timing on the
+extracted capacitance scaled by 1.12.
 
 5  Memories
 ===========
@@ -385,12 +386,13 @@ first global placement. scan_out is tied low in the RTL, and the stitch
 drives each scan_out through an AND with scan_mode, so scan_out is 0 in func
 mode.
 
-The chain lengths of the layout run of the fef428f netlist are given below.
+The chain lengths of the routed layout of commit 6466f9e (run 14) are given
+below.
 
 ==========  ========  ===================
 Chains      Clock     Flops per chain
 ==========  ========  ===================
-0 to 14     core_clk  2,238 or 2,239
+0 to 14     core_clk  2,377 or 2,378
 15          cfg_clk   80
 ==========  ========  ===================
 
@@ -401,21 +403,22 @@ Chains      Clock     Flops per chain
 ------------
 
 The outline is a rectangle of 1.3:1 at 62% starting utilization (cells and
-macros over the core). It is derived from the synthesis of commit 40a9c42
-at 12 lanes, whose cells take 3,146,300 um2 with every flop replaced by its
-scan twin. With the macros' 1,032,784 um2 the core is
-(3,146,300 + 1,032,784) / 0.62 = 6.74 mm2, which gives the outline below
-once it is snapped to whole sites and rows.
+macros over the core). It is derived from the synthesis of commit fef428f
+at 10 lanes, whose cells take 2,570,564 um2, or 3,058,500 um2 with each of
+its 33,654 flops replaced by its scan twin. With the macros' 1,032,784 um2
+the core is (3,058,500 + 1,032,784) / 0.62 = 6.60 mm2. Snapped to whole
+sites and rows, this gives the outline below, which is that of the routed
+layout of commit 6466f9e (run 14).
 
 ========  ==========================  ==========
 Outline   Width x height              Area
 ========  ==========================  ==========
-Core      2,960.16 x 2,275.56 um      6.736 mm2
-Die       2,990.88 x 2,298.24 um      6.874 mm2
+Core      2,928.96 x 2,252.88 um      6.599 mm2
+Die       2,959.68 x 2,275.56 um      6.735 mm2
 ========  ==========================  ==========
 
-The 10-lane netlist of fef428f starts at 61% in this outline, and after
-the clock tree its cells and macros fill 65.2% of the core.
+In the routed layout of run 14 the cells and macros fill 69.8% of the core,
+without fill cells.
 
 7.2  Macro stacks
 -----------------
@@ -423,11 +426,11 @@ the clock tree its cells and macros fill 65.2% of the core.
 Signals cannot cross an SRAM from north to south, because the macros block
 Metal1 to Metal4 and Metal5 runs east-west. The macros therefore stand in two
 stacks flush with the west and east core edges, leaving a center column of
-1,391 um. The signal pins lie on the macro's bottom edge, so R0 faces them
-south and MX north, and every pin edge faces a logic channel that opens
-toward the center. Facing pairs are 150 um apart, because channels of 100 um
-overflowed in global route. Back-to-back macros are 5 um apart. The stacks
-are listed below from the north edge.
+1,360 um in run 14. The signal pins lie on the macro's bottom edge, so R0
+faces them south and MX north, and every pin edge faces a logic channel that
+opens toward the center. Facing pairs are 150 um apart, because channels of
+100 um overflowed in global route. Back-to-back macros are 5 um apart. The
+stacks are listed below from the north edge.
 
 =====  ===========================================================================
 Stack  Macros and channels, from the north edge
@@ -459,15 +462,15 @@ The pins follow the same flow. The fill port is on the north edge, the
 current port on the west edge and the result port on the east edge. The
 AXI4-Lite port, clocks, resets and scan ports are on the south edge.
 
-The placed utilization of the main regions, from the placement of the
-fef428f netlist, is given below. The channels between the macros hold 46% to
-59%.
+The placed utilization of the main regions, from the placement of commit
+6466f9e (run 14), is given below. The channels between the macros hold 57.9%
+to 61.2%.
 
 ===========  ============  ============  ===========
 Region       Rows (um2)    Cells (um2)   Utilization
 ===========  ============  ============  ===========
-Center       1,661,351     943,090       56.8%
-South        3,147,124     1,860,601     59.1%
+Center       1,623,535     972,466       59.9%
+South        3,047,514     1,881,826     61.7%
 ===========  ============  ============  ===========
 
 7.4  Power grid
@@ -503,17 +506,16 @@ SRAM's input paths. The cfg_clk tree is small and is delayed at
 its root to the mean arrival of the core tree, because the crossings between
 the domains are timed in one cycle.
 
-The clock arrivals of the fef428f netlist are listed below, in ns at the
-slow corner. The tree holds 5,886 buffers for 33,666 sinks, and it moved
-five of the twelve SRAM clock pins to buffers of their own.
+The clock arrivals of the routed layout of commit 6466f9e (run 14) are
+listed below, in ns at each corner. Its clock trees hold 6,568 buffers.
 
-===================  ===========================  ===========================
-Arrival              After the tree                Routed
-===================  ===========================  ===========================
-core_clk registers   2.478 to 2.607 (mean 2.548)  2.178 to 2.585 (mean 2.290)
-core_clk SRAMs       2.219 to 2.586               1.929 to 2.457
-cfg_clk registers    2.613 to 2.617 (mean 2.614)  2.521 to 2.536 (mean 2.532)
-===================  ===========================  ===========================
+===================  ===========================  ===========================  ===========================
+Arrival              Slow                         Typical                      Fast
+===================  ===========================  ===========================  ===========================
+core_clk registers   2.205 to 2.537 (mean 2.343)  1.410 to 1.602 (mean 1.492)  0.953 to 1.104 (mean 1.006)
+core_clk SRAMs       1.976 to 2.346               1.242 to 1.496               0.833 to 1.016
+cfg_clk registers    2.598 to 2.616 (mean 2.603)  1.607 to 1.616 (mean 1.609)  1.076 to 1.082 (mean 1.078)
+===================  ===========================  ===========================  ===========================
 
 8  Sizes and margins
 ====================
@@ -599,11 +601,13 @@ at the macro pins with no logic in between. Clocking the SRAM up to 0.4 ns
 early (Section 7.5) adds to this margin. These figures are estimates from
 the library tables at the planned load.
 
-The read path does not meet yet. On the routed layout of the fef428f netlist
-the read registers of current_bank_1 and of two bound banks miss by up to
-0.29 ns at the slow corner, by the router's own timing. The worst path of
-that layout is the write data of current_bank_0, at -1.48 ns. The sign-off
-timing run has not been made.
+Each read register is placed in front of its SRAM's data pins before the
+scan chains are stitched, and it is held there through placement. On the
+routed layout of commit 6466f9e (run 14) every read path meets setup at the
+slow corner, by the router's own timing on the extracted capacitance scaled
+by 1.12. No read register is among the ten worst core_clk endpoints, the
+last of which has +0.144 ns of slack. The worst core_clk path of that layout
+is a request path of the bound unit, at +0.074 ns.
 
 8.4  Port budgets
 -----------------
@@ -623,9 +627,9 @@ AXI4-Lite          12.9 ns   6.45 ns   6.45 ns   6.25 ns
 =================  ========  ========  ========  ==========================
 
 The fill pins therefore sit over their registers at the north edge. On the
-routed layout of the fef428f netlist every port meets setup and hold at both
-corners by the router's own timing, the fill inputs with 0.66 ns of setup
-slack.
+routed layout of commit 6466f9e (run 14) every port meets setup at the slow
+corner and hold at the fast corner by the router's own timing, the fill
+inputs with 0.123 ns of setup slack.
 
 8.5  Area and cell count
 ------------------------
@@ -638,8 +642,10 @@ two of 784.48 x 64.36 um.
 
 The cell counts of that synthesis are given below beside the plan's
 estimates at 12 lanes. The buffers of the clock tree and of repair exist only
-after placement (design review fault R11), so the totals are those of the
-layout run of the same netlist.
+after placement (design review fault R11). The placed and routed totals are
+therefore those of the routed layout of commit 6466f9e (run 14), whose
+netlist comes from a later synthesis of the same 10-lane design. Both
+totals include the 12 SRAMs.
 
 ================================================  ============  ============  ============
 Unit                                              Estimate      Cells         Area (um2)
@@ -651,8 +657,8 @@ pruning_array                                     3,500         3,265         46
 current_loader, bound_store                       5,000         9,578         180,403
 engine_control, result_output, control_registers  4,000         3,058         52,214
 Synthesis total, with the top level's own logic   80,500        131,767       2,570,564
-Placed, with ties and repair buffers                            152,470
-Routed, with clock tree and antenna diodes,       about 92,000  164,649
+Placed, with ties and repair buffers                            149,544
+Routed, with clock tree and hold delay cells,     about 92,000  171,477
 without fill cells
 ================================================  ============  ============  ============
 
