@@ -12,8 +12,9 @@ Sign-off timing of run 11, SRAM read registers and port buffers
 
 The whole sign-off (``signoff run`` with four jobs, the kit's main design
 rules in full and its extra rules left out) was run on the routed layout of
-run 11 (commit c7bfb34, runs/flow-7.rst). Of the checks that had reported
-when this record was written, two failed:
+run 11 (commit c7bfb34, runs/flow-7.rst), and stopped after 52 minutes,
+while the design rules were running, to make room for the run on the next
+layout. Of the checks that had reported by then, two failed:
 
 - slack: setup at the slow corner -0.0779 ns on two endpoints (TNS -0.100
   ns), both read registers of ``current_bank_1``. Every other mode, corner

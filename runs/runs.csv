@@ -16,3 +16,10 @@ place-6,2026-12-21,6743f0b,place,0.040,0.0,,,,149314,3299234,request choice a cy
 cts-6,2026-12-21,6743f0b,cts,-0.165,-3.8,0.039,,,,,SRAM read registers of window_bank_5 the worst; see flow-5.rst
 groute-6,2026-12-21,6743f0b,groute,-0.594,-4.4,-0.077,0,,,,no overflow and no antenna; hold repaired at the detailed route; see flow-5.rst
 droute-6,2026-12-21,6743f0b,droute,-0.067,-0.36,0.058,0,0,166273,3524277,routed with no violation and no antenna; window_bank_5 read registers 0.07 ns short; see flow-5.rst
+signoff-1,2026-12-21,9868a53,signoff,-0.448,-23.65,,,,,,whole sign-off on the layout of run 7 stopped after 65 min in the extra design rules; slack and electrical failed; see flow-7.rst
+droute-7c,2026-12-21,a3ea042,droute,0.008,0.0,0.061,0,0,,,all twelve SRAM clocks ahead from up to 500 um; nominal extraction; see flow-7.rst
+droute-8,2026-12-21,c7bfb34,droute,-0.539,-12.34,0.049,0,0,,,corners on the extraction scaled by 1.12 and 0.88; typical corner; slew and load margins; bound unit request paths short; see flow-7.rst
+droute-11,2026-12-21,c7bfb34,droute,0.003,0.0,0.050,0,0,166056,4549548,one repair round on the global routes; no slew or load violation; see flow-7.rst
+signoff-2,2026-12-21,c7bfb34,signoff,-0.078,-0.10,,,,,,sign-off of run 11 stopped in the design rules; current_bank_1 read registers short; 66 ports without buffer; see flow-8.rst
+droute-12,2026-12-21,c7bfb34,droute,-0.080,-0.40,0.056,0,0,167972,4582356,setup repair without pin swaps or rebuilt logic; routed netlist proved equal to the RTL; see flow-8.rst
+droute-14,2026-12-21,6466f9e,droute,0.074,0.0,0.065,0,0,171477,4603768,SRAM read registers at their pins and a buffer on every port; see flow-8.rst
