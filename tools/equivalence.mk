@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eqcheck.mk  Equivalence of synthesized and routed netlists with the RTL
+# equivalence.mk  Equivalence of synthesized and routed netlists with the RTL
 # ----------------------------------------------------------------------------
 # eqcheck refuses inputs in its working folder and paths through a symbolic
 # link, so the job runs in the real folder of $(EQCHECK_DIR) with its inputs
@@ -8,9 +8,12 @@
 EQCHECK_DIR    := $(BUILD_DIR)/eqcheck
 EQCHECK_BUDGET := 3600
 
+# What the Makefile's equivalence step waits for
+EQUIVALENCE_RESULT := $(EQCHECK_DIR)/equivalent
+
 $(STAMP_DIR)/eqcheck.stamp: FORCE
 	@$(CONTENT_STAMP) $@ -s "eqcheck $(EQCHECK_VERSION)" -s "budget $(EQCHECK_BUDGET)" \
-	    $(SYNTH_NETLIST) $(RTL_FILES) $(RTL_HEADERS) tools/eqcheck.mk
+	    $(SYNTH_NETLIST) $(RTL_FILES) $(RTL_HEADERS) tools/equivalence.mk
 
 # Two clocks need control_rule off, so glitches on clocks and resets are not
 # judged here. No input is held: the netlist has no scan yet, and scan_en and
@@ -80,13 +83,13 @@ define write_final_job
 	  echo "log_file: 'eqcheck.log'"; } >$(1)/job.yaml
 endef
 
-.PHONY: eqcheck-final eqcheck-final-selftest
-eqcheck-final: $(EQCHECK_FINAL_DIR)/equivalent
+.PHONY: equivalence-routed equivalence-routed-selftest
+equivalence-routed: $(EQCHECK_FINAL_DIR)/equivalent
 
 $(STAMP_DIR)/eqcheck_final.stamp: $(FINAL_NETLIST) FORCE
 	@$(CONTENT_STAMP) $@ -s "eqcheck $(EQCHECK_VERSION)" -s "budget $(EQCHECK_BUDGET)" \
 	    -s "constants $(EQCHECK_FINAL_CONSTANTS)" \
-	    $(FINAL_NETLIST) $(RTL_FILES) $(RTL_HEADERS) tools/eqcheck.mk
+	    $(FINAL_NETLIST) $(RTL_FILES) $(RTL_HEADERS) tools/equivalence.mk
 
 # The synthesis stages still guide the search, since the layout keeps every
 # register's name.
@@ -107,7 +110,7 @@ $(EQCHECK_FINAL_DIR)/equivalent: $(EQCHECK_FINAL_DIR)/job.yaml
 # NOR2. It passes only if the check finds the difference (exit 1) and names
 # that gate among its suspects, since a layout older than the RTL would also
 # differ. No answer (exit 2) fails it as well.
-eqcheck-final-selftest: $(EQCHECK_FINAL_DIR)/job.yaml
+equivalence-routed-selftest: $(EQCHECK_FINAL_DIR)/job.yaml
 	rm -rf $(EQCHECK_SELFTEST_DIR)
 	mkdir -p $(EQCHECK_SELFTEST_DIR)/in
 	cp -r $(EQCHECK_FINAL_DIR)/in/reference.v $(EQCHECK_FINAL_DIR)/in/reference.v.boxes \
@@ -119,6 +122,6 @@ eqcheck-final-selftest: $(EQCHECK_FINAL_DIR)/job.yaml
 	$(call write_final_job,$(EQCHECK_SELFTEST_DIR))
 	cd $$(realpath $(EQCHECK_SELFTEST_DIR)) && eqcheck --config job.yaml >eqcheck.out 2>&1; status=$$?; \
 	    grep -h 'Verdict' eqcheck.out; \
-	    if [ $$status -ne 1 ]; then echo "eqcheck-final-selftest: exit $$status on the changed netlist, not 1"; exit 1; fi
+	    if [ $$status -ne 1 ]; then echo "equivalence-routed-selftest: exit $$status on the changed netlist, not 1"; exit 1; fi
 	grep "suspect: $$(cat $(EQCHECK_SELFTEST_DIR)/changed) " $(EQCHECK_SELFTEST_DIR)/eqcheck.out
-	@echo "eqcheck-final-selftest: the changed netlist failed as it should"
+	@echo "equivalence-routed-selftest: the changed netlist failed as it should"
