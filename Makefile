@@ -69,12 +69,12 @@ FLOW_CI_STAGE    := place
 FLOW_FINAL_STAGE := place
 
 include tools/tools.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 -include tb/bench.mk
 -include flow/flow.mk
 -include tests/checks.mk
 
-.PHONY: all cases cases-check model-test lint bench unit synth eqcheck floorplan place picture \
+.PHONY: all cases cases-check model-test lint bench unit synth equivalence floorplan place picture \
         check-floorplan early ci signoff-ci route-check route-check-selftest signoff FORCE
 
 all: synth
@@ -118,7 +118,7 @@ $(SYNTH_DIR)/units.rpt: $(SYNTH_NETLIST) scripts/unit_area.py
 	    --lib $(STD_LIB_SLOW) $(addprefix --macro-lib ,$(SRAM_LIBS_SLOW)) >$@
 	head -1 $@; grep '^$(TOP) ' $@
 
-eqcheck: $(EQCHECK_DIR)/equivalent
+equivalence: $(EQUIVALENCE_RESULT)
 
 # ----------------------------------------------------------------------------
 # Layout (stages in flow/flow.mk)
@@ -135,10 +135,10 @@ early: place
 # ----------------------------------------------------------------------------
 # Continuous integration and sign-off
 # ----------------------------------------------------------------------------
-CI_STEPS := cases-check model-test lint unit synth eqcheck $(FLOW_CI_STAGE) \
+CI_STEPS := cases-check model-test lint unit synth equivalence $(FLOW_CI_STAGE) \
             check-floorplan check-floorplan-selftest early \
             scan-shift scan-shift-selftest reset-x reset-x-selftest \
-            route-check route-check-selftest eqcheck-final eqcheck-final-selftest signoff-ci
+            route-check route-check-selftest equivalence-routed equivalence-routed-selftest signoff-ci
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -156,5 +156,5 @@ route-check-selftest: droute
 signoff-ci:
 	$(SIGNOFF) $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
 
-signoff: $(FLOW_FINAL_STAGE) gds eqcheck
+signoff: $(FLOW_FINAL_STAGE) gds equivalence
 	$(SIGNOFF) $(SIGNOFF_CONFIG)

@@ -60,7 +60,7 @@ leaves the logic as synthesis wrote it.
 
 - Run 12 routed at -0.080 ns (TNS -0.399 ns), all on the bound unit's
   request paths, and its routed netlist was proved equal to the RTL in
-  43 s from writing the job (``make eqcheck-final``, exit 0).
+  43 s from writing the job (``make equivalence-routed``, exit 0).
 - Run 13 routed at -0.287 ns (TNS -4.808 ns); its equivalence check was
   stopped before it ended.
 - Run 14 put 768 read registers at their SRAM pins. Placement met with

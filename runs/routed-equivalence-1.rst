@@ -13,7 +13,7 @@ Equivalence of the routed netlist and the GDS stream
 The routed layout of 08:56 (synthesis of 08:51, RTL as of commit 9daec99)
 was copied to the scratch folder and taken through the new stages with
 four threads: ``make BUILD_DIR=build/eqfinal/run -o build/eqfinal/run/final.v
-eqcheck-final`` for the equivalence check and ``make
+equivalence-routed`` for the equivalence check and ``make
 LAYOUT_DIR=build/eqfinal/run -o build/eqfinal/run/final.def
 build/eqfinal/run/final.gds`` for the stream.
 
@@ -49,7 +49,7 @@ placement redone, after stitching and tie repair        pass (0)      17 s
 same, after repair_design                               pass (0)      17 s
 same, after repair_timing -setup                        none yet     120 s
 same, with the netlist after repair_design as a hint    none yet     170 s
-routed netlist (``eqcheck-final``)                      no answer    337 s
+routed netlist (``equivalence-routed``)                      no answer    337 s
 routed netlist, synthesized netlist added as a hint     no answer    507 s
 ======================================================  ==========  =======
 
@@ -57,7 +57,7 @@ routed netlist, synthesized netlist added as a hint     no answer    507 s
 refused because the scan inputs stay open until the chains are stitched.
 The routed run ended with no proof, because no relation between the
 registers of the two designs was found (excerpt in
-tools/logs/eqcheck_final_f9b91b9.txt). Its report leaves 19,955 compare
+tools/logs/equivalence_routed_f9b91b9.txt). Its report leaves 19,955 compare
 points undecided along the synthesis stages. Scan flops, chains and the
 scan_en constant are followed easily, so the cause lies in what the
 placement stage adds. Its netlist holds 22,667 more cells than the
@@ -112,7 +112,7 @@ the kit's design rule deck reads.
 5. Open
 =======
 
-- The routed netlist is not proven equal to the RTL, so ``eqcheck-final``
+- The routed netlist is not proven equal to the RTL, so ``equivalence-routed``
   fails in CI. The netlist from just before the setup repair, given as a
   hint, did not bring an answer within 170 s. Longer budgets, and a setup
   repair limited to sizing and buffering (no pin swaps), are untried.

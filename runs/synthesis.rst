@@ -138,7 +138,7 @@ plan's budget expects.
 4. Equivalence and constraints
 ==============================
 
-``make eqcheck`` proved the netlist equal to the RTL in 43 s, with both
+``make equivalence`` proved the netlist equal to the RTL in 43 s, with both
 clocks, registers free, no input held and no reset assumed. A first job
 that took the reference's x as a constraint did not end within 23 minutes,
 because of the out-of-range reads named below, so the job takes them as
