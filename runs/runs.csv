@@ -23,3 +23,4 @@ droute-11,2026-12-21,c7bfb34,droute,0.003,0.0,0.050,0,0,166056,4549548,one repai
 signoff-2,2026-12-21,c7bfb34,signoff,-0.078,-0.10,,,,,,sign-off of run 11 stopped in the design rules; current_bank_1 read registers short; 66 ports without buffer; see flow-8.rst
 droute-12,2026-12-21,c7bfb34,droute,-0.080,-0.40,0.056,0,0,167972,4582356,setup repair without pin swaps or rebuilt logic; routed netlist proved equal to the RTL; see flow-8.rst
 droute-14,2026-12-21,6466f9e,droute,0.074,0.0,0.065,0,0,171477,4603768,SRAM read registers at their pins and a buffer on every port; see flow-8.rst
+signoff-3,2026-12-21,6466f9e,signoff,0.179,0.0,0.050,,0,171465,3570984,whole sign-off of run 14 in 2 h 11 min; 29 checks passed; record failed for want of runs/signoff.csv; see signoff-3.rst
