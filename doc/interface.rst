@@ -176,19 +176,24 @@ not clipped to the frame.
 =========
 
 A frame start is requested by writing 1 to CTRL.FRAME_START. The request is
-judged when it reaches the core, with the register values after that write,
-so a single write of 0x3 to CTRL sets ENABLE and starts a frame. The outcomes
-are listed below.
+held in the register interface as STATUS.START_PENDING until the core takes
+it, which it does as soon as it is out of reset and BUSY is 0. A request
+written while a frame is running, or while the core is in reset, therefore
+waits and takes effect once. The core judges the request when it takes it,
+with the register values in place then, so a single write of 0x3 to CTRL
+sets ENABLE and starts a frame. The outcomes are listed below.
 
-====================  ==========================================================
-Condition             Outcome
-====================  ==========================================================
-BUSY = 1              Ignored, START_IGNORED set, the frame in progress goes on
-ENABLE = 0            Ignored, START_IGNORED set
-Zero width or height  Ignored, START_IGNORED set
-Core in reset         Dropped, START_IGNORED not set
-None of the above     Accepted
-====================  ==========================================================
+=========================  =====================================================
+Condition                  Outcome
+=========================  =====================================================
+BUSY = 1 or core in reset  Held pending until the core takes it
+START_PENDING = 1          Merged with the pending request, which starts one
+                           frame
+ENABLE = 0                 Taken and ignored, START_IGNORED set
+Zero width or height       Taken and ignored, START_IGNORED set
+Register reset             A pending request is dropped
+None of the above          Taken and accepted
+=========================  =====================================================
 
 At an accepted frame start the core takes W = WIDTH_MB and H = HEIGHT_MB
 (1 to 255 each), advances the frame number, sets BUSY, and clears MB_DONE,
@@ -196,11 +201,13 @@ START_IGNORED and the three counters. The current port then takes exactly
 W x H macroblocks (32WH words), the fill port exactly H(W + 4) stripes
 (94H(W + 4) words), and the result port returns W x H results. Each input
 port holds its ready at 0 after the last word of the frame. BUSY falls at
-most two core_clk cycles after the last result is transferred, and only then
-can the next frame start.
+most two core_clk cycles after the last result is transferred, and a pending
+request is taken in the next core_clk cycle.
 
-The outcome of a request shows in STATUS to a read accepted two or more
-cfg_clk cycles after the FRAME_START write.
+STATUS.START_PENDING is 1 to a read accepted after the FRAME_START write and
+before the core takes the request. The outcome of a request that is taken at
+once shows in STATUS to a read accepted two or more cfg_clk cycles after the
+write.
 
 8  Flow control and run-ahead
 =============================
@@ -250,24 +257,28 @@ Register    Taken                                Write during a frame
 ==========  ===================================  ===============================
 ENABLE      Checked at a frame start request     No effect on the frame
 FRAME_SIZE  At an accepted frame start           Used by the next frame
-CENTER      When the search of the first         Used by the next row whose
-            macroblock of a row starts           first search starts after it
+CENTER      When the search of the first         Used by the next row that
+            macroblock of a row starts           takes a center
 ==========  ===================================  ===============================
 
 8.4  Search center
 ------------------
 
-Row 0 takes the CENTER value that is in place when its first search starts,
-so it is written before the frame start. The center of row y + 1 is written
-after the result of macroblock (0, y) has been transferred and before the last
-word of stripe 4 of row y + 1 is sent. The search of the first macroblock of
-a row cannot start before that word has arrived and the bounds of the
-macroblock have been formed, so a write in this interval is always taken by
-row y + 1 and never by row y. The block does not wait for the write. When W is
-small, or results are held back, the fill can reach that word before the first
-result of row y is out, and the search of row y + 1 can then start within a
-few cycles of that result. A fill source that can send the word before the
-write is done must therefore hold it back until then.
+Every row takes exactly one CENTER write. A write to CENTER sets
+STATUS.CENTER_PENDING. The search of the first macroblock of a row waits
+until CENTER_PENDING is 1, takes the CENTER value and clears CENTER_PENDING,
+so a row never starts with the center of another row. A write while
+CENTER_PENDING is 1 replaces the pending value, and a write on the edge at
+which a row takes the center is kept for the next row.
+
+The center of row 0 is written before or after the frame start. The center
+of row y + 1 can be written at any time after row y has taken its own, which
+is certain once the result of macroblock (0, y) has been transferred or
+CENTER_PENDING reads 0. A late write only delays the row, and the sources
+need not wait for it. A register reset clears CENTER_PENDING, so software
+writes CENTER again after a register reset, and the next row waits until it
+does. A core reset leaves a pending center in place, for row 0 of the next
+frame.
 
 9  Register interface
 =====================
@@ -339,6 +350,10 @@ STATUS         2      START_IGNORED  RO      Set when a frame start is
                                              ignored (Section 7), cleared by
                                              an accepted frame start or a
                                              core reset
+STATUS         3      START_PENDING  RO      A frame start is written and not
+                                             yet taken by the core
+STATUS         4      CENTER_PENDING RO      CENTER is written and not yet
+                                             taken by a row
 STATUS         31:16  MB_DONE        RO      Results transferred in the
                                              current or last frame
 ID             7:0    SAD_LANES      RO      Number of SAD lanes
@@ -351,9 +366,11 @@ SEARCH_CYCLES  31:0   COUNT          RO      core_clk cycles in which the
 PASSES         31:0   COUNT          RO      SAD passes started
 =============  =====  =============  ======  ==================================
 
-While the core is in reset, STATUS reads CORE_RESET = 1 and 0 in every other
-field. STATUS and the three counters hold core state, and a register reset
-leaves them unchanged. The counters are cleared at an accepted frame start
+While the core is in reset, STATUS reads CORE_RESET = 1, START_PENDING and
+CENTER_PENDING as they are, and 0 in every other field. START_PENDING and
+CENTER_PENDING are held by the register interface, and a register reset clears
+them. The other STATUS fields and the three counters hold core state, and a
+register reset leaves them unchanged. The counters are cleared at an accepted frame start
 and by a core reset, and stop at 2^32 - 1.
 
 9.3  Requests that meet
@@ -375,6 +392,10 @@ STATUS read with FRAME_START    Accepted in one cycle, the read returns the
                                 status before the request
 Counter read                    The value at one core_clk edge, all 32 bits
                                 from that edge
+FRAME_START while one pending   Merged, one frame starts (Section 7)
+CENTER write while one pending  Replaces the pending value (Section 8.4)
+CENTER write as a row takes it  The row takes the value before the write, and
+                                the write is pending for the next row
 Ignored frame start             See Section 7
 Write during a frame            See Section 8.3
 ==============================  ================================================
@@ -418,11 +439,12 @@ Sources            Must restart at a frame boundary. The next words offered
                    on each input port are the first words of a frame.
 Registers          CTRL, FRAME_SIZE and CENTER keep their values. The register
                    port keeps working.
-STATUS, counters   STATUS reads CORE_RESET = 1 and 0 elsewhere. Afterwards
-                   BUSY, START_IGNORED, MB_DONE and the counters are 0, and
-                   the next accepted frame is frame 0.
-Frame start        A request that reaches the core in reset is dropped
-                   without setting START_IGNORED.
+STATUS, counters   STATUS reads CORE_RESET = 1, the two pending flags and 0
+                   elsewhere. Afterwards BUSY, START_IGNORED, MB_DONE and
+                   the counters are 0, and the next accepted frame is
+                   frame 0.
+Frame start        A request written before or during the reset stays
+                   pending and is taken once the core has left reset.
 =================  =============================================================
 
 11.3  Register reset alone
@@ -433,18 +455,19 @@ The effects of cfg_rst_n, with core_rst_n high, are listed below.
 =================  =============================================================
 Item               Effect
 =================  =============================================================
-Registers          CTRL, FRAME_SIZE and CENTER return to 0.
+Registers          CTRL, FRAME_SIZE and CENTER return to 0. A pending frame
+                   start and a pending center are dropped.
 Register port      Every AXI ready and valid output is 0 in reset, and so
                    are bresp and rresp. axi_rdata has no meaning while
                    axi_rvalid is 0. A transaction that was accepted and not
                    yet answered is dropped without a response.
-Core               A frame in progress is finished with the values the core
-                   took. A row whose first search starts while the register
-                   interface is in reset keeps the center taken last. A row
-                   that starts after the reset takes CENTER as it is then
-                   (0 unless written again). The core then idles, since
-                   ENABLE is 0.
-STATUS, counters   Not changed.
+Core               A frame in progress goes on with the values the core
+                   took. The next row waits until CENTER is written again
+                   and takes that value, and so does every later row. Once
+                   the frame is finished the core idles, because no start
+                   is pending.
+STATUS, counters   START_PENDING and CENTER_PENDING are 0. The other fields
+                   and the counters are not changed.
 Stream ports       Not affected.
 =================  =============================================================
 
@@ -458,9 +481,9 @@ Access                          Outcome
 ==============================  ================================================
 Stream word after core reset    Not taken. The ready stays 0 until a frame
                                 start is accepted.
-FRAME_START after core reset    Accepted if ENABLE = 1 and the size is nonzero,
-                                because the write reaches the core after the
-                                core has left reset.
+FRAME_START after core reset    Held pending while the core is still in reset,
+                                then taken, and accepted if ENABLE = 1 and the
+                                size is nonzero.
 STATUS read after core reset    Can return CORE_RESET = 1 if accepted on the
                                 first cfg_clk edge that samples core_rst_n
                                 high. From the second such edge on it returns

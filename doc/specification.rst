@@ -102,7 +102,8 @@ The integral stage of m therefore runs while the bound datapath finishes
 m - 1. When the search of m is done, its result goes to result_output, its
 current ring slot is freed, and one stripe is released (five at the last
 macroblock of a row). The center of a row is taken when the search of its first
-macroblock starts. The frame size and frame number are taken at frame start.
+macroblock starts, and that search waits for a center written since the row
+before took its own. The frame size and frame number are taken at frame start.
 
 2.3  Bound unit
 ---------------
@@ -351,9 +352,18 @@ Scan shift  20 ns (50 MHz)      Both clock ports, every chain
 
 There are no asynchronous clocks and no synchronizers on data. Every crossing
 between the domains, in both directions, is a direct path timed in one
-core_clk cycle. Frame start crosses as a toggle bit that the core compares
-with its own copy. The register interface reads the status and the three
+core_clk cycle. The register interface reads the status and the three
 counters directly over such paths.
+
+Frame start and the row center each cross as a request bit in the register
+interface and an acknowledge bit in the core. A request is pending while the
+two differ, and the core takes it by copying the request into its
+acknowledge. A write sets the request to the inverse of the acknowledge's
+next value, so a write on the edge at which the core takes the previous
+request stays pending. The acknowledge bits have no reset. They copy the
+request while the register interface is in reset, so a register reset drops
+a pending request, and a core reset keeps it, to be taken once the core has
+left reset (design review faults R12 and R13).
 
 6.2  Resets
 -----------

@@ -32,7 +32,14 @@ module control_registers #(
   output logic [7:0]  cfg_height,
   output logic [9:0]  cfg_center_x,
   output logic [9:0]  cfg_center_y,
-  output logic        cfg_frame_toggle,
+  output logic        cfg_start_request,
+  output logic        cfg_center_request,
+
+  // requests taken by the core
+  input  logic        start_ack,
+  input  logic        start_take,
+  input  logic        center_ack,
+  input  logic        center_take,
 
   // status from the core
   input  logic        core_reset_active,
@@ -118,21 +125,37 @@ module control_registers #(
                          frame_size_next[31:24], frame_size_next[15:8],
                          center_next[31:26], center_next[15:10]};
 
+  // Pending requests
+  // A request is pending while it differs from the core's acknowledge. A
+  // write sets it against the acknowledge's next value, because the core
+  // can take the previous request on the same edge, and the new one must
+  // then stay pending.
+  logic start_pending;
+  logic center_pending;
+  logic start_ack_next;
+  logic center_ack_next;
+
+  assign start_pending   = cfg_start_request != start_ack;
+  assign center_pending  = cfg_center_request != center_ack;
+  assign start_ack_next  = start_take ? cfg_start_request : start_ack;
+  assign center_ack_next = center_take ? cfg_center_request : center_ack;
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      cfg_enable       <= 1'b0;
-      cfg_frame_toggle <= 1'b0;
-      cfg_width        <= 8'd0;
-      cfg_height       <= 8'd0;
-      cfg_center_x     <= 10'd0;
-      cfg_center_y     <= 10'd0;
+      cfg_enable         <= 1'b0;
+      cfg_start_request  <= 1'b0;
+      cfg_center_request <= 1'b0;
+      cfg_width          <= 8'd0;
+      cfg_height         <= 8'd0;
+      cfg_center_x       <= 10'd0;
+      cfg_center_y       <= 10'd0;
     end else if (write_fire) begin
       case (write_index)
         REG_CTRL: begin
           if (write_strobe[0]) begin
             cfg_enable <= write_data[0];
             if (write_data[1])
-              cfg_frame_toggle <= !cfg_frame_toggle;
+              cfg_start_request <= !start_ack_next;
           end
         end
         REG_FRAME_SIZE: begin
@@ -140,8 +163,9 @@ module control_registers #(
           cfg_height <= frame_size_next[23:16];
         end
         REG_CENTER: begin
-          cfg_center_x <= center_next[9:0];
-          cfg_center_y <= center_next[25:16];
+          cfg_center_x       <= center_next[9:0];
+          cfg_center_y       <= center_next[25:16];
+          cfg_center_request <= !center_ack_next;
         end
         default: ;
       endcase
@@ -157,9 +181,10 @@ module control_registers #(
   logic        read_mapped;
   logic        read_take;
 
-  // While the core is in reset only CORE_RESET is shown
-  assign status_word = core_reset_active ? 32'h0000_0002
-                                         : {mb_done, 13'd0, start_ignored, 1'b0, busy};
+  // While the core is in reset only CORE_RESET and the pending flags show
+  assign status_word = core_reset_active ? {27'd0, center_pending, start_pending, 3'b010}
+                                         : {mb_done, 11'd0, center_pending, start_pending,
+                                            start_ignored, 1'b0, busy};
 
   always_comb begin
     read_mapped = 1'b1;

@@ -12,7 +12,14 @@ module engine_control (
   input  logic [7:0]  cfg_height,
   input  logic [9:0]  cfg_center_x,
   input  logic [9:0]  cfg_center_y,
-  input  logic        cfg_frame_toggle,
+  input  logic        cfg_start_request,
+  input  logic        cfg_center_request,
+
+  // requests taken
+  output logic        start_ack,
+  output logic        start_take,
+  output logic        center_ack,
+  output logic        center_take,
 
   // frame
   output logic        frame_clear,
@@ -64,21 +71,30 @@ module engine_control (
   // Frame start
   // --------------------------------------------------------------------------
 
-  // The copy of the toggle has no reset on purpose: it follows the register
-  // interface through either reset, so no start is seen when a reset ends.
-  logic toggle_copy;
-  logic toggle_change;
+  // The acknowledges have no reset on purpose. They copy the requests while
+  // the register interface is in reset, which drops a pending request, and
+  // they hold through a core reset, which keeps it.
+  logic running;
+  logic start_pending;
   logic start_accept;
 
-  always_ff @(posedge clk)
-    toggle_copy <= cfg_frame_toggle;
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n)
+      running <= 1'b0;
+    else
+      running <= 1'b1;
+  end
 
-  assign toggle_change = (toggle_copy != cfg_frame_toggle) && !cfg_reset_active;
-  assign start_accept  = toggle_change
+  assign start_pending = (cfg_start_request != start_ack) && !cfg_reset_active;
+  assign start_take    = start_pending && running && !busy;
+  assign start_accept  = start_take
                       && cfg_enable
-                      && !busy
                       && cfg_width != 8'd0
                       && cfg_height != 8'd0;
+
+  always_ff @(posedge clk)
+    if (cfg_reset_active || start_take)
+      start_ack <= cfg_start_request;
 
   logic [7:0]  width_last;
   logic [7:0]  height_last;
@@ -112,7 +128,7 @@ module engine_control (
         width_last    <= cfg_width - 8'd1;
         height_last   <= cfg_height - 8'd1;
         frame_number  <= frame_number + 8'd1;
-      end else if (toggle_change) begin
+      end else if (start_take) begin
         start_ignored <= 1'b1;
       end
 
@@ -236,6 +252,9 @@ module engine_control (
 
   logic signed [9:0] center_x;
   logic signed [9:0] center_y;
+  logic              center_pending;
+
+  assign center_pending = (cfg_center_request != center_ack) && !cfg_reset_active;
 
   assign search_region = search_count[0];
   assign search_slot   = search_count;
@@ -246,7 +265,8 @@ module engine_control (
                   && !search_busy
                   && !search_start
                   && bounds_waiting != 2'd0
-                  && results_pending < 2'd2;
+                  && results_pending < 2'd2
+                  && (search_x != 8'd0 || center_pending);
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -295,15 +315,21 @@ module engine_control (
   end
 
   // Center of the row, taken as its first search starts
+  assign center_take = search_go && search_x == 8'd0;
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       center_x <= 10'sd0;
       center_y <= 10'sd0;
-    end else if (search_go && search_x == 8'd0 && !cfg_reset_active) begin
+    end else if (center_take) begin
       center_x <= cfg_center_x;
       center_y <= cfg_center_y;
     end
   end
+
+  always_ff @(posedge clk)
+    if (cfg_reset_active || center_take)
+      center_ack <= cfg_center_request;
 
   // --------------------------------------------------------------------------
   // Result

@@ -87,7 +87,12 @@ module motion_estimator #(
   logic [7:0]  cfg_height;
   logic [9:0]  cfg_center_x;
   logic [9:0]  cfg_center_y;
-  logic        cfg_frame_toggle;
+  logic        cfg_start_request;
+  logic        cfg_center_request;
+  logic        start_ack;
+  logic        start_take;
+  logic        center_ack;
+  logic        center_take;
   logic        busy;
   logic        start_ignored;
   logic [15:0] mb_done;
@@ -203,7 +208,12 @@ module motion_estimator #(
     .cfg_height        (cfg_height),
     .cfg_center_x      (cfg_center_x),
     .cfg_center_y      (cfg_center_y),
-    .cfg_frame_toggle  (cfg_frame_toggle),
+    .cfg_start_request (cfg_start_request),
+    .cfg_center_request(cfg_center_request),
+    .start_ack         (start_ack),
+    .start_take        (start_take),
+    .center_ack        (center_ack),
+    .center_take       (center_take),
     .core_reset_active (!core_reset_n),
     .busy              (busy),
     .start_ignored     (start_ignored),
@@ -226,7 +236,12 @@ module motion_estimator #(
     .cfg_height         (cfg_height),
     .cfg_center_x       (cfg_center_x),
     .cfg_center_y       (cfg_center_y),
-    .cfg_frame_toggle   (cfg_frame_toggle),
+    .cfg_start_request  (cfg_start_request),
+    .cfg_center_request (cfg_center_request),
+    .start_ack          (start_ack),
+    .start_take         (start_take),
+    .center_ack         (center_ack),
+    .center_take        (center_take),
     .frame_clear        (frame_clear),
     .frame_stripes      (frame_stripes),
     .frame_mbs          (frame_mbs),
