@@ -75,7 +75,7 @@ include tools/equivalence.mk
 -include tests/checks.mk
 
 .PHONY: all cases cases-check model-test lint bench unit synth equivalence floorplan place picture \
-        check-floorplan early ci signoff-ci route-check route-check-selftest signoff FORCE
+        check-floorplan early ci signoff-ci route-check route-check-selftest signoff signoff-command FORCE
 
 all: synth
 
@@ -138,7 +138,8 @@ early: place
 CI_STEPS := cases-check model-test lint unit synth equivalence $(FLOW_CI_STAGE) \
             check-floorplan check-floorplan-selftest early \
             scan-shift scan-shift-selftest reset-x reset-x-selftest \
-            route-check route-check-selftest equivalence-routed equivalence-routed-selftest signoff-ci
+            route-check route-check-selftest clock-check clock-check-selftest \
+            equivalence-routed equivalence-routed-selftest signoff-ci
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -154,7 +155,14 @@ route-check-selftest: droute
 	python3 scripts/check_route.py --selftest $(BUILD_DIR)/reports
 
 signoff-ci:
-	$(SIGNOFF) $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
+	$(SIGNOFF) $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci
+
+# The whole sign-off: the command, then the project's own checks of what
+# it does not measure. Every step runs, and any miss fails the target.
+SIGNOFF_STEPS := signoff-command check-floorplan scan-shift reset-x clock-check route-check
 
 signoff: $(FLOW_FINAL_STAGE) gds equivalence
-	$(SIGNOFF) $(SIGNOFF_CONFIG)
+	scripts/run_steps.sh $(SIGNOFF_STEPS)
+
+signoff-command: $(FLOW_FINAL_STAGE) gds
+	$(SIGNOFF) $(SIGNOFF_CONFIG) --out build/signoff/full

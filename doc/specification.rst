@@ -516,6 +516,15 @@ SRAM's input paths. The cfg_clk tree is small and is delayed at
 its root to the mean arrival of the core tree, because the crossings between
 the domains are timed in one cycle.
 
+The port budgets count from the mean register arrival of the tree, so a
+port register clocked early or late by d moves its path's margin by d. The
+arrival at every register of a port interface must therefore lie within
+0.25 ns of its clock's mean register arrival at each corner, which is the
+clock uncertainty of 0.2 ns with a quarter of it again. The mean arrival of
+cfg_clk must lie within 0.30 ns of core_clk's, because the offset comes off
+the crossings, which have one core_clk cycle. ``make clock-check`` measures
+both on the routed layout (scripts/check_clocks.tcl).
+
 The clock arrivals of the routed layout of commit 6466f9e (run 14) are
 listed below, in ns at each corner. Its clock trees hold 6,568 buffers.
 

@@ -123,6 +123,31 @@ $(FINAL_NETLIST): $(LAYOUT_DIR)/droute.odb flow/write_netlist.tcl flow/setup.tcl
 	grep '^netlist:' $(LAYOUT_DIR)/write_netlist.log
 
 # ----------------------------------------------------------------------------
+# Clock arrival check
+# ----------------------------------------------------------------------------
+# Arrival at the port registers of each interface and the offset between
+# the domains, on the routed database at every corner. The self-test hangs
+# one fill register on the clock port and must see the check fail.
+CLOCK_CHECK_ENV := RESULTS_DIR=$(LAYOUT_DIR) SDC_FILE=$(LAYOUT_SDC)
+
+.PHONY: clock-check clock-check-selftest
+clock-check: $(LAYOUT_DIR)/droute.odb
+	@$(CLOCK_CHECK_ENV) $(ROUTER) scripts/check_clocks.tcl >$(LAYOUT_DIR)/clock_check.log 2>&1; \
+	status=$$?; \
+	grep -E '^(PASS|MISS|CLOCK-CHECK)|Error' $(LAYOUT_DIR)/clock_check.log; \
+	grep -q '^CLOCK-CHECK PASS' $(LAYOUT_DIR)/clock_check.log && [ $$status -eq 0 ]
+
+clock-check-selftest: $(LAYOUT_DIR)/droute.odb
+	@CLOCK_CHECK_DAMAGE=1 $(CLOCK_CHECK_ENV) $(ROUTER) scripts/check_clocks.tcl \
+	    >$(LAYOUT_DIR)/clock_check_damaged.log 2>&1; \
+	status=$$?; \
+	grep -E '^(damage|MISS)' $(LAYOUT_DIR)/clock_check_damaged.log; \
+	if [ $$status -eq 0 ]; then echo "CLOCK-CHECK-SELFTEST FAIL: the damaged layout passed"; exit 1; fi; \
+	if ! grep -q '^MISS fill' $(LAYOUT_DIR)/clock_check_damaged.log; then \
+	    echo "CLOCK-CHECK-SELFTEST FAIL: the check did not run to the fill registers"; exit 1; fi; \
+	echo "CLOCK-CHECK-SELFTEST PASS: the damaged layout fails"
+
+# ----------------------------------------------------------------------------
 # GDS
 # ----------------------------------------------------------------------------
 # The routed DEF merged with the kit's cell and SRAM layouts by KLayout.
