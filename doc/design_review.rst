@@ -98,6 +98,22 @@ R11    The estimate of 92,000 cells          moderate  No accepted lane count pl
        95,000 at synthesis would set 16                SAD_LANES is 10, the smallest count   workload at 8, 10, 12 and
        lanes and place about 103,000 cells.            that keeps the workload clearly       16 lanes.
                                                        under 600 cycles per macroblock.
+
+R12    A frame start written while the       serious   A start is held pending in the        Bench run core_reset, with
+       core is in reset, or while the                  register interface until the core     starts written in reset, in
+       last results of a frame drain, is               is out of reset and idle, and then    the first cycle after it,
+       lost, although the write was                    taken once. STATUS shows              while results drain and
+       answered OKAY. Both input ports                 START_PENDING.                        twice while pending.
+       then wait for a start that never
+       comes.
+
+R13    After a register reset in mid-        serious   Each row takes exactly one CENTER     Bench run cfg_reset, with
+       frame the next row takes the                    write. The row's first search waits   the rows after the reset
+       reset center (0, 0), so every                   for it, and a register reset clears   waiting for CENTER, and
+       vector is off while its SAD is                  the pending write. STATUS shows       bench run centers, with a
+       right. A late center write has the              CENTER_PENDING.                       late write.
+       same effect, and nothing reports
+       it.
 =====  ====================================  ========  ====================================  ===========================
 
 2  Runs named above

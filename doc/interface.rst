@@ -330,41 +330,41 @@ Offset  Name           Access  Reset       Meaning
 
 The fields are listed below.
 
-=============  =====  =============  ======  ==================================
-Register       Bits   Field          Access  Meaning
-=============  =====  =============  ======  ==================================
-CTRL           0      ENABLE         RW      Frame starts are accepted only
-                                             while 1
-CTRL           1      FRAME_START    W       Writing 1 requests a frame start,
-                                             reads 0
-FRAME_SIZE     7:0    WIDTH_MB       RW      Frame width W in macroblocks
-FRAME_SIZE     23:16  HEIGHT_MB      RW      Frame height H in macroblocks
-CENTER         9:0    CENTER_X       RW      Center x in pixels, two's
-                                             complement (-512 to 511)
-CENTER         25:16  CENTER_Y       RW      Center y in pixels, two's
-                                             complement (-512 to 511)
-STATUS         0      BUSY           RO      From an accepted frame start
-                                             until its last result transfer
-STATUS         1      CORE_RESET     RO      1 while the core is in reset
-STATUS         2      START_IGNORED  RO      Set when a frame start is
-                                             ignored (Section 7), cleared by
-                                             an accepted frame start or a
-                                             core reset
-STATUS         3      START_PENDING  RO      A frame start is written and not
-                                             yet taken by the core
-STATUS         4      CENTER_PENDING RO      CENTER is written and not yet
-                                             taken by a row
-STATUS         31:16  MB_DONE        RO      Results transferred in the
-                                             current or last frame
-ID             7:0    SAD_LANES      RO      Number of SAD lanes
-ID             31:16  CODE           RO      0x4D45
-BOUND_CYCLES   31:0   COUNT          RO      core_clk cycles in which the
-                                             bound unit was busy on a
-                                             macroblock
-SEARCH_CYCLES  31:0   COUNT          RO      core_clk cycles in which the
-                                             search was busy on a macroblock
-PASSES         31:0   COUNT          RO      SAD passes started
-=============  =====  =============  ======  ==================================
+=============  =====  ==============  ======  ==================================
+Register       Bits   Field           Access  Meaning
+=============  =====  ==============  ======  ==================================
+CTRL           0      ENABLE          RW      Frame starts are accepted only
+                                              while 1
+CTRL           1      FRAME_START     W       Writing 1 requests a frame start,
+                                              reads 0
+FRAME_SIZE     7:0    WIDTH_MB        RW      Frame width W in macroblocks
+FRAME_SIZE     23:16  HEIGHT_MB       RW      Frame height H in macroblocks
+CENTER         9:0    CENTER_X        RW      Center x in pixels, two's
+                                              complement (-512 to 511)
+CENTER         25:16  CENTER_Y        RW      Center y in pixels, two's
+                                              complement (-512 to 511)
+STATUS         0      BUSY            RO      From an accepted frame start
+                                              until its last result transfer
+STATUS         1      CORE_RESET      RO      1 while the core is in reset
+STATUS         2      START_IGNORED   RO      Set when a frame start is
+                                              ignored (Section 7), cleared by
+                                              an accepted frame start or a
+                                              core reset
+STATUS         3      START_PENDING   RO      A frame start is written and not
+                                              yet taken by the core
+STATUS         4      CENTER_PENDING  RO      CENTER is written and not yet
+                                              taken by a row
+STATUS         31:16  MB_DONE         RO      Results transferred in the
+                                              current or last frame
+ID             7:0    SAD_LANES       RO      Number of SAD lanes
+ID             31:16  CODE            RO      0x4D45
+BOUND_CYCLES   31:0   COUNT           RO      core_clk cycles in which the
+                                              bound unit was busy on a
+                                              macroblock
+SEARCH_CYCLES  31:0   COUNT           RO      core_clk cycles in which the
+                                              search was busy on a macroblock
+PASSES         31:0   COUNT           RO      SAD passes started
+=============  =====  ==============  ======  ==================================
 
 While the core is in reset, STATUS reads CORE_RESET = 1, START_PENDING and
 CENTER_PENDING as they are, and 0 in every other field. START_PENDING and

@@ -714,8 +714,10 @@ before the RTL. The model gives the exhaustive search in center-out order,
 the pruning schedule with its pass count, the accesses per bank and the
 two-stage schedule figure. The self-checking testbench is written from the
 Quantock-ME Interface and compares every result with the model, bit for bit.
-After a frame it also checks the counters against the model, with the limits
-below.
+Where a run gives a row another center than the case, the expected vector
+moves by the difference and the SAD stays, because the fill carries the same
+pixels. After a frame the testbench also checks the counters against the
+model, with the limits below.
 
 =============  ===============================================================
 Counter        Accepted
@@ -741,14 +743,28 @@ random        Random pixels
 ties          Flat pictures and 3-column periodic stripes
 outer         True vectors in the outer strips, so central passes run long
 mixed         Alternating static and moving macroblocks
-backpressure  Back-pressure on every port
+backpressure  Back-pressure on every port, with register traffic and STATUS
+              reads during the frame
 core_reset    Core reset in mid-traffic, with an access in the first cycle
-              after it ends
-cfg_reset     Register reset in mid-traffic with the center and enable
-              changing, with an access in the first cycle after it ends
-registers     Register access, responses and requests that meet
+              after it ends. Each of these frame starts waits and starts
+              exactly one frame: two written while the last result waits,
+              one written while busy before a reset, one during a reset and
+              one on the first cfg_clk edge after a reset. START_PENDING is
+              read before the core takes them.
+cfg_reset     Register reset in mid-traffic with enable changing and an
+              access in the first cycle after it ends. The reset drops a
+              pending start and a pending center, and row 1 waits with its
+              window in until CENTER is written again, then takes that
+              center.
+registers     Register access, responses and requests that meet.
+              START_PENDING and CENTER_PENDING, a CENTER write replacing a
+              pending one, and a start written while busy that is ignored
+              after the frame because ENABLE was cleared.
 extreme       All 0 against all 255, all 255, all equal
-centers       A different center in every row, negative and large ones
+centers       A different center in every row, negative and large ones.
+              Row 1 waits with its window in until its late center is
+              written, and row 2's center shows as pending while two results
+              hold the row back.
 tight         272 macroblocks of flat current blocks over noise bands, a
               periodic picture and 4 x 4 block-constant pictures, where
               bounds equal SADs, so that a bound too low or a compare that

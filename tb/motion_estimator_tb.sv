@@ -33,6 +33,9 @@ module motion_estimator_tb;
   localparam int SearchLatency      = 10;
   localparam int SearchWriteStalls  = 16;
 
+  // Wait for a late center, several times a macroblock's bound and search
+  localparam int CenterWaitCycles = 3000;
+
   // Orders of the address and data channels of a write
   localparam int Together     = 0;
   localparam int AddressFirst = 1;
@@ -202,6 +205,7 @@ module motion_estimator_tb;
   logic [63:0] case_fill [MaxFillBeats];
   logic [63:0] case_result [MaxMacroblocks];
   logic [31:0] case_counters [MaxLatencies + 4];
+  logic [31:0] row_center [MaxRows];
   string       case_name = "";
   string       case_root = "tests/cases";
   int          width_mb = 0;
@@ -239,6 +243,8 @@ module motion_estimator_tb;
     $readmemh({folder, "/fill.hex"}, case_fill, 0, fill_total - 1);
     $readmemh({folder, "/result.hex"}, case_result, 0, macroblocks - 1);
     $readmemh({folder, "/counters.hex"}, case_counters);
+    for (int row = 0; row < height_mb; row++)
+      row_center[row] = case_config[row + 1];
     if ($isunknown(case_counters[2]) || case_counters[2] == 0 || case_counters[2] > MaxLatencies ||
         $isunknown(case_counters[3 + case_counters[2]]))
       fail($sformatf("case %s has no usable counters.hex", name));
@@ -261,11 +267,15 @@ module motion_estimator_tb;
   // Frame bookkeeping
   // --------------------------------------------------------------------------
   // starts_requested counts frame starts that the register port accepted
-  // and that must take effect. It is bumped one cfg cycle after the write is
-  // accepted, which is before the core can raise a ready for the new frame.
+  // and that must be accepted by the core. It is bumped one cfg cycle after
+  // the write, which is before the core can raise a ready for the new frame.
+  // A start waits while the core is in reset or its frame has results to
+  // return, all starts that wait together make one frame, and a register
+  // reset drops them.
   int     starts_requested = 0;
   int     starts_handled = 0;
   int     starts_since_reset = 0;
+  int     frames_taken = 0;
   bit     frame_active = 1'b0;
   int     frame_number = 0;
   int     fill_taken = 0;
@@ -288,6 +298,22 @@ module motion_estimator_tb;
                      word[55:48], word[63:56]);
   endfunction
 
+  // The model's result with the center that the row was given. SAD and
+  // offset stay, since the fill carries the same pixels whatever center is
+  // written, and the vector moves with the center.
+  function automatic logic [63:0] expected_result(input int index);
+    logic [63:0] word;
+    logic [31:0] given;
+    logic [31:0] modelled;
+    given = row_center[index / width_mb];
+    modelled = case_config[1 + index / width_mb];
+    word = case_result[index];
+    word[27:16] = word[27:16] + 12'($signed(given[9:0])) - 12'($signed(modelled[9:0]));
+    word[39:28] = word[39:28] + 12'($signed(given[25:16])) - 12'($signed(modelled[25:16]));
+    word[63:56] = 8'(frame_number);
+    return word;
+  endfunction
+
   // Stripes released once the first searches of a frame have finished
   function automatic int released_stripes(input int searches);
     return (searches / width_mb) * (width_mb + 4) + searches % width_mb;
@@ -300,8 +326,10 @@ module motion_estimator_tb;
     logic [63:0] expected;
 
     // Accepted frame start
-    if (starts_requested != starts_handled && !core_in_reset) begin
+    if (starts_requested != starts_handled && !core_in_reset && !cfg_in_reset &&
+        (!frame_active || results_seen >= macroblocks)) begin
       starts_handled <= starts_requested;
+      frames_taken = frames_taken + 1;
       frame_active = 1'b1;
       frame_number = starts_since_reset % 256;
       starts_since_reset = starts_since_reset + 1;
@@ -312,9 +340,12 @@ module motion_estimator_tb;
       last_progress_cycle = core_cycle;
     end
 
+    // Register reset drops a waiting start
+    if (cfg_in_reset)
+      starts_handled <= starts_requested;
+
     // Core reset
     if (core_in_reset) begin
-      starts_handled <= starts_requested;
       frame_active = 1'b0;
       starts_since_reset = 0;
       if (fill_ready || cur_ready || res_valid)
@@ -366,8 +397,7 @@ module motion_estimator_tb;
       if (res_valid && (!frame_active || results_seen >= macroblocks))
         fail($sformatf("res_valid with no result due: %s", describe_result(res_data)));
       if (res_valid && res_ready) begin
-        expected = case_result[results_seen];
-        expected[63:56] = 8'(frame_number);
+        expected = expected_result(results_seen);
         if (res_data !== expected)
           fail($sformatf("result %0d mismatch: expected %s, seen %s", results_seen,
                          describe_result(expected), describe_result(res_data)));
@@ -535,8 +565,7 @@ module motion_estimator_tb;
   int          current_index = 0;
   int          fill_rest = 0;
   int          current_rest = 0;
-  int          centers_written = 0;
-  bit          result_hold = 1'b0;
+  int          result_limit = MaxMacroblocks;
   int unsigned fill_random = 1;
   int unsigned current_random = 2;
   int unsigned result_random = 3;
@@ -548,18 +577,6 @@ module motion_estimator_tb;
     fill_fire <= fill_valid && fill_ready;
     current_fire <= cur_valid && cur_ready;
   end
-
-  // The last word of stripe 4 of row y waits for the CENTER write of row y,
-  // so that the row's first search cannot start before the write.
-  function automatic bit fill_word_waits(input int index);
-    int row;
-    int stripe;
-    if (index >= fill_total)
-      return 1'b0;
-    row = index / ((width_mb + 4) * 94);
-    stripe = (index / 94) % (width_mb + 4);
-    return row > 0 && stripe == 4 && index % 94 == 93 && centers_written <= row;
-  endfunction
 
   always @(negedge core_clk) begin
     if (fill_fire) begin
@@ -574,7 +591,7 @@ module motion_estimator_tb;
       fill_rest = 0;
     end
     fill_random = scramble(fill_random);
-    if (!sources_on || fill_word_waits(fill_index)) begin
+    if (!sources_on) begin
       fill_valid = 1'b0;
     end else if (fill_rest > 0) begin
       fill_rest = fill_rest - 1;
@@ -615,9 +632,10 @@ module motion_estimator_tb;
     end
   end
 
+  // The sink stops once result_limit results of the frame are taken
   always @(negedge core_clk) begin
     result_random = scramble(result_random);
-    res_ready = !result_hold && (result_random % 100) >= result_stall_percent;
+    res_ready = results_seen < result_limit && (result_random % 100) >= result_stall_percent;
   end
 
   always @(negedge cfg_clk) begin
@@ -633,7 +651,11 @@ module motion_estimator_tb;
   // --------------------------------------------------------------------------
   // Register port master
   // --------------------------------------------------------------------------
+  // The center writes of a frame run in a process of their own beside the
+  // test's accesses, so each channel is claimed for a whole access.
   int unsigned master_random = 5;
+  bit          write_channel_claimed = 1'b0;
+  bit          read_channel_claimed = 1'b0;
 
   function automatic int master_delay();
     master_random = scramble(master_random);
@@ -659,6 +681,9 @@ module motion_estimator_tb;
     end
     address_done = 1'b0;
     data_done = 1'b0;
+    while (write_channel_claimed)
+      @(negedge cfg_clk);
+    write_channel_claimed = 1'b1;
     @(negedge cfg_clk);
     while (!(address_done && data_done)) begin
       if (!address_done && address_wait == 0) begin
@@ -691,12 +716,16 @@ module motion_estimator_tb;
       @(negedge cfg_clk);
     response = b_fire_resp;
     @(negedge cfg_clk);
+    write_channel_claimed = 1'b0;
   endtask
 
   task automatic axi_read_full(input logic [7:0] address, output logic [31:0] data,
                                output logic [1:0] response, output longint accepted_cycle);
     int address_wait;
     address_wait = master_delay();
+    while (read_channel_claimed)
+      @(negedge cfg_clk);
+    read_channel_claimed = 1'b1;
     @(negedge cfg_clk);
     while (address_wait > 0) begin
       address_wait = address_wait - 1;
@@ -714,6 +743,7 @@ module motion_estimator_tb;
     data = r_fire_data;
     response = r_fire_resp;
     @(negedge cfg_clk);
+    read_channel_claimed = 1'b0;
   endtask
 
   task automatic axi_write(input logic [7:0] address, input logic [31:0] data);
@@ -748,10 +778,13 @@ module motion_estimator_tb;
       @(negedge core_clk);
   endtask
 
+  function automatic logic [31:0] center_word(input int x, input int y);
+    return {6'd0, 10'(y), 6'd0, 10'(x)};
+  endfunction
+
   task automatic set_up_frame();
     axi_write(RegFrameSize, case_config[0]);
-    axi_write(RegCenter, case_config[1]);
-    centers_written = 1;
+    axi_write(RegCenter, row_center[0]);
     axi_write(RegCtrl, 32'h1);
   endtask
 
@@ -766,31 +799,64 @@ module motion_estimator_tb;
 
   // The search center of a row is taken when its first macroblock's search
   // starts, so the next row's center is written once the first result of
-  // the current row is out.
+  // the current row is out. Started once the frame's start is taken, and
+  // ends with the frame.
   task automatic write_centers(input int first_row);
     int frame;
-    frame = starts_requested;
+    frame = frames_taken;
     for (int row = first_row; row < height_mb; row++) begin
       while (rows_begun < row) begin
         @(negedge cfg_clk);
-        if (starts_requested != frame)
+        if (frames_taken != frame || core_in_reset)
           return;
       end
-      axi_write(RegCenter, case_config[row + 1]);
-      centers_written = row + 1;
+      axi_write(RegCenter, row_center[row]);
     end
   endtask
 
   longint progress_limit = 60000;
 
-  task automatic wait_results();
-    while (results_seen < macroblocks) begin
+  function automatic string progress();
+    return $sformatf("%0d of %0d results, %0d of %0d fill beats, %0d of %0d current beats taken",
+                     results_seen, macroblocks, fill_taken, fill_total, current_taken, current_total);
+  endfunction
+
+  task automatic wait_result_count(input int count);
+    while (results_seen < count) begin
       @(negedge core_clk);
       if (core_cycle - last_progress_cycle > progress_limit)
-        fail($sformatf("watchdog: no result for %0d core cycles, %0d of %0d results, %0d of %0d fill beats, %0d of %0d current beats taken",
-                       progress_limit, results_seen, macroblocks, fill_taken, fill_total,
-                       current_taken, current_total));
+        fail($sformatf("watchdog: no result for %0d core cycles, %s", progress_limit, progress()));
     end
+  endtask
+
+  task automatic wait_results();
+    wait_result_count(macroblocks);
+  endtask
+
+  task automatic wait_frame_taken(input int frame);
+    for (int cycles = 0; frames_taken < frame; cycles++) begin
+      if (cycles > progress_limit)
+        fail($sformatf("watchdog: frame start not accepted within %0d core cycles, %s", progress_limit,
+                       progress()));
+      @(negedge core_clk);
+    end
+  endtask
+
+  task automatic wait_inputs(input int fill_words, input int current_words);
+    for (int cycles = 0; fill_taken < fill_words || current_taken < current_words; cycles++) begin
+      if (cycles > progress_limit)
+        fail($sformatf("watchdog: %0d fill and %0d current beats not taken within %0d core cycles, %s",
+                       fill_words, current_words, progress_limit, progress()));
+      @(negedge core_clk);
+    end
+  endtask
+
+  // STATUS against a value on the bits in care
+  task automatic expect_status(input logic [31:0] expected, input logic [31:0] care, input string what);
+    logic [31:0] data;
+    axi_read(RegStatus, data);
+    if ((data & care) !== (expected & care))
+      fail($sformatf("%s: STATUS reads %h, expected %h on bits %h", what, data, expected, care));
   endtask
 
   task automatic finish_frame();
@@ -962,9 +1028,9 @@ module motion_estimator_tb;
   // and takes the current port up to the end of macroblock k + 5.
   task automatic hold_results(input int after);
     int expected;
+    result_limit = after;
     while (results_seen < after)
       @(negedge core_clk);
-    result_hold = 1'b1;
     expected = 32 * (results_seen + 6);
     expected = (expected < current_total) ? expected : current_total;
     for (int cycles = 0; cycles < progress_limit && current_taken < expected; cycles++)
@@ -974,7 +1040,7 @@ module motion_estimator_tb;
       fail($sformatf("results held after %0d: %0d current words taken, expected %0d, res_valid %b",
                      results_seen, current_taken, expected, res_valid));
     $display("results held after %0d: %0d current words taken", results_seen, current_taken);
-    result_hold = 1'b0;
+    result_limit = MaxMacroblocks;
   endtask
 
   // Register traffic competes with the frame while every port rests at random
@@ -1000,7 +1066,8 @@ module motion_estimator_tb;
       axi_read(RegStatus, status);
       if (status[0] !== 1'b1 && results_seen < macroblocks)
         fail($sformatf("STATUS %h not busy with %0d of %0d results out", status, results_seen, macroblocks));
-      if (status[2:1] !== 2'b00 || status[15:3] !== '0 || int'(status[31:16]) < seen - 1 ||
+      // CENTER_PENDING follows the center writes that run beside these reads
+      if (status[3:1] !== 3'b000 || status[15:5] !== '0 || int'(status[31:16]) < seen - 1 ||
           int'(status[31:16]) > results_seen)
         fail($sformatf("STATUS %h with %0d to %0d results out", status, seen, results_seen));
       axi_write_full(RegFrameSize, case_config[0], 4'hF, int'(master_random % 3), 1'b0, response,
@@ -1014,8 +1081,10 @@ module motion_estimator_tb;
     report_counters(1'b0);
   endtask
 
-  // Core reset with checks on both ports while it lasts and after it ends
-  task automatic pulse_core_reset();
+  // Core reset with checks on both ports while it lasts and after it ends.
+  // A start written before the reset or during it waits, and row 0 of its
+  // frame takes the center written during the reset.
+  task automatic pulse_core_reset(input bit start_before, input bit start_within);
     logic [31:0] data;
     logic [1:0]  response;
     longint      accepted;
@@ -1025,12 +1094,19 @@ module motion_estimator_tb;
              fill_taken / 94);
     core_rst_n = 1'b0;
 
-    // Register port answers while the core is in reset, and a frame start
-    // that reaches the core then is dropped without a flag
+    // Register port answers while the core is in reset. The cut frame may
+    // have left a center pending, so CENTER_PENDING is judged only once
+    // row 0's center has been written.
     repeat (4)
       @(negedge cfg_clk);
-    expect_register(RegStatus, 32'h0000_0002, "status in core reset");
-    axi_write(RegCtrl, 32'h3);
+    expect_status({28'h0, start_before, 3'b010}, 32'hFFFF_FFEF, "status in core reset");
+    axi_write(RegCenter, row_center[0]);
+    if (start_within) begin
+      axi_write_full(RegCtrl, 32'h3, 4'hF, Together, 1'b1, response, accepted);
+      if (response !== RespOkay)
+        fail($sformatf("frame start in core reset answered %b", response));
+    end
+    expect_register(RegStatus, 32'h0000_001A, "status in core reset with a start and a center pending");
     expect_register(RegFrameSize, case_config[0], "frame size kept through core reset");
     expect_register(RegBoundCycles, 32'h0, "bound cycles in core reset");
     expect_register(RegSearchCycles, 32'h0, "search cycles in core reset");
@@ -1039,52 +1115,168 @@ module motion_estimator_tb;
 
     // Sources restart at the frame start and offer word 0 in the first
     // cycle. STATUS may show the reset only to a read taken on the first
-    // cfg_clk edge that samples the reset high.
+    // cfg_clk edge that samples the reset high. After that the start is
+    // either still pending or taken and the frame busy.
     @(negedge core_clk);
     core_rst_n = 1'b1;
     release_edge = cfg_cycle;
     restart_sources();
     repeat (3) begin
       axi_read_full(RegStatus, data, response, accepted);
-      if (response !== RespOkay || (data !== 32'h0 && (data !== 32'h2 || accepted > release_edge + 1)))
-        fail($sformatf("STATUS %h taken on cfg edge %0d after the core reset rose before edge %0d",
-                       data, accepted, release_edge + 1));
+      if (response !== RespOkay ||
+          !(data === 32'h18 || data === 32'h11 || (data === 32'h1A && accepted <= release_edge + 1)))
+        fail($sformatf("STATUS %h taken on cfg edge %0d after the core reset rose before edge %0d, expected 00000018 or 00000011, or 0000001a up to edge %0d",
+                       data, accepted, release_edge + 1, release_edge + 1));
     end
+
+    // Row 0 cannot start before its five stripes are in
     wait_core_cycles(40);
-    expect_register(RegStatus, 32'h0, "status after core reset");
+    expect_register(RegStatus, 32'h0000_0011, "status once the waiting start is taken");
+  endtask
+
+  // Core reset between frames, with a frame start that transfers on the
+  // first cfg_clk edge after core_rst_n rises, while the synchronizer still
+  // holds the core, and a STATUS read accepted on the edge after it
+  task automatic start_at_core_reset_end();
+    logic [31:0] data;
+    logic [1:0]  write_response;
+    bit          write_answered;
+    longint      release_edge;
+    longint      write_accepted;
+    longint      read_accepted;
+    $display("core reset between frames, frame start on the first cfg edge after it");
+    core_rst_n = 1'b0;
+    repeat (4)
+      @(negedge cfg_clk);
+    expect_register(RegStatus, 32'h0000_0002, "status in core reset with nothing pending");
+    axi_write(RegCenter, row_center[0]);
+    expect_register(RegStatus, 32'h0000_0012, "status in core reset with the center written");
+
+    // AW and W are seen on the last edge before the release, so they
+    // transfer on the first edge after it
+    while (write_channel_claimed || read_channel_claimed)
+      @(negedge cfg_clk);
+    write_channel_claimed = 1'b1;
+    read_channel_claimed = 1'b1;
+    @(negedge cfg_clk);
+    axi_awvalid = 1'b1;
+    axi_awaddr = RegCtrl;
+    axi_wvalid = 1'b1;
+    axi_wdata = 32'h3;
+    axi_wstrb = 4'hF;
+    @(negedge cfg_clk);
+    axi_arvalid = 1'b1;
+    axi_araddr = RegStatus;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    release_edge = cfg_cycle;
+    restart_sources();
+    @(negedge cfg_clk);
+    if (!aw_fire || !w_fire)
+      fail("frame start not accepted on the first cfg edge after the core reset rose");
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    write_accepted = cfg_cycle;
+    starts_requested <= starts_requested + 1;
+    @(negedge cfg_clk);
+    if (!ar_fire)
+      fail("STATUS read not accepted on the second cfg edge after the core reset rose");
+    axi_arvalid = 1'b0;
+    read_accepted = cfg_cycle;
+    write_answered = b_fire;
+    write_response = b_fire_resp;
+    while (!r_fire || !write_answered) begin
+      @(negedge cfg_clk);
+      if (b_fire) begin
+        write_answered = 1'b1;
+        write_response = b_fire_resp;
+      end
+    end
+    data = r_fire_data;
+    @(negedge cfg_clk);
+    write_channel_claimed = 1'b0;
+    read_channel_claimed = 1'b0;
+    $display("frame start accepted on cfg edge %0d and STATUS read on edge %0d, core reset released before edge %0d: STATUS %h",
+             write_accepted, read_accepted, release_edge + 1, data);
+    if (write_accepted != release_edge + 1 || read_accepted != release_edge + 2)
+      fail($sformatf("frame start and STATUS read accepted on cfg edges %0d and %0d, expected %0d and %0d",
+                     write_accepted, read_accepted, release_edge + 1, release_edge + 2));
+    if (write_response !== RespOkay)
+      fail($sformatf("frame start after core reset answered %b", write_response));
+    if (data !== 32'h0000_0018)
+      fail($sformatf("STATUS %h on the edge after the frame start, expected 00000018 (start and center pending, core out of reset)",
+                     data));
+    wait_core_cycles(40);
+    expect_register(RegStatus, 32'h0000_0011, "status once the start is taken");
   endtask
 
   task automatic test_core_reset();
     logic [31:0] data;
+    logic [1:0]  response;
+    longint      accepted;
+    int          frame;
 
-    // A complete frame 0, then frame 1 cut by a reset during a search
+    // Frame 0, with the next frame's center and two starts written while
+    // its last result waits. The starts make one frame, taken once the
+    // result is out.
     sources_on = 1'b1;
-    restart_sources();
-    run_frame();
-    wait_core_cycles(8);
     restart_sources();
     start_frame();
     fork
       write_centers(1);
     join_none
-    while (results_seen < 1)
+    result_limit = macroblocks - 1;
+    wait_result_count(macroblocks - 1);
+    wait_inputs(fill_total, current_total);
+    for (int cycles = 0; !res_valid; cycles++) begin
+      if (cycles > progress_limit)
+        fail($sformatf("watchdog: last result not offered, %s", progress()));
       @(negedge core_clk);
+    end
+    wait_core_cycles(8);
+    restart_sources();
+    axi_write(RegCenter, row_center[0]);
+    frame = frames_taken;
+    repeat (2) begin
+      axi_write_full(RegCtrl, 32'h3, 4'hF, Together, 1'b1, response, accepted);
+      if (response !== RespOkay)
+        fail($sformatf("frame start answered %b", response));
+      expect_register(RegStatus, (32'(macroblocks - 1) << 16) | 32'h19,
+                      "frame start while the last result waits");
+    end
+    result_limit = MaxMacroblocks;
+    wait_frame_taken(frame + 1);
+    fork
+      write_centers(1);
+    join_none
+    finish_frame();
+    if (frame_number != 1)
+      fail($sformatf("frame of the waiting starts numbered %0d, expected 1", frame_number));
+    $display("frame %0d of case %s, from two starts written while frame 0 drained: %0d results match",
+             frame_number, case_name, results_seen);
+    wait_core_cycles(500);
+    expect_register(RegStatus, 32'(macroblocks) << 16, "status long after the frame of two starts");
 
-    // A start while busy is ignored and flagged until the core reset clears it
-    axi_write(RegCtrl, 32'h3);
-    axi_read(RegStatus, data);
-    if (data[2:0] !== 3'b101)
-      fail($sformatf("STATUS %h after a frame start while busy", data));
+    // Frame 2 cut by a reset during a search. A start written while it runs
+    // waits through the reset.
+    restart_sources();
+    start_frame();
+    fork
+      write_centers(1);
+    join_none
+    wait_result_count(1);
+    axi_write_full(RegCtrl, 32'h3, 4'hF, Together, 1'b1, response, accepted);
+    expect_status(32'h9, 32'h0000_FFEF, "frame start while busy");
 
     // Random pixels keep the search busy for thousands of cycles on every
     // macroblock, so the reset lands in the middle of one.
     seed = scramble(seed);
     wait_core_cycles(100 + int'(seed % 2000));
-    pulse_core_reset();
+    pulse_core_reset(1'b1, 1'b0);
 
-    // The frame again, cut part way through a macroblock and a stripe,
-    // where resting sources leave both streams
-    start_frame();
+    // The waiting start runs the frame again, cut part way through a
+    // macroblock and a stripe, where resting sources leave both streams.
+    // A start written during that reset runs it once more.
     fork
       write_centers(1);
     join_none
@@ -1097,15 +1289,33 @@ module motion_estimator_tb;
         break;
       @(negedge core_clk);
     end
-    pulse_core_reset();
+    pulse_core_reset(1'b0, 1'b1);
     fill_idle_percent = 0;
     current_idle_percent = 0;
 
     // Frame restarts from its start and numbers from 0 again
-    run_frame();
+    fork
+      write_centers(1);
+    join_none
+    finish_frame();
     if (frame_number != 0)
       fail($sformatf("frame after core reset numbered %0d", frame_number));
+    $display("frame %0d of case %s, from a start written in core reset: %0d results match", frame_number,
+             case_name, results_seen);
+
+    wait_core_cycles(8);
+    start_at_core_reset_end();
+    fork
+      write_centers(1);
+    join_none
+    finish_frame();
+    if (frame_number != 0)
+      fail($sformatf("frame after core reset numbered %0d", frame_number));
+    $display("frame %0d of case %s, from a start written as the core reset ended: %0d results match",
+             frame_number, case_name, results_seen);
     report_counters(1'b0);
+    wait_core_cycles(500);
+    expect_register(RegStatus, 32'(macroblocks) << 16, "status long after the last frame");
   endtask
 
   task automatic test_cfg_reset();
@@ -1115,25 +1325,35 @@ module motion_estimator_tb;
     longint      read_accepted;
     longint      write_accepted;
     longint      release_edge;
+    logic [31:0] dropped_center;
 
+    // Row 1's center is written, and the row is kept from taking it by two
+    // results that wait in the block
     sources_on = 1'b1;
     restart_sources();
+    result_limit = width_mb - 2;
     start_frame();
-    while (results_seen < 1)
-      @(negedge core_clk);
+    wait_result_count(1);
+    axi_write(RegCenter, row_center[1]);
+    wait_result_count(width_mb - 2);
+    expect_register(RegStatus, (32'(width_mb - 2) << 16) | 32'h11, "center of row 1 written, results held");
 
-    // Enable dropped before the reset, which must not touch the frame
-    axi_write(RegCtrl, 32'h0);
+    // Enable dropped and a start written before the reset, which must not
+    // touch the frame. The start waits for the frame's end.
+    axi_write(RegCtrl, 32'h2);
+    expect_register(RegStatus, (32'(width_mb - 2) << 16) | 32'h19, "frame start written while busy");
     seed = scramble(seed);
     repeat (1 + int'(seed % 5))
       @(negedge cfg_clk);
-    $display("cfg reset after %0d results", results_seen);
+    $display("cfg reset after %0d results, with a start and the center of row 1 pending", results_seen);
     cfg_rst_n = 1'b0;
     repeat (10)
       @(negedge cfg_clk);
 
-    // The next row's center is written, and read, in the first cycle after
-    // the reset ends. The read must give the reset value.
+    // CENTER is written, and read, in the first cycle after the reset ends.
+    // The read must give the reset value. A second reset drops the value
+    // written here.
+    dropped_center = center_word(-123, 77);
     cfg_rst_n = 1'b1;
     release_edge = cfg_cycle;
     fork
@@ -1154,7 +1374,7 @@ module motion_estimator_tb;
         axi_awvalid = 1'b1;
         axi_awaddr = RegCenter;
         axi_wvalid = 1'b1;
-        axi_wdata = case_config[2];
+        axi_wdata = dropped_center;
         axi_wstrb = 4'hF;
         do begin
           @(negedge cfg_clk);
@@ -1180,27 +1400,86 @@ module motion_estimator_tb;
       fail($sformatf("first write after cfg reset answered %b", write_response));
     if (response !== RespOkay || data !== 32'h0)
       fail($sformatf("first read after cfg reset: CENTER %h response %b, expected the reset value", data, response));
-    centers_written = 2;
 
-    // Reset values, with the core still in its frame
+    // Reset values, with the core still in its frame. The start is gone and
+    // the new center pending.
     expect_register(RegCtrl, 32'h0, "control after cfg reset");
     expect_register(RegFrameSize, 32'h0, "frame size after cfg reset");
-    expect_register(RegCenter, case_config[2], "center written after cfg reset");
+    expect_register(RegCenter, dropped_center, "center written after cfg reset");
     read_lanes();
-    axi_read(RegStatus, data);
-    if (data[2:0] !== 3'b001 && results_seen < macroblocks)
-      fail($sformatf("STATUS %h after cfg reset, expected busy", data));
+    expect_register(RegStatus, (32'(width_mb - 2) << 16) | 32'h11, "status after cfg reset and a center write");
 
-    // Row 1 takes the center written after the reset
-    fork
-      write_centers(2);
-    join_none
+    seed = scramble(seed);
+    repeat (1 + int'(seed % 5))
+      @(negedge cfg_clk);
+    cfg_rst_n = 1'b0;
+    repeat (10)
+      @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    repeat (4)
+      @(negedge cfg_clk);
+    expect_register(RegCenter, 32'h0, "center after the second cfg reset");
+    expect_register(RegStatus, (32'(width_mb - 2) << 16) | 32'h1, "status after the second cfg reset");
+
+    // Row 0's results out, row 1's window and first macroblock in: the row
+    // must still wait, then take the center written next
+    result_limit = MaxMacroblocks;
+    wait_result_count(width_mb);
+    wait_inputs(fill_total, 32 * (width_mb + 1));
+    wait_core_cycles(CenterWaitCycles);
+    if (results_seen != width_mb || res_valid)
+      fail($sformatf("row 1 went ahead with no center written since the cfg reset: %0d results out, res_valid %b",
+                     results_seen, res_valid));
+    expect_register(RegStatus, (32'(width_mb) << 16) | 32'h1, "status while row 1 waits for its center");
+    row_center[1] = center_word(45, -19);
+    axi_write(RegCenter, row_center[1]);
     finish_frame();
+    $display("row 1 took the center written %0d core cycles after its window was in: %0d results match",
+             CenterWaitCycles, results_seen);
 
     // ENABLE is 0 again, so a frame start is ignored
     axi_write(RegCtrl, 32'h2);
     wait_core_cycles(16);
     expect_register(RegStatus, (32'(macroblocks) << 16) | 32'h4, "frame start ignored with ENABLE 0");
+    report_counters(1'b0);
+  endtask
+
+  // Rows 1 and 2 get their centers late. Row 1's is written only once its
+  // window and first macroblock are in and row 0's results are out, and the
+  // row must wait for it. Row 2's is written while two results of row 1 wait
+  // in the block, so it shows as pending until they are let out.
+  task automatic test_centers();
+    sources_on = 1'b1;
+    restart_sources();
+    start_frame();
+    wait_result_count(width_mb);
+    wait_inputs((width_mb + 9) * 94, 32 * (width_mb + 1));
+    wait_core_cycles(CenterWaitCycles);
+    if (results_seen != width_mb || res_valid)
+      fail($sformatf("row 1 went ahead with no center written: %0d results out, res_valid %b", results_seen,
+                     res_valid));
+    expect_register(RegStatus, (32'(width_mb) << 16) | 32'h1, "status while row 1 waits for its center");
+    axi_write(RegCenter, row_center[1]);
+
+    result_limit = 2 * width_mb - 2;
+    wait_result_count(2 * width_mb - 2);
+    wait_inputs(fill_total, current_total);
+    for (int cycles = 0; !res_valid; cycles++) begin
+      if (cycles > progress_limit)
+        fail($sformatf("watchdog: no result offered with results held, %s", progress()));
+      @(negedge core_clk);
+    end
+    axi_write(RegCenter, row_center[2]);
+    repeat (2) begin
+      expect_register(RegStatus, (32'(2 * width_mb - 2) << 16) | 32'h11,
+                      "center of row 2 written while two results of row 1 wait");
+      wait_core_cycles(500);
+    end
+    result_limit = MaxMacroblocks;
+    wait_result_count(2 * width_mb + 1);
+    expect_status(32'h0, 32'h0000_001E, "status once row 2 has begun");
+    finish_frame();
+    $display("frame of case %s with late centers: %0d results match", case_name, results_seen);
     report_counters(1'b0);
   endtask
 
@@ -1230,6 +1509,7 @@ module motion_estimator_tb;
     expect_register(RegFrameSize, 32'h00FF_00FF, "FRAME_SIZE all ones");
     axi_write(RegCenter, 32'hFFFF_FFFF);
     expect_register(RegCenter, 32'h03FF_03FF, "CENTER all ones");
+    expect_register(RegStatus, 32'h10, "CENTER_PENDING after a CENTER write");
     axi_write(RegCtrl, 32'hFFFF_FFFD);
     expect_register(RegCtrl, 32'h0000_0001, "CTRL all ones but FRAME_START");
     axi_write(RegCtrl, 32'h0);
@@ -1335,20 +1615,28 @@ module motion_estimator_tb;
     axi_write(RegFrameSize, case_config[0]);
     axi_write(RegCtrl, 32'h2);
     wait_core_cycles(16);
-    expect_register(RegStatus, 32'h4, "frame start with ENABLE 0");
+    expect_register(RegStatus, 32'h14, "frame start with ENABLE 0");
 
     // Frame start with a zero width is ignored
     axi_write(RegCtrl, 32'h1);
     axi_write(RegFrameSize, case_config[0] & 32'hFFFF_FF00);
     axi_write(RegCtrl, 32'h3);
     wait_core_cycles(16);
-    expect_register(RegStatus, 32'h4, "frame start with zero width");
+    expect_register(RegStatus, 32'h14, "frame start with zero width");
 
-    // An accepted start clears the flag, and a start while busy sets it again
+    // A center written while another is pending replaces it, and row 0
+    // takes the second
+    row_center[0] = center_word(-300, 200);
+    axi_write(RegCenter, center_word(17, -5));
+    expect_register(RegStatus, 32'h14, "CENTER_PENDING after two CENTER writes");
+
+    // An accepted start clears the flag. A start while busy waits and is
+    // judged when the frame ends, with ENABLE cleared by then.
     sources_on = 1'b1;
     restart_sources();
     result_stall_percent = 100;
     set_up_frame();
+    expect_register(RegCenter, row_center[0], "second of two CENTER writes");
     fork
       axi_write_full(RegCtrl, 32'h3, 4'hF, Together, 1'b1, response, write_accepted);
       begin
@@ -1365,23 +1653,30 @@ module motion_estimator_tb;
         data = r_fire_data;
       end
     join
-    if (write_accepted != read_accepted || data !== 32'h4)
-      fail($sformatf("STATUS read beside the frame start: %h in cfg cycle %0d, write in %0d, expected 00000004 in one cycle",
+    if (write_accepted != read_accepted || data !== 32'h14)
+      fail($sformatf("STATUS read beside the frame start: %h in cfg cycle %0d, write in %0d, expected 00000014 in one cycle",
                      data, read_accepted, write_accepted));
+
+    // Row 0 cannot take its center before its five stripes are in, which
+    // is hundreds of cycles after these reads.
     wait_core_cycles(16);
     axi_read(RegStatus, data);
-    if (data !== 32'h1)
-      fail($sformatf("STATUS %h after an accepted frame start, expected busy", data));
+    if (data !== 32'h11)
+      fail($sformatf("STATUS %h after an accepted frame start, expected busy with the center pending", data));
     axi_write(RegCtrl, 32'h3);
     wait_core_cycles(16);
-    expect_register(RegStatus, 32'h5, "frame start while busy");
+    expect_register(RegStatus, 32'h19, "frame start while busy");
+    axi_write(RegCtrl, 32'h3);
+    expect_register(RegStatus, 32'h19, "second frame start while busy");
+    axi_write(RegCtrl, 32'h0);
+    expect_register(RegStatus, 32'h19, "ENABLE cleared with a start waiting");
     result_stall_percent = 0;
     fork
       write_centers(1);
     join_none
     wait_results();
     wait_core_cycles(64);
-    expect_register(RegStatus, (32'(macroblocks) << 16) | 32'h4, "status after the frame");
+    expect_register(RegStatus, (32'(macroblocks) << 16) | 32'h4, "waiting start ignored after the frame");
     if (frame_number != 0)
       fail("ignored frame start counted in the frame number");
     report_counters(1'b0);
@@ -1430,6 +1725,7 @@ module motion_estimator_tb;
       "core_reset": test_core_reset();
       "cfg_reset": test_cfg_reset();
       "registers": test_registers();
+      "centers": test_centers();
       default: test_plain(1'b0, 1'b1);
     endcase
 
