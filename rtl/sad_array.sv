@@ -578,13 +578,13 @@ module sad_array #(
   // --------------------------------------------------------------------------
   // Invariants
   // --------------------------------------------------------------------------
-  a_pass_has_lane_0 : assert property (@(posedge clk) disable iff (!reset_n)
+  a_pass_has_lane_0 : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !accept || pass_lane_valid[0]);
-  a_lane_0_finishes : assert property (@(posedge clk) disable iff (!reset_n)
+  a_lane_0_finishes : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !(row_valid[9] && row_last[9]) || lane_done[0]);
-  a_minimum_found : assert property (@(posedge clk) disable iff (!reset_n)
+  a_minimum_found : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !group_valid || array_best.valid);
-  a_read_after_write_slot : assert property (@(posedge clk) disable iff (!reset_n)
+  a_read_after_write_slot : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !$past(current_write_next) || !current_read_valid);
 
 endmodule
