@@ -1,26 +1,31 @@
-run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,note
-synth-1,2026-12-21,a7de272,synthesis,-3.68,-3470.2,,,,115210,2037625,first full synthesis at 12 lanes; ideal clocks; 12 SRAMs (1032784 um2) aside; see synthesis.rst
-synth-2,2026-12-21,e7f9b77,synthesis,-1.82,-1719.7,,,,118712,2079984,after the first path fixes; ideal clocks; 12 SRAMs aside
-cts-1,2026-12-21,ef0febc,cts,-2.133,-378.2,0.036,,,138598,2612549,first clock trees on the placed database of 06:56; slow setup and fast hold; 12 SRAMs aside; see cts-1.rst
-groute-1,2026-12-21,d69bf5d,groute,-1.899,-198.7,0.030,13,,142336,2643248,global route on Metal1 to Metal5 with no adjustment after the planned ones overflowed by 20644 tracks; detailed route not started; see groute-1.rst
-cts-2,2026-12-21,4f95f0e,cts,-2.065,-231.1,0.036,,,138652,2617175,ten SRAM clock pins moved 0.12 to 0.29 ns ahead of their registers; 12 SRAMs aside; see cts-2.rst
-groute-2,2026-12-21,4f95f0e,groute,-1.785,-154.2,0.066,9,,145175,2664424,two repair rounds on the global routes each leave the west window channel over; rounds dropped in 94fb3a8; see groute-2.rst
-droute-1,2026-12-21,94fb3a8,droute,-2.331,-139.3,-0.016,0,0,138666,2617252,first detailed route in 130 s with no violation and no antenna; timed on the kit flow's extraction rules; see droute-1.rst
-droute-2,2026-12-21,182e79d,droute,-1.978,-117.0,0.069,0,0,141682,2639237,one round of setup and hold repair on the extracted wires and a second route; no violation and no antenna; see droute-2.rst
-cts-3,2026-12-21,34494a0,cts,-2.151,-239.8,0.036,,,138553,2613904,seven SRAMs fed 0.03 to 0.39 ns ahead from buffers of their own; register spread 0.100 ns; see cts-3.rst
-groute-3,2026-12-21,34494a0,groute,-3.955,-227.0,-0.100,1,,138565,2613969,global route of the cts-3 tree leaves one edge of the west window channel over so the detailed route is refused; see cts-3.rst
-groute-4,2026-12-21,34494a0,groute,-1.285,-41.3,-0.116,141,,151846,2939436,netlist of 07:47 at 72% of the core; west channels 141 tracks over at full capacity so the detailed route is refused; see groute-4.rst
-place-5,2026-12-21,dc274ee,place,-0.634,-37.0,,,,150380,3191348,10 lanes on the outline of a16a8bf with 150 um channels; bound unit's integral lanes the worst; see flow-5.rst
-droute-5,2026-12-21,dc274ee,droute,-0.414,-28.0,0.053,0,0,161695,3360054,same netlist routed with no violation; worst the bound unit's request loop; see flow-5.rst
-place-6,2026-12-21,6743f0b,place,0.040,0.0,,,,149314,3299234,request choice a cycle ahead and lane select registered; placement met at the slow corner; see flow-5.rst
-cts-6,2026-12-21,6743f0b,cts,-0.165,-3.8,0.039,,,,,SRAM read registers of window_bank_5 the worst; see flow-5.rst
-groute-6,2026-12-21,6743f0b,groute,-0.594,-4.4,-0.077,0,,,,no overflow and no antenna; hold repaired at the detailed route; see flow-5.rst
-droute-6,2026-12-21,6743f0b,droute,-0.067,-0.36,0.058,0,0,166273,3524277,routed with no violation and no antenna; window_bank_5 read registers 0.07 ns short; see flow-5.rst
-signoff-1,2026-12-21,9868a53,signoff,-0.448,-23.65,,,,,,whole sign-off on the layout of run 7 stopped after 65 min in the extra design rules; slack and electrical failed; see flow-7.rst
-droute-7c,2026-12-21,a3ea042,droute,0.008,0.0,0.061,0,0,,,all twelve SRAM clocks ahead from up to 500 um; nominal extraction; see flow-7.rst
-droute-8,2026-12-21,c7bfb34,droute,-0.539,-12.34,0.049,0,0,,,corners on the extraction scaled by 1.12 and 0.88; typical corner; slew and load margins; bound unit request paths short; see flow-7.rst
-droute-11,2026-12-21,c7bfb34,droute,0.003,0.0,0.050,0,0,166056,4549548,one repair round on the global routes; no slew or load violation; see flow-7.rst
-signoff-2,2026-12-21,c7bfb34,signoff,-0.078,-0.10,,,,,,sign-off of run 11 stopped in the design rules; current_bank_1 read registers short; 66 ports without buffer; see flow-8.rst
-droute-12,2026-12-21,c7bfb34,droute,-0.080,-0.40,0.056,0,0,167972,4582356,setup repair without pin swaps or rebuilt logic; routed netlist proved equal to the RTL; see flow-8.rst
-droute-14,2026-12-21,6466f9e,droute,0.074,0.0,0.065,0,0,171477,4603768,SRAM read registers at their pins and a buffer on every port; see flow-8.rst
-signoff-3,2026-12-21,6466f9e,signoff,0.179,0.0,0.050,,0,171465,3570984,whole sign-off of run 14 in 2 h 11 min; 29 checks passed; record failed for want of runs/signoff.csv; see signoff-3.rst
+run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,antenna,cells,area_um2,note
+synth-1,2026-12-21,a7de272,synthesis,-3.68,-3470.2,,,,,115210,2037625,first full synthesis at 12 lanes; ideal clocks; 12 SRAMs (1032784 um2) aside; see synthesis.rst
+synth-2,2026-12-21,e7f9b77,synthesis,-1.82,-1719.7,,,,,118712,2079984,after the first path fixes; ideal clocks; 12 SRAMs aside
+cts-1,2026-12-21,ef0febc,cts,-2.133,-378.2,0.036,,,,138598,2612549,first clock trees on the placed database of 06:56; slow setup and fast hold; 12 SRAMs aside; see cts-1.rst
+groute-1,2026-12-21,d69bf5d,groute,-1.899,-198.7,0.030,13,,,142336,2643248,global route on Metal1 to Metal5 with no adjustment after the planned ones overflowed by 20644 tracks; detailed route not started; see groute-1.rst
+cts-2,2026-12-21,4f95f0e,cts,-2.065,-231.1,0.036,,,,138652,2617175,ten SRAM clock pins moved 0.12 to 0.29 ns ahead of their registers; 12 SRAMs aside; see cts-2.rst
+groute-2,2026-12-21,4f95f0e,groute,-1.785,-154.2,0.066,9,,,145175,2664424,two repair rounds on the global routes each leave the west window channel over; rounds dropped in 94fb3a8; see groute-2.rst
+droute-1,2026-12-21,94fb3a8,droute,-2.331,-139.3,-0.016,0,0,,138666,2617252,first detailed route in 130 s with no violation and no antenna; timed on the kit flow's extraction rules; see droute-1.rst
+droute-2,2026-12-21,182e79d,droute,-1.978,-117.0,0.069,0,0,,141682,2639237,one round of setup and hold repair on the extracted wires and a second route; no violation and no antenna; see droute-2.rst
+cts-3,2026-12-21,34494a0,cts,-2.151,-239.8,0.036,,,,138553,2613904,seven SRAMs fed 0.03 to 0.39 ns ahead from buffers of their own; register spread 0.100 ns; see cts-3.rst
+groute-3,2026-12-21,34494a0,groute,-3.955,-227.0,-0.100,1,,,138565,2613969,global route of the cts-3 tree leaves one edge of the west window channel over so the detailed route is refused; see cts-3.rst
+groute-4,2026-12-21,34494a0,groute,-1.285,-41.3,-0.116,141,,,151846,2939436,netlist of 07:47 at 72% of the core; west channels 141 tracks over at full capacity so the detailed route is refused; see groute-4.rst
+place-5,2026-12-21,dc274ee,place,-0.634,-37.0,,,,,150380,3191348,10 lanes on the outline of a16a8bf with 150 um channels; bound unit's integral lanes the worst; see flow-5.rst
+droute-5,2026-12-21,dc274ee,droute,-0.414,-28.0,0.053,0,0,,161695,3360054,same netlist routed with no violation; worst the bound unit's request loop; see flow-5.rst
+place-6,2026-12-21,6743f0b,place,0.040,0.0,,,,,149314,3299234,request choice a cycle ahead and lane select registered; placement met at the slow corner; see flow-5.rst
+cts-6,2026-12-21,6743f0b,cts,-0.165,-3.8,0.039,,,,,,SRAM read registers of window_bank_5 the worst; see flow-5.rst
+groute-6,2026-12-21,6743f0b,groute,-0.594,-4.4,-0.077,0,,,,,no overflow and no antenna; hold repaired at the detailed route; see flow-5.rst
+droute-6,2026-12-21,6743f0b,droute,-0.067,-0.36,0.058,0,0,,166273,3524277,routed with no violation and no antenna; window_bank_5 read registers 0.07 ns short; see flow-5.rst
+signoff-1,2026-12-21,9868a53,signoff,-0.448,-23.65,,,,,,,whole sign-off on the layout of run 7 stopped after 65 min in the extra design rules; slack and electrical failed; see flow-7.rst
+droute-7c,2026-12-21,a3ea042,droute,0.008,0.0,0.061,0,0,,,,all twelve SRAM clocks ahead from up to 500 um; nominal extraction; see flow-7.rst
+droute-8,2026-12-21,c7bfb34,droute,-0.539,-12.34,0.049,0,0,,,,corners on the extraction scaled by 1.12 and 0.88; typical corner; slew and load margins; bound unit request paths short; see flow-7.rst
+droute-11,2026-12-21,c7bfb34,droute,0.003,0.0,0.050,0,0,,166056,4549548,one repair round on the global routes; no slew or load violation; see flow-7.rst
+signoff-2,2026-12-21,c7bfb34,signoff,-0.078,-0.10,,,,,,,sign-off of run 11 stopped in the design rules; current_bank_1 read registers short; 66 ports without buffer; see flow-8.rst
+droute-12,2026-12-21,c7bfb34,droute,-0.080,-0.40,0.056,0,0,,167972,4582356,setup repair without pin swaps or rebuilt logic; routed netlist proved equal to the RTL; see flow-8.rst
+droute-14,2026-12-21,6466f9e,droute,0.074,0.0,0.065,0,0,0,171477,4603768,SRAM read registers at their pins and a buffer on every port; see flow-8.rst
+signoff-3,2026-12-21,6466f9e,signoff,0.179,0.0,0.050,,0,,171465,3570984,whole sign-off of run 14 in 2 h 11 min; 29 checks passed; record failed for want of runs/signoff.csv; see signoff-3.rst
+place-15a,2026-12-21,1fa465f,placement,-1.652,-58.0,,,,,,,first synthesis draw of the pending-request interface; estimate missed by 2.55 ns; stopped after placement; see flow-9.rst
+place-15b,2026-12-21,1fa465f,placement,-0.928,-32.6,,,,,,,"higher synthesis effort, one draw; estimate missed by 1.96 ns; not taken further; see flow-9.rst"
+place-15,2026-12-21,642fb96,placement,0.117,0.0,,,,,150114,,best of eight synthesis draws; estimate missed by 1.64 ns; see flow-9.rst
+groute-15,2026-12-21,642fb96,groute,0.297,0.0,0.047,0,,0,,,one repair round on the global routes
+droute-15,2026-12-21,642fb96,droute,0.029,0.0,0.055,,0,0,167431,4554868,"no slew, load or fanout violation; same netlist at 1923282; see flow-9.rst"
