@@ -138,10 +138,12 @@ must stay low for at least four cycles of its own clock. In shift mode the
 synchronizers pass the reset inputs through.
 
 After a core reset the window fill and current ports stay not ready until
-software starts a frame, and the frame-store controller and the encoder must
-restart their streams at a frame boundary. After a register reset, software
-must write the configuration again before the next frame. Software should
-wait for STATUS.CORE_RESET = 0 before it starts a frame.
+the core takes a frame start, and the frame-store controller and the encoder
+must restart their streams at a frame boundary. A start written before or
+during the core reset waits and is taken once the core has left it. After a
+register reset, software must write the configuration again, CENTER
+included, because the next row waits for its center. Every row takes exactly
+one CENTER write (Quantock-ME Interface, Section 8.4).
 
 6  Power
 ========
