@@ -139,6 +139,7 @@ CI_STEPS := cases-check model-test lint unit synth equivalence $(FLOW_CI_STAGE) 
             check-floorplan check-floorplan-selftest early \
             scan-shift scan-shift-selftest reset-x reset-x-selftest \
             route-check route-check-selftest clock-check clock-check-selftest \
+            connectivity-check connectivity-check-selftest \
             equivalence-routed equivalence-routed-selftest signoff-ci
 
 ci:
@@ -159,7 +160,8 @@ signoff-ci:
 
 # The whole sign-off: the command, then the project's own checks of what
 # it does not measure. Every step runs, and any miss fails the target.
-SIGNOFF_STEPS := signoff-command check-floorplan scan-shift reset-x clock-check route-check
+SIGNOFF_STEPS := signoff-command check-floorplan scan-shift reset-x clock-check \
+                 connectivity-check route-check
 
 signoff: $(FLOW_FINAL_STAGE) gds equivalence
 	scripts/run_steps.sh $(SIGNOFF_STEPS)

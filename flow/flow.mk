@@ -148,6 +148,29 @@ clock-check-selftest: $(LAYOUT_DIR)/droute.odb
 	echo "CLOCK-CHECK-SELFTEST PASS: the damaged layout fails"
 
 # ----------------------------------------------------------------------------
+# Connectivity check
+# ----------------------------------------------------------------------------
+# Every signal net routed and every supply pin on a supply net, on the
+# routed database. The self-test strips one wire and unhooks one supply pin.
+.PHONY: connectivity-check connectivity-check-selftest
+connectivity-check: $(LAYOUT_DIR)/droute.odb
+	@RESULTS_DIR=$(LAYOUT_DIR) $(ROUTER) scripts/check_connectivity.tcl >$(LAYOUT_DIR)/connectivity_check.log 2>&1; \
+	status=$$?; \
+	grep -E '^(PASS|MISS|CONNECTIVITY-CHECK)|Error' $(LAYOUT_DIR)/connectivity_check.log; \
+	grep -q '^CONNECTIVITY-CHECK PASS' $(LAYOUT_DIR)/connectivity_check.log && [ $$status -eq 0 ]
+
+connectivity-check-selftest: $(LAYOUT_DIR)/droute.odb
+	@CONNECTIVITY_DAMAGE=1 RESULTS_DIR=$(LAYOUT_DIR) $(ROUTER) scripts/check_connectivity.tcl \
+	    >$(LAYOUT_DIR)/connectivity_check_damaged.log 2>&1; \
+	status=$$?; \
+	grep -E '^(damage|MISS)' $(LAYOUT_DIR)/connectivity_check_damaged.log; \
+	if [ $$status -eq 0 ]; then echo "CONNECTIVITY-CHECK-SELFTEST FAIL: the damaged layout passed"; exit 1; fi; \
+	if ! grep -q '^MISS nets' $(LAYOUT_DIR)/connectivity_check_damaged.log || \
+	   ! grep -q '^MISS supply' $(LAYOUT_DIR)/connectivity_check_damaged.log; then \
+	    echo "CONNECTIVITY-CHECK-SELFTEST FAIL: a damage went unseen"; exit 1; fi; \
+	echo "CONNECTIVITY-CHECK-SELFTEST PASS: the damaged layout fails"
+
+# ----------------------------------------------------------------------------
 # GDS
 # ----------------------------------------------------------------------------
 # The routed DEF merged with the kit's cell and SRAM layouts by KLayout.
