@@ -3,10 +3,10 @@ motion_estimator,bench_bound_cycles_per_mb,546
 motion_estimator,bench_cycles_per_mb,585
 motion_estimator,bench_passes,1057
 motion_estimator,bench_search_cycles_per_mb,362
-motion_estimator,cell_area_um2,3.57098e+06
+motion_estimator,cell_area_um2,3.52208e+06
 motion_estimator,core_area_um2,6.5986e+06
 motion_estimator,die_area_um2,6.73493e+06
-motion_estimator,hold_slack_ns,0.049661
+motion_estimator,hold_slack_ns,0.068497
 motion_estimator,period_ns,6.45
-motion_estimator,setup_slack_ns,0.17894
-motion_estimator,synth_cells,128514
+motion_estimator,setup_slack_ns,0.092915
+motion_estimator,synth_cells,129095
