@@ -19,7 +19,7 @@ registers are specified in the Quantock-ME Interface, and the design in the
 Quantock-ME Specification.
 
 The block has 10 SAD lanes. The outline and the figures that only the layout
-gives are listed below, from the routed layout of commit 6466f9e (run 14).
+gives are listed below, from the routed layout of commit 1923282 (run 15).
 That layout is routed with no router, antenna, slew or load violation and
 meets the flow's own timing (Section 2).
 
@@ -27,16 +27,16 @@ meets the flow's own timing (Section 2).
 Figure                                     Value
 =========================================  =====================================
 Die size                                   2,959.68 x 2,275.56 um
-Instances, placed                          149,544, the 12 SRAMs included
-Instances, routed, without fill            171,477, the 12 SRAMs included
-Clock insertion delay, routed, slow        core_clk 2.343 ns mean,
-                                           cfg_clk 2.603 ns mean
-Clock insertion delay, routed, typical     core_clk 1.492 ns mean,
-                                           cfg_clk 1.609 ns mean
-Clock insertion delay, routed, fast        core_clk 1.006 ns mean,
-                                           cfg_clk 1.078 ns mean
-Scan chain lengths                         Chains 0 to 14 2,377 or 2,378 flops,
-                                           chain 15 80 flops
+Instances, placed                          150,114, the 12 SRAMs included
+Instances, routed, without fill            167,431, the 12 SRAMs included
+Clock insertion delay, routed, slow        core_clk 2.361 ns mean,
+                                           cfg_clk 2.508 ns mean
+Clock insertion delay, routed, typical     core_clk 1.468 ns mean,
+                                           cfg_clk 1.547 ns mean
+Clock insertion delay, routed, fast        core_clk 0.956 ns mean,
+                                           cfg_clk 1.032 ns mean
+Scan chain lengths                         Chains 0 to 14 2,378 flops,
+                                           chain 15 81 flops
 TopMetal1 stripe width and pitch           2.20 um at 75.60 um
 =========================================  =====================================
 
@@ -71,11 +71,12 @@ Pin order    Every pin with its direction, edge, layer and center (CSV)
 The block is signed off at 155 MHz with setup at the slow corner and hold at
 both corners, with 5% OCV. The flow times the routed layout as sign-off
 does, with the extracted capacitance scaled by 1.12 at the slow corner and
-by 0.88 at the fast corner. On the routed layout of commit 6466f9e (run 14)
-it gives a worst setup slack of +0.074 ns at the slow corner, on a request
-path of the bound unit, and a worst hold slack of +0.065 ns at the fast
-corner. The typical corner has +0.840 ns of setup slack and +0.135 ns of
-hold slack. The sign-off result of this layout is given in the table of
+by 0.88 at the fast corner. On the routed layout of commit 1923282 (run 15)
+it gives a worst setup slack of +0.029 ns at the slow corner, on a request
+path of the bound unit, and a worst hold slack of +0.055 ns at the fast
+corner. The typical corner has +0.798 ns of setup slack and +0.121 ns of
+hold slack. Sign-off reads +0.093 ns of setup and +0.068 ns of hold on the
+same layout. The sign-off result of this layout is given in the table of
 targets and results of the Quantock-ME README.
 
 3  Pins and port timing
@@ -121,8 +122,9 @@ these paths.
 
 Inside the block the cfg_clk tree is delayed at its root to the mean
 insertion delay of the core_clk tree, so the chip should deliver both clocks
-to the pins with the same arrival. On the routed layout of commit 6466f9e
-(run 14) the two means are 0.26 ns apart at the slow corner (Section 1).
+to the pins with the same arrival. On the routed layout of commit 1923282
+(run 15) the two means are 0.15 ns apart at the slow corner (Section 1), and
+``make clock-check`` holds them within 0.30 ns.
 The chip's clock tree should treat each clock pin as a sink with the block's
 insertion delay (Section 1). The outside delays of Section 3 are counted
 from the clock edge at the block's clock pins. Both clocks run at 20 ns in

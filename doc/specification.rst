@@ -730,6 +730,16 @@ BOUND_CYCLES   At least 512 per macroblock, and at most 633 per macroblock in
                the workload and mixed runs
 =============  ===============================================================
 
+At 10 lanes the workload run must give exactly the cycles_per_mb of Section
+8.1 (585). The random run sends its case 17 times in one frame of 136
+macroblocks, so that PASSES passes 2^15 and the two cycle counters pass 2^16,
+and the model's counts are multiplied by the number of copies. The three
+counters are also read in turn throughout that frame. No read may be below
+the read of the same counter before it. Between two reads a cycle counter may
+grow by at most the core_clk cycles between their transfer edges plus one,
+and PASSES by at most one per 16 of those cycles plus one, because passes run
+back to back.
+
 The 12 bench runs are listed below.
 
 ============  ==================================================================
@@ -739,7 +749,8 @@ workload      Sustained workload of textured, moving, slightly noisy frames
               with static, moving and outer-strip macroblocks over two row
               starts. Prints ``FIGURE cycles_per_mb`` and gives the activity
               for power.
-random        Random pixels
+random        Random pixels, the case sent 17 times in one frame, with the
+              counters read throughout it
 ties          Flat pictures and 3-column periodic stripes
 outer         True vectors in the outer strips, so central passes run long
 mixed         Alternating static and moving macroblocks

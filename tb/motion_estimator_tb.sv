@@ -33,6 +33,13 @@ module motion_estimator_tb;
   localparam int SearchLatency      = 10;
   localparam int SearchWriteStalls  = 16;
 
+  // Workload figure at 10 lanes, in cycles per macroblock
+  localparam int WorkloadLanes       = 10;
+  localparam int WorkloadCyclesPerMb = 585;
+
+  // Pass starts are at least one pass length apart
+  localparam int PassCycles = 16;
+
   // Wait for a late center, several times a macroblock's bound and search
   localparam int CenterWaitCycles = 3000;
 
@@ -253,6 +260,44 @@ module motion_estimator_tb;
       fail($sformatf("case %s is shorter than its frame size", name));
     $display("case %s: %0d x %0d macroblocks, %0d fill beats, %0d current beats", name, width_mb,
              height_mb, fill_total, current_total);
+  endtask
+
+  // The case sent several times over in one frame, each copy as further
+  // rows. Results of a copy move down by the case's height, and the model's
+  // counts grow with the copies, since every macroblock starts its search
+  // afresh.
+  task automatic repeat_case(input int copies);
+    int rows;
+    rows = height_mb;
+    if (copies * macroblocks > MaxMacroblocks || copies * fill_total > MaxFillBeats ||
+        copies * rows > 255)
+      fail($sformatf("case %s cannot be sent %0d times in one frame", case_name, copies));
+
+    for (int copy = 1; copy < copies; copy++) begin
+      for (int beat = 0; beat < current_total; beat++)
+        case_current[copy * current_total + beat] = case_current[beat];
+      for (int beat = 0; beat < fill_total; beat++)
+        case_fill[copy * fill_total + beat] = case_fill[beat];
+      for (int index = 0; index < macroblocks; index++) begin
+        case_result[copy * macroblocks + index] = case_result[index];
+        case_result[copy * macroblocks + index][55:48] = case_result[index][55:48] + 8'(copy * rows);
+      end
+      for (int row = 0; row < rows; row++) begin
+        case_config[1 + copy * rows + row] = case_config[1 + row];
+        row_center[copy * rows + row] = row_center[row];
+      end
+    end
+
+    height_mb = copies * rows;
+    macroblocks = copies * macroblocks;
+    current_total = copies * current_total;
+    fill_total = copies * fill_total;
+    case_config[0][23:16] = 8'(height_mb);
+    case_counters[3] = 32'(copies) * case_counters[3];
+    for (int index = 0; index < int'(case_counters[2]); index++)
+      case_counters[4 + index] = 32'(copies) * case_counters[4 + index];
+    $display("case %s sent %0d times: %0d x %0d macroblocks, %0d fill beats, %0d current beats", case_name,
+             copies, width_mb, height_mb, fill_total, current_total);
   endtask
 
   // --------------------------------------------------------------------------
@@ -815,6 +860,7 @@ module motion_estimator_tb;
   endtask
 
   longint progress_limit = 60000;
+  longint cycle_limit = 400000;
 
   function automatic string progress();
     return $sformatf("%0d of %0d results, %0d of %0d fill beats, %0d of %0d current beats taken",
@@ -909,6 +955,7 @@ module motion_estimator_tb;
     int          latencies;
     longint      fewest;
     longint      most;
+    longint      figure;
     string       matched;
 
     axi_read(RegBoundCycles, bound_cycles);
@@ -955,8 +1002,14 @@ module motion_estimator_tb;
       if (bound_cycles > RealTimeCycles * macroblocks)
         fail($sformatf("BOUND_CYCLES %0d above the real-time limit of %0d per macroblock",
                        bound_cycles, RealTimeCycles));
-      $display("FIGURE cycles_per_mb %0d",
-               rounded_up(last_result_cycle - first_result_cycle, macroblocks - 1));
+      figure = rounded_up(last_result_cycle - first_result_cycle, macroblocks - 1);
+      $display("first to last result: %0d core cycles over %0d results", last_result_cycle - first_result_cycle,
+               macroblocks);
+      $display("FIGURE cycles_per_mb %0d", figure);
+      if (case_name == "workload" && sad_lanes == WorkloadLanes && figure != WorkloadCyclesPerMb)
+        fail($sformatf("workload at %0d lanes gives %0d cycles per macroblock (%0d cycles over %0d results), expected %0d",
+                       sad_lanes, figure, last_result_cycle - first_result_cycle, macroblocks,
+                       WorkloadCyclesPerMb));
     end
     $display("FIGURE bound_cycles_per_mb %0d", rounded_up(bound_cycles, macroblocks));
     $display("FIGURE search_cycles_per_mb %0d", rounded_up(search_cycles, macroblocks));
@@ -988,13 +1041,79 @@ module motion_estimator_tb;
       report_counters(throughput);
   endtask
 
+  // Counters read throughout a frame, each in turn, until its last result
+  // is out. A read is never below the read before it. A cycle counter grows
+  // by at most the core cycles between the two transfer edges and PASSES by
+  // at most one pass per PassCycles of them, with one of slack for the core
+  // edge that the register port samples.
+  task automatic watch_counters(input int frame);
+    logic [7:0]  address [3] = '{RegBoundCycles, RegSearchCycles, RegPasses};
+    string       name [3] = '{"BOUND_CYCLES", "SEARCH_CYCLES", "PASSES"};
+    longint      last_value [3];
+    longint      last_edge [3];
+    longint      largest;
+    logic [31:0] data;
+    logic [1:0]  response;
+    longint      accepted;
+    int          reads;
+
+    wait_frame_taken(frame);
+    reads = 0;
+    while (results_seen < macroblocks) begin
+      for (int counter = 0; counter < 3; counter++) begin
+        axi_read_full(address[counter], data, response, accepted);
+        if (response !== RespOkay)
+          fail($sformatf("read of %s during the frame answered %b", name[counter], response));
+        if (reads > 0) begin
+          largest = 2 * (accepted - last_edge[counter]) + 1;
+          if (counter == 2)
+            largest = largest / PassCycles + 1;
+          if (longint'(data) < last_value[counter])
+            fail($sformatf("%s fell from %0d to %0d during the frame", name[counter], last_value[counter],
+                           data));
+          if (longint'(data) - last_value[counter] > largest)
+            fail($sformatf("%s grew from %0d to %0d in %0d core cycles, at most %0d allowed", name[counter],
+                           last_value[counter], data, 2 * (accepted - last_edge[counter]), largest));
+        end
+        last_value[counter] = longint'(data);
+        last_edge[counter] = accepted;
+      end
+      reads = reads + 1;
+      if (core_cycle - last_progress_cycle > progress_limit)
+        fail($sformatf("watchdog: no result during the counter reads, %s", progress()));
+      wait_core_cycles(64);
+    end
+    $display("counters read %0d times during the frame, last BOUND_CYCLES %0d SEARCH_CYCLES %0d PASSES %0d",
+             reads, last_value[0], last_value[1], last_value[2]);
+  endtask
+
+  // Random pixels leave nearly every strip to the SAD array. The case is
+  // sent over and over in one frame until the model's lowest PASSES is above
+  // 2^15, so that the cycle counters also pass 2^16.
   task automatic test_random();
+    longint fewest;
+    int     frame;
+
+    fewest = case_counters[4];
+    for (int index = 1; index < int'(case_counters[2]); index++)
+      fewest = (case_counters[4 + index] < fewest) ? case_counters[4 + index] : fewest;
+    repeat_case(int'(32'h8000 / fewest) + 1);
+    // The search takes about 4,100 cycles per macroblock here
+    cycle_limit = 100000 + 5000 * longint'(macroblocks);
+
     fill_idle_percent = 10;
     current_idle_percent = 10;
     result_stall_percent = 20;
     sources_on = 1'b1;
     restart_sources();
-    run_frame();
+    frame = frames_taken + 1;
+    start_frame();
+    fork
+      write_centers(1);
+    join_none
+    watch_counters(frame);
+    finish_frame();
+    $display("frame %0d of case %s: %0d results match", frame_number, case_name, results_seen);
     report_counters(1'b0);
   endtask
 
@@ -1685,8 +1804,6 @@ module motion_estimator_tb;
   // --------------------------------------------------------------------------
   // Run control
   // --------------------------------------------------------------------------
-  longint cycle_limit = 400000;
-
   always @(posedge core_clk)
     if (core_cycle > cycle_limit)
       fail($sformatf("watchdog: run longer than %0d core cycles", cycle_limit));
