@@ -566,13 +566,13 @@ two-stage schedule on the workload, not from the mean pass count. The model
 assumes 530 bound cycles per macroblock.
 
 The figures at 10 lanes are given below. The bench figures are from the
-workload run at commit 9daec99, whose other 11 runs also pass.
+workload run at commit 76adbae, whose other 11 runs also pass.
 
 ================================================  ========  ===========================
 Figure                                            Value     Source
 ================================================  ========  ===========================
 Two-stage schedule figure, workload case          583.8     Reference model
-Bound unit cycles per macroblock, workload run    545       Bench, BOUND_CYCLES
+Bound unit cycles per macroblock, workload run    546       Bench, BOUND_CYCLES
 cycles_per_mb, workload run                       585       Bench, FIGURE cycles_per_mb
 Passes in the frame, workload run                 1,057     Bench, PASSES (model 1,048
                                                             to 1,061)
