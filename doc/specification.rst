@@ -396,14 +396,14 @@ first global placement. scan_out is tied low in the RTL, and the stitch
 drives each scan_out through an AND with scan_mode, so scan_out is 0 in func
 mode.
 
-The chain lengths of the routed layout of commit 6466f9e (run 14) are given
+The chain lengths of the routed layout of commit 1923282 (run 15) are given
 below.
 
 ==========  ========  ===================
 Chains      Clock     Flops per chain
 ==========  ========  ===================
-0 to 14     core_clk  2,377 or 2,378
-15          cfg_clk   80
+0 to 14     core_clk  2,378
+15          cfg_clk   81
 ==========  ========  ===================
 
 7  Floorplan and clocking
@@ -417,8 +417,9 @@ macros over the core). It is derived from the synthesis of commit fef428f
 at 10 lanes, whose cells take 2,570,564 um2, or 3,058,500 um2 with each of
 its 33,654 flops replaced by its scan twin. With the macros' 1,032,784 um2
 the core is (3,058,500 + 1,032,784) / 0.62 = 6.60 mm2. Snapped to whole
-sites and rows, this gives the outline below, which is that of the routed
-layout of commit 6466f9e (run 14).
+sites and rows, this gives the outline below, which is fixed since the RTL
+freeze at commit 1923282 (runs/rtl-freeze.rst) and is that of the routed
+layout of run 15.
 
 ========  ==========================  ==========
 Outline   Width x height              Area
@@ -427,7 +428,7 @@ Core      2,928.96 x 2,252.88 um      6.599 mm2
 Die       2,959.68 x 2,275.56 um      6.735 mm2
 ========  ==========================  ==========
 
-In the routed layout of run 14 the cells and macros fill 69.8% of the core,
+In the routed layout of run 15 the cells and macros fill 69.0% of the core,
 without fill cells.
 
 7.2  Macro stacks
@@ -525,15 +526,15 @@ cfg_clk must lie within 0.30 ns of core_clk's, because the offset comes off
 the crossings, which have one core_clk cycle. ``make clock-check`` measures
 both on the routed layout (scripts/check_clocks.tcl).
 
-The clock arrivals of the routed layout of commit 6466f9e (run 14) are
-listed below, in ns at each corner. Its clock trees hold 6,568 buffers.
+The clock arrivals of the routed layout of commit 1923282 (run 15) are
+listed below, in ns at each corner. Its clock trees hold 6,387 buffers.
 
 ===================  ===========================  ===========================  ===========================
 Arrival              Slow                         Typical                      Fast
 ===================  ===========================  ===========================  ===========================
-core_clk registers   2.205 to 2.537 (mean 2.343)  1.410 to 1.602 (mean 1.492)  0.953 to 1.104 (mean 1.006)
-core_clk SRAMs       1.976 to 2.346               1.242 to 1.496               0.833 to 1.016
-cfg_clk registers    2.598 to 2.616 (mean 2.603)  1.607 to 1.616 (mean 1.609)  1.076 to 1.082 (mean 1.078)
+core_clk registers   2.188 to 2.539 (mean 2.361)  1.370 to 1.577 (mean 1.468)  0.891 to 1.026 (mean 0.956)
+core_clk SRAMs       1.881 to 2.399               1.165 to 1.493               0.759 to 0.975
+cfg_clk registers    2.485 to 2.518 (mean 2.508)  1.535 to 1.552 (mean 1.547)  1.026 to 1.034 (mean 1.032)
 ===================  ===========================  ===========================  ===========================
 
 8  Sizes and margins
