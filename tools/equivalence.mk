@@ -52,12 +52,17 @@ $(EQCHECK_DIR)/equivalent: $(STAMP_DIR)/eqcheck.stamp
 # Routed netlist
 # ----------------------------------------------------------------------------
 # The netlist written from the routed database holds the scan flops, the
-# stitched chains, the clock trees and the repair buffers. The check holds
-# scan_en and scan_mode at 0, the functional mode that sign-off holds too.
-# Each scan_out then comes from an AND with scan_mode at 0, as constant as
-# the RTL's tie, so no port is removed and the gates at the chains' ends are
-# checked as well. The reset synchronizers' bypass under scan_mode = 1 is
-# left to the synthesized netlist's check.
+# stitched chains, the clock trees and the repair buffers. It is compared
+# with the synthesized netlist register by register (registers: paired),
+# and the step before proves that netlist equal to the RTL, so the two
+# proofs together give the routed netlist equal to the RTL. Against the RTL
+# directly the check finds no relation between the registers, because the
+# placement's repair rebuilds cones of logic. The check holds scan_en and
+# scan_mode at 0, the functional mode that sign-off holds too. Each
+# scan_out then comes from an AND with scan_mode at 0, as constant as the
+# synthesized tie, so no port is removed and the gates at the chains' ends
+# are checked as well. The reset synchronizers' bypass under scan_mode = 1
+# is left to the synthesized netlist's check.
 EQCHECK_FINAL_DIR      := $(BUILD_DIR)/eqcheck_final
 EQCHECK_SELFTEST_DIR   := $(BUILD_DIR)/eqcheck_final_selftest
 EQCHECK_FINAL_CONSTANTS := {scan_en: 0, scan_mode: 0}
@@ -65,18 +70,16 @@ EQCHECK_FINAL_CONSTANTS := {scan_en: 0, scan_mode: 0}
 # Writes the job file into folder $(1), whose in/ holds the inputs
 define write_final_job
 	{ echo "input_paths:"; \
-	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
-	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
+	  echo "  - 'in/synthesized.v'"; \
+	  echo "  - 'in/netlist.v'"; \
 	  echo "verilog_design1_top: '$(TOP)'"; \
 	  echo "verilog_design2_top: '$(TOP)'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(STD_LIB_SLOW) $(SRAM_LIBS_SLOW),'$(lib)'))]"; \
-	  echo "mode: replace"; \
-	  echo "golden_x: dont_care"; \
+	  echo "registers: paired"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['core_clk', 'cfg_clk']"; \
 	  echo "control_rule: off"; \
 	  echo "constants: $(EQCHECK_FINAL_CONSTANTS)"; \
-	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: $(EQCHECK_BUDGET)"; \
 	  echo "report_json: 'report.json'"; \
@@ -84,22 +87,18 @@ define write_final_job
 endef
 
 .PHONY: equivalence-routed equivalence-routed-selftest
-equivalence-routed: $(EQCHECK_FINAL_DIR)/equivalent
+equivalence-routed: $(EQUIVALENCE_RESULT) $(EQCHECK_FINAL_DIR)/equivalent
 
 $(STAMP_DIR)/eqcheck_final.stamp: $(FINAL_NETLIST) FORCE
 	@$(CONTENT_STAMP) $@ -s "eqcheck $(EQCHECK_VERSION)" -s "budget $(EQCHECK_BUDGET)" \
 	    -s "constants $(EQCHECK_FINAL_CONSTANTS)" \
-	    $(FINAL_NETLIST) $(RTL_FILES) $(RTL_HEADERS) tools/equivalence.mk
+	    $(FINAL_NETLIST) $(SYNTH_NETLIST) tools/equivalence.mk
 
-# The synthesis stages still guide the search, since the layout keeps every
-# register's name.
 $(EQCHECK_FINAL_DIR)/job.yaml: $(STAMP_DIR)/eqcheck_final.stamp
 	rm -rf $(EQCHECK_FINAL_DIR)
 	mkdir -p $(EQCHECK_FINAL_DIR)/in
-	$(call write_reference,$(EQCHECK_FINAL_DIR)/in/reference.v) >$(EQCHECK_FINAL_DIR)/reference.log 2>&1 \
-	    || { tail -20 $(EQCHECK_FINAL_DIR)/reference.log; exit 1; }
+	cp $(SYNTH_NETLIST) $(EQCHECK_FINAL_DIR)/in/synthesized.v
 	cp $(FINAL_NETLIST) $(EQCHECK_FINAL_DIR)/in/netlist.v
-	cp -r $(SYNTH_DIR)/stages $(EQCHECK_FINAL_DIR)/in/stages
 	$(call write_final_job,$(EQCHECK_FINAL_DIR))
 
 $(EQCHECK_FINAL_DIR)/equivalent: $(EQCHECK_FINAL_DIR)/job.yaml
@@ -108,13 +107,11 @@ $(EQCHECK_FINAL_DIR)/equivalent: $(EQCHECK_FINAL_DIR)/job.yaml
 
 # The same job on a copy of the routed netlist whose first NAND2 is made a
 # NOR2. It passes only if the check finds the difference (exit 1) and names
-# that gate among its suspects, since a layout older than the RTL would also
-# differ. No answer (exit 2) fails it as well.
+# that gate among its suspects. No answer (exit 2) fails it as well.
 equivalence-routed-selftest: $(EQCHECK_FINAL_DIR)/job.yaml
 	rm -rf $(EQCHECK_SELFTEST_DIR)
 	mkdir -p $(EQCHECK_SELFTEST_DIR)/in
-	cp -r $(EQCHECK_FINAL_DIR)/in/reference.v $(EQCHECK_FINAL_DIR)/in/reference.v.boxes \
-	    $(EQCHECK_FINAL_DIR)/in/stages $(EQCHECK_SELFTEST_DIR)/in/
+	cp $(EQCHECK_FINAL_DIR)/in/synthesized.v $(EQCHECK_SELFTEST_DIR)/in/
 	awk '!done && $$1 == "sg13g2_nand2_1" { sub(/sg13g2_nand2_1/, "sg13g2_nor2_1"); \
 	        print $$2 >"$(EQCHECK_SELFTEST_DIR)/changed"; done = 1 } { print }' \
 	    $(EQCHECK_FINAL_DIR)/in/netlist.v >$(EQCHECK_SELFTEST_DIR)/in/netlist.v
