@@ -40,8 +40,8 @@ Scan chain lengths                         Chains 0 to 14 2,378 flops,
 TopMetal1 stripe width and pitch           2.20 um at 75.60 um
 =========================================  =====================================
 
-The static IR drop of the routed layout of commit 6466f9e, in its sign-off
-run at the workload's power, is 0.12% on VDD and 0.10% on VSS. That run
+The static IR drop of the routed layout of run 15, in its sign-off run at
+the workload's power, is 0.10% on VDD and 0.16% on VSS. That run
 takes every TopMetal1 stripe as an ideal supply, so the drop in the chip's
 own grid down to the stripes comes on top of these figures.
 
