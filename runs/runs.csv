@@ -30,3 +30,4 @@ place-15,2026-12-21,642fb96,placement,0.117,0.0,,,,,150114,,best of eight synthe
 groute-15,2026-12-21,642fb96,groute,0.297,0.0,0.047,0,,0,,,one repair round on the global routes
 droute-15,2026-12-21,642fb96,droute,0.029,0.0,0.055,,0,0,167431,4554868,"no slew, load or fanout violation; same netlist at 1923282; see flow-9.rst"
 signoff-4,2026-12-21,e961575,signoff,0.093,0.0,0.068,,0,0,167419,3522084,"whole sign-off of run 15 in 1 h 40 min; 29 checks passed; record failed on five figures missing from runs/signoff.csv; see signoff-4.rst"
+signoff-5,2026-12-21,45a7184,signoff,0.093,0.0,0.068,,0,0,167419,3522084,"whole sign-off of run 15 in 1 h 37 min; SIGNOFF PASS, 30 checks passed; see signoff-5.rst"
