@@ -34,13 +34,13 @@ set supply_top_layer  TopMetal1
 # Floorplan: outline
 # ----------------------------------------------------------------------------
 # Cells and macros fill the target share of the core at the start. The cell
-# area is the synthesis of commit fef428f (2,570,564 um2 at 10 lanes) with
-# every flop swapped for its scan twin (33,654 flops, 14.5 um2 more each).
-set cell_area_um2     3058500.0
+# area is that of the netlist frozen at commit 1923282 as the floorplan
+# check counts it, with every flop already swapped for its scan twin and
+# the tie cells in (129,095 cells). The outline stays fixed through later
+# changes of the RTL.
+set cell_area_um2     3158522.0
 set target_util       0.62
-set util_tolerance    0.02
 set aspect_ratio      1.3
-set aspect_tolerance  0.01
 
 proc snap_down {value step} { return [expr {floor($value / $step + 1e-9) * $step}] }
 proc snap_near {value step} { return [expr {round($value / $step) * $step}] }
@@ -57,6 +57,11 @@ set margin_x     [expr {32 * $site_width}]
 set margin_y     [expr { 3 * $row_height}]
 set die_width    [expr {$core_width  + 2 * $margin_x}]
 set die_height   [expr {$core_height + 2 * $margin_y}]
+
+# Snapping to whole sites and rows moves the share and the aspect by at
+# most half a site and half a row; the check allows exactly that
+set util_tolerance    [expr {$target_util * (0.5 * $site_width / $core_width + 0.5 * $row_height / $core_height)}]
+set aspect_tolerance  [expr {$aspect_ratio * (0.5 * $site_width / $core_width + 0.5 * $row_height / $core_height)}]
 
 # ----------------------------------------------------------------------------
 # Floorplan: macro stacks

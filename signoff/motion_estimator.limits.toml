@@ -1,7 +1,7 @@
 # motion_estimator: limits from the specification
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 190000                    # ceiling: twice the planned 95,000
+cells = 190000                    # ceiling on synthesized cells
 
 [limits]
 ir_drop_pct = 3                   # static drop on each rail
@@ -66,3 +66,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_cycles_per_mb"
 max = 600
+
+# Outline fixed at RTL freeze: 62% of the frozen netlist's starting area, 1.3:1
+[[goal]]
+figure = "die_area_um2"
+min = 6863000
+max = 6930000
