@@ -81,11 +81,8 @@ set_false_path -from [get_ports {core_rst_n cfg_rst_n}] -through $reset_outputs
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-# Best of eight draws by the tool's own estimate. A small change of the
-# text draws the cells anew: at commit 1fa465f the first draw missed the
-# clock by 2.55 ns and placed at -1.65 ns, the best of eight by 1.64 ns,
-# and placed at +0.117 ns.
-synthesize -tries 8 -stages $out/stages
+# One draw, from the seed that the make include passes
+synthesize -seed $::env(SYNTH_SEED) -stages $out/stages
 
 # ----------------------------------------------------------------------------
 # Results

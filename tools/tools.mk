@@ -12,16 +12,19 @@ THREADS := 4
 SYNTH_SCRIPT  := tools/synth.tcl
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 
+# Draw of the synthesis (its seed); one draw is built
+SYNTH_SEED := 0
+
 # Settings that change the netlist, for the stage stamp
 SYNTH_SETTINGS := -s "synthesis $(SYNTH_VERSION)" \
                   -s "top $(TOP)" -s "parameters $(RTL_PARAMETERS)" \
-                  -s "include $(RTL_INCLUDE_DIRS)"
+                  -s "include $(RTL_INCLUDE_DIRS)" -s "seed $(SYNTH_SEED)"
 
 define run_synthesis
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_TOP='$(TOP)' SYNTH_OUT='$(SYNTH_DIR)' SYNTH_THREADS='$(THREADS)' \
 	SYNTH_FILES='$(RTL_FILES)' SYNTH_INCLUDE='$(RTL_INCLUDE_DIRS)' \
-	SYNTH_PARAMS='$(RTL_PARAMETERS)' SYNTH_SDC='$(FUNC_SDC)' SYNTH_SDC_DIR='$(SIGNOFF_TCL_DIR)' \
+	SYNTH_PARAMS='$(RTL_PARAMETERS)' SYNTH_SEED='$(SYNTH_SEED)' SYNTH_SDC='$(FUNC_SDC)' SYNTH_SDC_DIR='$(SIGNOFF_TCL_DIR)' \
 	gatesyn --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT) >$(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h 'FLOW-04[0-2]\|PROOF-001' $(SYNTH_DIR)/synth.log
