@@ -116,7 +116,69 @@ R13    After a register reset in mid-        serious   Each row takes exactly on
        it.
 =====  ====================================  ========  ====================================  ===========================
 
-2  Runs named above
+2  Review of the request loop change
+====================================
+
+The bound unit's request loop was the worst path of every layout: the
+request registers, the window store's same-cycle grant across the die, the
+bank scores, two picks in series and the lookup of the picked lane's row.
+The change proposed for it forms the grant inside the bound unit from a copy
+of the search's bank set given a cycle ahead, prepares each bank's candidate
+beside the ranking, and finds the second pick beside the first. The same
+proposal removes the current port's skid buffer, which no run ever filled.
+The proposal was reviewed against the requirements and the specification
+alone, before the RTL was changed. The findings are listed below with the
+resolution in the RTL and the check that covers each.
+
+=====  ====================================  ====================================  ===========================
+Fault  Case                                  Resolution                            Covered by
+=====  ====================================  ====================================  ===========================
+R14    A search row held for a current-ring  The bank set is loaded from the same  Assertion
+       write, a pass start or a pause: a     advance that loads the search row's   a_search_banks_ahead in
+       bank set taken from the next row      valid, group and row, and is 0 when   sad_array, every bench run
+       would free a bank that the held       the row is held, between passes and
+       read still uses.                      in a frame_clear cycle.
+R15    A grant check formed from the same    The window store keeps its own        Assertion
+       bank set on both sides cannot see a   decode of the registered search row,  p_grant_matches_store in
+       wrong set.                            so the local grant is compared with   bound_unit, every bench run
+                                             an independent one in every cycle.
+R16    frame_clear or a core reset with      The copy is cleared by the core       Bench runs core_reset (core
+       requests and returning words in       reset and takes frame_clear through   resets at random points of
+       flight: one side could keep a stale   its next value. The return record is  a frame), cfg_reset and
+       bank set or return.                   loaded from the local grant and       every run of several
+                                             cleared by frame_clear with the       frames; assertion
+                                             window store's return pipeline.       p_data_returns. No directed
+                                                                                   sweep of the clear over the
+                                                                                   four cycles after a grant
+                                                                                   was run.
+R17    A lane's last row and the next        A lane's bank is reloaded from its    Assertion
+       macroblock: its bank steps by one     group at the stage start, and lane    p_banks_follow_rows
+       from row 46 but row 0 of the next     and request banks must equal (g + r)
+       window lies elsewhere. The bank now   mod 6 whenever they are used.
+       decides the grant.
+R18    Candidates prepared per bank could    Eligibility is taken from registers   Bench run workload: 585 and
+       return a lane granted in the same     only (the registered ready flag and   546 cycles per macroblock
+       cycle.                                the lanes in the request registers),  as before; every run gives
+                                             so the prepared candidates are        the same PASSES, SEARCH and
+                                             exact and the picks are unchanged.    BOUND figures as before
+R19    Second pick found beside the first.   Holds: the second set bit is the      Assertion p_second_pick
+                                             first set bit once the first is
+                                             cleared.
+R20    Two equal registers could be merged   One copy of the bank set exists, in   Synthesis keeps every
+       into one far from the grant logic.    the bound unit; the window store      register
+                                             keeps its own decode.
+R21    Reset values and scan shift of the    The copy has a reset to 0, and the    Four-state reset check;
+       new registers.                        one-hot request banks are gated by    scan chains of the new
+                                             the request valid bits.               layout
+R22    Words offered on the current port     A beat in the port register is the    Assertion
+       while cur_ready is low, and the       registered transfer (valid and        p_row_buffer_takes; bench
+       first cycle it rises, once the skid   ready), and a finished row never      run current_ahead
+       buffer is gone.                       meets a full row buffer that does
+                                             not write (Specification, Section
+                                             5.4).
+=====  ====================================  ====================================  ===========================
+
+3  Runs named above
 ===================
 
 A bench run is a run of the top-level testbench ``tb/motion_estimator_tb.sv``
