@@ -22,6 +22,7 @@ module bound_unit (
   output logic [1:0][4:0]  integral_group,
   output logic [1:0][5:0]  integral_row,
   input  logic [1:0]       integral_grant,
+  input  logic [5:0]       search_banks_next,
   input  logic [1:0][63:0] integral_data,
   input  logic [1:0]       integral_data_valid,
 
@@ -134,7 +135,10 @@ module bound_unit (
 
   logic [1:0]       request_valid;
   logic [1:0][3:0]  request_lane;
-  logic [1:0][2:0]  request_bank;
+  logic [1:0][5:0]  request_select;
+  logic [5:0]       search_banks;
+  logic [5:0]       slot0_want;
+  logic [5:0]       slot1_want;
   logic [1:0][4:0]  request_group;
   logic [1:0][5:0]  request_row;
   logic [1:0]       granted;
@@ -144,7 +148,22 @@ module bound_unit (
   logic [1:0][3:0]  return_lane_2;
   logic [1:0]       return_valid_3;
 
-  assign granted        = request_valid & integral_grant;
+  // Local grant
+  // The grant is formed here by the window store's own rule, from this
+  // unit's copy of the search's bank set and the requests' one-hot banks.
+  // Waiting for the window store's answer put a round trip across the die
+  // into the request loop.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n)
+      search_banks <= '0;
+    else
+      search_banks <= search_banks_next;
+  end
+
+  assign slot0_want = request_valid[0] ? request_select[0] : '0;
+  assign slot1_want = request_valid[1] ? request_select[1] : '0;
+  assign granted[0] = |(slot0_want & ~search_banks);
+  assign granted[1] = |(slot1_want & ~search_banks & ~slot0_want);
   assign integral_valid = request_valid;
   assign integral_group = request_group;
   assign integral_row   = request_row;
@@ -333,13 +352,18 @@ module bound_unit (
     return mask;
   endfunction
 
+  // pair_mask of a one-hot bank
+  function automatic logic [5:0] pair_span(input logic [5:0] select);
+    return select | {select[0], select[5:1]};
+  endfunction
+
   always_comb begin
     pair_seen = 6'b111111;
     for (int k = 0; k < 2; k++) begin
       if (granted[k])
-        pair_seen = pair_seen & pair_mask(request_bank[k]);
+        pair_seen = pair_seen & pair_span(request_select[k]);
       else if (request_valid[k])
-        pair_seen = pair_seen & ~pair_mask(request_bank[k]);
+        pair_seen = pair_seen & ~pair_span(request_select[k]);
     end
     pair_allowed = pair_start & pair_seen;
     if (pair_allowed != '0)
@@ -360,9 +384,14 @@ module bound_unit (
   end
 
   // Banks are ranked by score, then by number. The wanted banks are laid out
-  // in that order and the first two set bits are the picks.
+  // in that order and the first two set bits are the picks. Each bank's
+  // candidate lane, with its row and group, is looked up beside the ranking,
+  // so the picks only choose among six prepared candidates.
   logic [5:0]             bank_wanted;
   logic [5:0][GROUPS-1:0] bank_lanes;
+  logic [5:0][3:0]        bank_lane;
+  logic [5:0][5:0]        bank_row;
+  logic [5:0][4:0]        bank_group;
   logic [17:0]            pick_order;
   logic [17:0]            pick_first;
   logic [17:0]            pick_second;
@@ -370,15 +399,7 @@ module bound_unit (
   logic [5:0]             pick_onehot_1;
   logic                   pick_valid_0;
   logic                   pick_valid_1;
-  logic [2:0]             pick_bank_0;
-  logic [2:0]             pick_bank_1;
-
-  function automatic logic [17:0] first_set_18(input logic [17:0] value);
-    logic [17:0] first;
-    for (int j = 0; j < 18; j++)
-      first[j] = value[j] && (j == 0 || (value & ((18'd1 << j) - 18'd1)) == '0);
-    return first;
-  endfunction
+  logic [4:0]             lane_group [GROUPS];
 
   function automatic logic [GROUPS-1:0] first_set_lane(input logic [GROUPS-1:0] value);
     logic [GROUPS-1:0] first;
@@ -387,77 +408,86 @@ module bound_unit (
     return first;
   endfunction
 
-  function automatic logic [2:0] bank_number(input logic [5:0] onehot);
-    logic [2:0] number;
-    number = '0;
-    for (int q = 0; q < 6; q++)
-      if (onehot[q])
-        number = number | 3'(q);
-    return number;
-  endfunction
-
-  // lowest eligible lane on each bank
+  // First and second set bits of the ranked banks, side by side. A prefix
+  // scan counts the set bits below each position as none, one, or two or
+  // more, in five levels.
   always_comb begin
+    logic [17:0] one_or_more;
+    logic [17:0] two_or_more;
+    logic [17:0] below_one;
+    logic [17:0] below_two;
+
+    pick_order  = {bank_wanted & ~bank_possible & ~bank_certain,
+                   bank_wanted & bank_possible & ~bank_certain,
+                   bank_wanted & bank_certain};
+    one_or_more = pick_order;
+    two_or_more = '0;
+    for (int span = 1; span < 18; span = span * 2)
+      for (int j = 17; j >= span; j--) begin
+        two_or_more[j] = two_or_more[j] | two_or_more[j - span]
+                       | (one_or_more[j] & one_or_more[j - span]);
+        one_or_more[j] = one_or_more[j] | one_or_more[j - span];
+      end
+    below_one = {one_or_more[16:0], 1'b0};
+    below_two = {two_or_more[16:0], 1'b0};
+
+    pick_first    = pick_order & ~below_one;
+    pick_second   = pick_order & below_one & ~below_two;
+    pick_onehot_0 = pick_first[5:0] | pick_first[11:6] | pick_first[17:12];
+    pick_onehot_1 = pick_second[5:0] | pick_second[11:6] | pick_second[17:12];
+    pick_valid_0  = one_or_more[17];
+    pick_valid_1  = two_or_more[17];
+  end
+
+  // lowest eligible lane on each bank, with its request
+  always_comb begin
+    for (int i = 0; i < GROUPS; i++)
+      lane_group[i] = ring_group(integral_base, 4'(i));
+
     for (int q = 0; q < 6; q++) begin
       logic [GROUPS-1:0] on_bank;
       for (int i = 0; i < GROUPS; i++)
         on_bank[i] = lane_eligible[i] && lane_bank[i] == 3'(q);
       bank_wanted[q] = on_bank != '0;
       bank_lanes[q]  = first_set_lane(on_bank);
+
+      bank_lane[q]  = '0;
+      bank_row[q]   = '0;
+      bank_group[q] = '0;
+      for (int i = 0; i < GROUPS; i++)
+        if (bank_lanes[q][i]) begin
+          bank_lane[q]  = bank_lane[q] | 4'(i);
+          bank_row[q]   = bank_row[q] | lane_row[i];
+          bank_group[q] = bank_group[q] | lane_group[i];
+        end
     end
   end
 
-  // two picks by score
-  always_comb begin
-    pick_order    = {bank_wanted & ~bank_possible & ~bank_certain,
-                     bank_wanted & bank_possible & ~bank_certain,
-                     bank_wanted & bank_certain};
-    pick_first    = first_set_18(pick_order);
-    pick_second   = first_set_18(pick_order & ~pick_first);
-    pick_onehot_0 = pick_first[5:0] | pick_first[11:6] | pick_first[17:12];
-    pick_onehot_1 = pick_second[5:0] | pick_second[11:6] | pick_second[17:12];
-    pick_valid_0  = pick_order != '0;
-    pick_valid_1  = (pick_order & ~pick_first) != '0;
-    pick_bank_0   = bank_number(pick_onehot_0);
-    pick_bank_1   = bank_number(pick_onehot_1);
-  end
-
-  // the picked lanes and their requests
-  logic [GROUPS-1:0] lane_picked_0;
-  logic [GROUPS-1:0] lane_picked_1;
-  logic [3:0]        pick_lane_0;
-  logic [3:0]        pick_lane_1;
-  logic [5:0]        pick_row_0;
-  logic [5:0]        pick_row_1;
-  logic [4:0]        pick_group_0;
-  logic [4:0]        pick_group_1;
-  logic [4:0]        lane_group [GROUPS];
+  // the picked requests
+  logic [3:0] pick_lane_0;
+  logic [3:0] pick_lane_1;
+  logic [5:0] pick_row_0;
+  logic [5:0] pick_row_1;
+  logic [4:0] pick_group_0;
+  logic [4:0] pick_group_1;
 
   always_comb begin
-    lane_picked_0 = '0;
-    lane_picked_1 = '0;
-    for (int q = 0; q < 6; q++) begin
-      lane_picked_0 = lane_picked_0 | (bank_lanes[q] & {GROUPS{pick_onehot_0[q]}});
-      lane_picked_1 = lane_picked_1 | (bank_lanes[q] & {GROUPS{pick_onehot_1[q]}});
-    end
-
     pick_lane_0  = '0;
     pick_lane_1  = '0;
     pick_row_0   = '0;
     pick_row_1   = '0;
     pick_group_0 = '0;
     pick_group_1 = '0;
-    for (int i = 0; i < GROUPS; i++) begin
-      lane_group[i] = ring_group(integral_base, 4'(i));
-      if (lane_picked_0[i]) begin
-        pick_lane_0  = pick_lane_0 | 4'(i);
-        pick_row_0   = pick_row_0 | lane_row[i];
-        pick_group_0 = pick_group_0 | lane_group[i];
+    for (int q = 0; q < 6; q++) begin
+      if (pick_onehot_0[q]) begin
+        pick_lane_0  = pick_lane_0 | bank_lane[q];
+        pick_row_0   = pick_row_0 | bank_row[q];
+        pick_group_0 = pick_group_0 | bank_group[q];
       end
-      if (lane_picked_1[i]) begin
-        pick_lane_1  = pick_lane_1 | 4'(i);
-        pick_row_1   = pick_row_1 | lane_row[i];
-        pick_group_1 = pick_group_1 | lane_group[i];
+      if (pick_onehot_1[q]) begin
+        pick_lane_1  = pick_lane_1 | bank_lane[q];
+        pick_row_1   = pick_row_1 | bank_row[q];
+        pick_group_1 = pick_group_1 | bank_group[q];
       end
     end
   end
@@ -490,7 +520,7 @@ module bound_unit (
 
   logic [1:0]      continue_ok;
   logic [1:0][5:0] continue_row;
-  logic [1:0][2:0] continue_bank;
+  logic [1:0][5:0] continue_select;
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
@@ -501,7 +531,7 @@ module bound_unit (
       in_transit       = request_row[k] - lane_arrive_table[lane];
       slot             = (request_row[k] >= 6'd3) ? next_slot(slot_table[lane]) : slot_table[lane];
       continue_row[k]  = request_row[k] + 6'd1;
-      continue_bank[k] = next6(request_bank[k]);
+      continue_select[k] = {request_select[k][4:0], request_select[k][5]};
       continue_ok[k]   = request_valid[k]
                       && request_row[k] < 6'(LAST_ROW)
                       && in_transit < 6'd4
@@ -516,8 +546,8 @@ module bound_unit (
   logic [1:0] fresh_second;
   logic       fresh_valid_0;
   logic       fresh_valid_1;
-  logic [2:0] fresh_bank_0;
-  logic [2:0] fresh_bank_1;
+  logic [5:0] fresh_select_0;
+  logic [5:0] fresh_select_1;
   logic [3:0] fresh_lane_0;
   logic [3:0] fresh_lane_1;
   logic [5:0] fresh_row_0;
@@ -526,19 +556,19 @@ module bound_unit (
   logic [4:0] fresh_group_1;
 
   always_comb begin
-    fresh_second[1] = !(pick_valid_0 && pick_bank_0 != continue_bank[0]);
-    fresh_second[0] = !(pick_valid_0 && pick_bank_0 != continue_bank[1]);
+    fresh_second[1] = !(pick_valid_0 && (pick_onehot_0 & continue_select[0]) == '0);
+    fresh_second[0] = !(pick_valid_0 && (pick_onehot_0 & continue_select[1]) == '0);
 
-    fresh_valid_1 = fresh_second[1] ? pick_valid_1 : pick_valid_0;
-    fresh_bank_1  = fresh_second[1] ? pick_bank_1  : pick_bank_0;
-    fresh_lane_1  = fresh_second[1] ? pick_lane_1  : pick_lane_0;
-    fresh_row_1   = fresh_second[1] ? pick_row_1   : pick_row_0;
-    fresh_group_1 = fresh_second[1] ? pick_group_1 : pick_group_0;
-    fresh_valid_0 = fresh_second[0] ? pick_valid_1 : pick_valid_0;
-    fresh_bank_0  = fresh_second[0] ? pick_bank_1  : pick_bank_0;
-    fresh_lane_0  = fresh_second[0] ? pick_lane_1  : pick_lane_0;
-    fresh_row_0   = fresh_second[0] ? pick_row_1   : pick_row_0;
-    fresh_group_0 = fresh_second[0] ? pick_group_1 : pick_group_0;
+    fresh_valid_1  = fresh_second[1] ? pick_valid_1  : pick_valid_0;
+    fresh_select_1 = fresh_second[1] ? pick_onehot_1 : pick_onehot_0;
+    fresh_lane_1   = fresh_second[1] ? pick_lane_1   : pick_lane_0;
+    fresh_row_1    = fresh_second[1] ? pick_row_1    : pick_row_0;
+    fresh_group_1  = fresh_second[1] ? pick_group_1  : pick_group_0;
+    fresh_valid_0  = fresh_second[0] ? pick_valid_1  : pick_valid_0;
+    fresh_select_0 = fresh_second[0] ? pick_onehot_1 : pick_onehot_0;
+    fresh_lane_0   = fresh_second[0] ? pick_lane_1   : pick_lane_0;
+    fresh_row_0    = fresh_second[0] ? pick_row_1    : pick_row_0;
+    fresh_group_0  = fresh_second[0] ? pick_group_1  : pick_group_0;
   end
 
   // request and return registers
@@ -546,7 +576,7 @@ module bound_unit (
     if (!reset_n) begin
       request_valid  <= '0;
       request_lane   <= '0;
-      request_bank   <= '0;
+      request_select <= '0;
       request_group  <= '0;
       request_row    <= '0;
       return_valid_1 <= '0;
@@ -585,28 +615,28 @@ module bound_unit (
       case ({granted[1] && continue_ok[1], granted[0] && continue_ok[0]})
         2'b11: begin
           request_valid <= 2'b11;
-          request_bank  <= continue_bank;
+          request_select <= continue_select;
           request_lane  <= request_lane;
           request_group <= request_group;
           request_row   <= continue_row;
         end
         2'b01: begin
           request_valid <= {fresh_valid_1, 1'b1};
-          request_bank  <= {fresh_bank_1, continue_bank[0]};
+          request_select <= {fresh_select_1, continue_select[0]};
           request_lane  <= {fresh_lane_1, request_lane[0]};
           request_group <= {fresh_group_1, request_group[0]};
           request_row   <= {fresh_row_1, continue_row[0]};
         end
         2'b10: begin
           request_valid <= {1'b1, fresh_valid_0};
-          request_bank  <= {continue_bank[1], fresh_bank_0};
+          request_select <= {continue_select[1], fresh_select_0};
           request_lane  <= {request_lane[1], fresh_lane_0};
           request_group <= {request_group[1], fresh_group_0};
           request_row   <= {continue_row[1], fresh_row_0};
         end
         default: begin
           request_valid <= {pick_valid_1, pick_valid_0};
-          request_bank  <= {pick_bank_1, pick_bank_0};
+          request_select <= {pick_onehot_1, pick_onehot_0};
           request_lane  <= {pick_lane_1, pick_lane_0};
           request_group <= {pick_group_1, pick_group_0};
           request_row   <= {pick_row_1, pick_row_0};
@@ -1094,6 +1124,47 @@ module bound_unit (
   // ==========================================================================
   // Invariants
   // ==========================================================================
+
+  // the local grant against the window store's own
+  property p_grant_matches_store;
+    @(posedge clk) disable iff (reset_n !== 1'b1) granted == integral_grant;
+  endproperty
+  assert property (p_grant_matches_store);
+
+  // banks against the ring mapping, bank (g + r) mod 6
+  logic [GROUPS-1:0] lane_bank_check;
+  logic [1:0]        request_select_check;
+
+  always_comb begin
+    for (int i = 0; i < GROUPS; i++)
+      lane_bank_check[i] = !lane_eligible[i]
+                        || 32'(lane_bank[i]) == (32'(lane_group[i]) + 32'(lane_row[i])) % 6;
+    for (int k = 0; k < 2; k++)
+      request_select_check[k] = !request_valid[k]
+                             || request_select[k] == 6'(1 << ((32'(request_group[k]) + 32'(request_row[k])) % 6));
+  end
+
+  property p_banks_follow_rows;
+    @(posedge clk) disable iff (reset_n !== 1'b1) &lane_bank_check && &request_select_check;
+  endproperty
+  assert property (p_banks_follow_rows);
+
+  // second pick against the first set bit left after the first
+  logic [17:0] second_check;
+
+  always_comb begin
+    logic [17:0] rest;
+    rest         = pick_order & ~pick_first;
+    second_check = '0;
+    for (int j = 17; j >= 0; j--)
+      if (rest[j])
+        second_check = 18'(1) << j;
+  end
+
+  property p_second_pick;
+    @(posedge clk) disable iff (reset_n !== 1'b1) pick_second == second_check;
+  endproperty
+  assert property (p_second_pick);
 
   property p_data_returns;
     @(posedge clk) disable iff (reset_n !== 1'b1) (return_valid_3 & ~integral_word_valid) == 2'b00;

@@ -27,49 +27,22 @@ module current_loader (
 );
 
   // ==========================================================================
-  // Port register and skid buffer
+  // Port register
   // ==========================================================================
   // cur_valid and cur_data land in the port register unconditionally. A beat
-  // there is real when cur_ready was 1 in the cycle it was sent. cur_ready is
-  // computed one cycle ahead from registers only, so it assumes that a beat
-  // is taken in every cycle in which it is 1.
+  // there is real when cur_ready was 1 in the cycle it was sent, and the row
+  // assembly takes it in that cycle. cur_ready is computed one cycle ahead
+  // from registers only.
 
   logic        port_valid;
   logic [63:0] port_data;
   logic        ready_sent;
   logic        port_beat;
-  logic [1:0]  skid_count;
-  logic [63:0] skid_data [2];
-  logic        head_valid;
-  logic [63:0] head_data;
-  logic        take;
-  logic [1:0]  skid_count_next;
 
-  assign port_beat  = port_valid && ready_sent;
-  assign head_valid = skid_count != 2'd0 || port_beat;
-  assign head_data  = (skid_count != 2'd0) ? skid_data[0] : port_data;
-  assign skid_count_next = skid_count + {1'b0, port_beat} - {1'b0, take};
+  assign port_beat = port_valid && ready_sent;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     port_data <= cur_data;
-
-    case (skid_count)
-      2'd0: if (port_beat && !take) skid_data[0] <= port_data;
-      2'd1: begin
-        if (take && port_beat)
-          skid_data[0] <= port_data;
-        else if (!take && port_beat)
-          skid_data[1] <= port_data;
-      end
-      default: begin
-        if (take) begin
-          skid_data[0] <= skid_data[1];
-          if (port_beat)
-            skid_data[1] <= port_data;
-        end
-      end
-    endcase
-  end
 
   // ==========================================================================
   // Frame accounting
@@ -115,15 +88,13 @@ module current_loader (
 
   assign ready_next = frame_open
                    && frame_room[beats_ahead]
-                   && slot_room[beats_ahead]
-                   && (skid_count_next + 2'(cur_ready)) <= 2'd1;
+                   && slot_room[beats_ahead];
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       port_valid  <= 1'b0;
       ready_sent  <= 1'b0;
       cur_ready   <= 1'b0;
-      skid_count  <= 2'd0;
       frame_open  <= 1'b0;
       frame_load  <= 1'b0;
       beat_offset <= 5'd0;
@@ -135,7 +106,6 @@ module current_loader (
       port_valid  <= 1'b0;
       ready_sent  <= 1'b0;
       cur_ready   <= 1'b0;
-      skid_count  <= 2'd0;
       frame_open  <= 1'b1;
       frame_load  <= 1'b1;
       beat_offset <= 5'd0;
@@ -149,7 +119,6 @@ module current_loader (
       port_valid  <= cur_valid;
       ready_sent  <= cur_ready;
       cur_ready   <= ready_next;
-      skid_count  <= skid_count_next;
       frame_load  <= 1'b0;
       beat_offset <= beat_offset + 5'(port_beat);
       if (frame_load)
@@ -184,8 +153,7 @@ module current_loader (
   assign half       = beat_index[0];
   assign row_index  = beat_index[4:1];
   assign load_slot  = mbs_entered[1:0];
-  assign take       = head_valid && (!half || row_count != 2'd2 || write_now);
-  assign row_push   = take && half;
+  assign row_push   = port_beat && half;
   assign row_count_next = row_count + {1'b0, row_push} - {1'b0, write_now};
 
   always_ff @(posedge clk or negedge reset_n) begin
@@ -195,7 +163,7 @@ module current_loader (
     end else if (frame_clear) begin
       beat_index  <= 5'd0;
       mbs_entered <= 16'd0;
-    end else if (take) begin
+    end else if (port_beat) begin
       beat_index <= beat_index + 5'd1;
       if (beat_index == 5'd31)
         mbs_entered <= mbs_entered + 16'd1;
@@ -203,11 +171,11 @@ module current_loader (
   end
 
   always_ff @(posedge clk) begin
-    if (take && !half)
-      left_half <= head_data;
+    if (port_beat && !half)
+      left_half <= port_data;
   end
 
-  // block sums of the macroblock being loaded, two cycles behind the take
+  // block sums of the macroblock being loaded, two cycles behind the beat
   logic                    quad_take;
   logic [63:0]             quad_beat;
   logic                    quad_half;
@@ -230,14 +198,14 @@ module current_loader (
       quad_take <= 1'b0;
       sum_take  <= 1'b0;
     end else begin
-      quad_take <= take;
+      quad_take <= port_beat;
       sum_take  <= quad_take;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (take) begin
-      quad_beat <= head_data;
+    if (port_beat) begin
+      quad_beat <= port_data;
       quad_half <= half;
       quad_row  <= row_index;
       quad_slot <= load_slot;
@@ -278,6 +246,9 @@ module current_loader (
   // by current_write_next, which the search must leave free of reads. A
   // macroblock is counted loaded one cycle after its last row is written, by
   // which time its block sums are in the ring.
+  // A full buffer always writes in the next cycle, and rows finish at least
+  // two cycles apart, so a finished row never finds the buffer full without
+  // a write. A beat is therefore always taken in the cycle it arrives.
 
   logic [127:0] row_data [2];
   logic [5:0]   row_addr [2];
@@ -320,7 +291,7 @@ module current_loader (
 
   always_ff @(posedge clk) begin
     if (row_push) begin
-      row_data[row_tail] <= {head_data, left_half};
+      row_data[row_tail] <= {port_data, left_half};
       row_addr[row_tail] <= {load_slot, row_index};
       row_last[row_tail] <= row_index == 4'd15;
     end
@@ -354,11 +325,12 @@ module current_loader (
   // Invariants
   // ==========================================================================
 
-  property p_skid_never_overflows;
+  // A finished row never meets a full row buffer that does not write
+  property p_row_buffer_takes;
     @(posedge clk) disable iff (reset_n !== 1'b1)
-      skid_count == 2'd2 |-> (take || !port_beat);
+      (port_beat && half) |-> (row_count != 2'd2 || write_now);
   endproperty
-  assert property (p_skid_never_overflows);
+  assert property (p_row_buffer_takes);
 
   property p_slots_held;
     @(posedge clk) disable iff (reset_n !== 1'b1)

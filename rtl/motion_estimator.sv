@@ -113,6 +113,7 @@ module motion_estimator #(
   logic             search_valid;
   logic [4:0]       search_group;
   logic [5:0]       search_row;
+  logic [5:0]       search_banks_next;
   logic [255:0]     search_segment;
   logic [1:0]       integral_valid;
   logic [1:0][4:0]  integral_group;
@@ -363,6 +364,7 @@ module motion_estimator #(
     .integral_group      (integral_group),
     .integral_row        (integral_row),
     .integral_grant      (integral_grant),
+    .search_banks_next   (search_banks_next),
     .integral_data       (integral_data),
     .integral_data_valid (integral_data_valid),
     .bound_write_valid   (bound_write_valid),
@@ -431,6 +433,7 @@ module motion_estimator #(
     .search_valid       (search_valid),
     .search_group       (search_group),
     .search_row         (search_row),
+    .search_banks_next  (search_banks_next),
     .search_segment     (search_segment),
     .current_read_next  (current_read_next),
     .current_read_valid (current_read_valid),

@@ -22,6 +22,7 @@ module sad_array #(
   output logic                   search_valid,
   output logic [4:0]             search_group,
   output logic [5:0]             search_row,
+  output logic [5:0]             search_banks_next,
   // Pixel 31 of the segment is never selected
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [255:0]           search_segment,
@@ -145,6 +146,21 @@ module sad_array #(
   end
 
   assign current_read_valid = search_valid;
+
+  // Banks of the next row read
+  // Group g of row r lies in window bank (g + r) mod 6, and a row read takes
+  // four banks from its first group's. The set is given a cycle ahead, so
+  // that the bound unit can resolve its own requests against the search.
+  always_comb begin
+    logic [6:0] position;
+    logic [2:0] first_bank;
+    position   = 7'(pending_group) + 7'(pending_base_row) + 7'(pending_row);
+    first_bank = 3'(position % 7'd6);
+    search_banks_next = '0;
+    if (advance && !frame_clear)
+      for (int k = 0; k < 4; k++)
+        search_banks_next[(32'(first_bank) + k) % 6] = 1'b1;
+  end
 
   // --------------------------------------------------------------------------
   // Row pipeline control
@@ -578,6 +594,18 @@ module sad_array #(
   // --------------------------------------------------------------------------
   // Invariants
   // --------------------------------------------------------------------------
+  // bank set given a cycle ahead against the read it announced
+  logic [5:0] search_banks_check;
+
+  always_comb begin
+    search_banks_check = '0;
+    if (search_valid)
+      for (int k = 0; k < 4; k++)
+        search_banks_check[(32'(search_group) + 32'(search_row) + k) % 6] = 1'b1;
+  end
+
+  a_search_banks_ahead : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    search_banks_check == $past(search_banks_next));
   a_pass_has_lane_0 : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !accept || pass_lane_valid[0]);
   a_lane_0_finishes : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
