@@ -67,9 +67,8 @@ define run_lint
 endef
 
 # ----------------------------------------------------------------------------
-# Place and route (laypnr), pictures (OpenROAD), sign-off
+# Place and route (laypnr), sign-off
 # ----------------------------------------------------------------------------
 ROUTER         := laypnr -threads $(THREADS) -no_splash -exit
 ROUTER_VERSION := $(shell laypnr -version 2>/dev/null)
-PICTURE        := QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit
 SIGNOFF        := signoff run -j $(THREADS)
