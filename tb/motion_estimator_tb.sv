@@ -40,6 +40,11 @@ module motion_estimator_tb;
   // Pass starts are at least one pass length apart
   localparam int PassCycles = 16;
 
+  // Least current port pressure of the current_ahead run
+  localparam int MinHeldCycles          = 1000;
+  localparam int MinHeldStretches       = 20;
+  localparam int MinFirstCycleTransfers = 20;
+
   // Wait for a late center, several times a macroblock's bound and search
   localparam int CenterWaitCycles = 3000;
 
@@ -359,6 +364,17 @@ module motion_estimator_tb;
     return word;
   endfunction
 
+  // Current port pressure
+  bit          current_pressing = 1'b0;
+  int          held_cycles = 0;
+  int          held_stretches = 0;
+  int          longest_stretch = 0;
+  int          stretch_cycles = 0;
+  int          junk_cycles = 0;
+  int          first_cycle_transfers = 0;
+  bit          was_held = 1'b0;
+  logic [63:0] last_current_data = '0;
+
   // Stripes released once the first searches of a frame have finished
   function automatic int released_stripes(input int searches);
     return (searches / width_mb) * (width_mb + 4) + searches % width_mb;
@@ -414,6 +430,28 @@ module motion_estimator_tb;
       if (cur_ready && !open_current)
         fail($sformatf("cur_ready high with no current beat due (frame active %0d, %0d of %0d beats taken)",
                        frame_active, current_taken, current_total));
+      // Current port pressure, counted before current_taken moves on
+      if (current_pressing && open_current) begin
+        if (!cur_valid)
+          fail($sformatf("cur_valid 0 with current beat %0d due", current_taken));
+        if (!cur_ready) begin
+          held_cycles = held_cycles + 1;
+          stretch_cycles = stretch_cycles + 1;
+          if (!was_held)
+            held_stretches = held_stretches + 1;
+          if (stretch_cycles > longest_stretch)
+            longest_stretch = stretch_cycles;
+          if (cur_data !== case_current[current_taken] && cur_data !== last_current_data)
+            junk_cycles = junk_cycles + 1;
+        end else begin
+          stretch_cycles = 0;
+          if (was_held)
+            first_cycle_transfers = first_cycle_transfers + 1;
+        end
+        was_held = !cur_ready;
+        last_current_data = cur_data;
+      end
+
       // Run-ahead limits: four macroblocks and twelve stripes held
       if (cur_valid && cur_ready) begin
         if (current_taken % 32 == 0 && current_taken / 32 > results_seen + 5)
@@ -597,8 +635,8 @@ module motion_estimator_tb;
   // Stream sources and result sink
   // --------------------------------------------------------------------------
   // A source offers the next word until it is taken and may then rest for
-  // a few cycles. While ready is 0 it may also drop valid or offer noise,
-  // which the block must not sample. Past the frame's last word it offers
+  // a few cycles. While ready is 0 it may also drop valid, offer noise or
+  // stay valid with junk, none of which the block may sample. Past the frame's last word it offers
   // the first word again, as a source already holding the next frame would,
   // and that word must not be taken before the next frame start.
   int          source_epoch = 0;
@@ -668,6 +706,12 @@ module motion_estimator_tb;
     end else if (current_rest > 0) begin
       current_rest = current_rest - 1;
       cur_valid = 1'b0;
+    end else if (!cur_ready && current_pressing) begin
+      // cur_ready comes from a register, so its value at the falling edge
+      // is the one that the next rising edge samples. Junk therefore goes
+      // out only in cycles that cannot transfer.
+      cur_valid = 1'b1;
+      cur_data = {~current_random, current_random};
     end else if (!cur_ready && current_random % 100 < noise_percent) begin
       cur_valid = current_random[20];
       cur_data = {~current_random, current_random};
@@ -1197,6 +1241,39 @@ module motion_estimator_tb;
         fail("watchdog: no result during register traffic");
     end
     finish_frame();
+    report_counters(1'b0);
+  endtask
+
+  // The current source stays valid through the frame and sends junk while
+  // cur_ready is 0. Slow results and fill keep the search far behind it, so
+  // the ring of four macroblocks fills over and over.
+  task automatic test_current_ahead();
+    current_pressing = 1'b1;
+    fill_idle_percent = 20;
+    result_stall_percent = 60;
+    sources_on = 1'b1;
+    restart_sources();
+    start_frame();
+    fork
+      write_centers(1);
+      hold_results(24);
+    join_none
+    finish_frame();
+    $display("frame %0d of case %s: %0d results match", frame_number, case_name, results_seen);
+    $display("current port held %0d cycles in %0d stretches (longest %0d), junk in %0d of them",
+             held_cycles, held_stretches, longest_stretch, junk_cycles);
+    $display("current port took %0d words in the first cycle of cur_ready", first_cycle_transfers);
+
+    if (held_cycles < MinHeldCycles)
+      fail($sformatf("current port held %0d cycles, at least %0d required", held_cycles, MinHeldCycles));
+    if (held_stretches < MinHeldStretches)
+      fail($sformatf("current port held in %0d stretches, at least %0d required", held_stretches,
+                     MinHeldStretches));
+    if (first_cycle_transfers < MinFirstCycleTransfers)
+      fail($sformatf("%0d words taken in the first cycle of cur_ready, at least %0d required",
+                     first_cycle_transfers, MinFirstCycleTransfers));
+    if (junk_cycles != held_cycles)
+      fail($sformatf("junk offered in %0d of %0d held cycles", junk_cycles, held_cycles));
     report_counters(1'b0);
   endtask
 
@@ -1823,6 +1900,7 @@ module motion_estimator_tb;
       "workload", "random", "ties", "outer", "mixed", "extreme", "centers", "tight":
         requested_case = test_name;
       "backpressure", "cfg_reset": requested_case = "mixed";
+      "current_ahead": requested_case = "workload";
       "core_reset": requested_case = "random";
       "registers": requested_case = "extreme";
       default: fail($sformatf("unknown test %s", test_name));
@@ -1839,6 +1917,7 @@ module motion_estimator_tb;
       "random": test_random();
       "ties": test_ties();
       "backpressure": test_backpressure();
+      "current_ahead": test_current_ahead();
       "core_reset": test_core_reset();
       "cfg_reset": test_cfg_reset();
       "registers": test_registers();
