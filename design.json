@@ -44,7 +44,8 @@
       "+test=registers",
       "+test=extreme",
       "+test=centers",
-      "+test=tight"
+      "+test=tight",
+      "+test=current_ahead +seed=5"
     ]
   },
   "spec": "doc/specification.rst",
