@@ -636,9 +636,10 @@ module motion_estimator_tb;
   // --------------------------------------------------------------------------
   // A source offers the next word until it is taken and may then rest for
   // a few cycles. While ready is 0 it may also drop valid, offer noise or
-  // stay valid with junk, none of which the block may sample. Past the frame's last word it offers
-  // the first word again, as a source already holding the next frame would,
-  // and that word must not be taken before the next frame start.
+  // stay valid with junk, none of which the block may sample. Past the
+  // frame's last word it offers the first word again, as a source already
+  // holding the next frame would, and that word must not be taken before
+  // the next frame start.
   int          source_epoch = 0;
   int          fill_epoch = 0;
   int          current_epoch = 0;
