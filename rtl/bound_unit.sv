@@ -135,6 +135,7 @@ module bound_unit (
 
   logic [1:0]       request_valid;
   logic [1:0][3:0]  request_lane;
+  logic [1:0][GROUPS-1:0] request_lanes;
   logic [1:0][5:0]  request_select;
   logic [5:0]       search_banks;
   logic [5:0]       slot0_want;
@@ -198,7 +199,7 @@ module bound_unit (
     for (int i = 0; i < GROUPS; i++) begin
       lane_granted[i] = 1'b0;
       for (int k = 0; k < 2; k++)
-        if (granted[k] && request_lane[k] == 4'(i))
+        if (granted[k] && request_lanes[k][i])
           lane_granted[i] = 1'b1;
       lane_writes[i] = lane_arrival[i] && (lane_arrive[i] >= 6'd3);
 
@@ -218,11 +219,24 @@ module bound_unit (
     end
   end
 
+  // Every lane past its last row, registered from the lanes' next state
+  // because it gates every lane's eligibility
+  logic lanes_done_next;
+
   always_comb begin
-    lanes_done = 1'b1;
+    lanes_done_next = 1'b1;
     for (int i = 0; i < GROUPS; i++)
-      if (lane_arrive[i] != 6'(LAST_ROW + 1))
-        lanes_done = 1'b0;
+      if (lane_arrive_next[i] != 6'(LAST_ROW + 1))
+        lanes_done_next = 1'b0;
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n)
+      lanes_done <= 1'b1;
+    else if (frame_clear)
+      lanes_done <= 1'b1;
+    else
+      lanes_done <= lanes_done_next;
   end
 
   // slowest lane, two cycles late
@@ -296,7 +310,7 @@ module bound_unit (
     for (int i = 0; i < GROUPS; i++) begin
       lane_requested[i] = 1'b0;
       for (int k = 0; k < 2; k++)
-        if (request_valid[k] && request_lane[k] == 4'(i))
+        if (request_valid[k] && request_lanes[k][i])
           lane_requested[i] = 1'b1;
 
       // The slot test takes the front slot's release last, because it comes
@@ -466,6 +480,8 @@ module bound_unit (
   // the picked requests
   logic [3:0] pick_lane_0;
   logic [3:0] pick_lane_1;
+  logic [GROUPS-1:0] pick_lanes_0;
+  logic [GROUPS-1:0] pick_lanes_1;
   logic [5:0] pick_row_0;
   logic [5:0] pick_row_1;
   logic [4:0] pick_group_0;
@@ -474,6 +490,8 @@ module bound_unit (
   always_comb begin
     pick_lane_0  = '0;
     pick_lane_1  = '0;
+    pick_lanes_0 = '0;
+    pick_lanes_1 = '0;
     pick_row_0   = '0;
     pick_row_1   = '0;
     pick_group_0 = '0;
@@ -481,31 +499,16 @@ module bound_unit (
     for (int q = 0; q < 6; q++) begin
       if (pick_onehot_0[q]) begin
         pick_lane_0  = pick_lane_0 | bank_lane[q];
+        pick_lanes_0 = pick_lanes_0 | bank_lanes[q];
         pick_row_0   = pick_row_0 | bank_row[q];
         pick_group_0 = pick_group_0 | bank_group[q];
       end
       if (pick_onehot_1[q]) begin
         pick_lane_1  = pick_lane_1 | bank_lane[q];
+        pick_lanes_1 = pick_lanes_1 | bank_lanes[q];
         pick_row_1   = pick_row_1 | bank_row[q];
         pick_group_1 = pick_group_1 | bank_group[q];
       end
-    end
-  end
-
-  // lane state by lane number
-  logic [15:0][5:0] lane_arrive_table;
-  logic [15:0][SLOT_BITS-1:0] slot_table;
-  logic [15:0][SLOTS-1:0] free_table;
-
-  always_comb begin
-    lane_arrive_table = '0;
-    slot_table        = '0;
-    free_table        = '0;
-    for (int i = 0; i < GROUPS; i++) begin
-      lane_arrive_table[i] = lane_arrive[i];
-      slot_table[i]        = lane_request_slot[i];
-      for (int h = 0; h < SLOTS; h++)
-        free_table[i][h] = slot_valid[h][i];
     end
   end
 
@@ -518,25 +521,32 @@ module bound_unit (
   // A continuing lane may have four reads in flight, so that it can follow
   // the free pair for as long as the pass lasts.
 
-  logic [1:0]      continue_ok;
-  logic [1:0][5:0] continue_row;
-  logic [1:0][5:0] continue_select;
+  // A request's row is always its lane's current row, so whether each lane
+  // could continue is worked out for every lane beside the request, and
+  // the request's one-hot lane only selects it.
+  logic [GROUPS-1:0] lane_continues;
+  logic [1:0]        continue_ok;
+  logic [1:0][5:0]   continue_row;
+  logic [1:0][5:0]   continue_select;
 
   always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      logic [3:0] lane;
+    for (int i = 0; i < GROUPS; i++) begin
       logic [5:0] in_transit;
+      logic [5:0] next_row;
       logic [SLOT_BITS-1:0] slot;
-      lane             = request_lane[k];
-      in_transit       = request_row[k] - lane_arrive_table[lane];
-      slot             = (request_row[k] >= 6'd3) ? next_slot(slot_table[lane]) : slot_table[lane];
-      continue_row[k]  = request_row[k] + 6'd1;
+      in_transit = lane_row[i] - lane_arrive[i];
+      next_row   = lane_row[i] + 6'd1;
+      slot       = (lane_row[i] >= 6'd3) ? next_slot(lane_request_slot[i]) : lane_request_slot[i];
+      lane_continues[i] = lane_row[i] < 6'(LAST_ROW)
+                       && in_transit < 6'd4
+                       && 7'(next_row) < ahead_limit
+                       && (next_row < 6'd3 || !slot_valid[slot][i]);
+    end
+
+    for (int k = 0; k < 2; k++) begin
+      continue_row[k]    = request_row[k] + 6'd1;
       continue_select[k] = {request_select[k][4:0], request_select[k][5]};
-      continue_ok[k]   = request_valid[k]
-                      && request_row[k] < 6'(LAST_ROW)
-                      && in_transit < 6'd4
-                      && 7'(continue_row[k]) < ahead_limit
-                      && (continue_row[k] < 6'd3 || !free_table[lane][slot]);
+      continue_ok[k]     = request_valid[k] && (request_lanes[k] & lane_continues) != '0;
     end
   end
 
@@ -549,6 +559,8 @@ module bound_unit (
   logic [5:0] fresh_select_0;
   logic [5:0] fresh_select_1;
   logic [3:0] fresh_lane_0;
+  logic [GROUPS-1:0] fresh_lanes_0;
+  logic [GROUPS-1:0] fresh_lanes_1;
   logic [3:0] fresh_lane_1;
   logic [5:0] fresh_row_0;
   logic [5:0] fresh_row_1;
@@ -562,11 +574,13 @@ module bound_unit (
     fresh_valid_1  = fresh_second[1] ? pick_valid_1  : pick_valid_0;
     fresh_select_1 = fresh_second[1] ? pick_onehot_1 : pick_onehot_0;
     fresh_lane_1   = fresh_second[1] ? pick_lane_1   : pick_lane_0;
+    fresh_lanes_1  = fresh_second[1] ? pick_lanes_1  : pick_lanes_0;
     fresh_row_1    = fresh_second[1] ? pick_row_1    : pick_row_0;
     fresh_group_1  = fresh_second[1] ? pick_group_1  : pick_group_0;
     fresh_valid_0  = fresh_second[0] ? pick_valid_1  : pick_valid_0;
     fresh_select_0 = fresh_second[0] ? pick_onehot_1 : pick_onehot_0;
     fresh_lane_0   = fresh_second[0] ? pick_lane_1   : pick_lane_0;
+    fresh_lanes_0  = fresh_second[0] ? pick_lanes_1  : pick_lanes_0;
     fresh_row_0    = fresh_second[0] ? pick_row_1    : pick_row_0;
     fresh_group_0  = fresh_second[0] ? pick_group_1  : pick_group_0;
   end
@@ -576,6 +590,7 @@ module bound_unit (
     if (!reset_n) begin
       request_valid  <= '0;
       request_lane   <= '0;
+      request_lanes  <= '0;
       request_select <= '0;
       request_group  <= '0;
       request_row    <= '0;
@@ -617,6 +632,7 @@ module bound_unit (
           request_valid <= 2'b11;
           request_select <= continue_select;
           request_lane  <= request_lane;
+          request_lanes <= request_lanes;
           request_group <= request_group;
           request_row   <= continue_row;
         end
@@ -624,6 +640,7 @@ module bound_unit (
           request_valid <= {fresh_valid_1, 1'b1};
           request_select <= {fresh_select_1, continue_select[0]};
           request_lane  <= {fresh_lane_1, request_lane[0]};
+          request_lanes <= {fresh_lanes_1, request_lanes[0]};
           request_group <= {fresh_group_1, request_group[0]};
           request_row   <= {fresh_row_1, continue_row[0]};
         end
@@ -631,6 +648,7 @@ module bound_unit (
           request_valid <= {1'b1, fresh_valid_0};
           request_select <= {continue_select[1], fresh_select_0};
           request_lane  <= {request_lane[1], fresh_lane_0};
+          request_lanes <= {request_lanes[1], fresh_lanes_0};
           request_group <= {request_group[1], fresh_group_0};
           request_row   <= {continue_row[1], fresh_row_0};
         end
@@ -638,6 +656,7 @@ module bound_unit (
           request_valid <= {pick_valid_1, pick_valid_0};
           request_select <= {pick_onehot_1, pick_onehot_0};
           request_lane  <= {pick_lane_1, pick_lane_0};
+          request_lanes <= {pick_lanes_1, pick_lanes_0};
           request_group <= {pick_group_1, pick_group_0};
           request_row   <= {pick_row_1, pick_row_0};
         end
@@ -1160,6 +1179,21 @@ module bound_unit (
       if (rest[j])
         second_check = 18'(1) << j;
   end
+
+  // a request's row and one-hot lane against its lane
+  logic [1:0] request_lane_check;
+
+  always_comb begin
+    for (int k = 0; k < 2; k++)
+      request_lane_check[k] = !request_valid[k]
+                           || (request_lanes[k] == GROUPS'(1) << request_lane[k]
+                               && request_row[k] == lane_row[request_lane[k]]);
+  end
+
+  property p_request_follows_lane;
+    @(posedge clk) disable iff (reset_n !== 1'b1) &request_lane_check;
+  endproperty
+  assert property (p_request_follows_lane);
 
   property p_second_pick;
     @(posedge clk) disable iff (reset_n !== 1'b1) pick_second == second_check;
