@@ -103,6 +103,16 @@ repair_timing -setup -setup_margin $place_setup_margin
 # ----------------------------------------------------------------------------
 detailed_placement
 optimize_mirroring
+
+# Legalization moves some cells by up to 150 um, and a small driver left on
+# the longer wire missed setup by up to 3 ns in the first placements of
+# commit e180656. Electrical and setup repair run once more on the legal
+# placement, which is then legalized again.
+estimate_parasitics -placement
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_timing -setup -setup_margin $place_setup_margin
+detailed_placement
+optimize_mirroring
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
