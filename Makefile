@@ -135,15 +135,23 @@ early: place
 # ----------------------------------------------------------------------------
 # Continuous integration and sign-off
 # ----------------------------------------------------------------------------
-CI_STEPS := cases-check model-test lint unit synth equivalence $(FLOW_CI_STAGE) \
-            check-floorplan check-floorplan-selftest early \
-            scan-shift scan-shift-selftest reset-x reset-x-selftest \
-            route-check route-check-selftest clock-check clock-check-selftest \
-            connectivity-check connectivity-check-selftest \
-            equivalence-routed equivalence-routed-selftest signoff-ci
+# Two lanes run side by side: the steps that need only the sources, and
+# synthesis with the layout and its checks.
+CI_SOURCE_STEPS := cases-check model-test lint unit signoff-ci
+CI_LAYOUT_STEPS := synth equivalence $(FLOW_CI_STAGE) \
+                   check-floorplan check-floorplan-selftest early \
+                   scan-shift scan-shift-selftest reset-x reset-x-selftest \
+                   route-check route-check-selftest clock-check clock-check-selftest \
+                   connectivity-check connectivity-check-selftest \
+                   equivalence-routed equivalence-routed-selftest
 
 ci:
-	scripts/run_steps.sh $(CI_STEPS)
+	@mkdir -p build/ci
+	@scripts/run_steps.sh $(CI_SOURCE_STEPS) >build/ci/sources.txt 2>&1 & sources=$$!; \
+	scripts/run_steps.sh $(CI_LAYOUT_STEPS) >build/ci/layout.txt 2>&1; layout=$$?; \
+	wait $$sources; sources=$$?; \
+	cat build/ci/sources.txt build/ci/layout.txt; \
+	[ $$sources -eq 0 ] && [ $$layout -eq 0 ]
 
 model-test:
 	python3 -m pytest -q model

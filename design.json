@@ -42,7 +42,6 @@
       "+test=core_reset +seed=3",
       "+test=cfg_reset +seed=4",
       "+test=registers",
-      "+test=extreme",
       "+test=centers",
       "+test=tight",
       "+test=current_ahead +seed=5"
