@@ -229,8 +229,8 @@ false-path exception. It is the one latency that the architecture fixes, and
 pipelining cannot remove it. Each comparator therefore compares against the
 held best and against the lane minimum in parallel, and the result is
 selected late. The comparators are placed as one cluster beside the best
-register. On the routed layout of commit 6466f9e (run 14) the loop has
-+0.692 ns of slack at the slow corner, by the router's own timing on the
+register. On the routed layout of commit a9a8d72 (run 16) the loop has
++0.058 ns of slack at the slow corner, by the router's own timing on the
 extracted capacitance scaled by 1.12.
 
 5  Memories
@@ -279,7 +279,18 @@ pixel rows 0 to 46 of group i in order, so every window word is read once
 (470 words per macroblock). Two lanes can be granted a bank in each cycle.
 The bound unit follows the free bank pair of a pass from the grants it sees,
 and a granted lane asks next for its next row, which lies in the bank that
-the pass frees next. A lane may run at most three pixel rows ahead of the
+the pass frees next.
+
+The bound unit resolves its own two requests. The search announces the banks
+of its next row read one cycle ahead (search_banks_next, 0 when the read is
+held or no pass runs), and the bound unit keeps that set in a register
+beside its request logic. A request is granted when its bank is not in the
+set, and slot 1 also when slot 0 does not ask for the same bank, which is the
+order of Section 5.5. Each request carries its bank as a one-hot mask, and
+each bank's candidate lane is looked up beside the ranking of the banks, so
+that the request loop stays within the bound unit. The window store forms
+the same grant from its own decode of the search row for the bank enables,
+and simulation assertions hold the two equal. A lane may run at most three pixel rows ahead of the
 slowest lane, because a box row is complete only when every lane has read
 its last pixel row.
 
@@ -309,7 +320,16 @@ regions the bound unit can run only one macroblock ahead of the search.
 
 The current banks hold four macroblocks at address {slot, row}, with slot the
 macroblock number mod 4. Bank 0 holds pixels 0 to 7 of a row and bank 1
-pixels 8 to 15. The block sums of the same four macroblocks are kept in a
+pixels 8 to 15.
+
+A current word lands in a port register and is taken in the next cycle,
+without a skid buffer. Two words make a row, which enters a two-row buffer.
+A buffer that becomes full writes in the next cycle, ahead of that cycle's
+search read, and rows finish at least two cycles apart, so a finished row
+never meets a full buffer that does not write. cur_ready is computed a cycle
+ahead from the frame's remaining words and the free slots alone. The skid
+buffer of earlier commits never held a word in any run, and was removed at
+commit e180656. The block sums of the same four macroblocks are kept in a
 register ring with the same slots.
 
 5.5  Port priorities
@@ -396,13 +416,13 @@ first global placement. scan_out is tied low in the RTL, and the stitch
 drives each scan_out through an AND with scan_mode, so scan_out is 0 in func
 mode.
 
-The chain lengths of the routed layout of commit 1923282 (run 15) are given
+The chain lengths of the routed layout of commit a9a8d72 (run 16) are given
 below.
 
 ==========  ========  ===================
 Chains      Clock     Flops per chain
 ==========  ========  ===================
-0 to 14     core_clk  2,378
+0 to 14     core_clk  2,371 or 2,372
 15          cfg_clk   81
 ==========  ========  ===================
 
@@ -413,35 +433,55 @@ Chains      Clock     Flops per chain
 ------------
 
 The outline is a rectangle of 1.3:1 at 62% starting utilization (cells and
-macros over the core). It is derived from the synthesis of commit fef428f
-at 10 lanes, whose cells take 2,570,564 um2, or 3,058,500 um2 with each of
-its 33,654 flops replaced by its scan twin. With the macros' 1,032,784 um2
-the core is (3,058,500 + 1,032,784) / 0.62 = 6.60 mm2. Snapped to whole
-sites and rows, this gives the outline below, which is fixed since the RTL
-freeze at commit 1923282 (runs/rtl-freeze.rst) and is that of the routed
-layout of run 15.
+macros over the core). It is derived from the netlist frozen at commit
+1923282, counted as the floorplan check counts it, with every flop swapped
+for its scan twin and the tie cells in: 129,095 cells of 3,158,522 um2. With
+the macros' 1,032,784 um2 the core is (3,158,522 + 1,032,784) / 0.62 =
+6.760 mm2. Snapped to whole sites and rows at 1.3:1, this gives the outline
+below, at 62.03%. The die adds 32 sites on the west and east edges and three
+rows on the north and south edges, which keep the pins clear of the rows.
 
 ========  ==========================  ==========
 Outline   Width x height              Area
 ========  ==========================  ==========
-Core      2,928.96 x 2,252.88 um      6.599 mm2
-Die       2,959.68 x 2,275.56 um      6.735 mm2
+Core      2,964.48 x 2,279.34 um      6.757 mm2
+Die       2,995.20 x 2,302.02 um      6.895 mm2
 ========  ==========================  ==========
 
-In the routed layout of run 15 the cells and macros fill 69.0% of the core,
+Snapping moves the share by at most half a site over the width and half a
+row over the height, 0.06 points, which is the floorplan check's tolerance.
+The outline stays fixed through later RTL changes. The netlist of commit
+a9a8d72 (draw 0) fills 61.92% of this core at the start. In the routed
+layout of that netlist (run 16) the cells and macros fill 67.1% of the core,
 without fill cells.
 
 7.2  Macro stacks
 -----------------
 
+The stacks are planned from where each bank's data comes from and goes to.
 Signals cannot cross an SRAM from north to south, because the macros block
 Metal1 to Metal4 and Metal5 runs east-west. The macros therefore stand in two
-stacks flush with the west and east core edges, leaving a center column of
-1,360 um in run 14. The signal pins lie on the macro's bottom edge, so R0
-faces them south and MX north, and every pin edge faces a logic channel that
-opens toward the center. Facing pairs are 150 um apart, because channels of
-100 um overflowed in global route. Back-to-back macros are 5 um apart. The
-stacks are listed below from the north edge.
+stacks flush with the west and east core edges, and the center column
+between them is 2,964.48 - 2 x 784.48 = 1,395.5 um wide. The signal pins lie
+on the macro's bottom edge, so R0 faces them south and MX north, and every
+pin edge faces a logic channel that opens toward the center.
+
+- The window banks take the fill from the north pins and give the search a
+  256-bit segment in the center column, so they stand at the top of both
+  stacks, three on each side, level with window_fill and the lanes.
+- The bound banks take a 256-bit word from the bound unit in the south band
+  and give the pruning array its bounds in the middle of the center column,
+  so they stand below the window banks, two on each side.
+- The current banks take rows from current_loader, next to the west pins,
+  and give the search 128 bits, so they close the west stack toward the
+  south band.
+
+The channels carry the pins of the two macros that face them and the logic
+placed there. Facing pairs are 150 um apart, because channels of 100 um
+overflowed in global route (runs/groute-1.rst). Back-to-back macros are 5 um
+apart. The stacks are listed below from the north edge. With the outline of
+Section 7.1 they leave 1,077 um below the west stack and 1,365 um below the
+east stack for the south band.
 
 =====  ===========================================================================
 Stack  Macros and channels, from the north edge
@@ -456,32 +496,36 @@ East   window_bank_3 (R0), channel, window_bank_4 (MX), window_bank_5 (R0),
 7.3  Regions and pins
 ---------------------
 
-The regions follow the data flow. The units with wide traffic sit in the
+The regions follow the same flow. The units with wide traffic sit in the
 center column between the window and bound channels. window_fill is placed
 under the fill pins at the top, with the segment assembly below it, and the
-sad_array follows in two rows of lanes with the segment and current-row spine
-between them. The spine is registered, with one copy for each row of lanes,
-because the 248 bits of the segment that the lanes use and the 128-bit current
-row fan out to every lane. The pruning_array, with the running best and the
-lane minimum, sits at the middle of the spine, level with the bound channels.
-The bound_unit is the largest unit but moves only about 64 bits a cycle in and
-out, so it takes the south band (design review fault R10). current_loader
-sits by the current banks and the west pins, result_output by the east pins,
-and control_registers at the south center by the AXI pins.
+sad_array follows with the segment and current-row spine. The spine is
+registered, with one copy for each half of the lanes, because the 248 bits of
+the segment that the lanes use and the 128-bit current row fan out to every
+lane. The pruning_array, with the running best and the lane minimum, sits at
+the middle of the spine, level with the bound channels. The bound_unit is the
+largest unit but moves only about 64 bits a cycle in and two 64-bit integral
+words out, so it takes the south band (design review fault R10). Its request
+loop no longer reaches the window store (Section 5.2), so it may lie far from
+the window banks. current_loader sits by the current banks and the west pins,
+result_output by the east pins, and control_registers at the south center by
+the AXI pins. No region is fenced. The placement follows the connections,
+which ``runs/layout_place.png`` shows unit by unit.
 
-The pins follow the same flow. The fill port is on the north edge, the
-current port on the west edge and the result port on the east edge. The
-AXI4-Lite port, clocks, resets and scan ports are on the south edge.
+The pins follow the same flow. The fill port is on the north edge over the
+center column, the current port on the west edge and the result port on the
+east edge, each starting just below its stack. The AXI4-Lite port, clocks,
+resets and scan ports are on the south edge.
 
 The placed utilization of the main regions, from the placement of commit
-6466f9e (run 14), is given below. The channels between the macros hold 57.9%
-to 61.2%.
+a9a8d72 (run 16), is given below. The channels between the macros hold
+50.8% to 60.6%.
 
 ===========  ============  ============  ===========
 Region       Rows (um2)    Cells (um2)   Utilization
 ===========  ============  ============  ===========
-Center       1,623,535     972,466       59.9%
-South        3,047,514     1,881,826     61.7%
+Center       1,666,587     966,661       58.0%
+South        3,162,924     1,890,830     59.8%
 ===========  ============  ============  ===========
 
 7.4  Power grid
@@ -527,15 +571,18 @@ cfg_clk must lie within 0.30 ns of core_clk's, because the offset comes off
 the crossings, which have one core_clk cycle. ``make clock-check`` measures
 both on the routed layout (scripts/check_clocks.tcl).
 
-The clock arrivals of the routed layout of commit 1923282 (run 15) are
-listed below, in ns at each corner. Its clock trees hold 6,387 buffers.
+The clock arrivals of the routed layout of commit a9a8d72 (run 16) are
+listed below, in ns at each corner. Its clock trees hold 6,483 buffers. The
+worst port register lies 0.134 ns from its clock's mean (the current port at
+the slow corner), and the domains' means lie 0.107 ns apart at the slow
+corner.
 
 ===================  ===========================  ===========================  ===========================
 Arrival              Slow                         Typical                      Fast
 ===================  ===========================  ===========================  ===========================
-core_clk registers   2.188 to 2.539 (mean 2.361)  1.370 to 1.577 (mean 1.468)  0.891 to 1.026 (mean 0.956)
-core_clk SRAMs       1.881 to 2.399               1.165 to 1.493               0.759 to 0.975
-cfg_clk registers    2.485 to 2.518 (mean 2.508)  1.535 to 1.552 (mean 1.547)  1.026 to 1.034 (mean 1.032)
+core_clk registers   2.050 to 2.473 (mean 2.211)  1.307 to 1.583 (mean 1.396)  0.889 to 1.078 (mean 0.937)
+core_clk SRAMs       1.747 to 2.100               1.092 to 1.334               0.729 to 0.897
+cfg_clk registers    2.310 to 2.345 (mean 2.318)  1.430 to 1.444 (mean 1.434)  0.958 to 0.961 (mean 0.959)
 ===================  ===========================  ===========================  ===========================
 
 8  Sizes and margins
@@ -568,7 +615,9 @@ two-stage schedule on the workload, not from the mean pass count. The model
 assumes 530 bound cycles per macroblock.
 
 The figures at 10 lanes are given below. The bench figures are from the
-workload run at commit 76adbae, whose other 11 runs also pass.
+workload run at commit a9a8d72, whose other 11 runs also pass. The request
+loop was restructured there (design review, Section 2) without changing a
+cycle: the figures equal those of the RTL frozen at commit 1923282.
 
 ================================================  ========  ===========================
 Figure                                            Value     Source
@@ -624,11 +673,11 @@ the library tables at the planned load.
 
 Each read register is placed in front of its SRAM's data pins before the
 scan chains are stitched, and it is held there through placement. On the
-routed layout of commit 6466f9e (run 14) every read path meets setup at the
+routed layout of commit a9a8d72 (run 16) every read path meets setup at the
 slow corner, by the router's own timing on the extracted capacitance scaled
 by 1.12. No read register is among the ten worst core_clk endpoints, the
-last of which has +0.144 ns of slack. The worst core_clk path of that layout
-is a request path of the bound unit, at +0.074 ns.
+last of which has +0.11 ns of slack. The worst core_clk path of that layout
+ends in a lane's ready flag of the bound unit, at +0.027 ns.
 
 8.4  Port budgets
 -----------------
@@ -648,46 +697,65 @@ AXI4-Lite          12.9 ns   6.45 ns   6.45 ns   6.25 ns
 =================  ========  ========  ========  ==========================
 
 The fill pins therefore sit over their registers at the north edge. On the
-routed layout of commit 6466f9e (run 14) every port meets setup at the slow
-corner and hold at the fast corner by the router's own timing, the fill
-inputs with 0.123 ns of setup slack.
+routed layout of commit a9a8d72 (run 16) every port meets setup at the slow
+corner and hold at the fast corner by the router's own timing. The least
+setup slack of an interface is that of the fill inputs (+0.623 ns), and the
+least hold slack that of the AXI4-Lite inputs (+0.065 ns).
 
 8.5  Area and cell count
 ------------------------
 
-The plan estimated about 14,000 registers fixed by the architecture and
-about 2.0 mm2 of cells. The synthesis of fef428f at 10 lanes has 33,654
-registers, 25,233 of them in the bound unit, and 2.57 mm2 of cells before
-scan. The macro area is 1.033 mm2, from ten macros of 784.48 x 118.78 um and
-two of 784.48 x 64.36 um.
+The planned size is the measured one: about 128,000 cells at synthesis and
+150,000 placed, at 10 lanes. The plan first estimated 80,500 cells at
+synthesis and about 95,000 placed, with 26,000 cells in the bound unit. The
+first full pass (run 15, RTL frozen at commit 1923282) placed 150,114 cells,
+and its bound unit alone took 73,291. No lane count comes near 95,000,
+because a lane costs about 2,950 cells and even 6 lanes would place about
+136,000 (Section 8.6). The estimate was therefore corrected to the measured
+size. Nothing is added to reach a size and no function is cut.
 
-The cell counts of that synthesis are given below beside the plan's
-estimates at 12 lanes. The buffers of the clock tree and of repair exist only
-after placement (design review fault R11). The placed and routed totals are
-therefore those of the routed layout of commit 6466f9e (run 14), whose
-netlist comes from a later synthesis of the same 10-lane design. Both
-totals include the 12 SRAMs.
+The size is derived unit by unit below, from the synthesis of commit
+a9a8d72 (draw 0) beside the first estimate at 12 lanes. The buffers of the
+clock tree and of repair exist only after placement (design review fault
+R11), so the placed and routed totals are those of the layout of that
+netlist (run 16, runs/flow-10.rst). The totals include the 12 SRAMs, and
+the macro area is 1.033 mm2.
 
-================================================  ============  ============  ============
-Unit                                              Estimate      Cells         Area (um2)
-================================================  ============  ============  ============
-sad_array (12 lanes planned, 10 built)            36,000        30,156        422,147
-bound_unit                                        26,000        77,798        1,733,962
-window_store, window_fill                         6,000         7,086         128,070
-pruning_array                                     3,500         3,265         46,607
-current_loader, bound_store                       5,000         9,578         180,403
-engine_control, result_output, control_registers  4,000         3,058         52,214
-Synthesis total, with the top level's own logic   80,500        131,767       2,570,564
-Placed, with ties and repair buffers                            149,544
-Routed, with clock tree and hold delay cells,     about 92,000  171,477
+================================================  ============  ============  ==========  ============
+Unit                                              First         Planned       Registers   Area (um2)
+                                                  estimate      (measured)
+================================================  ============  ============  ==========  ============
+sad_array (12 lanes first, 10 built)              36,000        32,294        4,751       499,554
+bound_unit                                        26,000        73,712        25,944      1,733,778
+window_store, window_fill                         6,000         6,890         1,643       126,912
+pruning_array                                     3,500         3,502         400         48,409
+current_loader, bound_store                       5,000         8,471         2,302       165,090
+engine_control, result_output, control_registers  4,000         3,090         612         52,929
+Synthesis total, with the top level's own logic   80,500        128,648       35,656      2,632,695
+Placed, with scan flops, ties and repair buffers  about 95,000  148,716
+Routed, with clock tree and hold delay cells,     about 92,000  165,469
 without fill cells
-================================================  ============  ============  ============
+================================================  ============  ============  ==========  ============
 
-The bound unit has about three times its estimate. Its registers alone are
-twice the plan's 11,856 box-sum bits, because besides the vertical-sum rows
-(10,400 bits) it keeps the assembly slots (4,800 bits) and the ready rows
-(5,600 bits). Every accepted lane count therefore places far above 95,000
-cells.
+The bound unit's registers are given below by their function. The plan
+counted only the box sums of one candidate row (11,856 bits). The copy that
+hides the integral start-up behind the previous macroblock, in the assembly
+slots and the ready rows, is as large again as the vertical-sum rows.
+
+=================================================================  ==========
+Registers of the bound unit                                        Bits
+=================================================================  ==========
+Vertical-sum rows, 13 rows of 80 sums of 10 bits (Section 2.3)     10,400
+Ready rows, 7 rows of 80 sums of 10 bits                           5,600
+Assembly slots, 6 slots of 10 groups of 8 sums of 10 bits          4,800
+Integral lanes: partial column sums (2,160) and returned words     2,290
+Bound datapaths: box sums, differences, partial sums, current      2,404
+sums and the bound word, with their pipeline control
+Request and lane state: rows, arrivals, banks, slots, requests,    454
+returns and the search bank set
+Total in the register record, 4 of them removed by synthesis       25,948
+=================================================================  ==========
+
 
 8.6  Lane count
 ---------------
@@ -742,48 +810,55 @@ grow by at most the core_clk cycles between their transfer edges plus one,
 and PASSES by at most one per 16 of those cycles plus one, because passes run
 back to back.
 
-The 12 bench runs are listed below.
+The 12 bench runs are listed below. The extreme case has no run of its
+own. The registers run takes it through a whole frame, bit-exact and with
+its counters checked.
 
-============  ==================================================================
-Run           Content
-============  ==================================================================
-workload      Sustained workload of textured, moving, slightly noisy frames
-              with static, moving and outer-strip macroblocks over two row
-              starts. Prints ``FIGURE cycles_per_mb`` and gives the activity
-              for power.
-random        Random pixels, the case sent 17 times in one frame, with the
-              counters read throughout it
-ties          Flat pictures and 3-column periodic stripes
-outer         True vectors in the outer strips, so central passes run long
-mixed         Alternating static and moving macroblocks
-backpressure  Back-pressure on every port, with register traffic and STATUS
-              reads during the frame
-core_reset    Core reset in mid-traffic, with an access in the first cycle
-              after it ends. Each of these frame starts waits and starts
-              exactly one frame: two written while the last result waits,
-              one written while busy before a reset, one during a reset and
-              one on the first cfg_clk edge after a reset. START_PENDING is
-              read before the core takes them.
-cfg_reset     Register reset in mid-traffic with enable changing and an
-              access in the first cycle after it ends. The reset drops a
-              pending start and a pending center, and row 1 waits with its
-              window in until CENTER is written again, then takes that
-              center.
-registers     Register access, responses and requests that meet.
-              START_PENDING and CENTER_PENDING, a CENTER write replacing a
-              pending one, and a start written while busy that is ignored
-              after the frame because ENABLE was cleared.
-extreme       All 0 against all 255, all 255, all equal
-centers       A different center in every row, negative and large ones.
-              Row 1 waits with its window in until its late center is
-              written, and row 2's center shows as pending while two results
-              hold the row back.
-tight         272 macroblocks of flat current blocks over noise bands, a
-              periodic picture and 4 x 4 block-constant pictures, where
-              bounds equal SADs, so that a bound too low or a compare that
-              is not strict changes PASSES. The frame runs past 8,192
-              current beats.
-============  ==================================================================
+=============  ==================================================================
+Run            Content
+=============  ==================================================================
+workload       Sustained workload of textured, moving, slightly noisy frames
+               with static, moving and outer-strip macroblocks over two row
+               starts. Prints ``FIGURE cycles_per_mb`` and gives the activity
+               for power.
+random         Random pixels, the case sent 17 times in one frame, with the
+               counters read throughout it
+ties           Flat pictures and 3-column periodic stripes
+outer          True vectors in the outer strips, so central passes run long
+mixed          Alternating static and moving macroblocks
+backpressure   Back-pressure on every port, with register traffic and STATUS
+               reads during the frame
+core_reset     Core reset in mid-traffic, with an access in the first cycle
+               after it ends. Each of these frame starts waits and starts
+               exactly one frame: two written while the last result waits,
+               one written while busy before a reset, one during a reset and
+               one on the first cfg_clk edge after a reset. START_PENDING is
+               read before the core takes them.
+cfg_reset      Register reset in mid-traffic with enable changing and an
+               access in the first cycle after it ends. The reset drops a
+               pending start and a pending center, and row 1 waits with its
+               window in until CENTER is written again, then takes that
+               center.
+registers      Register access, responses and requests that meet, on the
+               extreme case (all 0 against all 255, all 255, all equal).
+               START_PENDING and CENTER_PENDING, a CENTER write replacing a
+               pending one, and a start written while busy that is ignored
+               after the frame because ENABLE was cleared.
+centers        A different center in every row, negative and large ones.
+               Row 1 waits with its window in until its late center is
+               written, and row 2's center shows as pending while two results
+               hold the row back.
+tight          272 macroblocks of flat current blocks over noise bands, a
+               periodic picture and 4 x 4 block-constant pictures, where
+               bounds equal SADs, so that a bound too low or a compare that
+               is not strict changes PASSES. The frame runs past 8,192
+               current beats.
+current_ahead  The workload case with the current source valid in every
+               cycle, fresh junk on cur_data while cur_ready is 0, and the
+               result and fill ports slowed, so that the ring of four
+               macroblocks fills. At least 1,000 held cycles in 20 stretches,
+               and 20 transfers in the first cycle of cur_ready.
+=============  ==================================================================
 
 The level is ``motion_estimator``, configured in
 ``signoff/motion_estimator.toml``, which includes the locked limits in

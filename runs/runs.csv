@@ -31,3 +31,9 @@ groute-15,2026-12-21,642fb96,groute,0.297,0.0,0.047,0,,0,,,one repair round on t
 droute-15,2026-12-21,642fb96,droute,0.029,0.0,0.055,,0,0,167431,4554868,"no slew, load or fanout violation; same netlist at 1923282; see flow-9.rst"
 signoff-4,2026-12-21,e961575,signoff,0.093,0.0,0.068,,0,0,167419,3522084,"whole sign-off of run 15 in 1 h 40 min; 29 checks passed; record failed on five figures missing from runs/signoff.csv; see signoff-4.rst"
 signoff-5,2026-12-21,45a7184,signoff,0.093,0.0,0.068,,0,0,167419,3522084,"whole sign-off of run 15 in 1 h 37 min; SIGNOFF PASS, 30 checks passed; see signoff-5.rst"
+place-base,2026-12-21,41d4542,placement,-1.669,-3.2,,,,,,,"RTL of 1923282 on the 62% outline, one draw each: draw 0 +0.329, draw 1 -1.669; see request-loop-1.rst"
+place-r1,2026-12-21,e180656,placement,-2.954,-112.9,,,,,,,"local grant, eight draws: -2.954 to +0.477, five positive; see request-loop-1.rst"
+place-r2,2026-12-21,8b7f4b0,placement,0.281,0.0,,,,,,,"a9a8d72 with the second placement repair, eight draws: +0.281 to +0.478, all positive; see request-loop-1.rst"
+place-16,2026-12-21,8b7f4b0,placement,0.425,0.0,,,,,148716,,draw 0 of a9a8d72
+groute-16,2026-12-21,8b7f4b0,groute,-0.623,-9.2,-0.073,0,,0,,,one repair round on the global routes
+droute-16,2026-12-21,8b7f4b0,droute,0.027,0.0,0.065,,0,0,165469,4532061,"no slew, load or fanout violation; see flow-10.rst"
