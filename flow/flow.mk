@@ -254,29 +254,46 @@ check-floorplan-selftest: $(LAYOUT_DIR)/place.def
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# The abstract and each corner's timing view come from sessions of their
-# own; the rest are copies of the routed stage's own outputs.
+# The abstract, each corner's constraints and each corner's timing view come
+# from sessions of their own; the rest are copies of the routed stage's own
+# outputs. The hand-off constraints are written for each mode and corner,
+# because the port budgets count from the clock tree's arrival, which
+# differs by corner.
 VIEWS_DIR     := $(LAYOUT_DIR)/views
 VIEW_CORNERS  := slow typ fast
-VIEW_INPUTS   := $(LAYOUT_DIR)/droute.odb flow/views.tcl flow/setup.tcl flow/settings.tcl
+VIEW_MODES    := func shift
+VIEW_SDCS     := func constraints/func.sdc shift constraints/shift.sdc
+VIEW_INPUTS   := $(LAYOUT_DIR)/droute.odb flow/views.tcl flow/settings.tcl
+VIEW_ENV      := RESULTS_DIR=$(LAYOUT_DIR) VIEW_SDCS='$(VIEW_SDCS)'
+VIEW_STA      := sta -threads $(THREADS) -no_init -no_splash -exit
 
-.PHONY: views
-views: $(VIEWS_DIR)/motion_estimator.lef \
-       $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/motion_estimator_$(corner).lib) \
-       $(VIEWS_DIR)/motion_estimator.spef $(VIEWS_DIR)/motion_estimator.v \
-       $(VIEWS_DIR)/motion_estimator.gds \
-       $(VIEWS_DIR)/motion_estimator_func.sdc $(VIEWS_DIR)/motion_estimator_shift.sdc
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/motion_estimator_$(corner).lib)
+VIEW_SDC_FILES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/motion_estimator_$(mode)_$(corner).sdc))
+
+.PHONY: views views-sta views-timing views-check views-check-selftest
+views: $(VIEWS_DIR)/motion_estimator.lef $(VIEWS_DIR)/motion_estimator_pins.csv $(VIEW_LIBS) $(VIEW_SDC_FILES) \
+       $(VIEWS_DIR)/motion_estimator.spef $(VIEWS_DIR)/motion_estimator.v $(VIEWS_DIR)/motion_estimator.gds
 	ls -l $(VIEWS_DIR)
 
-$(VIEWS_DIR)/motion_estimator.lef: $(VIEW_INPUTS)
+$(VIEWS_DIR)/motion_estimator.lef $(VIEWS_DIR)/motion_estimator_pins.csv &: $(VIEW_INPUTS)
 	mkdir -p $(VIEWS_DIR)
-	VIEW_KIND=abstract $(LAYOUT_ENV) $(ROUTER) flow/views.tcl >$(VIEWS_DIR)/abstract.log 2>&1 \
+	VIEW_KIND=abstract $(VIEW_ENV) $(ROUTER) flow/views.tcl >$(VIEWS_DIR)/abstract.log 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/abstract.log; exit 1; }
+	grep '^views:' $(VIEWS_DIR)/abstract.log
 
-$(VIEWS_DIR)/motion_estimator_%.lib: $(VIEW_INPUTS) $(LAYOUT_DIR)/droute.spef scripts/scale_spef.py
+$(VIEWS_DIR)/motion_estimator_func_%.sdc $(VIEWS_DIR)/motion_estimator_shift_%.sdc $(VIEWS_DIR)/port_slack_flow_%.csv: \
+        $(VIEW_INPUTS) $(LAYOUT_DIR)/droute.spef scripts/scale_spef.py constraints/func.sdc constraints/shift.sdc
 	mkdir -p $(VIEWS_DIR)
-	VIEW_KIND=timing VIEW_CORNER=$* $(LAYOUT_ENV) $(ROUTER) flow/views.tcl >$(VIEWS_DIR)/timing_$*.log 2>&1 \
+	VIEW_KIND=constraints VIEW_CORNER=$* $(VIEW_ENV) $(ROUTER) flow/views.tcl >$(VIEWS_DIR)/constraints_$*.log 2>&1 \
+	    || { tail -20 $(VIEWS_DIR)/constraints_$*.log; exit 1; }
+	grep '^views:' $(VIEWS_DIR)/constraints_$*.log
+
+$(VIEWS_DIR)/motion_estimator_%.lib: $(VIEW_INPUTS) $(LAYOUT_DIR)/droute.spef scripts/scale_spef.py \
+        $(VIEWS_DIR)/motion_estimator_func_%.sdc
+	mkdir -p $(VIEWS_DIR)
+	VIEW_KIND=timing VIEW_CORNER=$* $(VIEW_ENV) $(ROUTER) flow/views.tcl >$(VIEWS_DIR)/timing_$*.log 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/timing_$*.log; exit 1; }
+	grep '^views:' $(VIEWS_DIR)/timing_$*.log
 
 $(VIEWS_DIR)/motion_estimator.spef: $(LAYOUT_DIR)/droute.spef
 	mkdir -p $(VIEWS_DIR)
@@ -290,6 +307,50 @@ $(VIEWS_DIR)/motion_estimator.gds: $(LAYOUT_DIR)/final.gds
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/motion_estimator_%.sdc: constraints/%.sdc
-	mkdir -p $(VIEWS_DIR)
-	cp $< $@
+# ----------------------------------------------------------------------------
+# Hand-off constraints in a plain timing session
+# ----------------------------------------------------------------------------
+# OpenSTA with the kit's libraries of one corner, the routed netlist and
+# the hand-off constraints alone. Every mode's constraints must read without
+# a warning. The func session then times the ports on the corner's scaled
+# extraction, for the comparison with the flow and the Liberty views.
+VIEW_STA_ENV := VIEWS_DIR=$(VIEWS_DIR) FLOW_HOME=$(FLOW_HOME)
+
+$(VIEWS_DIR)/plain_%.log: $(VIEWS_DIR)/motion_estimator.v $(VIEW_SDC_FILES) scripts/views_sta.tcl flow/settings.tcl
+	mode=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2); \
+	VIEW_MODE=$$mode VIEW_CORNER=$$corner $(VIEW_STA_ENV) $(VIEW_STA) scripts/views_sta.tcl >$@.part 2>&1 \
+	    || { tail -20 $@.part; exit 1; }; \
+	if grep -E '^(Warning|Error)' $@.part; then exit 1; fi
+	mv $@.part $@
+	grep '^plain:' $@
+
+$(VIEWS_DIR)/port_timing_%.csv $(VIEWS_DIR)/port_slack_handoff_%.csv: $(VIEWS_DIR)/motion_estimator.v \
+        $(VIEWS_DIR)/motion_estimator_func_%.sdc $(LAYOUT_DIR)/droute.spef scripts/views_sta.tcl scripts/scale_spef.py
+	VIEW_MODE=func VIEW_CORNER=$* VIEW_SPEF=$(LAYOUT_DIR)/droute.spef $(VIEW_STA_ENV) $(VIEW_STA) scripts/views_sta.tcl \
+	    >$(VIEWS_DIR)/port_timing_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/port_timing_$*.log; exit 1; }
+	if grep -E '^(Warning|Error)' $(VIEWS_DIR)/port_timing_$*.log; then exit 1; fi
+	grep '^plain:' $(VIEWS_DIR)/port_timing_$*.log
+
+views-sta: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/plain_$(mode)_$(corner).log))
+
+# The flow's port slack against the hand-off constraints', and the layout's
+# port timing against the Liberty views, each within 0.05 ns
+views-timing: $(VIEW_LIBS) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/port_timing_$(corner).csv \
+              $(VIEWS_DIR)/port_slack_flow_$(corner).csv) scripts/compare_port_timing.py scripts/check_views.py
+	python3 scripts/compare_port_timing.py --views $(VIEWS_DIR) --limit 0.05 >$(VIEWS_DIR)/port_timing.rpt; \
+	status=$$?; cat $(VIEWS_DIR)/port_timing.rpt; exit $$status
+
+# ----------------------------------------------------------------------------
+# View check
+# ----------------------------------------------------------------------------
+# Every port of the netlist is a pin of the LEF, of each Liberty view and of
+# the pin list, with its direction, on its edge and with its clock's arcs;
+# the LEF matches the GDS and keeps the supply and chip layers. The
+# self-test damages a copy of the views and must see every damage.
+VIEW_CHECK := python3 scripts/check_views.py --views $(VIEWS_DIR) --config $(SIGNOFF_CONFIG)
+
+views-check: views scripts/check_views.py
+	$(VIEW_CHECK)
+
+views-check-selftest: views scripts/check_views.py
+	$(VIEW_CHECK) --selftest
