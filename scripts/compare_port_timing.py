@@ -21,6 +21,10 @@ import sys
 from check_views import DESIGN, CORNERS, Unreadable, arc_value, liberty_library, liberty_pins
 
 
+# Input slack must be the flow's to the printed digit
+SAME = 0.0005
+
+
 def read_rows(path):
     with open(path, newline="") as source:
         return list(csv.DictReader(source))
@@ -31,19 +35,24 @@ def number(text):
 
 
 def slack_differences(views, corner):
+    """(port, column, flow slack, hand-off slack, difference, allowed low, allowed high)."""
     flow = {row["port"]: row for row in read_rows(os.path.join(views, f"port_slack_flow_{corner}.csv"))}
     handoff = {row["port"]: row for row in read_rows(os.path.join(views, f"port_slack_handoff_{corner}.csv"))}
+    outputs = {row["port"] for row in read_rows(os.path.join(views, f"port_timing_{corner}.csv"))
+               if row["arc"].startswith("clock_to_output")}
     found = []
     for port in sorted(set(flow) | set(handoff)):
         if port in ("VDD", "VSS"):
             continue
+        output = port in outputs
         for column in ("setup_ns", "hold_ns"):
             before = number(flow.get(port, {}).get(column, ""))
             after = number(handoff.get(port, {}).get(column, ""))
+            kind = f"{'output' if output else 'input'} {column[:-3]}"
             if (before is None) != (after is None):
-                found.append((port, column, before, after, float("inf")))
+                found.append((port, kind, before, after, float("inf")))
             elif before is not None:
-                found.append((port, column, before, after, after - before))
+                found.append((port, kind, before, after, after - before))
     return found
 
 
@@ -58,6 +67,14 @@ def liberty_differences(views, corner):
         if pin is None:
             raise Unreadable(f"{path}: no pin {port}")
         clock_slew = float(row["clock_slew_ns"])
+        clock_early, clock_late = float(row["clock_driver_early_ns"]), float(row["clock_driver_late_ns"])
+        measured = float(row["value_ns"])
+        if arc == "setup":
+            measured += clock_early - float(row["data_driver_late_ns"])
+        elif arc == "hold":
+            measured += float(row["data_driver_early_ns"]) - clock_late
+        else:
+            measured -= clock_early if arc == "clock_to_output_min" else clock_late
         if arc in ("setup", "hold"):
             kind = f"{arc}_rising"
             timings = [timing for timing in pin["timing"] if timing["attrs"].get("timing_type") == kind]
@@ -70,10 +87,10 @@ def liberty_differences(views, corner):
             point = {"input_net_transition": clock_slew, "total_output_net_capacitance": float(row["load_pf"])}
             tables, reduce = ("cell_rise", "cell_fall"), (min if early else max)
         if not timings:
-            found.append((port, arc, float(row["value_ns"]), None, float("inf")))
+            found.append((port, arc, measured, None, float("inf")))
             continue
         value = arc_value(library, timings[0], tables, point, reduce)
-        found.append((port, arc, float(row["value_ns"]), value, value - float(row["value_ns"])))
+        found.append((port, arc, measured, value, value - measured))
     return found
 
 
@@ -85,26 +102,33 @@ def main():
     arguments = parser.parse_args()
 
     misses = 0
-    print(f"{'corner':<7} {'compared':<26} {'pairs':>5} {'largest_ns':>10}  port")
+    print(f"{'corner':<7} {'compared':<42} {'pairs':>5} {'largest_ns':>10}  port")
     for corner in arguments.corners:
         try:
-            tables = {"flow vs hand-off SDC": slack_differences(arguments.views, corner),
-                      "layout vs Liberty": liberty_differences(arguments.views, corner)}
+            liberty = liberty_differences(arguments.views, corner)
+            slack = slack_differences(arguments.views, corner)
         except (Unreadable, OSError, KeyError, ValueError) as error:
             print(f"MISS unreadable: {error}")
             return 1
-        for name, found in tables.items():
+        for name, found in (("flow vs hand-off SDC slack", slack), ("layout vs Liberty", liberty)):
             groups = {}
             for entry in found:
                 groups.setdefault(entry[1], []).append(entry)
-            for arc, entries in sorted(groups.items()):
+            for kind, entries in sorted(groups.items()):
                 worst = max(entries, key=lambda entry: abs(entry[4]))
-                print(f"{corner:<7} {name + ' ' + arc:<26} {len(entries):>5} {worst[4]:>+10.4f}  {worst[0]}")
+                print(f"{corner:<7} {name + ' ' + kind:<42} {len(entries):>5} {worst[4]:>+10.4f}  {worst[0]}")
                 for entry in entries:
-                    if abs(entry[4]) > arguments.limit:
+                    # An output's hand-off slack may only be lower, by its clock reconvergence credit
+                    if name.startswith("flow") and kind.startswith("output"):
+                        bad = entry[4] > SAME or entry[4] == float("inf")
+                    elif name.startswith("flow"):
+                        bad = abs(entry[4]) > SAME
+                    else:
+                        bad = abs(entry[4]) > arguments.limit
+                    if bad:
                         misses += 1
-                        print(f"MISS {corner} {name} {arc}: {entry[0]} layout {entry[2]} view {entry[3]}")
-    print(f"PORT-TIMING {'PASS' if misses == 0 else 'FAIL'}: {misses} differences over {arguments.limit} ns")
+                        print(f"MISS {corner} {name} {kind}: {entry[0]} layout {entry[2]} view {entry[3]}")
+    print(f"PORT-TIMING {'PASS' if misses == 0 else 'FAIL'}: {misses} misses")
     return 0 if misses == 0 else 1
 
 

@@ -79,8 +79,13 @@ close $out
 # ----------------------------------------------------------------------------
 # With every port delay at 0 against its clock and no uncertainty, an
 # input's setup and hold requirement and an output's clock-to-output are
-# read off the slack. The variation stays, as in the view's own session.
+# read off the slack. The variation is taken off too, because the view's
+# arcs carry none; the chip derates them as cell delays of its own.
 set_clock_uncertainty 0 [all_clocks]
+foreach side {early late} {
+    set_timing_derate -$side -cell_delay 1.0
+    set_timing_derate -$side -net_delay  1.0
+}
 dict for {name clock} $port_clock {
     if {[get_property [get_ports $name] direction] eq "input"} {
         set_input_delay 0 -clock $clock [get_ports $name]
