@@ -623,7 +623,8 @@ def check(views, gds_path, config_path):
 # ----------------------------------------------------------------------------
 def damage(source, target):
     """A copy of the views with one pin moved to another edge in the LEF,
-    one Liberty pin dropped and one row dropped from the pin list."""
+    one Liberty pin dropped, the slow conditions in the typical Liberty and
+    one row dropped from the pin list."""
     for name in os.listdir(source):
         if name.endswith((".lef", ".lib", ".csv", ".sdc")):
             shutil.copy(os.path.join(source, name), target)
@@ -634,8 +635,7 @@ def damage(source, target):
     block = re.search(r"(  PIN fill_valid\n.*?\n  END fill_valid\n)", text, re.S)
     if not block:
         raise Unreadable("self-test: fill_valid is not in the LEF")
-    moved = re.sub(r"RECT\s+[\d.]+\s+([\d.]+)\s+[\d.]+\s+([\d.]+)\s*;",
-                   lambda hit: f"RECT 0 1000 0.72 1000.2 ;", block.group(1))
+    moved = re.sub(r"RECT[^;]*;", "RECT 0 1000 0.72 1000.2 ;", block.group(1))
     open(lef_path, "w").write(text.replace(block.group(1), moved))
 
     lib_path = os.path.join(target, f"{DESIGN}_fast.lib")
@@ -646,12 +646,23 @@ def damage(source, target):
     end = text.find("\n    }\n", start) + len("\n    }\n")
     open(lib_path, "w").write(text[:start] + text[end:])
 
+    # The slow library's conditions in the typical view, as when the slow
+    # libraries are read before the corner's
+    typ_path = os.path.join(target, f"{DESIGN}_typ.lib")
+    text = open(typ_path).read()
+    changed = re.sub(r"nom_voltage : [\d.]+;", "nom_voltage : 1.08;", text, count=1)
+    changed = re.sub(r"nom_temperature : [-\d.]+;", "nom_temperature : 125.0;", changed, count=1)
+    if changed == text:
+        raise Unreadable("self-test: no nominal conditions in the typical Liberty")
+    open(typ_path, "w").write(changed)
+
     csv_path = os.path.join(target, f"{DESIGN}_pins.csv")
     lines = open(csv_path).read().splitlines(True)
     open(csv_path, "w").writelines(line for line in lines if ",res_valid," not in line)
     return [("fill_valid", "lef: fill_valid is on the west edge"),
             ("cur_ready", "lib fast: no pin cur_ready"),
-            ("res_valid", "pins: no row for res_valid")]
+            ("res_valid", "pins: no row for res_valid"),
+            ("typical view", "lib typ: nominal 1.08 V and 125.0 C")]
 
 
 def main():

@@ -67,14 +67,15 @@ def liberty_differences(views, corner):
         if pin is None:
             raise Unreadable(f"{path}: no pin {port}")
         clock_slew = float(row["clock_slew_ns"])
-        clock_early, clock_late = float(row["clock_driver_early_ns"]), float(row["clock_driver_late_ns"])
+        # The drivers' own delay comes off, since the view leaves them out
+        clock_driver = float(row["clock_driver_ns"])
         measured = float(row["value_ns"])
         if arc == "setup":
-            measured += clock_early - float(row["data_driver_late_ns"])
+            measured += clock_driver - float(row["data_driver_ns"])
         elif arc == "hold":
-            measured += float(row["data_driver_early_ns"]) - clock_late
+            measured += float(row["data_driver_ns"]) - clock_driver
         else:
-            measured -= clock_early if arc == "clock_to_output_min" else clock_late
+            measured -= clock_driver
         if arc in ("setup", "hold"):
             kind = f"{arc}_rising"
             timings = [timing for timing in pin["timing"] if timing["attrs"].get("timing_type") == kind]

@@ -99,43 +99,44 @@ set constraints [open $views_dir/${design}_${mode}_$corner.sdc]
 if {![regexp -line {^\s*set_load\s+([0-9.]+)\s} [read $constraints] -> load]} { error "plain: no set_load in the constraints" }
 close $constraints
 
-# Early and late arrival at a port from its driving cell, ns. The Liberty
-# view leaves the drivers out, so the comparison takes them off.
-proc port_arrival {port} {
-    with_output_to_variable text { report_arrival -digits 6 $port }
-    set early {}
-    set late  {}
-    foreach line [split $text \n] {
-        if {![regexp {^\(\S+ \^\)} $line]} { continue }
-        foreach {-> low high} [regexp -all -inline {[rf] ([-0-9.]+):([-0-9.]+)} $line] {
-            lappend early $low
-            lappend late  $high
-        }
+# Slack of the worst path of one port and one side, with the delay of the
+# driving cell at the data port and at the clock port in that path. The
+# Liberty view leaves the drivers out, so the comparison takes them off.
+proc port_timing {port side delay clock_port} {
+    with_output_to_variable text [list report_checks $side $port -path_delay $delay -format full -digits 6]
+    if {![regexp {([-0-9.]+)\s+slack} $text -> slack]} { return {} }
+    set drivers [dict create [get_full_name $port] 0.0 [get_full_name $clock_port] 0.0]
+    foreach {-> increment name} [regexp -all -inline -line {^\s*([-0-9.]+)\s+[-0-9.]+\s+[v^]\s+(\S+) \(in\)} $text] {
+        if {[dict exists $drivers $name]} { dict set drivers $name $increment }
     }
-    if {![llength $early]} { error "plain: no arrival at [get_full_name $port]" }
-    return [list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
+    return [list $slack [dict get $drivers [get_full_name $clock_port]] [dict get $drivers [get_full_name $port]]]
 }
 
 set out [open $views_dir/port_timing_$corner.csv w]
-puts $out "port,clock,arc,value_ns,clock_slew_ns,data_slew_ns,load_pf,clock_driver_early_ns,clock_driver_late_ns,data_driver_early_ns,data_driver_late_ns"
+puts $out "port,clock,arc,value_ns,clock_slew_ns,data_slew_ns,load_pf,clock_driver_ns,data_driver_ns"
 dict for {name clock} $port_clock {
     set port   [get_ports $name]
     set period [get_property [get_clocks $clock] period]
     set clock_port [lindex [get_property [get_clocks $clock] sources] 0]
     set clock_slew [get_property $clock_port slew_max]
-    set drivers [port_arrival $clock_port]
     if {[get_property $port direction] eq "input"} {
         set data_slew [get_property $port slew_max]
-        set row_drivers [concat $drivers [port_arrival $port]]
-        lassign [port_path $port -from max] slack
-        if {$slack ne ""} { puts $out [format "%s,%s,setup,%.4f,%.4f,%.4f,,%s" $name $clock [expr {$period - $slack}] $clock_slew $data_slew [join $row_drivers ,]] }
-        lassign [port_path $port -from min] slack
-        if {$slack ne ""} { puts $out [format "%s,%s,hold,%.4f,%.4f,%.4f,,%s" $name $clock [expr {-$slack}] $clock_slew $data_slew [join $row_drivers ,]] }
+        foreach {arc delay} {setup max hold min} {
+            set found [port_timing $port -from $delay $clock_port]
+            if {$found eq ""} { continue }
+            lassign $found slack clock_driver data_driver
+            set value [expr {$arc eq "setup" ? $period - $slack : -$slack}]
+            puts $out [format "%s,%s,%s,%.4f,%.4f,%.4f,,%.4f,%.4f" $name $clock $arc $value \
+                $clock_slew $data_slew $clock_driver $data_driver]
+        }
     } else {
-        lassign [port_path $port -to max] slack
-        if {$slack ne ""} { puts $out [format "%s,%s,clock_to_output_max,%.4f,%.4f,,%s,%s,," $name $clock [expr {$period - $slack}] $clock_slew $load [join $drivers ,]] }
-        lassign [port_path $port -to min] slack
-        if {$slack ne ""} { puts $out [format "%s,%s,clock_to_output_min,%.4f,%.4f,,%s,%s,," $name $clock $slack $clock_slew $load [join $drivers ,]] }
+        foreach {arc delay} {clock_to_output_max max clock_to_output_min min} {
+            set found [port_timing $port -to $delay $clock_port]
+            if {$found eq ""} { continue }
+            lassign $found slack clock_driver
+            set value [expr {$delay eq "max" ? $period - $slack : $slack}]
+            puts $out [format "%s,%s,%s,%.4f,%.4f,,%s,%.4f," $name $clock $arc $value $clock_slew $load $clock_driver]
+        }
     }
 }
 close $out
