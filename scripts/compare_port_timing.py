@@ -21,8 +21,9 @@ import sys
 from check_views import DESIGN, CORNERS, Unreadable, arc_value, liberty_library, liberty_pins
 
 
-# Input slack must be the flow's to the printed digit
-SAME = 0.0005
+# The flow's slack is timed by the layout tool on its database and the
+# hand-off's by OpenSTA on the routed netlist, which part by a few tens of ps
+SAME = 0.05
 
 
 def read_rows(path):

@@ -103,7 +103,7 @@ close $constraints
 # driving cell at the data port and at the clock port in that path. The
 # Liberty view leaves the drivers out, so the comparison takes them off.
 proc port_timing {port side delay clock_port} {
-    with_output_to_variable text [list report_checks $side $port -path_delay $delay -format full -digits 6]
+    with_output_to_variable text [list report_checks $side $port -path_delay $delay -format full_clock_expanded -digits 6]
     if {![regexp {([-0-9.]+)\s+slack} $text -> slack]} { return {} }
     set drivers [dict create [get_full_name $port] 0.0 [get_full_name $clock_port] 0.0]
     foreach {-> increment name} [regexp -all -inline -line {^\s*([-0-9.]+)\s+[-0-9.]+\s+[v^]\s+(\S+) \(in\)} $text] {
