@@ -212,7 +212,7 @@ proc port_slacks {file} {
 # ----------------------------------------------------------------------------
 # The port budgets of the flow's constraints count from the clock arrival at
 # the register nearest the mean (set_input_delay -reference_pin), through
-# the sign-off command's helper. Here they are resolved against the clock
+# the sign-off command's sdc.tcl. Here they are resolved against the clock
 # ports: an input's -max gains the late arrival at that register and its
 # -min the early one, and an output's -max loses the early arrival and its
 # -min the late one.

@@ -55,17 +55,17 @@ which is also the bounding box of the GDS. Nothing is drawn on TopMetal2.
 2.3 Constraints
 ---------------
 
-The flow's constraints count the port budgets from the register nearest
-the mean clock arrival, through the sign-off command's helper. The
-constraints session loads one corner with its scaled extraction, reads the
-functional constraints, and writes plain SDC for each mode at that corner
-(``motion_estimator_func_slow.sdc`` and so on). An input's -max gains the
-late clock arrival at that register and its -min the early one, and an
-output's -max loses the early arrival and its -min the late one, as
-OpenSTA's -reference_pin counts them. One file per corner is needed because
-the insertion delay differs by corner, and the file of one corner used at
-another hides hold misses at the fast corner. Each file states the insertion
-delays in its header.
+The flow's constraints count the port budgets from the register nearest the
+mean clock arrival, through the sdc.tcl of the sign-off command's install,
+which a chip team does not have. The constraints session loads one corner
+with its scaled extraction, reads the functional constraints, and writes
+plain SDC for each mode at that corner (``motion_estimator_func_slow.sdc``
+and so on). An input's -max gains the late clock arrival at that register
+and its -min the early one, and an output's -max loses the early arrival and
+its -min the late one, as OpenSTA's -reference_pin counts them. One file per
+corner is needed because the insertion delay differs by corner, and the slow
+corner's file used at the fast corner would hide hold misses there. Each
+file states the insertion delays in its header.
 
 The arrivals resolved into the files are listed below, in ns.
 
