@@ -156,6 +156,88 @@ write or a done. It found none in 18 frame_clear cycles over the 12 runs,
 including the six frames of core_reset, two of them started after a core
 reset cut a frame. All 12 runs pass on the mutant.
 
+4.3 Mutant 18
+-------------
+
+The mutant check after the prefix scan of commit e180656 left one further
+survivor, numbered 18 and placed at line 442 of the bound unit. In the
+netlist it ties to 1 the first input of the AND in the span-2 step at
+position 17. That input says that pick_order[17:16] holds a set bit, so the
+step adds "pick_order[15:14] holds a set bit" to the count of two or more at
+position 17. This count feeds only pick_valid_1 and the later steps at
+position 17, and pick_first, pick_second and pick_valid_0 are unchanged. The
+mutant's value is therefore::
+
+   pick_valid_1 | pick_order[15] | pick_order[14]
+
+It differs from the design's only when pick_order holds exactly one set bit
+and that bit is 14 or 15. Bank 2 or bank 3 is then the only bank wanted by an
+eligible lane, and the bound unit expects the search to hold it in the next
+cycle (bank_possible is 0).
+
+The value is taken into request_valid[1] when no request continues, or when
+one request continues and the single pick lies on its next bank
+(fresh_second). Slot 1 then holds a valid request whose select, lanes, group
+and row are all 0. Nothing else in the bound unit changes. granted[1] stays
+0 because the request names no bank, no lane is marked as requested, an
+empty bank removes nothing from the pair set, and the request cannot
+continue. Only integral_valid[1] differs. The window store decodes the
+request as ring group 0, row 0, which is bank 0 at address 0. When neither
+the search nor slot 0 uses bank 0, the store grants the request, reads the
+word and holds back a fill write waiting for bank 0 for that cycle. The word
+reaches the slot 1 word register in a cycle in which no lane takes it,
+because the lanes follow the bound unit's own grants.
+
+The state is reached in every run. A scratch copy of the RTL counted it on
+the design's own schedule, which is also the mutant's up to the first fill
+write that the mutant holds back. The counts are given below, together with
+the first core cycle in which fill_ready differs in the mutated netlist.
+
+=============  ==========  ========  ==========  ==========  ================
+Run            Cycles      Taken     Granted by  Fill write  First fill_ready
+               differing   into      the store   held        difference
+                           request
+=============  ==========  ========  ==========  ==========  ================
+workload       352         197       138         6           1,228
+random         864         386       270         78          1,379
+ties           30          16        10          4           1,228
+outer          35          23        16          4           1,228
+mixed          73          48        33          3           1,228
+backpressure   72          45        30          5           1,742
+core_reset     209         108       68          22          1,228
+cfg_reset      66          43        30          2           1,228
+registers      6           4         2           0           none
+centers        26          13        7           4           1,228
+tight          1,064       648       461         15          1,228
+current_ahead  344         193       136         13          1,526
+Total          3,141       1,724     1,201       156
+=============  ==========  ========  ==========  ==========  ================
+
+Of the 1,724 requests taken, 1,711 came in cycles with no continuing
+request and 13 beside a continuing one.
+
+With the change written into a scratch copy of the RTL, all 12 runs stop on
+the first spurious request, at p_request_follows_lane, since request_lanes[1]
+is then not the one-hot of request_lane[1]. The same state also breaks
+p_banks_follow_rows, and p_grant_matches_store whenever the store grants the
+request. The mutant check, however, builds the mutated design without the
+RTL's assertions, so it sees only the ports. Its own bench binary gave the
+same output with and without the mutant in all 12 runs. The same netlist,
+built again with a trace of the core ports, showed cur_ready, res_valid and
+res_data equal in every cycle of every run, and every register read
+returned the same data. Only fill_ready differs, and only in the 11 runs in
+which a fill write is held back.
+
+The mutant therefore moves only the cycles in which the fill port takes
+words. The fill is the lowest priority at the window banks (Quantock-ME
+Specification, Section 5.5) and runs ahead of the window in use, so the
+results, the counters and every figure stay the same. The port contract
+fixes neither the ready cycles of the fill port nor the cycle of a result.
+A bench check that caught the mutant would need the design's own fill_ready
+pattern as its reference, which is not an independent check, and none was
+added. The mutant is caught by the RTL's assertions in every bench run and
+stays a survivor of the mutant check.
+
 5. Run times
 ============
 
