@@ -10,13 +10,19 @@ RTL freeze and fixed outline
 1. Freeze
 =========
 
-The RTL is frozen at commit 1923282. No file under ``rtl/`` changes after
-it, and the synthesized netlist of that commit is the one laid out in run 15
-(runs/flow-9.rst) and signed off. A later change of the RTL needs a reason
-from a report, a review or a failing test, named in its commit.
+The RTL is frozen at commit a9a8d72. No file under ``rtl/`` changes after
+it, and the synthesized netlist of that commit (draw 0) is the one laid out
+in run 16 (runs/flow-10.rst). A later change of the RTL needs a reason from
+a report, a review or a failing test, named in its commit.
 
-The last RTL changes before the freeze, and what asked for each, are listed
-below.
+The RTL was first frozen at commit 1923282 and laid out in run 15. It was
+opened again for two reasons. The bound unit's request loop was the worst
+path of every layout up to run 15, and its closure hung on the synthesis
+draw (runs/synthesis.rst, Section 3, and runs/flow-9.rst). The current
+loader's skid buffer never held a word in any run, and the coverage report
+of the first freeze listed its lines as never reached (Section 3 below).
+The changes since the first freeze, and what asked for each, are listed
+below. None of them changes a cycle at the ports.
 
 =========  ====================================================================
 Commit     Change and reason
@@ -29,45 +35,81 @@ Commit     Change and reason
            (runs/review-cases-1.rst).
 1923282    The SAD array's four assertions disabled while reset is unknown,
            as in every other unit. Every run of the four-state bench failed
-           on them at time 0, although each ended with BENCH PASS.
+           on them at time 0, although each ended with BENCH PASS. First
+           freeze.
+e180656    The bound unit resolves its grant locally from the search's next
+           bank set, prepares each bank's candidate beside the ranking and
+           finds the second pick beside the first. The skid buffer of the
+           current loader is removed. Reasons: the request loop in
+           runs/flow-9.rst and the coverage report of the first freeze. The
+           change was reviewed before it was made (design review, Section 2).
+a9a8d72    lanes_done registered, one-hot request lanes and the continuation
+           test worked out for every lane. Reason: the placements of e180656
+           still ended on the request loop in three of eight draws
+           (runs/request-loop-1.rst). Second freeze.
 =========  ====================================================================
 
 2. Outline
 ==========
 
-The outline is fixed from the freeze on. It was derived from the measured
-area: the synthesized cells of commit fef428f with every flop as its scan
-twin (3,058,500 um2) and the twelve SRAMs (1,032,784 um2) fill 62% of the
-core, at 1.3:1. The floorplan check of run 15 reads 63.5% at the start.
+The outline is fixed. It is derived from the netlist of the first freeze,
+commit 1923282, counted as the floorplan check counts it: 129,095 cells of
+3,158,522 um2 with every flop as its scan twin and the tie cells in, and the
+twelve SRAMs (1,032,784 um2), fill 62% of the core at 1.3:1. The outline of
+run 15 had been derived from the earlier synthesis of fef428f and read 63.5%
+at the start. The check now allows only what site and row snapping allow.
 
-==================  ====================
-Figure              Value
-==================  ====================
-Die                 2,959.68 x 2,275.56 um
-die_area_um2        6,734,929
-Core                2,928.96 x 2,252.88 um
-core_area_um2       6,598,552
-Aspect ratio        1.301:1
-Start utilization   63.5% (target 62%, tolerance 2%)
-==================  ====================
+==================================  ========================
+Figure                              Value
+==================================  ========================
+Die                                 2,995.20 x 2,302.02 um
+die_area_um2                        6,895,010
+Core                                2,964.48 x 2,279.34 um
+core_area_um2                       6,757,058
+Aspect ratio                        1.301:1
+Start utilization, netlist of       62.03% (target 62%,
+1923282                             tolerance 0.06 points)
+Start utilization, netlist of       61.92%
+a9a8d72 (draw 0)
+==================================  ========================
 
-3. Coverage at the freeze
-=========================
+The locked limits hold the outline as a goal on die_area_um2, between
+6,863,000 and 6,930,000 um2.
 
-Coverage is judged by the sign-off command on the bench runs of the frozen
-RTL and joins the CI checks from the freeze on. The whole sign-off of run 15
-(runs/signoff-4.rst) and the clean-clone CI run at commit 37085e6 both
-measured 99.4% of lines (1,589 of 1,599) and 97.8% of branches, against 90%
-each. The points not reached are listed below. No exclusion is used.
+3. Coverage
+===========
+
+Coverage is judged by the sign-off command on the bench runs and is one of
+the CI checks. At the first freeze the whole sign-off of run 15 measured
+99.4% of lines (1,589 of 1,599) and 97.8% of branches. The points not
+reached then are listed below. No exclusion is used.
 
 =======================  ==============================================================
-Place                    Not reached
+Place                    Not reached at the first freeze
 =======================  ==============================================================
 current_loader, skid     The skid buffer behind the registered cur_ready: in every run
                          each current word is taken in the cycle it arrives, so the
-                         buffer never holds a word
+                         buffer never holds a word. It is removed at e180656, because
+                         a finished row never meets a full row buffer that does not
+                         write (Specification, Section 5.4).
 reset_sync               The scan bypass (scan_mode = 1), which the shift mode and the
                          scan shift check use, not the bench
 bound_unit               One arm of the slowest-quarter compare and one ``else`` of
                          the row advance
 =======================  ==============================================================
+
+At the second freeze the coverage check of ``make signoff-ci`` on commit
+8b7f4b0 measured 100% of lines (1,636 of 1,636) and 99.5% of branches (647
+of 650). The three branches not reached are listed below.
+
+=======================  ==============================================================
+Place                    Not reached at the second freeze
+=======================  ==============================================================
+reset_sync, line 18      The scan bypass (scan_mode = 1), which the shift mode and the
+                         scan shift check use, not the bench
+bound_unit, line 265     One arm of the slowest-quarter compare
+bound_unit, line 1124    One ``else`` of the bound datapath's pipeline control
+=======================  ==============================================================
+
+The same run caught 27 of 30 mutants and 19 of 20 control mutants. The
+survivors are argued in runs/mutants-1.rst, Section 4.
