@@ -34,7 +34,7 @@ place:     $(LAYOUT_DIR)/place.odb
 
 FORCE:
 
-$(STAMP_DIR)/floorplan.stamp: FORCE
+$(STAMP_DIR)/floorplan.stamp: $(LAYOUT_NETLIST) FORCE
 	@$(CONTENT_STAMP) $@ -s "router $(ROUTER_VERSION)" $(FLOORPLAN_INPUTS)
 
 $(STAMP_DIR)/place.stamp: $(LAYOUT_DIR)/floorplan.odb FORCE
