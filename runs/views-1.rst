@@ -194,4 +194,5 @@ slow and typical corners and on 295 of them at the fast corner.
   slack was not compared with the flow's.
 - The LEF was not read by a router at a chip level, and no top-level pin
   access was tried.
-- ``make signoff`` does not run ``views-check`` yet.
+- ``make views-timing`` fails its 0.05 ns limit for the reason of Section
+  3.3, and stands as an open item in signoff/pending.
