@@ -33,6 +33,13 @@ puts [format "droute: detailed route in %d s" [expr {[clock seconds] - $route_st
 # One round of electrical, setup and hold repair on the extracted wires,
 # whose changes are then routed again. Each corner is timed on the
 # extraction scaled by its factor.
+# Via resistance per cut (ohm), the technology LEF's own, which sign-off
+# extracts with. The estimates of the earlier stages keep the tenth of these
+# with which the layout closes (flow/setup.tcl).
+set via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+dict for {layer ohms} $via_resistance {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 set extraction_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/$extraction_rules
 extract_parasitics -ext_model_file $extraction_file
 write_spef $results_dir/droute_first.spef
@@ -40,18 +47,35 @@ read_extraction $results_dir/droute_first.spef
 report_corner_slacks droute_first $reports_dir/droute_first_slack.rpt
 report_check_types -max_slew -max_capacitance -violators > $reports_dir/droute_first_electrical.rpt
 
-set repair_start [clock seconds]
+# Rounds of repair on the extracted wires, each routed again and extracted
+# anew, until setup holds at every corner or the rounds run out. One round
+# left run 16 at -0.139 ns once the vias had the technology LEF's
+# resistance, on six endpoints of long wires (runs/flow-11.rst).
 set_opt_config -area_per_period $route_area_per_period
-global_route -start_incremental
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-repair_timing -setup
-sram_hold_margin 1
-repair_timing -hold -hold_margin $hold_margin
-sram_hold_margin 0
-detailed_placement
-global_route -end_incremental
-detailed_route -output_drc $reports_dir/droute_drc.rpt {*}$route_options
-puts [format "droute: repair and second route in %d s" [expr {[clock seconds] - $repair_start}]]
+for {set round 1} {$round <= $route_eco_rounds} {incr round} {
+    set repair_start [clock seconds]
+    global_route -start_incremental
+    repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+    repair_timing -setup -setup_margin [expr {$round == 1 ? 0.0 : $route_eco_margin}]
+    sram_hold_margin 1
+    repair_timing -hold -hold_margin $hold_margin
+    sram_hold_margin 0
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $reports_dir/droute_drc.rpt {*}$route_options
+    puts [format "droute: repair round %d and route in %d s" $round [expr {[clock seconds] - $repair_start}]]
+
+    extract_parasitics -ext_model_file $extraction_file
+    write_spef $results_dir/droute_round.spef
+    read_extraction $results_dir/droute_round.spef
+    report_corner_slacks droute_round_$round $reports_dir/droute_round_${round}_slack.rpt
+    set worst 0.0
+    dict for {corner sides} [corner_slacks] {
+        set worst [expr {min($worst, [dict get $sides max worst], [dict get $sides min worst])}]
+    }
+    if {$worst >= 0.0} { break }
+}
+file delete $results_dir/droute_round.spef
 
 set violations 0
 if {[file exists $reports_dir/droute_drc.rpt]} {

@@ -295,6 +295,11 @@ set antenna_ratio_margin  30
 # -0.55 ns with over half the core free, as its log said (runs/flow-7.rst).
 set route_area_per_period  20
 
+# Rounds of that repair at most, and the setup margin (ns) of the rounds
+# after the first, which meet the wires that the first one added
+set route_eco_rounds  3
+set route_eco_margin  0.05
+
 # Nets listed by the length that the route added to their span
 set detour_count  25
 
