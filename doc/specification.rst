@@ -229,8 +229,8 @@ false-path exception. It is the one latency that the architecture fixes, and
 pipelining cannot remove it. Each comparator therefore compares against the
 held best and against the lane minimum in parallel, and the result is
 selected late. The comparators are placed as one cluster beside the best
-register. On the routed layout of commit a9a8d72 (run 16) the loop has
-+0.058 ns of slack at the slow corner, by the router's own timing on the
+register. On the routed layout of commit a9a8d72 (run 18) the loop has
++0.155 ns of slack at the slow corner, by the router's own timing on the
 extracted capacitance scaled by 1.12.
 
 5  Memories
@@ -416,7 +416,7 @@ first global placement. scan_out is tied low in the RTL, and the stitch
 drives each scan_out through an AND with scan_mode, so scan_out is 0 in func
 mode.
 
-The chain lengths of the routed layout of commit a9a8d72 (run 16) are given
+The chain lengths of the routed layout of commit a9a8d72 (run 18) are given
 below.
 
 ==========  ========  ===================
@@ -452,7 +452,7 @@ Snapping moves the share by at most half a site over the width and half a
 row over the height, 0.06 points, which is the floorplan check's tolerance.
 The outline stays fixed through later RTL changes. The netlist of commit
 a9a8d72 (draw 0) fills 61.92% of this core at the start. In the routed
-layout of that netlist (run 16) the cells and macros fill 67.1% of the core,
+layout of that netlist (run 18) the cells and macros fill 67.5% of the core,
 without fill cells.
 
 7.2  Macro stacks
@@ -518,7 +518,7 @@ east edge, each starting just below its stack. The AXI4-Lite port, clocks,
 resets and scan ports are on the south edge.
 
 The placed utilization of the main regions, from the placement of commit
-a9a8d72 (run 16), is given below. The channels between the macros hold
+a9a8d72 (runs 16 and 18, which share it), is given below. The channels between the macros hold
 50.8% to 60.6%.
 
 ===========  ============  ============  ===========
@@ -571,18 +571,18 @@ cfg_clk must lie within 0.30 ns of core_clk's, because the offset comes off
 the crossings, which have one core_clk cycle. ``make clock-check`` measures
 both on the routed layout (scripts/check_clocks.tcl).
 
-The clock arrivals of the routed layout of commit a9a8d72 (run 16) are
+The clock arrivals of the routed layout of commit a9a8d72 (run 18) are
 listed below, in ns at each corner. Its clock trees hold 6,483 buffers. The
-worst port register lies 0.134 ns from its clock's mean (the current port at
-the slow corner), and the domains' means lie 0.107 ns apart at the slow
+worst port register lies 0.094 ns from its clock's mean (the current port at
+the slow corner), and the domains' means lie 0.049 ns apart at the slow
 corner.
 
 ===================  ===========================  ===========================  ===========================
 Arrival              Slow                         Typical                      Fast
 ===================  ===========================  ===========================  ===========================
-core_clk registers   2.050 to 2.473 (mean 2.211)  1.307 to 1.583 (mean 1.396)  0.889 to 1.078 (mean 0.937)
-core_clk SRAMs       1.747 to 2.100               1.092 to 1.334               0.729 to 0.897
-cfg_clk registers    2.310 to 2.345 (mean 2.318)  1.430 to 1.444 (mean 1.434)  0.958 to 0.961 (mean 0.959)
+core_clk registers   2.182 to 2.586 (mean 2.298)  1.424 to 1.691 (mean 1.487)  0.981 to 1.181 (mean 1.025)
+core_clk SRAMs       1.825 to 2.200               1.178 to 1.432               0.812 to 0.993
+cfg_clk registers    2.339 to 2.372 (mean 2.347)  1.458 to 1.469 (mean 1.461)  0.984 to 0.990 (mean 0.988)
 ===================  ===========================  ===========================  ===========================
 
 8  Sizes and margins
@@ -673,11 +673,12 @@ the library tables at the planned load.
 
 Each read register is placed in front of its SRAM's data pins before the
 scan chains are stitched, and it is held there through placement. On the
-routed layout of commit a9a8d72 (run 16) every read path meets setup at the
+routed layout of commit a9a8d72 (run 18) every read path meets setup at the
 slow corner, by the router's own timing on the extracted capacitance scaled
 by 1.12. No read register is among the ten worst core_clk endpoints, the
-last of which has +0.11 ns of slack. The worst core_clk path of that layout
-ends in a lane's ready flag of the bound unit, at +0.027 ns.
+last of which has +0.09 ns of slack. The worst core_clk paths of that layout
+end in the bound unit's lane flags and slots and in the pruning array's
+packed slots, at +0.07 ns.
 
 8.4  Port budgets
 -----------------
@@ -697,10 +698,10 @@ AXI4-Lite          12.9 ns   6.45 ns   6.45 ns   6.25 ns
 =================  ========  ========  ========  ==========================
 
 The fill pins therefore sit over their registers at the north edge. On the
-routed layout of commit a9a8d72 (run 16) every port meets setup at the slow
+routed layout of commit a9a8d72 (run 18) every port meets setup at the slow
 corner and hold at the fast corner by the router's own timing. The least
-setup slack of an interface is that of the fill inputs (+0.623 ns), and the
-least hold slack that of the AXI4-Lite inputs (+0.065 ns).
+setup slack of an interface is that of the fill inputs (+0.601 ns), and the
+least hold slack that of the AXI4-Lite inputs (+0.063 ns).
 
 8.5  Area and cell count
 ------------------------
@@ -718,7 +719,7 @@ The size is derived unit by unit below, from the synthesis of commit
 a9a8d72 (draw 0) beside the first estimate at 12 lanes. The buffers of the
 clock tree and of repair exist only after placement (design review fault
 R11), so the placed and routed totals are those of the layout of that
-netlist (run 16, runs/flow-10.rst). The totals include the 12 SRAMs, and
+netlist (run 18, runs/flow-11.rst). The totals include the 12 SRAMs, and
 the macro area is 1.033 mm2.
 
 ================================================  ============  ============  ==========  ============
@@ -733,7 +734,7 @@ current_loader, bound_store                       5,000         8,471         2,
 engine_control, result_output, control_registers  4,000         3,090         612         52,929
 Synthesis total, with the top level's own logic   80,500        128,648       35,656      2,632,695
 Placed, with scan flops, ties and repair buffers  about 95,000  148,716
-Routed, with clock tree and hold delay cells,     about 92,000  165,469
+Routed, with clock tree and hold delay cells,     about 92,000  169,188
 without fill cells
 ================================================  ============  ============  ==========  ============
 
