@@ -74,7 +74,11 @@ scan_out      out  16     shift     Scan chain outputs (Section 12)
 ============  ===  =====  ========  =============================================
 
 The outside delays below hold at the slow corner. Each applies to the inputs
-and to the outputs of its interface, measured from the clock edge at the port.
+and to the outputs of its interface, measured from the clock edge as it
+arrives at the block's port registers, that is the clock pin's edge plus the
+block's mean insertion delay. The hand-off constraints state the same budgets
+against the clock pins for each corner, with the insertion delay resolved
+(Quantock-ME Integration Notes, Sections 2 and 7).
 
 ==================  ========  =============  ================
 Interface           Clock     Ports          Outside delay

@@ -37,3 +37,7 @@ place-r2,2026-12-21,8b7f4b0,placement,0.281,0.0,,,,,,,"a9a8d72 with the second p
 place-16,2026-12-21,8b7f4b0,placement,0.425,0.0,,,,,148716,,draw 0 of a9a8d72
 groute-16,2026-12-21,8b7f4b0,groute,-0.623,-9.2,-0.073,0,,0,,,one repair round on the global routes
 droute-16,2026-12-21,8b7f4b0,droute,0.027,0.0,0.065,,0,0,165469,4532061,"no slew, load or fanout violation; see flow-10.rst"
+signoff-16,2026-12-21,8b7f4b0,signoff,-0.182,-0.874,,,,,,,"slack check of run 16 alone: 12 endpoints miss on long nets of the integral lanes; vias extracted at a tenth of their resistance; see flow-11.rst"
+groute-17,2026-12-21,dc9affa,groute,-1.197,-25.7,0.052,42,,0,,,"LEF via resistance in every stage; overflow stopped the run; see flow-11.rst"
+droute-18,2026-12-22,01c1bfc,droute,0.066,0.0,0.063,,0,0,169188,4559231,"run 16's routes with the LEF's vias in the extraction and two repair rounds; from a clean checkout; see flow-11.rst"
+slack-18,2026-12-22,01c1bfc,signoff,0.247,0.0,0.080,,,,,,"sign-off's slack check alone on the layout of run 18"
