@@ -18,150 +18,202 @@ from the encoder, and its configuration over AXI4-Lite. The ports, formats and
 registers are specified in the Quantock-ME Interface, and the design in the
 Quantock-ME Specification.
 
-The block has 10 SAD lanes. The outline and the figures that only the layout
-gives are listed below, from the routed layout of commit 1923282 (run 15).
-That layout is routed with no router, antenna, slew or load violation and
-meets the flow's own timing (Section 2).
+The block has 10 SAD lanes. The figures that only the layout gives are
+listed below, from the routed layout of commit a9a8d72 (run 18,
+runs/flow-11.rst), which is the layout of release 1.0.
 
 =========================================  =====================================
 Figure                                     Value
 =========================================  =====================================
-Die size                                   2,959.68 x 2,275.56 um
-Instances, placed                          150,114, the 12 SRAMs included
-Instances, routed, without fill            167,431, the 12 SRAMs included
-Clock insertion delay, routed, slow        core_clk 2.361 ns mean,
-                                           cfg_clk 2.508 ns mean
-Clock insertion delay, routed, typical     core_clk 1.468 ns mean,
-                                           cfg_clk 1.547 ns mean
-Clock insertion delay, routed, fast        core_clk 0.956 ns mean,
-                                           cfg_clk 1.032 ns mean
-Scan chain lengths                         Chains 0 to 14 2,378 flops,
+Die size                                   2,995.20 x 2,302.02 um
+Instances, placed                          148,716, the 12 SRAMs included
+Instances, routed, without fill            169,188, the 12 SRAMs included
+Scan chain lengths                         Chains 0 to 14 2,371 or 2,372 flops,
                                            chain 15 81 flops
 TopMetal1 stripe width and pitch           2.20 um at 75.60 um
 =========================================  =====================================
 
-The static IR drop of the routed layout of run 15, in its sign-off run at
-the workload's power, is 0.10% on VDD and 0.16% on VSS. That run
-takes every TopMetal1 stripe as an ideal supply, so the drop in the chip's
-own grid down to the stripes comes on top of these figures.
-
-2  Hand-off views
-=================
-
-``make views`` builds every view from the routed database of the block into
-``build/motion_estimator/views/``. The views are listed below.
-
-===========  =================================================================
-View         Contents
-===========  =================================================================
-GDS          Full layout, with the SRAM layouts merged in
-LEF          Abstract with outline, pins, the TopMetal1 supply stripes as
-             VDD and VSS pins, and every layer up to TopMetal1 obstructed
-Netlist      Routed Verilog netlist with the scan chains stitched, without
-             fill, decap and antenna cells
-Liberty      One cell for the block at each corner, slow (1.08 V, 125 C),
-             typical (1.20 V, 25 C) and fast (1.32 V, -40 C), each written
-             in a session of its own on that corner's scaled extraction,
-             without the block's own port drivers and loads
-SPEF         Parasitics of the routed block at the nominal extraction
-SDC          Constraints of the func and shift modes, as used at sign-off
-Pin order    Every pin with its direction, edge, layer and center (CSV)
-===========  =================================================================
-
-The block is signed off at 155 MHz with setup at the slow corner and hold at
-both corners, with 5% OCV. The flow times the routed layout as sign-off
-does, with the extracted capacitance scaled by 1.12 at the slow corner and
-by 0.88 at the fast corner. On the routed layout of commit 1923282 (run 15)
-it gives a worst setup slack of +0.029 ns at the slow corner, on a request
-path of the bound unit, and a worst hold slack of +0.055 ns at the fast
-corner. The typical corner has +0.798 ns of setup slack and +0.121 ns of
-hold slack. Sign-off reads +0.093 ns of setup and +0.068 ns of hold on the
-same layout. The sign-off result of this layout is given in the table of
-targets and results of the Quantock-ME README.
-
-3  Pins and port timing
-=======================
-
-The pins sit on the edges below, in the order of the pin order file. The
-layers, spans and pitches are those of the routed layout of commit 6466f9e
-(run 14). A span runs between the outermost pin centers and is measured from
-the die's lower left corner.
-
-=====  ================================================  ====  =========  ===================  ============
-Edge   Ports                                             Pins  Layer      Span                 Pitch
-=====  ================================================  ====  =========  ===================  ============
-North  ``fill_valid``, ``fill_ready``,                   66    Metal4     x 1,184.2 to         8.64 or
-       ``fill_data[63:0]``                                                1,775.5 um           9.12 um
-West   ``cur_valid``, ``cur_ready``, ``cur_data[63:0]``  66    Metal3     y 651.4 to           5.88 or
-                                                                          1,045.4 um           6.30 um
-East   ``res_valid``, ``res_ready``, ``res_data[63:0]``  66    Metal3     y 938.7 to           5.88 or
-                                                                          1,332.7 um           6.30 um
-South  ``axi_*``, ``core_clk``, ``cfg_clk``,             136   Metal4     x 1,033.0 to         6.24 or
-       ``core_rst_n``, ``cfg_rst_n``, ``scan_en``,                        1,926.7 um           6.72 um
-       ``scan_mode``, ``scan_in[15:0]``,
-       ``scan_out[15:0]``
-=====  ================================================  ====  =========  ===================  ============
-
-Every port is registered inside the block, with no path from an input to an
-output. The block assumes the outside delays of the Quantock-ME Interface,
-Section 2, and the chip must meet them. The window fill gets 4.2 ns outside
-the block in each direction, because the frame-store controller sits across
-the die. The block's constraints drive each input from an sg13g2_buf_4 and
-load each output with 10 fF. A longer wire or heavier load at the chip level
-must be buffered by the chip.
-
-4  Clocks
+2  Clocks
 =========
 
 core_clk (155 MHz) and cfg_clk (77.5 MHz) must come from one source, with
 every rising edge of cfg_clk aligned with every second rising edge of
 core_clk. The crossings between the two domains are direct paths, timed
-inside the block in one core_clk cycle (6.45 ns), with no synchronizer.
-Any skew between the two clock pins therefore comes out of the margin of
-these paths.
+inside the block in one core_clk cycle (6.45 ns), with no synchronizer, so
+any skew between the two clock pins comes out of the margin of these paths.
+Both clocks run at 20 ns in shift mode.
 
 Inside the block the cfg_clk tree is delayed at its root to the mean
 insertion delay of the core_clk tree, so the chip should deliver both clocks
-to the pins with the same arrival. On the routed layout of commit 1923282
-(run 15) the two means are 0.15 ns apart at the slow corner (Section 1), and
-``make clock-check`` holds them within 0.30 ns.
-The chip's clock tree should treat each clock pin as a sink with the block's
-insertion delay (Section 1). The outside delays of Section 3 are counted
-from the clock edge at the block's clock pins. Both clocks run at 20 ns in
-shift mode.
+to the pins with the same arrival. The chip's clock tree should treat each
+clock pin as a sink with the block's insertion delay. The insertion delay
+from each clock pin to the registers of the routed layout is listed below,
+in ns, with the spread of the arrivals at the registers and the largest
+offset of a port register from its clock's mean.
 
-5  Resets
+==========  ======  ==============  ===============  ========================
+Clock       Corner  Mean insertion  Register spread  Worst port register
+==========  ======  ==============  ===============  ========================
+core_clk    slow    2.298           0.404            0.094 (current port)
+core_clk    typ     1.487           0.267            0.057 (current port)
+core_clk    fast    1.025           0.200            0.050 (current port)
+cfg_clk     slow    2.347           0.032            0.025 (AXI4-Lite)
+cfg_clk     typ     1.461           0.011            0.008 (AXI4-Lite)
+cfg_clk     fast    0.988           0.007            0.004 (AXI4-Lite)
+==========  ======  ==============  ===============  ========================
+
+``make clock-check`` holds every port register within 0.25 ns of its clock's
+mean and the two means within 0.30 ns of each other, at every corner.
+
+3  Resets
 =========
 
-core_rst_n and cfg_rst_n are active low and independent. Each is synchronized
-inside the block, assertion and release both, so either may be driven without
-regard to the clocks. Both clocks must run while a reset is low, and a reset
-must stay low for at least four cycles of its own clock. In shift mode the
-synchronizers pass the reset inputs through.
+core_rst_n and cfg_rst_n are active low and independent. Each is
+synchronized inside the block, assertion and release both, so either may be
+driven without regard to the clocks. Both clocks must run while a reset is
+low, and a reset must stay low for at least four cycles of its own clock. In
+shift mode the synchronizers pass the reset inputs through. The sequence
+after each reset is given below (Quantock-ME Interface, Section 11).
 
-After a core reset the window fill and current ports stay not ready until
-the core takes a frame start, and the frame-store controller and the encoder
-must restart their streams at a frame boundary. A start written before or
-during the core reset waits and is taken once the core has left it. After a
-register reset, software must write the configuration again, CENTER
-included, because the next row waits for its center. Every row takes exactly
-one CENTER write (Quantock-ME Interface, Section 8.4).
+=============  ================================================================
+Reset          Sequence and what software writes
+=============  ================================================================
+Power-up       Assert both resets, run both clocks for four cycles of each,
+               release them in either order. Write FRAME_SIZE, the CENTER of
+               row 0, and CTRL with ENABLE and FRAME_START, then one CENTER
+               write for each later row.
+Core reset     Work in flight is aborted and the stream ports stay not ready
+(core_rst_n)   until the core takes a frame start. CTRL, FRAME_SIZE and
+               CENTER keep their values, and a frame start written before or
+               during the reset waits and is taken once the core has left
+               it. The frame-store controller and the encoder must restart
+               their streams at a frame boundary. Software writes the CENTER
+               of row 0 if it has not, and a frame start if none is pending.
+Register       CTRL, FRAME_SIZE and CENTER return to 0, and a pending frame
+reset          start and a pending center are dropped. A frame in progress
+(cfg_rst_n)    goes on, but its next row waits for CENTER. Software must
+               write the configuration again, CENTER included, and a new
+               frame start after the frame ends. Every row takes exactly one
+               CENTER write (Quantock-ME Interface, Section 8.4).
+=============  ================================================================
 
-6  Power
+4  Power
 ========
 
 The supply pins are the block's TopMetal1 stripes, VDD and VSS, which run
 over the whole core. The SRAM array supply is joined to VDD inside the block.
-Signals are routed on Metal1 to Metal5 only. TopMetal2 belongs to the chip.
 The chip's grid on TopMetal2 must cross the block's TopMetal1 stripes and tie
 to them by vias along their whole length.
 
-The block meets a static IR drop of 3% on each rail, measured from its own
-TopMetal1 pins. This is the block's share of the supply budget. The drop of
-the chip's grid down to those pins adds to it, so the chip's grid must keep
-its own share within the chip's total budget at the block's full current.
+The supply budget is a static IR drop of 3% on each rail. The block's own
+drop is measured from its TopMetal1 stripes, each taken as an ideal supply,
+so the chip's own grid above them may take what is left of the 3% on each
+rail. The figures of the whole sign-off of run 18 (runs/signoff-6.rst) are
+listed below.
 
-7  Scan
+=============================  ==============  ==============
+Figure                         VDD             VSS
+=============================  ==============  ==============
+Block's static drop            0.135%          0.145%
+Left to the chip's grid        2.865%          2.855%
+=============================  ==============  ==============
+
+The block takes 258.3 mW on the workload at the typical corner (sign-off's
+power check, activity from a simulation without cell delays, so glitch
+power is left out).
+
+5  Keep-outs
+============
+
+The block expects the following of the chip:
+
+- No cell and no chip wire inside the outline on Metal1 to Metal5 or
+  TopMetal1. The LEF obstructs those layers except at the pins and the
+  supply stripes.
+- TopMetal2 over the block is left to the chip, for its grid and wiring. The
+  block draws nothing on it.
+- A free channel outside each edge that carries pins, wide enough for the
+  wires to those pins. The fill, current and result ports carry 66 pins
+  each, the south edge 136.
+
+6  Pins and port timing
+=======================
+
+The pins sit on the edges below. The pin list gives each pin's place along
+its edge, its layer and its center. Every port is registered inside the
+block, with no path from an input to an output.
+
+=====  ================================================  ====  =========
+Edge   Ports                                             Pins  Layer
+=====  ================================================  ====  =========
+North  ``fill_valid``, ``fill_ready``,                   66    Metal4
+       ``fill_data[63:0]``
+West   ``cur_valid``, ``cur_ready``, ``cur_data[63:0]``  66    Metal3
+East   ``res_valid``, ``res_ready``, ``res_data[63:0]``  66    Metal3
+South  ``axi_*``, ``core_clk``, ``cfg_clk``,             136   Metal4
+       ``core_rst_n``, ``cfg_rst_n``, ``scan_en``,
+       ``scan_mode``, ``scan_in[15:0]``,
+       ``scan_out[15:0]``
+=====  ================================================  ====  =========
+
+The block assumes the outside delays of the Quantock-ME Interface, Section 2,
+and the chip must meet them. The window fill gets 4.2 ns outside the block in
+each direction, because the frame-store controller sits across the die. The
+block's constraints count these budgets from the mean clock arrival at the
+port registers. The hand-off constraints state them against the clock pins
+instead, with the insertion delay of Section 2 resolved into each number, and
+give them for each corner (Section 7). The block's constraints drive each
+input from an sg13g2_buf_4 and load each output with 10 fF. A longer wire or
+heavier load at the chip level must be buffered by the chip.
+
+7  Hand-off views
+=================
+
+``make views`` builds every view from the routed database of the block into
+``build/motion_estimator/views/``, and ``make views-check`` holds them to one
+another: every port of the netlist is a pin of the LEF, of each Liberty view
+and of the pin list, with the same direction and on its edge, the LEF's size
+equals the GDS's, the supply pins are the TopMetal1 stripes, and nothing is
+drawn on TopMetal2. The views are listed below.
+
+==============  ======================================  ==========================
+View            Contents                                Corner and session
+==============  ======================================  ==========================
+GDS             Full layout, the SRAM layouts merged    n/a
+LEF             Abstract with the die's size, the       n/a
+                pins, the TopMetal1 stripes as VDD
+                and VSS pins, and Metal1 to TopMetal1
+                obstructed around them
+Netlist         Routed Verilog netlist with the scan    n/a
+                chains stitched, without fill, decap
+                and antenna cells
+Liberty         One cell for the block at each corner,  slow (1.08 V, 125 C),
+                with setup and hold arcs on every       typical (1.20 V, 25 C),
+                input and a clock-to-output arc on      fast (1.32 V, -40 C), each
+                every output                            in a session of its own
+                                                        with that corner's
+                                                        libraries alone
+SPEF            Parasitics of the routed block at the   nominal extraction
+                nominal extraction
+SDC             Constraints of the func and shift       one file per mode and
+                modes, in plain SDC, with the port      corner
+                budgets resolved against the clock
+                pins and the insertion delay stated
+Pin list        Every pin by edge, in order along the   n/a
+                edge (west to east on the north and
+                south edges, south to north on the
+                east and west edges), with layer and
+                center (CSV)
+==============  ======================================  ==========================
+
+The Liberty views' clock-to-output arcs agree with the routed layout's own
+timing within 16 ps at every corner. Their setup and hold arcs are larger
+than the layout's own figures, by up to 0.27 ns at the slow corner, 0.17 ns
+at the typical and 0.11 ns at the fast one, which appears to be the block's
+own early and late derates on the clock path of the check arcs. The views
+are therefore pessimistic for the chip (runs/views-1.rst, Section 3.3).
+
+8  Scan
 =======
 
 The block is fully scanned with 16 chains, from ``scan_in[i]`` to
@@ -172,14 +224,17 @@ scan_en and scan_mode must be held at 0 in functional operation, where every
 scan_out is 0. While scan_en is 1 every SRAM is disabled, so the SRAMs are
 not tested by scan.
 
-8  Keep-outs
-============
+9  Not judged by sign-off
+=========================
 
-The block expects the following of the chip:
+The block's sign-off does not cover the items below, which the chip must
+cover.
 
-- No cell and no chip wire inside the outline on Metal1 to Metal5 or
-  TopMetal1. The LEF obstructs those layers except at the pins.
-- TopMetal2 over the block is free for the chip's grid and wiring.
-- A free channel outside each edge that carries pins, wide enough for the
-  wires to those pins. The fill, current and result ports carry 66 pins
-  each.
+- The SRAMs' insides. The twelve SRAMs are the kit's macros, taken as black
+  boxes at their pins in LVS, timing and power.
+- The kit's extra DRC rules. Sign-off runs the main rules of the kit's deck
+  in full and, as at a release of a block this size, leaves the extra rules
+  out.
+- Density. The block has no metal or active fill, and no density rule was
+  run on it. The chip must fill the block's area with its own fill.
+- IR drop above the TopMetal1 stripes, and glitch power (Section 4).

@@ -517,13 +517,13 @@ scan_en is 1 every SRAM is disabled, and while scan_mode is 1 the reset
 synchronizers pass their inputs through. In func mode scan_in is ignored and
 every scan_out is 0, because each is driven through an AND with scan_mode.
 
-The chain lengths of the routed layout of commit 1923282 (run 15) are given
+The chain lengths of the routed layout of commit a9a8d72 (run 18) are given
 below.
 
 ==========  ========  ===================
 Chains      Clock     Flops per chain
 ==========  ========  ===================
-0 to 14     core_clk  2,378
+0 to 14     core_clk  2,371 or 2,372
 15          cfg_clk   81
 ==========  ========  ===================
 

@@ -546,9 +546,9 @@ Metal5 stripes over SRAMs    2.00 um   10.00 um
 ===========================  ========  ========
 
 The Metal5 pitch keeps stripes of both supply nets over the macro's VDD!
-band (the lowest 39 um) and over its VDDARRAY! band. The whole sign-off of run 15 measured a
-static IR drop of 0.10% on VDD and 0.16% on VSS at the workload's power,
-with every TopMetal1 stripe taken as an ideal supply.
+band (the lowest 39 um) and over its VDDARRAY! band. The whole sign-off of
+run 18 measured a static IR drop of 0.135% on VDD and 0.145% on VSS at the
+workload's power, with every TopMetal1 stripe taken as an ideal supply.
 
 7.5  Clock tree
 ---------------
