@@ -41,3 +41,5 @@ signoff-16,2026-12-21,8b7f4b0,signoff,-0.182,-0.874,,,,,,,"slack check of run 16
 groute-17,2026-12-21,dc9affa,groute,-1.197,-25.7,0.052,42,,0,,,"LEF via resistance in every stage; overflow stopped the run; see flow-11.rst"
 droute-18,2026-12-22,01c1bfc,droute,0.066,0.0,0.063,,0,0,169188,4559231,"run 16's routes with the LEF's vias in the extraction and two repair rounds; from a clean checkout; see flow-11.rst"
 slack-18,2026-12-22,01c1bfc,signoff,0.247,0.0,0.080,,,,,,"sign-off's slack check alone on the layout of run 18"
+signoff-6,2026-12-22,01c1bfc,signoff,0.247,0.0,0.080,,0,0,169176,3526448,"make signoff from a clean clone, whole sign-off with --record in 82 min; SIGNOFF PASS, 29 checks passed, every project check passed; see signoff-6.rst"
+ci-9,2026-12-22,809a61c,ci,,,,,,,,,"clean-clone dry run of .ci/run with an empty HOME: 23 steps passed in 1175 s, in two lanes"
