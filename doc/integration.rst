@@ -207,11 +207,12 @@ Pin list        Every pin by edge, in order along the   n/a
 ==============  ======================================  ==========================
 
 The Liberty views' clock-to-output arcs agree with the routed layout's own
-timing within 16 ps at every corner. Their setup and hold arcs are larger
+timing within 29 ps at every corner. Their setup and hold arcs are larger
 than the layout's own figures, by up to 0.27 ns at the slow corner, 0.17 ns
 at the typical and 0.11 ns at the fast one, which appears to be the block's
 own early and late derates on the clock path of the check arcs. The views
-are therefore pessimistic for the chip (runs/views-1.rst, Section 3.3).
+are therefore pessimistic for the chip (runs/views-1.rst, Sections 3.3 and
+5).
 
 8  Scan
 =======

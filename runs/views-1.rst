@@ -196,3 +196,32 @@ slow and typical corners and on 295 of them at the fast corner.
   access was tried.
 - ``make views-timing`` fails its 0.05 ns limit for the reason of Section
   3.3, and stands as an open item in signoff/pending.
+
+5. Views of run 18
+==================
+
+``make signoff`` on a clean clone of commit 01c1bfc built the views of run 18
+and passed ``views-check``::
+
+   NOTE netlist: 334 ports
+   NOTE lef: 2995.2 x 2302.02 um, 334 signal pins, 79 supply stripes
+   NOTE gds: motion_estimator spans 0 0 2995.2 2302.02 um
+   NOTE lib slow: 334 pins, 488 port arcs, 1.08 V 125.0 C
+   NOTE lib typ: 334 pins, 488 port arcs, 1.2 V 25.0 C
+   NOTE lib fast: 334 pins, 488 port arcs, 1.32 V -40.0 C
+   NOTE pins: 334 rows
+   VIEWS-CHECK PASS: 0 misses
+
+``make views-timing`` on the same build gave the largest differences below,
+in ns, with the same signs as in Section 3. It fails its 0.05 ns limit on
+994 pairs, for the reason given in Section 3.3.
+
+=======  ================  ================  ===========  ===========  ===============
+Corner   Clock-to-out max  Clock-to-out min  Setup        Hold         Output slack,
+                                                                       hand-off less
+                                                                       flow
+=======  ================  ================  ===========  ===========  ===============
+slow     +0.029            +0.026            +0.268       +0.208       -0.263
+typ      +0.028            +0.025            +0.166       +0.129       -0.157
+fast     +0.023            +0.022            +0.110       +0.094       -0.117
+=======  ================  ================  ===========  ===========  ===============
