@@ -43,3 +43,4 @@ droute-18,2026-12-22,01c1bfc,droute,0.066,0.0,0.063,,0,0,169188,4559231,"run 16'
 slack-18,2026-12-22,01c1bfc,signoff,0.247,0.0,0.080,,,,,,"sign-off's slack check alone on the layout of run 18"
 signoff-6,2026-12-22,01c1bfc,signoff,0.247,0.0,0.080,,0,0,169176,3526448,"make signoff from a clean clone, whole sign-off with --record in 82 min; SIGNOFF PASS, 29 checks passed, every project check passed; see signoff-6.rst"
 ci-9,2026-12-22,809a61c,ci,,,,,,,,,"clean-clone dry run of .ci/run with an empty HOME: 23 steps passed in 1175 s, in two lanes"
+release-1.0,2026-12-22,01c1bfc,signoff,0.247,0.0,0.080,,0,0,169176,3526448,"release run (--release) on the build of signoff-6: SIGNOFF PASS, 30 checks passed, record compared on 18 items; see release-1.0.rst"
