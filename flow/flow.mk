@@ -350,3 +350,42 @@ views-check: views scripts/check_views.py
 
 views-check-selftest: views scripts/check_views.py
 	$(VIEW_CHECK) --selftest
+
+# ----------------------------------------------------------------------------
+# Abstract routed at chip level
+# ----------------------------------------------------------------------------
+# The kit's LEFs and the block's abstract alone, the block fixed in a die
+# with a margin on every side, and each pin routed from a port on the die
+# edge across from it. The self-test routes to a copy with one pin moved
+# under the obstruction and one put on Metal2, and must see each named.
+LEF_ROUTE_DIR   := $(LAYOUT_DIR)/lef_route
+LEF_ROUTE_INPUT := $(VIEWS_DIR)/motion_estimator.lef
+LEF_ROUTE_LOG   := $(LEF_ROUTE_DIR)/lef_route_check.log
+LEF_ROUTE_BAD   := $(LEF_ROUTE_DIR)/damaged
+
+.PHONY: lef-route-check lef-route-check-selftest
+lef-route-check: $(LEF_ROUTE_INPUT) scripts/check_lef_route.tcl flow/settings.tcl
+	@mkdir -p $(LEF_ROUTE_DIR)
+	@BLOCK_LEF=$(LEF_ROUTE_INPUT) TRIAL_DIR=$(LEF_ROUTE_DIR) $(ROUTER) scripts/check_lef_route.tcl \
+	    >$(LEF_ROUTE_LOG) 2>&1; \
+	status=$$?; \
+	grep -E '^(NOTE|MISS|LEF-ROUTE-CHECK)|ERROR|^Error' $(LEF_ROUTE_LOG); \
+	grep -q '^LEF-ROUTE-CHECK PASS' $(LEF_ROUTE_LOG) && [ $$status -eq 0 ]
+
+lef-route-check-selftest: $(LEF_ROUTE_INPUT) scripts/check_lef_route.tcl flow/settings.tcl
+	@mkdir -p $(LEF_ROUTE_BAD)
+	@TRIAL_DAMAGE=1 BLOCK_LEF=$(LEF_ROUTE_INPUT) TRIAL_DIR=$(LEF_ROUTE_BAD) $(ROUTER) scripts/check_lef_route.tcl \
+	    >$(LEF_ROUTE_BAD)/lef_route_check.log 2>&1; \
+	status=$$?; \
+	log=$(LEF_ROUTE_BAD)/lef_route_check.log; \
+	grep -E '^(damage|MISS|LEF-ROUTE-CHECK)|ERROR|^Error' $$log; \
+	if [ $$status -eq 0 ]; then echo "LEF-ROUTE-CHECK-SELFTEST FAIL: the damaged LEF passed"; exit 1; fi; \
+	if ! grep -q '^LEF-ROUTE-CHECK FAIL' $$log; then \
+	    echo "LEF-ROUTE-CHECK-SELFTEST FAIL: the check did not run to its end"; exit 1; fi; \
+	damaged=$$(sed -n 's/^damage: \([^ ]*\) .*/\1/p' $$log); \
+	if [ -z "$$damaged" ]; then echo "LEF-ROUTE-CHECK-SELFTEST FAIL: no pin was damaged"; exit 1; fi; \
+	for pin in $$damaged; do \
+	    if ! grep -q -F "MISS $$pin:" $$log; then \
+	        echo "LEF-ROUTE-CHECK-SELFTEST FAIL: $$pin was damaged but not named"; exit 1; fi; \
+	done; \
+	echo "LEF-ROUTE-CHECK-SELFTEST PASS: the damaged LEF fails on" $$damaged
