@@ -214,6 +214,16 @@ own early and late derates on the clock path of the check arcs. The views
 are therefore pessimistic for the chip (runs/views-1.rst, Sections 3.3 and
 5).
 
+The LEF of run 18 was read by the router in a chip-level trial (``make
+lef-route-check``), with the kit's LEFs and no other view of the block. The
+block was fixed in a die 201.60 um larger on every side, and each of the 334
+signal pins was routed from a port on the die edge straight across from it.
+Every pin had access, the global route had no overflow, and the detailed
+route closed with no violation on Metal3 to Metal5. No route shape lay inside
+an obstruction of the block or on TopMetal1 or TopMetal2. The chip's grid on
+the TopMetal1 stripes was not tried (run record "Abstract of run 18 routed
+at chip level", Sections 2 and 4).
+
 8  Scan
 =======
 
