@@ -56,7 +56,7 @@ if {$damage} {
         lappend output $line
     }
     if {$moved eq "" || $relayered eq ""} {
-        puts "TRIAL FAIL: no west pin or no Metal4 pin to damage in $block_lef"
+        puts "LEF-ROUTE-CHECK FAIL: no west pin or no Metal4 pin to damage in $block_lef"
         exit 1
     }
     set block_lef $trial_dir/${design}_damaged.lef
@@ -77,7 +77,7 @@ set db     [ord::get_db]
 set tech   [$db getTech]
 set master [$db findMaster $design]
 if {$master eq "NULL"} {
-    puts "TRIAL FAIL: no macro $design in $block_lef"
+    puts "LEF-ROUTE-CHECK FAIL: no macro $design in $block_lef"
     exit 1
 }
 set unit   [$tech getDbUnitsPerMicron]
@@ -127,7 +127,7 @@ foreach edge {north east south west} {
 puts [format "NOTE lef: %.2f x %.2f um, %d signal pins (%s)" [um $width] [um $height] $pin_count \
           [join $edge_counts {, }]]
 if {$pin_count == 0} {
-    puts "TRIAL FAIL: no signal pin in $block_lef"
+    puts "LEF-ROUTE-CHECK FAIL: no signal pin in $block_lef"
     exit 1
 }
 
@@ -235,8 +235,8 @@ dict for {name pin} $pins {
 set chip_layer    TopMetal2
 set signal_bottom [lindex $signal_layers 0]
 set chip_level    [[$tech findLayer $chip_layer] getRoutingLevel]
-set signal_top    [[$tech findRoutingLayer [expr {$chip_level - 1}]] getName]
 set top_level     [expr {$chip_level - 1}]
+set signal_top    [[$tech findRoutingLayer $top_level] getName]
 set_routing_layers -signal $signal_bottom-$signal_top
 puts "NOTE layers: signals on $signal_bottom to $signal_top"
 
