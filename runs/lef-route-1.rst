@@ -38,8 +38,9 @@ the views were not written again:
         -o build/motion_estimator/final.def lef-route-check lef-route-check-selftest
 
 Both ran with four threads, the check in 1.4 s and the self-test in 23 s,
-from the script of commit 16b397b. The router's own lines of both runs are
-kept in ``tools/logs/lef_route_16b397b.txt``.
+from the script of commit 16b397b, and again with the same lines from that
+of commit 37bce3b. The router's own lines of the first runs are kept in
+``tools/logs/lef_route_16b397b.txt``.
 
 2. Results
 ==========
