@@ -75,7 +75,7 @@ Metal3 (26,577 um), Metal4 (40,690 um) and Metal5 (66 um), with 384 vias,
 and nothing lies on Metal2, TopMetal1 or TopMetal2. Every net runs straight
 from its port to its pin. The Metal5 wire is the 176 jumpers that the router
 put in against the antenna ratios that the abstract gives for its pins. 16 of
-them lead to the unread AXI4-Lite inputs, whose pins carry no gate area. No
+them go to the unread AXI4-Lite inputs, whose pins carry no gate area. No
 route shape lies inside an obstruction of the block, and every wire ends on
 its pin and on its port.
 

@@ -43,13 +43,13 @@ if {$damage} {
         if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} { set pin $name }
         if {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} { set pin "" }
         if {$pin ne "" && $pin ni {VDD VSS}} {
-            if {$moved eq "" && [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)(.*)$} $line -> lead x1 y1 x2 y2 tail]
+            if {$moved eq "" && [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)(.*)$} $line -> prefix x1 y1 x2 y2 tail]
                 && $x1 == 0} {
-                set line [format "%s%.3f %s %.3f %s%s" $lead [expr {$x1 + 50.0}] $y1 [expr {$x2 + 50.0}] $y2 $tail]
+                set line [format "%s%.3f %s %.3f %s%s" $prefix [expr {$x1 + 50.0}] $y1 [expr {$x2 + 50.0}] $y2 $tail]
                 set moved $pin
             }
-            if {$relayered eq "" && $pin ne $moved && [regexp {^(\s*LAYER\s+)Metal4(\s*;.*)$} $line -> lead tail]} {
-                set line "${lead}Metal2$tail"
+            if {$relayered eq "" && $pin ne $moved && [regexp {^(\s*LAYER\s+)Metal4(\s*;.*)$} $line -> prefix tail]} {
+                set line "${prefix}Metal2$tail"
                 set relayered $pin
             }
         }
