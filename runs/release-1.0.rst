@@ -12,10 +12,11 @@ Release 1.0 of motion_estimator
 
 Release 1.0 is the routed layout of run 18 (runs/flow-11.rst). Its RTL is
 frozen at commit a9a8d72, draw 0 of synthesis, and its flow, constraints
-and sign-off configuration are those of commit 01c1bfc. The release is
-tagged v1.0 on the commit that adds this record. That commit differs from
-01c1bfc only in documents, run records, ``runs/signoff.csv``,
-``signoff/pending`` and ``tools/README.rst``, so it builds the same layout.
+and sign-off configuration are those of commit 01c1bfc. Release 1.0 is
+commit b3b8aa5, which adds this record. It differs from 01c1bfc only in
+documents, run records, ``runs/signoff.csv``, ``signoff/pending`` and
+``tools/README.rst``, so it builds the same layout. Releases are named by
+commit, and the repository holds no tag.
 
 2. Runs
 =======
