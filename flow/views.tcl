@@ -313,6 +313,12 @@ if {$::env(VIEW_KIND) eq "constraints"} {
 # The hand-off constraints of the corner, without the block's own port
 # drivers and loads. The chip drives and loads the ports itself, and a
 # driver on the clock port would be counted into every arc.
+#
+# The block's derates are kept on purpose. The writer puts them into the
+# setup and hold arcs, where the block's early clock and late data (or the
+# reverse) cannot be recovered from the arc by any derate at the chip. It
+# leaves the clock-to-output arcs nominal, and the chip's own cell delay
+# derate gives them the same variation.
 set constraints [open $views_dir/${design}_func_$corner.sdc]
 set view_sdc $views_dir/${design}_${corner}_view.sdc
 set filtered [open $view_sdc w]

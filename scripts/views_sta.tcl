@@ -79,13 +79,10 @@ close $out
 # ----------------------------------------------------------------------------
 # With every port delay at 0 against its clock and no uncertainty, an
 # input's setup and hold requirement and an output's clock-to-output are
-# read off the slack. The variation is taken off too, because the view's
-# arcs carry none; the chip derates them as cell delays of its own.
+# read off the slack. The view's setup and hold arcs carry the block's
+# derates and its clock-to-output arcs none, so the inputs are timed with
+# the constraints' derates and the outputs without them.
 set_clock_uncertainty 0 [all_clocks]
-foreach side {early late} {
-    set_timing_derate -$side -cell_delay 1.0
-    set_timing_derate -$side -net_delay  1.0
-}
 dict for {name clock} $port_clock {
     if {[get_property [get_ports $name] direction] eq "input"} {
         set_input_delay 0 -clock $clock [get_ports $name]
@@ -114,29 +111,39 @@ proc port_timing {port side delay clock_port} {
 
 set out [open $views_dir/port_timing_$corner.csv w]
 puts $out "port,clock,arc,value_ns,clock_slew_ns,data_slew_ns,load_pf,clock_driver_ns,data_driver_ns"
+
+# Setup and hold of the inputs, derated
 dict for {name clock} $port_clock {
-    set port   [get_ports $name]
+    set port [get_ports $name]
+    if {[get_property $port direction] ne "input"} { continue }
     set period [get_property [get_clocks $clock] period]
     set clock_port [lindex [get_property [get_clocks $clock] sources] 0]
     set clock_slew [get_property $clock_port slew_max]
-    if {[get_property $port direction] eq "input"} {
-        set data_slew [get_property $port slew_max]
-        foreach {arc delay} {setup max hold min} {
-            set found [port_timing $port -from $delay $clock_port]
-            if {$found eq ""} { continue }
-            lassign $found slack clock_driver data_driver
-            set value [expr {$arc eq "setup" ? $period - $slack : -$slack}]
-            puts $out [format "%s,%s,%s,%.4f,%.4f,%.4f,,%.4f,%.4f" $name $clock $arc $value \
-                $clock_slew $data_slew $clock_driver $data_driver]
-        }
-    } else {
-        foreach {arc delay} {clock_to_output_max max clock_to_output_min min} {
-            set found [port_timing $port -to $delay $clock_port]
-            if {$found eq ""} { continue }
-            lassign $found slack clock_driver
-            set value [expr {$delay eq "max" ? $period - $slack : $slack}]
-            puts $out [format "%s,%s,%s,%.4f,%.4f,,%s,%.4f," $name $clock $arc $value $clock_slew $load $clock_driver]
-        }
+    set data_slew [get_property $port slew_max]
+    foreach {arc delay} {setup max hold min} {
+        set found [port_timing $port -from $delay $clock_port]
+        if {$found eq ""} { continue }
+        lassign $found slack clock_driver data_driver
+        set value [expr {$arc eq "setup" ? $period - $slack : -$slack}]
+        puts $out [format "%s,%s,%s,%.4f,%.4f,%.4f,,%.4f,%.4f" $name $clock $arc $value \
+            $clock_slew $data_slew $clock_driver $data_driver]
+    }
+}
+
+# Clock to output, nominal
+unset_timing_derate
+dict for {name clock} $port_clock {
+    set port [get_ports $name]
+    if {[get_property $port direction] eq "input"} { continue }
+    set period [get_property [get_clocks $clock] period]
+    set clock_port [lindex [get_property [get_clocks $clock] sources] 0]
+    set clock_slew [get_property $clock_port slew_max]
+    foreach {arc delay} {clock_to_output_max max clock_to_output_min min} {
+        set found [port_timing $port -to $delay $clock_port]
+        if {$found eq ""} { continue }
+        lassign $found slack clock_driver
+        set value [expr {$delay eq "max" ? $period - $slack : $slack}]
+        puts $out [format "%s,%s,%s,%.4f,%.4f,,%s,%.4f," $name $clock $arc $value $clock_slew $load $clock_driver]
     }
 }
 close $out
