@@ -266,7 +266,7 @@ VIEW_STA      := sta -threads $(THREADS) -no_init -no_splash -exit
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/motion_estimator_$(corner).lib)
 VIEW_SDC_FILES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/motion_estimator_$(mode)_$(corner).sdc))
 
-.PHONY: views views-sta views-timing views-check views-check-selftest
+.PHONY: views views-sta views-timing views-timing-selftest views-check views-check-selftest
 views: $(VIEWS_DIR)/motion_estimator.lef $(VIEWS_DIR)/motion_estimator_pins.csv $(VIEW_LIBS) $(VIEW_SDC_FILES) \
        $(VIEWS_DIR)/motion_estimator.spef $(VIEWS_DIR)/motion_estimator.v $(VIEWS_DIR)/motion_estimator.gds
 	ls -l $(VIEWS_DIR)
@@ -330,11 +330,20 @@ $(VIEWS_DIR)/port_timing_%.csv $(VIEWS_DIR)/port_slack_handoff_%.csv: $(VIEWS_DI
 views-sta: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/plain_$(mode)_$(corner).log))
 
 # The flow's port slack against the hand-off constraints', and the layout's
-# port timing against the Liberty views, each within 0.05 ns
-views-timing: $(VIEW_LIBS) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/port_timing_$(corner).csv \
-              $(VIEWS_DIR)/port_slack_flow_$(corner).csv) scripts/compare_port_timing.py scripts/check_views.py
+# port timing against the Liberty views, each within 0.05 ns. The layout's
+# setup and hold are timed with the block's derates and its clock to output
+# without, as the views carry them. The self-test shifts a setup and a hold
+# arc by 0.1 ns and spoils the port timing files in copies, and each copy
+# must fail.
+VIEW_TIMING_INPUTS := $(VIEW_LIBS) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/port_timing_$(corner).csv \
+                      $(VIEWS_DIR)/port_slack_flow_$(corner).csv) scripts/compare_port_timing.py scripts/check_views.py
+
+views-timing: $(VIEW_TIMING_INPUTS)
 	python3 scripts/compare_port_timing.py --views $(VIEWS_DIR) --limit 0.05 >$(VIEWS_DIR)/port_timing.rpt; \
 	status=$$?; cat $(VIEWS_DIR)/port_timing.rpt; exit $$status
+
+views-timing-selftest: $(VIEW_TIMING_INPUTS)
+	python3 scripts/compare_port_timing.py --views $(VIEWS_DIR) --limit 0.05 --selftest
 
 # ----------------------------------------------------------------------------
 # View check
