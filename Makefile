@@ -169,7 +169,7 @@ signoff-ci:
 # The whole sign-off: the command, then the project's own checks of what
 # it does not measure. Every step runs, and any miss fails the target.
 SIGNOFF_STEPS := signoff-command check-floorplan scan-shift reset-x clock-check views-check \
-                 connectivity-check route-check
+                 views-timing connectivity-check route-check
 
 signoff: $(FLOW_FINAL_STAGE) gds equivalence
 	scripts/run_steps.sh $(SIGNOFF_STEPS)
