@@ -168,13 +168,16 @@ def compare(views, corners, limit):
         # Output slack by group, hand-off less flow
         for kind in ("output setup", "output hold"):
             for prefix in OUTPUT_GROUPS:
-                values = [entry[4] for entry in slack if entry[1] == kind and entry[0].startswith(prefix)
-                          and entry[4] != float("inf")]
-                if values:
+                entries = [entry for entry in slack if entry[1] == kind and entry[0].startswith(prefix)
+                           and entry[4] != float("inf")]
+                if entries:
+                    values = [entry[4] for entry in entries]
+                    worst = min(entry[3] for entry in entries)
                     groups_lines.append(f"{corner:<7} {kind:<13} {prefix + '*':<8} {len(values):>5} "
-                                        f"{min(values):>+9.4f} {max(values):>+9.4f}")
+                                        f"{min(values):>+9.4f} {max(values):>+9.4f} {worst:>+11.4f}")
     lines.append("")
-    lines.append(f"{'corner':<7} {'hand-off less flow':<22} {'ports':>5} {'lowest':>9} {'highest':>9}")
+    lines.append(f"{'corner':<7} {'hand-off less flow':<22} {'ports':>5} {'lowest':>9} {'highest':>9} "
+                 f"{'worst_slack':>11}")
     lines.extend(groups_lines)
     return lines, misses
 
