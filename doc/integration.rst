@@ -206,13 +206,96 @@ Pin list        Every pin by edge, in order along the   n/a
                 center (CSV)
 ==============  ======================================  ==========================
 
-The Liberty views' clock-to-output arcs agree with the routed layout's own
-timing within 29 ps at every corner. Their setup and hold arcs are larger
-than the layout's own figures, by up to 0.27 ns at the slow corner, 0.17 ns
-at the typical and 0.11 ns at the fast one, which appears to be the block's
-own early and late derates on the clock path of the check arcs. The views
-are therefore pessimistic for the chip (runs/views-1.rst, Sections 3.3 and
-5).
+7.1  Liberty timing and variation
+---------------------------------
+
+Each Liberty view carries the block's own variation, the 5% of its
+sign-off, in its setup and hold arcs, and none in its clock-to-output arcs.
+No arc carries clock uncertainty. The chip must derate the block as one of
+its own cells, with the 5% derate of its sign-off on cell delays (0.95
+early, 1.05 late), which reaches the clock-to-output arcs. It must apply no
+derate to the block's timing checks (``-cell_check`` stays at 1.0), because
+they already hold the block's variation.
+
+The two kinds of arc are treated apart for the reason below. A
+clock-to-output arc is the sum of the block's clock insertion and its data
+path, all late for the latest arrival and all early for the earliest, so
+the chip's derate of the arc gives it exactly the block's own variation. A
+setup or hold arc is the difference of a data path and a clock path inside
+the block, late data against an early clock for setup and the reverse for
+hold. No factor on the arc can give that back (the setup arc of
+``fill_valid`` is negative, so a late factor would even shorten it), so the
+views keep the block's derates in these arcs. Nominal check arcs would have
+left the chip optimistic by the share of the variation listed below. A chip
+that times at another variation than 5% must scale this share itself.
+
+The share is given in ns as the largest difference over the inputs between
+the Liberty arc and the layout's nominal figure, from the sign-off build of
+run 18 (*Hand-off views of the routed layout of run 15*, Section 5).
+
+=======  ========  ========
+Corner   Setup     Hold
+=======  ========  ========
+slow     0.268     0.208
+typ      0.166     0.129
+fast     0.110     0.094
+=======  ========  ========
+
+``make views-timing`` holds every arc to the layout's own port timing within
+0.05 ns. The layout is timed in OpenSTA on the extracted layout of each
+corner under the hand-off constraints, with every port delay at 0, no
+uncertainty and the drivers' delay taken off, the inputs with the block's
+derates and the outputs without them. Each arc is read at the same clock
+and data slews and the 10 fF load. The largest differences on the layout of
+run 18 are listed below, in ns, as Liberty less layout (*Liberty views of
+run 18 against the layout*, Section 3).
+
+=======  ================  ================  ========  ========
+Corner   Clock-to-out max  Clock-to-out min  Setup     Hold
+=======  ================  ================  ========  ========
+slow     +0.029            +0.026            -0.034    +0.037
+typ      +0.028            +0.025            -0.028    +0.031
+fast     +0.023            +0.022            -0.024    +0.027
+=======  ================  ================  ========  ========
+
+7.2  Output timing under the hand-off constraints
+-------------------------------------------------
+
+The hand-off constraints time every input as the block's own constraints
+do, within 0.034 ns. Every output times with less slack, because the
+block's constraints count an output budget from the clock arrival at a
+reference register near the mean and take the clock reconvergence credit of
+the clock path that the output register shares with that register. A clock
+port carries no such credit. The chip will see the same loss at its own
+level, where the block's clock path to an output register shares nothing
+with the chip's capturing clock. The loss is nearly the whole early to late
+spread of the shared clock path. The cfg_clk tree is small and almost all
+shared, so the AXI4-Lite outputs lose the most, while on core_clk only the
+top of a deep tree is shared.
+
+The loss and the worst setup and hold slack of each output group under the
+hand-off constraints are listed below, in ns, from ``make views-timing`` on
+the layout of run 18. The loss is the block's own slack less the hand-off
+slack, over the ports of the group and over setup and hold. Every slack is
+positive, so the budgets of Section 6 still hold at every corner when the
+block is timed from its clock pins.
+
+=======  ==============  =====  ===========  ===========  ===========
+Corner   Outputs         Ports  Loss         Worst setup  Worst hold
+=======  ==============  =====  ===========  ===========  ===========
+slow     ``fill_ready``  1      0.060-0.061  0.798        0.501
+slow     ``cur_ready``   1      0.035        1.529        1.193
+slow     ``res_*``       65     0.056-0.061  0.816        0.480
+slow     ``axi_*``       41     0.197-0.263  4.281        0.195
+typ      ``fill_ready``  1      0.022        1.291        0.260
+typ      ``cur_ready``   1      0.042        2.397        0.640
+typ      ``res_*``       65     0.020-0.023  1.778        0.236
+typ      ``axi_*``       41     0.123-0.157  5.072        0.089
+fast     ``fill_ready``  1      0.015-0.016  1.541        0.129
+fast     ``cur_ready``   1      0.031-0.032  2.858        0.355
+fast     ``res_*``       65     0.015-0.016  2.273        0.094
+fast     ``axi_*``       41     0.085-0.117  5.511        0.028
+=======  ==============  =====  ===========  ===========  ===========
 
 8  Scan
 =======
