@@ -34,8 +34,8 @@ puts [format "droute: detailed route in %d s" [expr {[clock seconds] - $route_st
 # whose changes are then routed again. Each corner is timed on the
 # extraction scaled by its factor.
 # Via resistance per cut (ohm), the technology LEF's own, which sign-off
-# extracts with. The estimates of the earlier stages keep the tenth of these
-# with which the layout closes (flow/setup.tcl).
+# extracts with. The estimates set the same values (flow/setup.tcl), and
+# the contact's is set here as well.
 set via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 dict for {layer ohms} $via_resistance {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms

@@ -6,8 +6,81 @@ set flow_input floorplan
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
 read_sdc $::env(SDC_FILE)
+set_clock_uncertainty -setup $place_setup_uncertainty [all_clocks]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Integral lanes
+# ----------------------------------------------------------------------------
+# Each lane's rows, slots and slot gates, with the logic that feeds only
+# them, are held in a region of its own, the ten side by side along the top
+# of the south band. The pixel words go to every lane, and left free the
+# placer lined the cells up by pixel bit across all ten lanes, which spread
+# each lane over 1.4 mm and gave its slots nets of 0.4 pF (run 18). The
+# placer keeps other cells out of the regions, so they stop short of the
+# band's top, where the current banks' read registers stand.
+proc integral_lane_cells {} {
+    set block [ord::get_db_block]
+    array set seeds {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^u_bound_unit/g_lane\\\[(\d+)\\\]\.} [$inst getName] -> lane]} {
+            lappend seeds($lane) $inst
+        }
+    }
+    array set owner {}
+    foreach lane [array names seeds] {
+        set stack $seeds($lane)
+        array unset seen
+        while {[llength $stack] > 0} {
+            set inst [lindex $stack end]
+            set stack [lrange $stack 0 end-1]
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal]} { continue }
+                set net [$iterm getNet]
+                if {$net eq "NULL"} { continue }
+                foreach source [$net getITerms] {
+                    if {![$source isOutputSignal]} { continue }
+                    set driver [$source getInst]
+                    set master [$driver getMaster]
+                    if {[$master isSequential] || [$master isBlock]} { continue }
+                    set name [$driver getName]
+                    if {[info exists seen($name)]} { continue }
+                    set seen($name) 1
+                    if {![info exists owner($name)]} {
+                        set owner($name) $lane
+                    } elseif {$owner($name) ne $lane} {
+                        set owner($name) shared
+                    }
+                    lappend stack $driver
+                }
+            }
+        }
+    }
+    set result {}
+    foreach lane [lsort -integer [array names seeds]] {
+        set cells $seeds($lane)
+        foreach name [array names owner] {
+            if {$owner($name) eq $lane} { lappend cells [$block findInst $name] }
+        }
+        dict set result $lane $cells
+    }
+    return $result
+}
+
+set regions [layout_regions]
+set band [dict get $regions south]
+set lane_count 10
+set lane_width [expr {([lindex $band 2] - [lindex $band 0]) / $lane_count}]
+set lane_top   [expr {[lindex $band 3] - round($lane_band_gap * $dbu)}]
+set lane_low   [expr {$lane_top - round($lane_band_height * $dbu)}]
+foreach {lane cells} [integral_lane_cells] {
+    set region [odb::dbRegion_create $block integral_lane_$lane]
+    $region setRegionType $lane_region_type
+    set x1 [expr {[lindex $band 0] + $lane * $lane_width}]
+    odb::dbBox_create $region $x1 $lane_low [expr {$x1 + $lane_width}] $lane_top
+    foreach cell $cells { $region addInst $cell }
+}
 
 # ----------------------------------------------------------------------------
 # Global placement and scan stitch
@@ -65,12 +138,55 @@ proc sram_read_registers {} {
 set read_registers [sram_read_registers]
 puts "place: [llength $read_registers] SRAM read registers put at their pins"
 
+# ----------------------------------------------------------------------------
+# Reset synchronizers at their ports
+# ----------------------------------------------------------------------------
+# The reset ports carry a budget from the clock's mean arrival like any
+# input, and a synchronizer left at the middle of its loads missed it by
+# 0.15 ns over 1,250 um of buffered wire from the south edge (run 19). Both
+# stages are put just inside the core in front of the port and held there
+# through global placement; the reset tree grows from there.
+proc reset_synchronizers {} {
+    global sync_reset_ports row_height site_width
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set core  [$block getCoreArea]
+    set moved {}
+    foreach port $sync_reset_ports {
+        set bterm [$block findBTerm $port]
+        set pin   [$bterm getBBox]
+        set x     [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set y     [expr {[$core yMin] + round($row_height * $dbu)}]
+        set stage [$bterm getNet]
+        set step  0
+        while {$step < 2} {
+            set register ""
+            foreach load [$stage getITerms] {
+                if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} {
+                    set register [$load getInst]
+                }
+            }
+            if {$register eq ""} { error "place: no synchronizer stage [expr {$step + 1}] behind $port" }
+            $register setLocation [expr {$x + round($step * 20 * $site_width * $dbu)}] $y
+            $register setPlacementStatus FIRM
+            lappend moved $register
+            foreach iterm [$register getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set stage [$iterm getNet] }
+            }
+            incr step
+        }
+    }
+    return $moved
+}
+set synchronizers [reset_synchronizers]
+puts "place: [llength $synchronizers] reset synchronizer stages put at their ports"
+
 source $flow_dir/scan_stitch.tcl
 
 set options [list -incremental -density $place_density]
 if {$place_timing_driven} { lappend options -timing_driven }
 global_placement {*}$options
-foreach register $read_registers { $register setPlacementStatus PLACED }
+foreach register [concat $read_registers $synchronizers] { $register setPlacementStatus PLACED }
 
 # ----------------------------------------------------------------------------
 # Electrical repair

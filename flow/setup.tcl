@@ -121,15 +121,13 @@ set_layer_rc -layer Metal2 -resistance 2.53519e-03 -capacitance 1.69121e-04
 set_layer_rc -layer Metal3 -resistance 1.54329e-03 -capacitance 1.82832e-04
 set_layer_rc -layer Metal4 -resistance 6.31424e-04 -capacitance 1.66454e-04
 set_layer_rc -layer Metal5 -resistance 6.84051e-04 -capacitance 8.57431e-05
-# Via resistance (kohm) per cut for the estimates before routing, a tenth of
-# the technology LEF's. With the LEF's values here as well, the repair at
-# global route buffered long nets until the routes overflowed by 42 tracks
-# (runs/flow-11.rst). The routed extraction takes the LEF's values.
+# Via resistance (kohm) per cut: the technology LEF's, as sign-off's
+# extraction takes them
 foreach via {Via1 Via2 Via3 Via4} {
-    set_layer_rc -via $via -resistance 2.0e-03
+    set_layer_rc -via $via -resistance 20.0e-03
 }
-set_layer_rc -via TopVia1 -resistance 0.4e-03
-set_layer_rc -via TopVia2 -resistance 0.22e-03
+set_layer_rc -via TopVia1 -resistance 4.0e-03
+set_layer_rc -via TopVia2 -resistance 2.2e-03
 
 # Estimates before routing: signals mostly on Metal2 and Metal3, clocks
 # on Metal3 and Metal4
