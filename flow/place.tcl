@@ -14,12 +14,16 @@ set dbu   [$block getDbUnitsPerMicron]
 # Integral lanes
 # ----------------------------------------------------------------------------
 # Each lane's rows, slots and slot gates, with the logic that feeds only
-# them, are held in a region of its own, the ten side by side along the top
-# of the south band. The pixel words go to every lane, and left free the
-# placer lined the cells up by pixel bit across all ten lanes, which spread
-# each lane over 1.4 mm and gave its slots nets of 0.4 pF (run 18). The
-# placer keeps other cells out of the regions, so they stop short of the
-# band's top, where the current banks' read registers stand.
+# them, are held in a region of its own, the ten side by side along the
+# bottom of the south band. The pixel words go to every lane, and left free
+# the placer lined the cells up by pixel bit across all ten lanes, which
+# spread each lane over 1.4 mm and gave its slots nets of 0.4 pF (run 18).
+# Along the top of the band the regions split the box-sum rows, part above
+# and part below, and the routes grew by 1.5 m (run 20). Along the bottom
+# the rows stack above them in the order of the data: ready rows,
+# vertical-sum rows, datapath. The placer keeps other cells out of the
+# regions, so they stop short of the south edge, where the port buffers and
+# the reset synchronizers stand.
 proc integral_lane_cells {} {
     set block [ord::get_db_block]
     array set seeds {}
@@ -72,8 +76,8 @@ set regions [layout_regions]
 set band [dict get $regions south]
 set lane_count 10
 set lane_width [expr {([lindex $band 2] - [lindex $band 0]) / $lane_count}]
-set lane_top   [expr {[lindex $band 3] - round($lane_band_gap * $dbu)}]
-set lane_low   [expr {$lane_top - round($lane_band_height * $dbu)}]
+set lane_low   [expr {[lindex $band 1] + round($lane_band_gap * $dbu)}]
+set lane_top   [expr {$lane_low + round($lane_band_height * $dbu)}]
 foreach {lane cells} [integral_lane_cells] {
     set region [odb::dbRegion_create $block integral_lane_$lane]
     $region setRegionType $lane_region_type

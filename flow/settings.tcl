@@ -161,18 +161,18 @@ set sram_stripe_pitch  10.00
 # ----------------------------------------------------------------------------
 set place_density      0.62
 set place_timing_driven 1
-# Setup uncertainty (ns) before the tree: the constraints' 0.20 and 0.25 for
-# the skew that the tree brings. The tree cost run 19 0.38 ns of setup slack
-# against the ideal clocks of its placement.
-set place_setup_uncertainty  0.45
+# Setup uncertainty (ns) before the tree: the constraints' 0.20 and 0.40 for
+# the skew that the tree brings. The tree cost runs 19 and 20 0.38 and 0.42
+# ns of setup slack against the ideal clocks of their placements.
+set place_setup_uncertainty  0.60
 
 # Setup margin (ns) that repair keeps at placement, against the wires to come
 set place_setup_margin  0.05
 
 # Integral lane regions (um): each lane's 54,000 um2 of cells at about 62%
-# in 296 um of width, below a strip left for the current banks' read
-# registers
-set lane_band_gap      60.0
+# in 296 um of width, above a strip left along the south edge for the
+# ports
+set lane_band_gap      40.0
 set lane_band_height  300.0
 set lane_region_type  INCLUSIVE
 

@@ -113,26 +113,60 @@ if {$flow_stage ne "floorplan"} {
     set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 }
 
-# Wire resistance (kohm/um) and capacitance (pF/um): the kit's fit for
-# OpenROAD. Metal1 carries almost no signal wire, so its capacitance is
-# kept at a token positive value.
-set_layer_rc -layer Metal1 -resistance 8.54576e-03 -capacitance 1e-10
-set_layer_rc -layer Metal2 -resistance 2.53519e-03 -capacitance 1.69121e-04
-set_layer_rc -layer Metal3 -resistance 1.54329e-03 -capacitance 1.82832e-04
-set_layer_rc -layer Metal4 -resistance 6.31424e-04 -capacitance 1.66454e-04
-set_layer_rc -layer Metal5 -resistance 6.84051e-04 -capacitance 8.57431e-05
-# Via resistance (kohm) per cut: the technology LEF's, as sign-off's
-# extraction takes them
-foreach via {Via1 Via2 Via3 Via4} {
-    set_layer_rc -via $via -resistance 20.0e-03
+# ----------------------------------------------------------------------------
+# Wire estimates
+# ----------------------------------------------------------------------------
+# Estimates by layer, in kohm/um and pF/um. The resistance is that of the
+# kit's extraction rules at the minimum width, which the routed stage and
+# sign-off extract with. The open flow's IHP platform gives 1.4 to 12
+# times these, in a fit made with the vias at a tenth of the technology
+# LEF's resistance, so its wires likely carry the vias' share
+# (runs/flow-12.rst). The capacitance is that platform's fit. Metal1 carries almost no signal wire, so its
+# capacitance is kept at a token positive value.
+set layer_estimates {
+    Metal1  0.6875e-03  1e-10
+    Metal2  0.44e-03    1.69121e-04
+    Metal3  0.44e-03    1.82832e-04
+    Metal4  0.44e-03    1.66454e-04
+    Metal5  0.44e-03    8.57431e-05
 }
-set_layer_rc -via TopVia1 -resistance 4.0e-03
-set_layer_rc -via TopVia2 -resistance 2.2e-03
 
-# Estimates before routing: signals mostly on Metal2 and Metal3, clocks
-# on Metal3 and Metal4
-set_wire_rc -signal -resistance 2.07259e-03 -capacitance 1.73072e-04
-set_wire_rc -clock  -resistance 2.48603e-03 -capacitance 1.44812e-04
+# Via resistance per cut (kohm): the technology LEF's, as sign-off's
+# extraction takes them
+set via_estimates {
+    Via1     20.0e-03
+    Via2     20.0e-03
+    Via3     20.0e-03
+    Via4     20.0e-03
+    TopVia1   4.0e-03
+    TopVia2   2.2e-03
+}
+
+# Signal and clock wires before global routing, per um: the platform's fit.
+# Run 22's routed extraction gives 1.72 ohm and 0.161 fF per routed um of
+# signal net, and 2.46 ohm and 0.129 fF of clock net, vias included.
+set signal_wire_estimate {2.07259e-03 1.73072e-04}
+set clock_wire_estimate  {2.48603e-03 1.44812e-04}
+
+# Each corner's capacitance is scaled by its extraction factor, as the
+# routed stage and sign-off scale the extracted wires
+proc set_wire_estimates {factor args} {
+    global layer_estimates via_estimates signal_wire_estimate clock_wire_estimate
+    foreach {layer resistance capacitance} $layer_estimates {
+        set_layer_rc {*}$args -layer $layer -resistance $resistance \
+            -capacitance [expr {$capacitance * $factor}]
+    }
+    foreach {via resistance} $via_estimates {
+        set_layer_rc {*}$args -via $via -resistance $resistance
+    }
+    lassign $signal_wire_estimate resistance capacitance
+    set_wire_rc {*}$args -signal -resistance $resistance -capacitance [expr {$capacitance * $factor}]
+    lassign $clock_wire_estimate resistance capacitance
+    set_wire_rc {*}$args -clock -resistance $resistance -capacitance [expr {$capacitance * $factor}]
+}
+
+# Placement is judged at the slow corner alone
+set_wire_estimates [dict get $extraction_scale slow]
 
 # Every port keeps a buffer of its own through all repairs
 if {$flow_stage ni {floorplan netlist}} {

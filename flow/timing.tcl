@@ -23,6 +23,9 @@ foreach {corner cells srams} $corners {
 foreach {corner cells srams} $corners {
     define_scene $corner -liberty $views($corner)
 }
+foreach {corner cells srams} $corners {
+    set_wire_estimates [dict get $extraction_scale $corner] -corner $corner
+}
 
 # Constraints as written; after the tree they are read again, so that the
 # port budgets count from the tree's mean arrival
