@@ -31,19 +31,14 @@ proc drives_clock {inst} {
 }
 
 # Counts by kind, region and unit. Synthesis names its cells _N_, and the
-# repairs name theirs by purpose and number (rebuffer123, wire45).
+# repairs name theirs by purpose and number (rebuffer123, hold45).
 array set count {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[regexp {^sg13g2_dlygate} $master]} {
-        set kind hold
-    } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
-        if {[drives_clock $inst]} { continue }
-        if {![regexp {(^|/)[a-z][a-z_]*[0-9]+$} [$inst getName]]} { continue }
-        set kind repair
-    } else {
-        continue
-    }
+    if {![regexp {^sg13g2_(buf|inv|dlygate)} $master]} { continue }
+    if {![regexp {(^|/)([a-z][a-z_]*)[0-9]+$} [$inst getName] -> separator purpose]} { continue }
+    if {[drives_clock $inst]} { continue }
+    set kind [expr {$purpose eq "hold" || [string match sg13g2_dlygate* $master] ? "hold" : "repair"}]
     set unit top
     regexp {^(u_[a-z_]+)/} [$inst getName] -> unit
     set region [region_of $inst]
@@ -52,10 +47,13 @@ foreach inst [$block getInsts] {
     incr count($kind,all,all)
 }
 
+foreach kind {repair hold} {
+    if {![info exists count($kind,all,all)]} { set count($kind,all,all) 0 }
+}
+
 set report [open $results_dir/reports/${flow_input}_buffers.rpt w]
 foreach kind {repair hold} {
-    set total [expr {[info exists count($kind,all,all)] ? $count($kind,all,all) : 0}]
-    puts $report [format "%-8s %-6s %-22s %7d" $kind all all $total]
+    puts $report [format "%-8s %-6s %-22s %7d" $kind all all $count($kind,all,all)]
     foreach side {region unit} {
         foreach key [lsort [array names count "$kind,$side,*"]] {
             puts $report [format "%-8s %-6s %-22s %7d" $kind $side [lindex [split $key ,] 2] $count($key)]
@@ -63,4 +61,4 @@ foreach kind {repair hold} {
     }
 }
 close $report
-puts "buffers: $flow_input, [expr {[info exists count(repair,all,all)] ? $count(repair,all,all) : 0}] repair buffers and inverters"
+puts "buffers: $flow_input, $count(repair,all,all) repair and $count(hold,all,all) hold buffers"
