@@ -509,23 +509,34 @@ words out, so it takes the south band (design review fault R10). Its request
 loop no longer reaches the window store (Section 5.2), so it may lie far from
 the window banks. current_loader sits by the current banks and the west pins,
 result_output by the east pins, and control_registers at the south center by
-the AXI pins. No region is fenced. The placement follows the connections,
-which ``runs/layout_place.png`` shows unit by unit.
+the AXI pins. The placement follows the connections, which
+``runs/layout_place.png`` shows unit by unit.
+
+Two groups are placed by hand. The ten integral lanes each take a region
+of 296 x 300 um, side by side along the bottom of the south band and 40 um
+above the south edge. A region holds its lane's rows, assembly slots and
+slot gates and the logic that feeds only them, about 54,000 um2. The two
+pixel words go to every lane, and a free placement lined the cells up by
+pixel bit across the lanes, which spread each lane over 1.4 mm (runs/flow-12.rst).
+Above the lanes the ready rows, the vertical-sum rows and the datapath follow
+in the order of the data. The two stages of each reset synchronizer are put
+in front of their port on the south edge, because the port's budget counts
+from the clock's mean arrival like any input's.
 
 The pins follow the same flow. The fill port is on the north edge over the
 center column, the current port on the west edge and the result port on the
 east edge, each starting just below its stack. The AXI4-Lite port, clocks,
 resets and scan ports are on the south edge.
 
-The placed utilization of the main regions, from the placement of commit
-a9a8d72 (runs 16 and 18, which share it), is given below. The channels between the macros hold
-50.8% to 60.6%.
+The placed utilization of the main regions, from the placement of release
+1.1 (run 27, runs/release-1.1.rst), is given below. The channels between the
+macros hold 57.6% to 62.2%.
 
 ===========  ============  ============  ===========
 Region       Rows (um2)    Cells (um2)   Utilization
 ===========  ============  ============  ===========
-Center       1,666,587     966,661       58.0%
-South        3,162,924     1,890,830     59.8%
+Center       1,666,587     987,016       59.2%
+South        3,162,924     1,876,755     59.3%
 ===========  ============  ============  ===========
 
 7.4  Power grid
@@ -718,8 +729,8 @@ size. Nothing is added to reach a size and no function is cut.
 The size is derived unit by unit below, from the synthesis of commit
 a9a8d72 (draw 0) beside the first estimate at 12 lanes. The buffers of the
 clock tree and of repair exist only after placement (design review fault
-R11), so the placed and routed totals are those of the layout of that
-netlist (run 18, runs/flow-11.rst). The totals include the 12 SRAMs, and
+R11), so the placed and routed totals are those of the release 1.1 layout
+of that netlist (run 27, runs/release-1.1.rst). The totals include the 12 SRAMs, and
 the macro area is 1.033 mm2.
 
 ================================================  ============  ============  ==========  ============
@@ -733,8 +744,8 @@ pruning_array                                     3,500         3,502         40
 current_loader, bound_store                       5,000         8,471         2,302       165,090
 engine_control, result_output, control_registers  4,000         3,090         612         52,929
 Synthesis total, with the top level's own logic   80,500        128,648       35,656      2,632,695
-Placed, with scan flops, ties and repair buffers  about 95,000  148,716
-Routed, with clock tree and hold delay cells,     about 92,000  169,188
+Placed, with scan flops, ties and repair buffers  about 95,000  151,206
+Routed, with clock tree and hold delay cells,     about 92,000  172,738
 without fill cells
 ================================================  ============  ============  ==========  ============
 

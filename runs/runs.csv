@@ -44,3 +44,13 @@ slack-18,2026-12-22,01c1bfc,signoff,0.247,0.0,0.080,,,,,,"sign-off's slack check
 signoff-6,2026-12-22,01c1bfc,signoff,0.247,0.0,0.080,,0,0,169176,3526448,"make signoff from a clean clone, whole sign-off with --record in 82 min; SIGNOFF PASS, 29 checks passed, every project check passed; see signoff-6.rst"
 ci-9,2026-12-22,809a61c,ci,,,,,,,,,"clean-clone dry run of .ci/run with an empty HOME: 23 steps passed in 1175 s, in two lanes"
 release-1.0,2026-12-22,01c1bfc,signoff,0.247,0.0,0.080,,0,0,169176,3526448,"release run (--release) on the build of signoff-6: SIGNOFF PASS, 30 checks passed, record compared on 18 items; see release-1.0.rst"
+place-19a,2026-12-22,2793ef7,place,-0.809,-23.367,,,,,,,"LEF vias in every stage; each integral lane one placement cluster; lanes scattered; see flow-12.rst"
+place-19b,2026-12-22,2793ef7,place,-0.504,-11.974,,,,,,,"each integral lane in a region along the top of the south band; current banks' read registers pushed out; see flow-12.rst"
+droute-19,2026-12-22,2793ef7,droute,-0.145,-0.438,0.030,0,0,0,177416,,"lane regions 60 um below the band's top; core_rst_n to its synchronizer misses after three rounds; see flow-12.rst"
+droute-20,2026-12-22,c828ec5,droute,0.072,0.0,0.042,0,0,0,171394,4580538,"reset synchronizers at their ports; placement with 0.25 ns for the tree's skew; 14.19 m of wire; see flow-12.rst"
+groute-21,2026-12-22,c828ec5,groute,-0.353,-7.107,0.002,282,,0,,,"lane regions raised into the center column and east pocket; overflow stopped the run; see flow-12.rst"
+droute-22,2026-12-22,c828ec5,droute,0.190,0.0,0.055,0,0,0,173162,4643187,"estimated capacitance scaled by corner; 0.40 ns for the tree's skew; see flow-12.rst"
+groute-23,2026-12-22,c828ec5,groute,-0.191,-2.648,0.049,0,,0,,,"run 22 with 0.25 ns for the tree's skew; stopped; see flow-12.rst"
+droute-24,2026-12-22,c828ec5,droute,0.252,0.0,0.055,0,0,0,170264,4586620,"layer resistance of the kit's extraction rules; 14.68 m of wire; see flow-12.rst"
+groute-25,2026-12-22,c828ec5,groute,-1.520,-2.465,0.055,0,,0,,,"run 20 with the lane regions along the bottom of the band; stopped; see flow-12.rst"
+droute-26,2026-12-22,509a631,droute,0.189,0.0,0.057,0,0,0,172738,4604305,"run 24 with the lane regions along the bottom of the band; first routed extraction 0.000 ns; 13.67 m of wire; see flow-12.rst"
