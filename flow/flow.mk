@@ -398,3 +398,21 @@ lef-route-check-selftest: $(LEF_ROUTE_INPUT) scripts/check_lef_route.tcl flow/se
 	        echo "LEF-ROUTE-CHECK-SELFTEST FAIL: $$pin was damaged but not named"; exit 1; fi; \
 	done; \
 	echo "LEF-ROUTE-CHECK-SELFTEST PASS: the damaged LEF fails on" $$damaged
+
+# ----------------------------------------------------------------------------
+# Layout reports
+# ----------------------------------------------------------------------------
+# Repair and hold buffers of each stage by region and unit, and the spread
+# of the box-sum registers by integral lane, into the reports folder
+.PHONY: layout-reports
+layout-reports: $(LAYOUT_DIR)/droute.odb
+	for stage in place cts groute droute; do \
+	    RESULTS_DIR=$(LAYOUT_DIR) STAGE=$$stage SDC_FILE=$(LAYOUT_SDC) \
+	        $(ROUTER) scripts/report_buffers.tcl >$(LAYOUT_DIR)/buffers_$$stage.log 2>&1 \
+	        || { tail -20 $(LAYOUT_DIR)/buffers_$$stage.log; exit 1; }; \
+	    grep '^buffers:' $(LAYOUT_DIR)/buffers_$$stage.log; \
+	done
+	RESULTS_DIR=$(LAYOUT_DIR) STAGE=place SDC_FILE=$(LAYOUT_SDC) \
+	    $(ROUTER) scripts/report_lanes.tcl >$(LAYOUT_DIR)/lanes.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/lanes.log; exit 1; }
+	grep '^lanes:' $(LAYOUT_DIR)/lanes.log

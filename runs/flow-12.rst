@@ -149,9 +149,9 @@ read placement with the allowance for the tree's skew in the uncertainty
 (0.25 ns in run 20, 0.40 ns from run 22).
 
 The repair buffers and inverters of runs 18 and 26 are counted below by
-stage with ``scripts/report_buffers.tcl``. Hold buffers are counted apart,
-and most of them sit on the scan connections (5,782 of the loads of run 26's
-hold buffers are scan data inputs).
+stage with ``scripts/report_buffers.tcl`` (``make layout-reports``). Hold
+buffers are counted apart, and most of them sit on the scan connections
+(5,782 of the loads of run 26's hold buffers are scan data inputs).
 
 ==========  ================  ================  ================  ================
 Stage       Run 18 repair     Run 18 hold       Run 26 repair     Run 26 hold
