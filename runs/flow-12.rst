@@ -88,11 +88,10 @@ uncertainty.
 
 The regions along the top of the band split the box-sum rows, part above
 the lanes and part below them (runs/flow-12_run19.png and
-runs/flow-12_run20.png), and run 20 routed
-1.5 m more wire than run 18. Raised into the center column (run 21), they
-crowded the mouth of the west channels (runs/flow-12_run21.png). Along
-the bottom of the band the
-rows stack above the lanes in the order of the data, ready rows, then
+runs/flow-12_run20.png), and run 20 routed 1.5 m more wire than run 18.
+Raised into the center column (run 21), they crowded the mouth of the west
+channels (runs/flow-12_run21.png). Along the bottom of the band the rows
+stack above the lanes in the order of the data, ready rows, then
 vertical-sum rows, then the datapath (runs/layout_place.png, the release
 layout), and the wire falls back by 0.5 m. The lanes of run 26 each keep
 their rows and slots within about 250 x 280 um (middle 80% of the
@@ -105,18 +104,20 @@ clock net. The platform's single values for wires before global routing
 (2.07 ohm and 0.173 fF, 2.49 ohm and 0.145 fF) are close to these and stay.
 Its layer values are not. They give Metal2 2.54 ohm/um and Metal3 1.54
 ohm/um, against 0.44 ohm/um in the kit's extraction rules, and with the
-vias now priced separately they read the global routes far too slow. The
+vias now priced separately run 22 read 0.35 ns worse at global route than
+at its first routed extraction. The
 layer resistance is now the rules' own. Every estimate's capacitance is
 scaled by the corner's extraction factor (1.12 slow, 0.88 fast), as the
 routed stage and sign-off scale the extracted wires, and the allowance for
 the tree's skew was raised to 0.40 ns from runs 19 and 20.
 
 Run 25 showed the bottom regions without the new estimates
-(runs/flow-12_run25.png). Its global
-route repair left an inverter of the smallest size driving 0.28 pF on the
-window store's integral grant path, because the repair's new cells were
-legalized far from their nets, and read -1.520 ns. With the estimates of
-run 24 (run 26) the same floorplan reads +0.130 ns there.
+(runs/flow-12_run25.png). Its global route repair left an inverter of the
+smallest size driving 0.28 pF in a chain of its own new cells on the window
+store's integral grant path, which read -1.520 ns. Legalization likely moved
+the chain's cells away from the net, but this was not traced. In run 26,
+with the estimates of run 24, the same floorplan reads +0.130 ns at global
+route.
 
 3. Results
 ==========
@@ -163,11 +164,12 @@ route
 Routed      24,096            13,385            27,860            13,085
 ==========  ================  ================  ================  ================
 
-Run 26's global route repair added 2,308 buffers, against run 18's 731,
-because it now meets the slower wires that the LEF's vias give. The repair
-buffers at global route are listed by region below. None of the channels
-carries a share out of line with its neighbours, and the south band, where
-the bound unit's 16,000 box-sum registers stand, takes the largest.
+Run 26's global route repair added 2,308 buffers, against run 18's 731, as
+it now meets the slower wires that the LEF's vias give. The repair buffers
+at global route are listed by region below. The channels take 506 to 979
+each, against 481 to 783 in run 18, and no global route edge overflows. The
+south band, where the bound unit's 16,000 box-sum registers stand, takes the
+largest share.
 
 ===============  ==========  ==========
 Region           Run 18      Run 26
