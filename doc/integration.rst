@@ -19,15 +19,16 @@ registers are specified in the Quantock-ME Interface, and the design in the
 Quantock-ME Specification.
 
 The block has 10 SAD lanes. The figures that only the layout gives are
-listed below, from the routed layout of commit a9a8d72 (run 18,
-runs/flow-11.rst), which is the layout of release 1.0.
+listed below, from the routed layout of the RTL of commit a9a8d72 built
+from a clean checkout of commit 2390cd3 (run 27, runs/release-1.1.rst),
+which is the layout of release 1.1.
 
 =========================================  =====================================
 Figure                                     Value
 =========================================  =====================================
 Die size                                   2,995.20 x 2,302.02 um
-Instances, placed                          148,716, the 12 SRAMs included
-Instances, routed, without fill            169,188, the 12 SRAMs included
+Instances, placed                          151,206, the 12 SRAMs included
+Instances, routed, without fill            172,738, the 12 SRAMs included
 Scan chain lengths                         Chains 0 to 14 2,371 or 2,372 flops,
                                            chain 15 81 flops
 TopMetal1 stripe width and pitch           2.20 um at 75.60 um
@@ -54,12 +55,12 @@ offset of a port register from its clock's mean.
 ==========  ======  ==============  ===============  ========================
 Clock       Corner  Mean insertion  Register spread  Worst port register
 ==========  ======  ==============  ===============  ========================
-core_clk    slow    2.298           0.404            0.094 (current port)
-core_clk    typ     1.487           0.267            0.057 (current port)
-core_clk    fast    1.025           0.200            0.050 (current port)
-cfg_clk     slow    2.347           0.032            0.025 (AXI4-Lite)
-cfg_clk     typ     1.461           0.011            0.008 (AXI4-Lite)
-cfg_clk     fast    0.988           0.007            0.004 (AXI4-Lite)
+core_clk    slow    2.283           0.316            0.067 (current port)
+core_clk    typ     1.488           0.260            0.037 (fill port)
+core_clk    fast    1.036           0.228            0.032 (current port)
+cfg_clk     slow    2.383           0.017            0.010 (AXI4-Lite)
+cfg_clk     typ     1.510           0.016            0.009 (AXI4-Lite)
+cfg_clk     fast    1.037           0.016            0.009 (AXI4-Lite)
 ==========  ======  ==============  ===============  ========================
 
 ``make clock-check`` holds every port register within 0.25 ns of its clock's
@@ -108,17 +109,17 @@ to them by vias along their whole length.
 The supply budget is a static IR drop of 3% on each rail. The block's own
 drop is measured from its TopMetal1 stripes, each taken as an ideal supply,
 so the chip's own grid above them may take what is left of the 3% on each
-rail. The figures of the whole sign-off of run 18 (runs/signoff-6.rst) are
-listed below.
+rail. The figures of the whole sign-off of run 27 (runs/release-1.1.rst)
+are listed below.
 
 =============================  ==============  ==============
 Figure                         VDD             VSS
 =============================  ==============  ==============
-Block's static drop            0.135%          0.145%
-Left to the chip's grid        2.865%          2.855%
+Block's static drop            0.131%          0.161%
+Left to the chip's grid        2.869%          2.839%
 =============================  ==============  ==============
 
-The block takes 258.3 mW on the workload at the typical corner (sign-off's
+The block takes 262.6 mW on the workload at the typical corner (sign-off's
 power check, activity from a simulation without cell delays, so glitch
 power is left out).
 
@@ -247,22 +248,22 @@ corner under the hand-off constraints, with every port delay at 0, no
 uncertainty and the drivers' delay taken off, the inputs with the block's
 derates and the outputs without them. Each arc is read at the same clock
 and data slews and the 10 fF load. The largest differences on the layout of
-run 18 are listed below, in ns, as Liberty less layout (*Liberty views of
-run 18 against the layout*, Section 3).
+run 27 are listed below, in ns, as Liberty less layout, from ``make
+views-timing`` in the sign-off build of release 1.1.
 
 =======  ================  ================  ========  ========
 Corner   Clock-to-out max  Clock-to-out min  Setup     Hold
 =======  ================  ================  ========  ========
-slow     +0.029            +0.026            -0.034    +0.037
-typ      +0.028            +0.025            -0.028    +0.031
-fast     +0.023            +0.022            -0.024    +0.027
+slow     -0.013            -0.012            +0.015    +0.039
+typ      -0.006            -0.006            +0.013    +0.024
+fast     +0.005            +0.004            +0.007    +0.016
 =======  ================  ================  ========  ========
 
 7.2  Output timing under the hand-off constraints
 -------------------------------------------------
 
 The hand-off constraints time every input as the block's own constraints
-do, within 0.034 ns. Every output times with less slack, because the
+do, within 0.039 ns. Every output times with less slack, because the
 block's constraints count an output budget from the clock arrival at a
 reference register near the mean and take the clock reconvergence credit of
 the clock path that the output register shares with that register. A clock
@@ -275,7 +276,7 @@ top of a deep tree is shared.
 
 The loss and the worst setup and hold slack of each output group under the
 hand-off constraints are listed below, in ns, from ``make views-timing`` on
-the layout of run 18. The loss is the block's own slack less the hand-off
+the layout of run 27. The loss is the block's own slack less the hand-off
 slack, over the ports of the group and over setup and hold. Every slack is
 positive, so the budgets of Section 6 still hold at every corner when the
 block is timed from its clock pins.
@@ -283,21 +284,22 @@ block is timed from its clock pins.
 =======  ==============  =====  ===========  ===========  ===========
 Corner   Outputs         Ports  Loss         Worst setup  Worst hold
 =======  ==============  =====  ===========  ===========  ===========
-slow     ``fill_ready``  1      0.060-0.061  0.798        0.501
-slow     ``cur_ready``   1      0.035        1.529        1.193
-slow     ``res_*``       65     0.056-0.061  0.816        0.480
-slow     ``axi_*``       41     0.197-0.263  4.281        0.195
-typ      ``fill_ready``  1      0.022        1.291        0.260
-typ      ``cur_ready``   1      0.042        2.397        0.640
-typ      ``res_*``       65     0.020-0.023  1.778        0.236
-typ      ``axi_*``       41     0.123-0.157  5.072        0.089
-fast     ``fill_ready``  1      0.015-0.016  1.541        0.129
-fast     ``cur_ready``   1      0.031-0.032  2.858        0.355
-fast     ``res_*``       65     0.015-0.016  2.273        0.094
-fast     ``axi_*``       41     0.085-0.117  5.511        0.028
+slow     ``fill_ready``  1      0.065-0.067  0.675        0.615
+slow     ``cur_ready``   1      0.080-0.082  1.379        1.422
+slow     ``res_*``       65     0.080-0.081  2.229        0.264
+slow     ``axi_*``       41     0.208-0.234  3.768        0.170
+typ      ``fill_ready``  1      0.014-0.015  1.148        0.378
+typ      ``cur_ready``   1      0.015        2.276        0.803
+typ      ``res_*``       65     0.014-0.015  2.676        0.112
+typ      ``axi_*``       41     0.133-0.152  4.763        0.074
+fast     ``fill_ready``  1      0.026-0.027  1.421        0.230
+fast     ``cur_ready``   1      0.026-0.027  2.742        0.482
+fast     ``res_*``       65     0.026-0.027  2.901        0.037
+fast     ``axi_*``       41     0.093-0.107  5.321        0.019
 =======  ==============  =====  ===========  ===========  ===========
 
-The LEF of run 18 was read by the router in a chip-level trial (``make
+The LEF of run 18, and again that of run 27 in the sign-off build of
+release 1.1, was read by the router in a chip-level trial (``make
 lef-route-check``), with the kit's LEFs and no other view of the block. The
 block was fixed in a die 201.60 um larger on every side, and each of the 334
 signal pins was routed from a port on the die edge straight across from it.
