@@ -54,3 +54,6 @@ groute-23,2026-12-22,c828ec5,groute,-0.191,-2.648,0.049,0,,0,,,"run 22 with 0.25
 droute-24,2026-12-22,c828ec5,droute,0.252,0.0,0.055,0,0,0,170264,4586620,"layer resistance of the kit's extraction rules; 14.68 m of wire; see flow-12.rst"
 groute-25,2026-12-22,c828ec5,groute,-1.520,-2.465,0.055,0,,0,,,"run 20 with the lane regions along the bottom of the band; stopped; see flow-12.rst"
 droute-26,2026-12-22,509a631,droute,0.189,0.0,0.057,0,0,0,172738,4604305,"run 24 with the lane regions along the bottom of the band; first routed extraction 0.000 ns; 13.67 m of wire; see flow-12.rst"
+droute-28,2026-12-22,7e20d8b,droute,0.189,0.0,0.057,0,0,0,172738,4604305,"clean clone of 7e20d8b, the flow of 2390cd3; every figure equal to run 27's; see release-1.1.rst"
+signoff-7,2026-12-22,7e20d8b,signoff,0.223,0.0,0.079,,0,0,172726,3571521,"make signoff on run 28: whole sign-off in 94 min, SIGNOFF PASS, record passed against run 27's figures, ci: 10 passed; see release-1.1.rst"
+ci-12,2026-12-22,7e20d8b,ci,,,,,,,,,"clean-clone dry run of .ci/run with an empty HOME: 18 passed, 0 failed in 1616 s"
