@@ -106,6 +106,9 @@ over the 0.1 ns target, which stays missed (runs/flow-12.rst).
 5. Release run
 ==============
 
-Started on the build of Section 2 after ``make signoff`` ended. When this
-record was committed it had passed every check up to ir, and had not
-ended; no verdict of it is claimed here.
+The release run (``--release``) on the build of Section 2, started after
+``make signoff`` ended, gave **SIGNOFF PASS**: 30 checks passed, and
+frozen, rebuilt, levels and faults had nothing to judge. It took 1 h 45
+min. Its record item compared against ``runs/signoff.csv`` as committed
+and passed; its figures equal those of ``make signoff``: setup +0.223 ns,
+hold +0.079 ns, 262.58 mW, 13.615 m of wire, 3.5715e6 um2 of cell area.

@@ -57,3 +57,4 @@ droute-26,2026-12-22,509a631,droute,0.189,0.0,0.057,0,0,0,172738,4604305,"run 24
 droute-28,2026-12-22,7e20d8b,droute,0.189,0.0,0.057,0,0,0,172738,4604305,"clean clone of 7e20d8b, the flow of 2390cd3; every figure equal to run 27's; see release-1.1.rst"
 signoff-7,2026-12-22,7e20d8b,signoff,0.223,0.0,0.079,,0,0,172726,3571521,"make signoff on run 28: whole sign-off in 94 min, SIGNOFF PASS, record passed against run 27's figures, ci: 10 passed; see release-1.1.rst"
 ci-12,2026-12-22,7e20d8b,ci,,,,,,,,,"clean-clone dry run of .ci/run with an empty HOME: 18 passed, 0 failed in 1616 s"
+release-1.1,2026-12-22,7e20d8b,signoff,0.223,0.0,0.079,,0,0,172726,3571521,"release run (--release) on the build of signoff-7: SIGNOFF PASS, 30 checks passed, record compared and passed; see release-1.1.rst"
