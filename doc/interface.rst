@@ -28,6 +28,14 @@ The only parameter is ``SAD_LANES`` (6 to 16, 10 by default). Results do not
 depend on it. It changes the throughput and the PASSES count, and reads back
 from the ID register.
 
+This document describes release 1.2. Release 1.2 adds the frame SAD
+register FRAME_SAD at offset 0x20, the flag SAD_READY in STATUS and the field
+REVISION in ID (Section 9.4). Everything else is as in releases 1.0 and 1.1:
+the ports, the pin order, the result stream, the throughput and every other
+register. The additions are marked 1.2 in the register tables and "Release
+1.2" in the text. In releases 1.0 and 1.1 offset 0x20 answers SLVERR and
+reads 0, and STATUS bit 5 and ID bits 15:8 read 0.
+
 2  Ports
 ========
 
@@ -201,12 +209,14 @@ None of the above          Taken and accepted
 
 At an accepted frame start the core takes W = WIDTH_MB and H = HEIGHT_MB
 (1 to 255 each), advances the frame number, sets BUSY, and clears MB_DONE,
-START_IGNORED and the three counters. The current port then takes exactly
-W x H macroblocks (32WH words), the fill port exactly H(W + 4) stripes
-(94H(W + 4) words), and the result port returns W x H results. Each input
-port holds its ready at 0 after the last word of the frame. BUSY falls at
-most two core_clk cycles after the last result is transferred, and a pending
-request is taken in the next core_clk cycle.
+START_IGNORED and the three counters. Release 1.2: it also clears the
+running sum of Section 9.4, and leaves FRAME_SAD and SAD_READY as they are.
+An ignored frame start changes none of them. The current port then takes
+exactly W x H macroblocks (32WH words), the fill port exactly H(W + 4)
+stripes (94H(W + 4) words), and the result port returns W x H results. Each
+input port holds its ready at 0 after the last word of the frame. BUSY falls
+at most two core_clk cycles after the last result is transferred, and a
+pending request is taken in the next core_clk cycle.
 
 STATUS.START_PENDING is 1 to a read accepted after the FRAME_START write and
 before the core takes the request. The outcome of a request that is taken at
@@ -307,9 +317,10 @@ The register port is an AXI4-Lite slave with 32-bit data. Its rules are these:
 - A read and a write offered together are accepted on the same edge.
 - axi_wstrb bit n enables byte n. A byte whose strobe is 0 keeps its value,
   and a frame start is requested only when byte 0 is written with bit 1 set.
-- Offsets 0x00 to 0x1C answer OKAY. A write to a read-only register changes
-  nothing. Every other offset answers SLVERR, a write to it changes nothing
-  and a read returns 0.
+- Offsets 0x00 to 0x20 answer OKAY, to reads and to writes. A write to a
+  read-only register changes nothing, and a write to FRAME_SAD leaves
+  SAD_READY as it is. Every other offset answers SLVERR, a write to it
+  changes nothing and a read returns 0. Offset 0x20 is new in release 1.2.
 - Unused bits read 0.
 
 9.2  Register map
@@ -317,26 +328,32 @@ The register port is an AXI4-Lite slave with 32-bit data. Its rules are these:
 
 The registers are listed below. The reset column gives the value after a
 register reset for CTRL, FRAME_SIZE and CENTER, and after a core reset for
-the others, which the core keeps.
+the others, which the core keeps. The release column marks what release 1.2
+adds or changes.
 
-======  =============  ======  ==========  =====================================
-Offset  Name           Access  Reset       Meaning
-======  =============  ======  ==========  =====================================
+======  =============  ======  ==========  ===================================  =======
+Offset  Name           Access  Reset       Meaning                              Release
+======  =============  ======  ==========  ===================================  =======
 0x00    CTRL           RW      0x00000000  Enable and frame start
 0x04    FRAME_SIZE     RW      0x00000000  Frame size in macroblocks
 0x08    CENTER         RW      0x00000000  Search center of the next row
-0x0C    STATUS         RO      0x00000000  Frame progress and flags
-0x10    ID             RO      0x4D4500NN  Block code, NN = SAD_LANES
+0x0C    STATUS         RO      0x00000000  Frame progress and flags             1.2
+0x10    ID             RO      0x4D4501NN  Block code, revision, NN =           1.2
+                                           SAD_LANES
 0x14    BOUND_CYCLES   RO      0x00000000  Bound unit busy cycles in the frame
 0x18    SEARCH_CYCLES  RO      0x00000000  Search busy cycles in the frame
 0x1C    PASSES         RO      0x00000000  SAD passes started in the frame
-======  =============  ======  ==========  =====================================
+0x20    FRAME_SAD      RO      0x00000000  Sum of the SADs of the last          1.2
+                                           completed frame
+======  =============  ======  ==========  ===================================  =======
+
+In releases 1.0 and 1.1 ID reads 0x4D4500NN.
 
 The fields are listed below.
 
-=============  =====  ==============  ======  ==================================
-Register       Bits   Field           Access  Meaning
-=============  =====  ==============  ======  ==================================
+=============  =====  ==============  ======  ==================================  =======
+Register       Bits   Field           Access  Meaning                             Release
+=============  =====  ==============  ======  ==================================  =======
 CTRL           0      ENABLE          RW      Frame starts are accepted only
                                               while 1
 CTRL           1      FRAME_START     W       Writing 1 requests a frame start,
@@ -358,9 +375,13 @@ STATUS         3      START_PENDING   RO      A frame start is written and not
                                               yet taken by the core
 STATUS         4      CENTER_PENDING  RO      CENTER is written and not yet
                                               taken by a row
+STATUS         5      SAD_READY       RO      Set when FRAME_SAD is loaded,       1.2
+                                              cleared by a read of FRAME_SAD
+                                              or a core reset (Section 9.4)
 STATUS         31:16  MB_DONE         RO      Results transferred in the
                                               current or last frame
 ID             7:0    SAD_LANES       RO      Number of SAD lanes
+ID             15:8   REVISION        RO      1 (0 in releases 1.0 and 1.1)       1.2
 ID             31:16  CODE            RO      0x4D45
 BOUND_CYCLES   31:0   COUNT           RO      core_clk cycles in which the
                                               bound unit was busy on a
@@ -368,20 +389,24 @@ BOUND_CYCLES   31:0   COUNT           RO      core_clk cycles in which the
 SEARCH_CYCLES  31:0   COUNT           RO      core_clk cycles in which the
                                               search was busy on a macroblock
 PASSES         31:0   COUNT           RO      SAD passes started
-=============  =====  ==============  ======  ==================================
+FRAME_SAD      31:0   SUM             RO      Sum of the SAD field of every       1.2
+                                              result of the last completed
+                                              frame (Section 9.4)
+=============  =====  ==============  ======  ==================================  =======
 
 While the core is in reset, STATUS reads CORE_RESET = 1, START_PENDING and
 CENTER_PENDING as they are, and 0 in every other field. START_PENDING and
 CENTER_PENDING are held by the register interface, and a register reset clears
-them. The other STATUS fields and the three counters hold core state, and a
-register reset leaves them unchanged. The counters are cleared at an accepted frame start
-and by a core reset, and stop at 2^32 - 1.
+them. The other STATUS fields, the three counters and FRAME_SAD hold core
+state, and a register reset leaves them unchanged. The counters are cleared
+at an accepted frame start and by a core reset, and stop at 2^32 - 1.
+FRAME_SAD reads 0 while the core is in reset.
 
 9.3  Requests that meet
 -----------------------
 
 The outcome wherever two requests meet on one register or resource is given
-below.
+below. The rows from FRAME_SAD read to the end are new in release 1.2.
 
 ==============================  ================================================
 Requests                        Outcome
@@ -402,7 +427,56 @@ CENTER write as a row takes it  The row takes the value before the write, and
                                 the write is pending for the next row
 Ignored frame start             See Section 7
 Write during a frame            See Section 8.3
+FRAME_SAD read                  The value at one core_clk edge, all 32 bits
+                                from that edge, as for a counter
+FRAME_SAD read as a new sum is  The read's transfer edge is the edge that loads
+loaded                          the sum. The read returns the sum before the
+                                load, and SAD_READY stays 1.
+FRAME_SAD read against a core   A read accepted while the core is in reset
+reset                           returns 0, and SAD_READY stays 0. A read
+                                accepted before the core enters reset returns
+                                the sum held then, and the reset then clears
+                                FRAME_SAD and SAD_READY.
+FRAME_SAD read against a        SAD_READY is cleared at the read's transfer
+register reset                  edge. If the reset drops the response, the
+                                flag stays cleared and FRAME_SAD keeps its
+                                value.
+Queued frame start and the      The start is taken only once BUSY has fallen,
+last result                     after the transfer that loads FRAME_SAD, and it
+                                clears only the running sum. FRAME_SAD keeps
+                                the completed frame's sum through the next
+                                frame.
+Result held back by res_ready   Each result is added once, at its own transfer
+                                edge, also while two results wait. FRAME_SAD is
+                                loaded at the transfer of the frame's last
+                                result, however long that result waits.
 ==============================  ================================================
+
+9.4  Frame SAD
+--------------
+
+Release 1.2. The core keeps a running sum of the SAD field (bits 15:0) of
+every result word of a frame. A word is added at the edge at which it is
+transferred on the result port (res_valid and res_ready both 1), so a result
+held back by res_ready is added once, when it is taken. At the transfer of
+the frame's last result (result W x H) the sum including that result is
+loaded into FRAME_SAD, and SAD_READY is set.
+
+FRAME_SAD keeps that sum through the next frame, until the transfer of that
+frame's last result replaces it. Software can therefore read it while a
+queued frame start has already begun the next frame. An accepted frame start
+clears the running sum alone, and an ignored one changes nothing.
+
+A read of FRAME_SAD returns the value at its transfer edge and clears
+SAD_READY at that edge. A read on the edge that loads a new sum returns the
+sum before the load and leaves SAD_READY at 1, because the load takes
+precedence. A read of STATUS and a write to offset 0x20 leave SAD_READY as it
+is.
+
+The largest sum is W x H x 65,280 = 255 x 255 x 65,280 = 4,244,832,000,
+which is below 2^32, so FRAME_SAD never wraps. The mean SAD per macroblock of
+the frame is FRAME_SAD / (W x H), with W and H the size that the frame took
+at its start.
 
 10  Clocks
 ==========
@@ -428,7 +502,8 @@ mid-traffic. No port accepts a transfer while the logic behind it is in reset.
 11.2  Core reset alone
 ----------------------
 
-The effects of core_rst_n, with cfg_rst_n high, are listed below.
+The effects of core_rst_n, with cfg_rst_n high, are listed below. The frame
+SAD row is new in release 1.2.
 
 =================  =============================================================
 Item               Effect
@@ -449,12 +524,17 @@ STATUS, counters   STATUS reads CORE_RESET = 1, the two pending flags and 0
                    frame 0.
 Frame start        A request written before or during the reset stays
                    pending and is taken once the core has left reset.
+Frame SAD          The running sum, FRAME_SAD and SAD_READY are cleared.
+                   FRAME_SAD reads 0 during the reset and afterwards until
+                   the last result of the next accepted frame is
+                   transferred. A result withdrawn by the reset is not added.
 =================  =============================================================
 
 11.3  Register reset alone
 --------------------------
 
-The effects of cfg_rst_n, with core_rst_n high, are listed below.
+The effects of cfg_rst_n, with core_rst_n high, are listed below. The frame
+SAD row is new in release 1.2.
 
 =================  =============================================================
 Item               Effect
@@ -472,6 +552,9 @@ Core               A frame in progress goes on with the values the core
                    is pending.
 STATUS, counters   START_PENDING and CENTER_PENDING are 0. The other fields
                    and the counters are not changed.
+Frame SAD          The running sum, FRAME_SAD and SAD_READY are not changed.
+                   A FRAME_SAD read whose response the reset drops has
+                   cleared SAD_READY at its transfer (Section 9.3).
 Stream ports       Not affected.
 =================  =============================================================
 
@@ -479,6 +562,7 @@ Stream ports       Not affected.
 -------------------------------
 
 An access in the first cycle after a reset input rises has the outcome below.
+The FRAME_SAD rows are new in release 1.2.
 
 ==============================  ================================================
 Access                          Outcome
@@ -495,6 +579,10 @@ STATUS read after core reset    Can return CORE_RESET = 1 if accepted on the
 AXI request after cfg reset     Accepted at the latest on the fourth cfg_clk
                                 edge that samples cfg_rst_n high. It sees the
                                 reset values.
+FRAME_SAD read after core       Returns 0, and STATUS shows SAD_READY = 0.
+reset
+FRAME_SAD read after cfg reset  Accepted as any AXI request. It returns the sum
+                                held before the reset and clears SAD_READY.
 ==============================  ================================================
 
 12  Test ports
@@ -526,6 +614,11 @@ Chains      Clock     Flops per chain
 0 to 14     core_clk  2,371 or 2,372
 15          cfg_clk   81
 ==========  ========  ===================
+
+Release 1.2. The new flops of the frame SAD are on core_clk and are stitched
+into the core_clk chains nearest them, so each of those chains grows by the
+flops that it takes. The number of chains, their scan ports and chain 15 are
+unchanged.
 
 13  Throughput measurement
 ==========================
