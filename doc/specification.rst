@@ -38,6 +38,12 @@ The block has one sizing parameter, ``SAD_LANES`` (6 to 16 accepted), which
 is 10. Section 8.6 gives the reasons. The ports, stream formats and registers
 are specified in the Quantock-ME Interface.
 
+This specification describes release 1.2. Release 1.2 adds a frame SAD
+register for the encoder's rate control and scene-cut detection, and is put
+into the routed layout of release 1.1 by a functional ECO (Section 10).
+Sections 2 to 9 describe release 1.1, which release 1.2 leaves as it is
+except where they say so.
+
 2  Units and pipeline
 =====================
 
@@ -74,6 +80,9 @@ result_output      Result word and its skid buffer                1 result/macro
 control_registers  AXI4-Lite slave on cfg_clk, configuration and
                    status
 =================  =============================================  ==============
+
+Release 1.2 adds a running sum and the FRAME_SAD register beside the result
+port's output register, and their read in control_registers (Section 10.2).
 
 Every cell that is not inferred sits behind a wrapper: ``sram_256x64`` and
 ``sram_64x64`` for the kit's SRAM macros, ``clock_gate`` for the kit's
@@ -373,7 +382,9 @@ Scan shift  20 ns (50 MHz)      Both clock ports, every chain
 There are no asynchronous clocks and no synchronizers on data. Every crossing
 between the domains, in both directions, is a direct path timed in one
 core_clk cycle. The register interface reads the status and the three
-counters directly over such paths.
+counters directly over such paths. Release 1.2: FRAME_SAD and SAD_READY are
+read the same way, and SAD_READY's read-clear crosses to the core over such
+a path too.
 
 Frame start and the row center each cross as a request bit in the register
 interface and an acknowledge bit in the core. A request is pending while the
@@ -425,6 +436,10 @@ Chains      Clock     Flops per chain
 0 to 14     core_clk  2,371 or 2,372
 15          cfg_clk   81
 ==========  ========  ===================
+
+Release 1.2 stitches its new flops, all on core_clk, into the core_clk
+chains nearest them (Section 10.5). The 10% balance of chains 0 to 14 is
+kept, because about 65 flops are less than 3% of one chain.
 
 7  Floorplan and clocking
 =========================
@@ -877,3 +892,152 @@ The level is ``motion_estimator``, configured in
 ``signoff/motion_estimator.limits.toml``. The modes are ``func`` and
 ``shift``, the clocks ``core_clk`` and ``cfg_clk``, and the port prefixes
 ``fill_``, ``cur_``, ``res_``, ``axi_`` and ``scan_``.
+
+10  Release 1.2: frame SAD register
+===================================
+
+10.1  Change
+------------
+
+The encoder's rate control and scene-cut detection need the mean SAD of each
+frame, which software could only gather result by result until release 1.1.
+Release 1.2 keeps a running sum of the SAD field (bits 15:0) of every result
+word, taken at the edge at which that word is transferred on the result port.
+At the transfer of a frame's last result the sum is loaded into FRAME_SAD, a
+read-only register at offset 0x20, and STATUS.SAD_READY is set. FRAME_SAD
+holds the completed frame's sum through the next frame, so it can be read
+while a queued frame start has already begun that frame. ID bits 15:8 become
+REVISION, which reads 1, so that software can tell that FRAME_SAD exists.
+The behaviour at the registers and under each reset is specified in the
+Quantock-ME Interface, Sections 9.4 and 11.
+
+The largest sum is that of 255 x 255 macroblocks, each at the largest SAD of
+Section 3.1::
+
+   65,280 x 255 x 255 = 4,244,832,000 < 2^32 = 4,294,967,296
+
+FRAME_SAD therefore never wraps, and needs no saturation. The frame's mean SAD
+per macroblock is FRAME_SAD / (W x H).
+
+Nothing else changes: the ports and their pin order, the result stream, the
+throughput of Section 8.1 and every other register are those of release 1.1.
+The sum is taken from the result port, not from engine_control's best SAD,
+because under back-pressure that SAD already belongs to the next macroblock
+while the port still holds the earlier one, and engine_control's transfer
+pulse comes a cycle late (design review fault E1). The completed sum is kept
+apart from the running sum, because a queued frame start is taken one cycle
+after BUSY falls and would clear a single sum before software could read it
+(design review fault E2).
+
+10.2  Place in the RTL
+----------------------
+
+The new logic is listed below. Everything on core_clk is reset by the core
+reset alone.
+
+=================  ========  =====  ==============================================
+Item               Clock     Flops  Place and function
+=================  ========  =====  ==============================================
+Running sum        core_clk  32     Beside the result port's output register. Adds
+                                    res_data[15:0] at every transfer, cleared by
+                                    an accepted frame start
+FRAME_SAD          core_clk  32     Loaded with the sum at the transfer of the
+                                    frame's last result
+SAD_READY          core_clk  1      Set at the load, cleared by the read-clear
+                                    from control_registers, the load winning
+control_registers  cfg_clk   0      Decode of 0x20 for reads and for the write
+                                    response, the FRAME_SAD read term,
+                                    SAD_READY's read-clear at the read transfer,
+                                    STATUS bit 5 and the REVISION constant
+=================  ========  =====  ==============================================
+
+The change therefore adds 65 flops. With the sum's adder, the load and read
+multiplexers, the scan twins of the new flops, their leaf clock buffers and
+the hold and repair buffers of the new paths, 600 to 900 cells are expected.
+This is an estimate from the plan, not a synthesis figure.
+
+10.3  Source
+------------
+
+The RTL stays frozen at commit a9a8d72 (RTL freeze and fixed outline,
+Section 1). rtl/, model/, tb/ and tests/ stay those of release 1.1, so that
+the flow still builds the layout of release 1.1 from them. The change is
+carried as a patch under eco/ to the RTL, the reference model, the
+testbench and the generated cases, and the Makefile applies it to a copy of
+those folders in the build folder. A later job that lays the block out
+again merges the patch into rtl/ first.
+
+10.4  Verification of the change
+--------------------------------
+
+The patched reference model computes the running sum, FRAME_SAD and
+SAD_READY. The patched testbench compares FRAME_SAD with the model after
+every frame of every run, and also checks the items below.
+
+- Back-to-back frames with the next frame start queued, with FRAME_SAD read
+  during the following frame.
+- Back-pressure on the result port, so that two results wait.
+- A FRAME_SAD read on the edge that loads a new sum.
+- A core reset clears FRAME_SAD and SAD_READY, FRAME_SAD reads 0 during it,
+  and a register reset leaves both.
+- REVISION, OKAY at 0x20 and SLVERR at 0x24.
+
+The largest sum of Section 10.1 is reached by a run or proved. The patched
+bench must be seen to fail on a damaged patch, for example a sum taken from
+engine_control's best SAD, or a sum cleared at the frame start before it is
+loaded into FRAME_SAD. The mutant check on the patched RTL must meet the bar
+of release 1.1, and a mutant in the new logic that survives gets a better
+test. The patched copy is synthesized with the same script and draw 0, and
+the equivalence checker proves that netlist equal to the patched RTL.
+
+10.5  Functional ECO
+--------------------
+
+Release 1.2 gets no new layout run. A scripted ECO stage (``make eco``)
+changes the routed database of release 1.1, which is rebuilt in the same
+build from the clean checkout. The stage takes the steps below.
+
+- Copies the fan-in cones of the changed registers from the patched netlist
+  into the database, by register name, and removes the start cells that no
+  longer drive anything.
+- Removes only the fill under the sites that the new cells take, and places
+  the new cells there, beside their loads, with every start cell locked
+  (design review fault E3).
+- Makes the new flops scan flops, stitches them into the nearest core_clk
+  chain and updates the chain table.
+- Clocks the new flops from new leaf buffers of at most eight sinks each,
+  tapped where the tree's arrival is near its mean, because the leaves of
+  release 1.1 are full at the kit's fanout limit (design review fault E4).
+- Routes incrementally with only the touched nets' wires removed, repairs
+  antennas, extracts, and repairs setup, slew and hold over every endpoint in
+  both modes, resizing start cells only in place. No timing exception is
+  added.
+- Refills the gaps, writes the GDS and builds every hand-off view.
+
+Release 1.2 is signed off by a configuration of its own, which includes the
+locked limits unchanged and holds the ECO to the routed database of release
+1.1 as its start. The ports, pins, pin order, outline, placement and clock
+tree must stay as they were, except for the removed cells and fill, the new
+leaf buffers and the new clock sinks. Its targets are listed below.
+
+==========================================  ======================================
+Target                                      Value
+==========================================  ======================================
+Sign-off                                    SIGNOFF PASS
+Start cells moved                           None
+Cells added, without fill                   At most 1,500
+Setup, slow corner                          0 ns or more, no new exception
+Hold, every corner                          0 ns or more, no new exception
+Power on the workload                       Within 1% of release 1.1's 262.6 mW
+Workload                                    585 cycles per macroblock, bit-exact
+LEF and pin list                            Equal to those of release 1.1, or
+                                            each difference stated
+Project checks                              Every one passing on the ECO
+                                            database, its chain report and the
+                                            patched netlist
+==========================================  ======================================
+
+CI runs the lint and the bench of the patched RTL beside its own lanes. The
+patched synthesis, its equivalence and the ECO run in ``make signoff``,
+because CI took 26.9 of its 30 minutes at release 1.1 (design review fault
+E5).
