@@ -73,6 +73,7 @@ include tools/equivalence.mk
 -include tb/bench.mk
 -include flow/flow.mk
 -include tests/checks.mk
+-include eco/eco.mk
 
 .PHONY: all cases cases-check model-test lint bench unit synth equivalence floorplan place picture \
         check-floorplan early ci signoff-ci route-check route-check-selftest signoff signoff-command FORCE
