@@ -16,7 +16,11 @@ chip places two of them, one per reference picture. Each takes its reference
 window from the frame-store controller, its current macroblocks and results
 from the encoder, and its configuration over AXI4-Lite. The ports, formats and
 registers are specified in the Quantock-ME Interface, and the design in the
-Quantock-ME Specification.
+Quantock-ME Specification. Release 1.2 adds a frame SAD register for the
+encoder's rate control and scene-cut detection (Section 10). It changes the
+routed layout of release 1.1 by a functional ECO, which keeps the die, the
+pins, the pin order and the supply stripes and adds cells and core_clk scan
+flops (Quantock-ME Specification, Section 10.5).
 
 The block has 10 SAD lanes. The figures that only the layout gives are
 listed below, from the routed layout of the RTL of commit a9a8d72 built
@@ -334,3 +338,57 @@ cover.
 - Density. The block has no metal or active fill, and no density rule was
   run on it. The chip must fill the block's area with its own fill.
 - IR drop above the TopMetal1 stripes, and glitch power (Section 4).
+
+10  Frame SAD in software
+=========================
+
+Release 1.2. FRAME_SAD (offset 0x20) holds the sum of the SAD fields of
+every result of the last completed frame, and STATUS.SAD_READY (bit 5) tells
+software that a sum has been loaded since FRAME_SAD was last read. The exact
+behaviour is given in the Quantock-ME Interface, Sections 9.3, 9.4 and 11.
+
+Software first reads ID. REVISION (bits 15:8) reads 1 where FRAME_SAD
+exists. It reads 0 in releases 1.0 and 1.1, where offset 0x20 answers SLVERR
+and reads 0, and the frame's SAD must be summed from the result words.
+
+With the next FRAME_START written while a frame runs, the core begins the
+next frame one cycle after BUSY falls, so BUSY and MB_DONE show the end of a
+frame only briefly. Software uses SAD_READY instead, as below.
+
+1. Poll STATUS until SAD_READY is 1, or wait until the encoder has taken the
+   frame's W x H results and then read STATUS.
+2. Read FRAME_SAD once. The read clears SAD_READY.
+3. Compute the frame's mean SAD per macroblock as FRAME_SAD / (W x H), with
+   the W and H that the frame took at its start. A FRAME_SIZE written during
+   a frame applies to the next frame only. FRAME_SAD is unsigned and can
+   exceed 2^31 (at most 4,244,832,000), so it is held in an unsigned 32-bit
+   or wider variable.
+
+FRAME_SAD keeps the sum through the whole next frame, until that frame's
+last result is transferred, so software has a frame time to read it (about
+30.8 ms at 8,160 macroblocks and 585 cycles each). A sum that is not read in
+that time is replaced, SAD_READY stays 1, and nothing reports the loss.
+Software must therefore read FRAME_SAD only after seeing SAD_READY at 1. A
+read that meets the load of a new sum returns the sum before it and leaves
+SAD_READY at 1, so the new sum is read next time and no sum is returned
+twice. A FRAME_SAD read without SAD_READY at 1 can return a sum already
+read.
+
+The resets act on the frame SAD as listed below.
+
+=============  ================================================================
+Reset          Frame SAD and what software does
+=============  ================================================================
+Core reset     The running sum, FRAME_SAD and SAD_READY are cleared, so the
+(core_rst_n)   frame in progress and a sum not yet read are lost. FRAME_SAD
+               reads 0 until the first frame after the reset completes,
+               and software waits for SAD_READY as in normal operation.
+Register       The running sum, FRAME_SAD and SAD_READY are kept. A FRAME_SAD
+reset          read whose response the reset dropped has still cleared
+(cfg_rst_n)    SAD_READY. Software that loses a response this way reads
+               FRAME_SAD again, which still holds the same sum unless
+               SAD_READY has been set since.
+=============  ================================================================
+
+A frame start that is ignored (START_IGNORED) changes neither FRAME_SAD nor
+SAD_READY.
