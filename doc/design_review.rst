@@ -178,7 +178,75 @@ R22    Words offered on the current port     A beat in the port register is the 
                                              5.4).
 =====  ====================================  ====================================  ===========================
 
-3  Runs named above
+3  Review of the release 1.2 change
+===================================
+
+The frame SAD register of release 1.2 and the functional ECO that puts it
+into the routed layout of release 1.1 (Quantock-ME Specification, Section 10)
+were reviewed against the RTL, the flow, the sign-off configuration and the
+run records of release 1.1 before the change was made. The faults found are
+listed below with their fixes and the checks that cover them.
+
+=====  ====================================  ========  ====================================  ===========================
+Fault  Failing case                          Severity  Fix                                   Covered by
+=====  ====================================  ========  ====================================  ===========================
+E1     res_ready is low and two results      serious   The sum adds res_data[15:0] at the    The patched bench's runs
+       wait, result k in the output                    edge where the word is transferred    with back-pressure on the
+       register and k + 1 in the spare.                (res_valid and res_ready), beside     result port, so that two
+       engine_control's best SAD is                    the result port's output register.    results wait, compare
+       already that of k + 1 and its                                                         FRAME_SAD with the model's
+       transfer pulse comes a cycle late,                                                    sum after every frame.
+       so a sum taken there adds SAD(k+1)
+       twice and never SAD(k).
+
+E2     Streaming software keeps the next     serious   FRAME_SAD holds the last completed    A patched bench run of
+       frame start pending. A frame of                 frame's sum, loaded at its last       back-to-back frames with the
+       8,160 macroblocks at 585 cycles                 result transfer and kept through the  next start queued, which
+       takes 30.8 ms of the 33.3 ms frame              next frame. SAD_READY is set at the   reads FRAME_SAD during the
+       period, so the start is taken one               load and cleared by a read of         following frame and
+       cycle after BUSY falls, and a sum               FRAME_SAD. The frame start clears     compares it with the
+       cleared at the frame start is never             the running sum alone.                model's.
+       readable with the frame complete.
+
+E3     The routed database is filled after   serious   Only the fill under the sites of the  The frozen-layout check of
+       routing, with more than a hundred               new cells is removed. That fill is    the ECO sign-off, with its
+       times as many fill cells as the                 listed among the frozen table's       counts of start cells
+       change adds. Removing and                       exceptions with its reason, and       removed and moved and of
+       refilling it all reports thousands              added cells are counted without       cells added without fill.
+       of start cells removed and counts               fill.
+       every new fill cell as added.
+
+E4     The clock leaves are built at the     serious   The new flops are clocked from new    The electrical and slack
+       kit's fanout limit of 8, so about               leaf buffers of at most eight sinks,  checks of the ECO sign-off,
+       65 new sinks on the nearest leaf                tapped where the tree's arrival is    and the clock arrival check
+       buffers break the electrical check              near the mean and listed among the    on the ECO layout.
+       and move the clock of the flops                 frozen table's exceptions. After
+       already there, against +0.079 ns of             routing, extraction and repair cover
+       hold slack at the fast corner.                  every endpoint in both modes.
+
+E5     CI took 26.9 of its 30 minutes at     moderate  CI runs only the lint and the bench   The CI time measured on
+       release 1.1. A second synthesis, an             of the patched RTL. The patched       release 1.2, stated in its
+       incremental route of 172,738                    synthesis, its equivalence and the    release record.
+       instances and two equivalence                   ECO layout run in ``make signoff``.
+       proofs would take it to about 40
+       minutes.
+=====  ====================================  ========  ====================================  ===========================
+
+The review also raised the smaller points below, which the change must take
+up.
+
+- The write response's decode, not only the read's, must take offset 0x20.
+- The bench of release 1.1 expects ID bits 15:8 at 0 and SLVERR at 0x20, so
+  the patch must change it.
+- The new flops join a scan chain of their own clock, and repair may resize
+  start cells only in place.
+- New long nets need an antenna repair before the gaps are filled.
+- The project's checks must read the ECO database, its chain report and the
+  patched netlist.
+- The reset sections of the Quantock-ME Interface need rows for FRAME_SAD
+  and SAD_READY.
+
+4  Runs named above
 ===================
 
 A bench run is a run of the top-level testbench ``tb/motion_estimator_tb.sv``
@@ -187,5 +255,8 @@ two-stage schedule figure and the access count per bank come from the reference
 model, ``model/me_model.py``. The bench checks PASSES, SEARCH_CYCLES and
 BOUND_CYCLES after every frame run against the limits of the Quantock-ME
 Specification, Section 9. The sign-off timing run, the scan check and the
-scan shift simulation belong to the sign-off run of the Makefile. Results are
-kept with each run in ``runs/``, not in this table.
+scan shift simulation belong to the sign-off run of the Makefile. The patched
+bench of Section 3 is the top-level testbench with the patch under ``eco/``
+applied to a copy, and the ECO sign-off is the sign-off of release 1.2
+(Quantock-ME Specification, Section 10.5). Results are kept with each run
+in ``runs/``, not in this table.
