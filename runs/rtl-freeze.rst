@@ -113,3 +113,20 @@ bound_unit, line 1124    One ``else`` of the bound datapath's pipeline control
 
 The same run caught 27 of 30 mutants and 19 of 20 control mutants. The
 survivors are argued in runs/mutants-1.rst, Section 4.
+
+4. Release 1.2
+==============
+
+The RTL stays frozen at commit a9a8d72 for the layout. The change request of
+release 1.2, the frame SAD register for the encoder's rate control and
+scene-cut detection (Quantock-ME Specification, Section 10), is the reason
+for the only RTL change since the second freeze. It is carried as a patch
+under ``eco/`` to the RTL, the reference model, the testbench and the
+generated cases. The Makefile applies it to a copy in the build folder, and
+the functional ECO puts the patched netlist into the routed layout of
+release 1.1.
+
+``rtl/``, ``model/``, ``tb/`` and ``tests/`` stay those of release 1.1, so
+that release 1.1 still builds from them, layout included. A later job that
+lays the block out again merges the patch into ``rtl/`` first, and that
+merge ends this freeze.
