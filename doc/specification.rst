@@ -81,8 +81,9 @@ control_registers  AXI4-Lite slave on cfg_clk, configuration and
                    status
 =================  =============================================  ==============
 
-Release 1.2 adds a running sum and the FRAME_SAD register beside the result
-port's output register, and their read in control_registers (Section 10.2).
+Release 1.2 adds a running sum and the FRAME_SAD register to result_output,
+beside the result port's output register, and their read to
+control_registers (Section 10.2).
 
 Every cell that is not inferred sits behind a wrapper: ``sram_256x64`` and
 ``sram_64x64`` for the kit's SRAM macros, ``clock_gate`` for the kit's
@@ -437,9 +438,10 @@ Chains      Clock     Flops per chain
 15          cfg_clk   81
 ==========  ========  ===================
 
-Release 1.2 stitches its new flops, all on core_clk, into the core_clk
-chains nearest them (Section 10.5). The 10% balance of chains 0 to 14 is
-kept, because about 65 flops are less than 3% of one chain.
+Release 1.2 stitches its new flops into the nearest chains of their own
+clock, the core_clk flops into chains 0 to 14 and the one cfg_clk flop into
+chain 15 (Section 10.5). The 10% balance of chains 0 to 14 is kept, because
+66 flops are less than 3% of one chain.
 
 7  Floorplan and clocking
 =========================
@@ -932,29 +934,38 @@ after BUSY falls and would clear a single sum before software could read it
 10.2  Place in the RTL
 ----------------------
 
-The new logic is listed below. Everything on core_clk is reset by the core
-reset alone.
+The new logic is listed below. The core_clk registers are in result_output,
+beside the result port's output register, and are reset by the core reset
+alone.
 
 =================  ========  =====  ==============================================
-Item               Clock     Flops  Place and function
+Item               Clock     Flops  Function
 =================  ========  =====  ==============================================
-Running sum        core_clk  32     Beside the result port's output register. Adds
-                                    res_data[15:0] at every transfer, cleared by
-                                    an accepted frame start
+Running sum        core_clk  32     Adds res_data[15:0] at every transfer, cleared
+                                    by an accepted frame start
 FRAME_SAD          core_clk  32     Loaded with the sum at the transfer of the
                                     frame's last result
-SAD_READY          core_clk  1      Set at the load, cleared by the read-clear
-                                    from control_registers, the load winning
-control_registers  cfg_clk   0      Decode of 0x20 for reads and for the write
-                                    response, the FRAME_SAD read term,
-                                    SAD_READY's read-clear at the read transfer,
-                                    STATUS bit 5 and the REVISION constant
+SAD_READY          core_clk  1      Set at the load, cleared at the transfer edge
+                                    of a FRAME_SAD read, the load winning
+Read seen          core_clk  1      Marks the second core_clk edge of the read's
+                                    cfg_clk cycle, which is its transfer edge
+FRAME_SAD read     cfg_clk   1      In control_registers, 1 with arready for a
+                                    read of 0x20
 =================  ========  =====  ==============================================
 
-The change therefore adds 65 flops. With the sum's adder, the load and read
-multiplexers, the scan twins of the new flops, their leaf clock buffers and
-the hold and repair buffers of the new paths, 600 to 900 cells are expected.
-This is an estimate from the plan, not a synthesis figure.
+control_registers also decodes 0x20 for reads and for the write response,
+reads FRAME_SAD (0 while the core is in reset) and SAD_READY as STATUS bit 5,
+and returns the REVISION constant in ID. The read request for SAD_READY's
+clear is a cfg_clk register, because the read address arrives too late in
+the cfg_clk cycle for the core_clk edge in its middle. It is high through the
+whole cfg_clk cycle and so is seen at two core_clk edges, and the core clears
+SAD_READY only at the second of them.
+
+The change therefore adds 67 flops, 66 of them on core_clk. With the sum's
+adder, the load and read multiplexers, the scan twins of the new flops, their
+leaf clock buffers and the hold and repair buffers of the new paths, 600 to
+900 cells are expected. This is an estimate from the plan, not a synthesis
+figure.
 
 10.3  Source
 ------------
@@ -1003,8 +1014,8 @@ build from the clean checkout. The stage takes the steps below.
 - Removes only the fill under the sites that the new cells take, and places
   the new cells there, beside their loads, with every start cell locked
   (design review fault E3).
-- Makes the new flops scan flops, stitches them into the nearest core_clk
-  chain and updates the chain table.
+- Makes the new flops scan flops, stitches each into the nearest chain of
+  its own clock and updates the chain table.
 - Clocks the new flops from new leaf buffers of at most eight sinks each,
   tapped where the tree's arrival is near its mean, because the leaves of
   release 1.1 are full at the kit's fanout limit (design review fault E4).
