@@ -615,10 +615,10 @@ Chains      Clock     Flops per chain
 15          cfg_clk   81
 ==========  ========  ===================
 
-Release 1.2. The new flops of the frame SAD are on core_clk and are stitched
-into the core_clk chains nearest them, so each of those chains grows by the
-flops that it takes. The number of chains, their scan ports and chain 15 are
-unchanged.
+Release 1.2. The new flops are stitched into the nearest chains of their
+own clock, the core_clk flops into chains 0 to 14 and the one cfg_clk flop
+into chain 15, so each of those chains grows by the flops that it takes. The
+number of chains and their scan ports are unchanged.
 
 13  Throughput measurement
 ==========================
