@@ -19,8 +19,8 @@ registers are specified in the Quantock-ME Interface, and the design in the
 Quantock-ME Specification. Release 1.2 adds a frame SAD register for the
 encoder's rate control and scene-cut detection (Section 10). It changes the
 routed layout of release 1.1 by a functional ECO, which keeps the die, the
-pins, the pin order and the supply stripes and adds cells and core_clk scan
-flops (Quantock-ME Specification, Section 10.5).
+pins, the pin order and the supply stripes and adds cells and scan flops
+(Quantock-ME Specification, Section 10.5).
 
 The block has 10 SAD lanes. The figures that only the layout gives are
 listed below, from the routed layout of the RTL of commit a9a8d72 built
