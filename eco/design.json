@@ -33,18 +33,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=random +seed=1",
-      "+test=ties",
-      "+test=outer",
-      "+test=mixed",
-      "+test=backpressure +seed=2",
-      "+test=core_reset +seed=3",
-      "+test=cfg_reset +seed=4",
-      "+test=registers",
-      "+test=centers",
-      "+test=tight",
-      "+test=current_ahead +seed=5"
+      "+test=workload +case_root=build/motion_estimator/eco/src/tests/cases",
+      "+test=random +seed=1 +case_root=build/motion_estimator/eco/src/tests/cases",
+      "+test=ties +case_root=build/motion_estimator/eco/src/tests/cases",
+      "+test=outer +case_root=build/motion_estimator/eco/src/tests/cases",
+      "+test=mixed +case_root=build/motion_estimator/eco/src/tests/cases",
+      "+test=backpressure +seed=2 +case_root=build/motion_estimator/eco/src/tests/cases",
+      "+test=core_reset +seed=3 +case_root=build/motion_estimator/eco/src/tests/cases",
+      "+test=cfg_reset +seed=4 +case_root=build/motion_estimator/eco/src/tests/cases",
+      "+test=registers +case_root=build/motion_estimator/eco/src/tests/cases",
+      "+test=centers +case_root=build/motion_estimator/eco/src/tests/cases",
+      "+test=tight +case_root=build/motion_estimator/eco/src/tests/cases",
+      "+test=current_ahead +seed=5 +case_root=build/motion_estimator/eco/src/tests/cases"
     ]
   },
   "spec": "doc/specification.rst",
