@@ -332,7 +332,7 @@ diff -ruN a/tb/motion_estimator_tb.sv b/tb/motion_estimator_tb.sv
        fail($sformatf("ID reads %h", id));
      sad_lanes = int'(id[7:0]);
    endtask
-@@ -1207,6 +1369,59 @@
+@@ -1207,6 +1369,81 @@
      result_limit = MaxMacroblocks;
    endtask
  
@@ -389,10 +389,44 @@ diff -ruN a/tb/motion_estimator_tb.sv b/tb/motion_estimator_tb.sv
 +    report_counters(1'b0);
 +  endtask
 +
++  // The frame's last two results wait together once both searches are
++  // done, and then leave one at a time. Only the transfer of the last one
++  // may load FRAME_SAD and set SAD_READY, which the register monitor judges
++  // on the reads between.
++  task automatic step_out_last_two();
++    logic [31:0] status;
++    result_limit = macroblocks - 2;
++    wait_result_count(macroblocks - 2);
++    wait_core_cycles(3000);
++    axi_read(RegStatus, status);
++    check_frame_sad(loaded_model_sad, "FRAME_SAD with the frame's last two results waiting");
++    result_limit = macroblocks - 1;
++    wait_result_count(macroblocks - 1);
++    if (!res_valid || res_data !== expected_result(macroblocks - 1))
++      fail($sformatf("last result not waiting behind the one before it: res_valid %b, %s", res_valid,
++                     describe_result(res_data)));
++    wait_core_cycles(16);
++    axi_read(RegStatus, status);
++    check_frame_sad(loaded_model_sad, "FRAME_SAD with the frame's last result waiting");
++    result_limit = MaxMacroblocks;
++  endtask
++
    // Register traffic competes with the frame while every port rests at random
    task automatic test_backpressure();
      logic [31:0] status;
-@@ -1231,7 +1446,7 @@
+@@ -1220,7 +1457,10 @@
+     start_frame();
+     fork
+       write_centers(1);
+-      hold_results(2);
++      begin
++        hold_results(2);
++        step_out_last_two();
++      end
+     join_none
+     while (results_seen < macroblocks) begin
+       int         seen;
+@@ -1231,7 +1471,7 @@
        if (status[0] !== 1'b1 && results_seen < macroblocks)
          fail($sformatf("STATUS %h not busy with %0d of %0d results out", status, results_seen, macroblocks));
        // CENTER_PENDING follows the center writes that run beside these reads
@@ -401,7 +435,7 @@ diff -ruN a/tb/motion_estimator_tb.sv b/tb/motion_estimator_tb.sv
            int'(status[31:16]) > results_seen)
          fail($sformatf("STATUS %h with %0d to %0d results out", status, seen, results_seen));
        axi_write_full(RegFrameSize, case_config[0], 4'hF, int'(master_random % 3), 1'b0, response,
-@@ -1308,6 +1523,7 @@
+@@ -1308,6 +1548,7 @@
      expect_register(RegBoundCycles, 32'h0, "bound cycles in core reset");
      expect_register(RegSearchCycles, 32'h0, "search cycles in core reset");
      expect_register(RegPasses, 32'h0, "passes in core reset");
@@ -409,7 +443,7 @@ diff -ruN a/tb/motion_estimator_tb.sv b/tb/motion_estimator_tb.sv
      expect_register(RegCtrl, 32'h1, "control kept through core reset");
  
      // Sources restart at the frame start and offer word 0 in the first
-@@ -1329,6 +1545,7 @@
+@@ -1329,6 +1570,7 @@
      // Row 0 cannot start before its five stripes are in
      wait_core_cycles(40);
      expect_register(RegStatus, 32'h0000_0011, "status once the waiting start is taken");
@@ -417,7 +451,7 @@ diff -ruN a/tb/motion_estimator_tb.sv b/tb/motion_estimator_tb.sv
    endtask
  
    // Core reset between frames, with a frame start that transfers on the
-@@ -1346,6 +1563,7 @@
+@@ -1346,6 +1588,7 @@
      repeat (4)
        @(negedge cfg_clk);
      expect_register(RegStatus, 32'h0000_0002, "status in core reset with nothing pending");
@@ -425,7 +459,7 @@ diff -ruN a/tb/motion_estimator_tb.sv b/tb/motion_estimator_tb.sv
      axi_write(RegCenter, row_center[0]);
      expect_register(RegStatus, 32'h0000_0012, "status in core reset with the center written");
  
-@@ -1405,6 +1623,8 @@
+@@ -1405,6 +1648,8 @@
                       data));
      wait_core_cycles(40);
      expect_register(RegStatus, 32'h0000_0011, "status once the start is taken");
@@ -434,7 +468,7 @@ diff -ruN a/tb/motion_estimator_tb.sv b/tb/motion_estimator_tb.sv
    endtask
  
    task automatic test_core_reset();
-@@ -1446,6 +1666,14 @@
+@@ -1446,6 +1691,14 @@
      fork
        write_centers(1);
      join_none
@@ -449,7 +483,7 @@ diff -ruN a/tb/motion_estimator_tb.sv b/tb/motion_estimator_tb.sv
      finish_frame();
      if (frame_number != 1)
        fail($sformatf("frame of the waiting starts numbered %0d, expected 1", frame_number));
-@@ -1490,11 +1718,12 @@
+@@ -1490,11 +1743,12 @@
      fill_idle_percent = 0;
      current_idle_percent = 0;
  
@@ -464,7 +498,7 @@ diff -ruN a/tb/motion_estimator_tb.sv b/tb/motion_estimator_tb.sv
      if (frame_number != 0)
        fail($sformatf("frame after core reset numbered %0d", frame_number));
      $display("frame %0d of case %s, from a start written in core reset: %0d results match", frame_number,
-@@ -1523,10 +1752,20 @@
+@@ -1523,10 +1777,20 @@
      longint      write_accepted;
      longint      release_edge;
      logic [31:0] dropped_center;
@@ -486,7 +520,7 @@ diff -ruN a/tb/motion_estimator_tb.sv b/tb/motion_estimator_tb.sv
      restart_sources();
      result_limit = width_mb - 2;
      start_frame();
-@@ -1605,6 +1844,8 @@
+@@ -1605,6 +1869,8 @@
      expect_register(RegCenter, dropped_center, "center written after cfg reset");
      read_lanes();
      expect_register(RegStatus, (32'(width_mb - 2) << 16) | 32'h11, "status after cfg reset and a center write");
@@ -495,7 +529,7 @@ diff -ruN a/tb/motion_estimator_tb.sv b/tb/motion_estimator_tb.sv
  
      seed = scramble(seed);
      repeat (1 + int'(seed % 5))
-@@ -1680,6 +1921,51 @@
+@@ -1680,6 +1946,51 @@
      report_counters(1'b0);
    endtask
  
@@ -547,7 +581,7 @@ diff -ruN a/tb/motion_estimator_tb.sv b/tb/motion_estimator_tb.sv
    task automatic test_registers();
      logic [31:0] data;
      logic [31:0] old_data;
-@@ -1687,8 +1973,10 @@
+@@ -1687,8 +1998,10 @@
      logic [1:0]  read_response;
      longint      write_accepted;
      longint      read_accepted;
@@ -560,7 +594,7 @@ diff -ruN a/tb/motion_estimator_tb.sv b/tb/motion_estimator_tb.sv
  
      // Reset values
      read_lanes();
-@@ -1696,10 +1984,11 @@
+@@ -1696,10 +2009,11 @@
      expect_register(RegFrameSize, 32'h0, "reset value");
      expect_register(RegCenter, 32'h0, "reset value");
      expect_register(RegStatus, 32'h0, "reset value");
@@ -573,7 +607,7 @@ diff -ruN a/tb/motion_estimator_tb.sv b/tb/motion_estimator_tb.sv
  
      // RW fields and unused bits
      axi_write(RegFrameSize, 32'hFFFF_FFFF);
-@@ -1877,6 +2166,31 @@
+@@ -1877,6 +2191,31 @@
      if (frame_number != 0)
        fail("ignored frame start counted in the frame number");
      report_counters(1'b0);
@@ -605,7 +639,7 @@ diff -ruN a/tb/motion_estimator_tb.sv b/tb/motion_estimator_tb.sv
    endtask
  
    // --------------------------------------------------------------------------
-@@ -1913,7 +2227,7 @@
+@@ -1913,7 +2252,7 @@
  
      case (test_name)
        "workload": test_plain(1'b1, 1'b1);

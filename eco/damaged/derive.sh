@@ -56,3 +56,7 @@ s/(write_index <= REG_FRAME_SAD) ? RESP_OKAY/(write_index <= REG_PASSES) ? RESP_
 # SAD_READY left out of the core reset
 damage sad_ready_reset_lost result_output.sv '
 /^      sad_ready           <= 1'"'"'b0;$/d'
+
+# The last load taken without looking at the spare register
+damage load_beside_spare result_output.sv '
+s/port_transfer \&\& last_searched \&\& !spare_valid \&\& !result_valid/port_transfer \&\& last_searched \&\& !result_valid/'
