@@ -18,6 +18,12 @@ define prove_netlist
 	    || { tail -20 $(1)/reference.log; exit 1; }
 	cp $(2) $(1)/in/netlist.v
 	cp -r $(3) $(1)/in/stages
+	$(call write_netlist_job,$(1))
+	$(call run_eqcheck,$$(realpath $(1)))
+endef
+
+# Writes the job file into folder $(1), whose in/ holds the inputs
+define write_netlist_job
 	{ echo "input_paths:"; \
 	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
 	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
@@ -34,5 +40,16 @@ define prove_netlist
 	  echo "budget_wall_s: $(EQCHECK_BUDGET)"; \
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'eqcheck.log'"; } >$(1)/job.yaml
-	$(call run_eqcheck,$$(realpath $(1)))
+endef
+
+# The job in folder $(1) on a netlist that lacks part of the RTL. It passes
+# only if the check finds a difference (exit 1) and names a suspect that
+# matches $(2); no answer (exit 2) fails as well.
+define expect_netlist_difference
+	$(call write_netlist_job,$(1))
+	cd $$(realpath $(1)) && eqcheck --config job.yaml >eqcheck.out 2>&1; status=$$?; \
+	    grep -h 'Verdict' eqcheck.out; \
+	    if [ $$status -ne 1 ]; then echo "exit $$status on the netlist without the change, not 1"; exit 1; fi
+	grep -h 'Found difference\|suspect: $(2)' $(1)/eqcheck.out
+	grep -q 'suspect: $(2)' $(1)/eqcheck.out
 endef
