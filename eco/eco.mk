@@ -7,9 +7,9 @@
 
 include tools/eco.mk
 
-.PHONY: eco-source eco-lint eco-synth eco-equivalence
+.PHONY: eco-source eco-lint eco-synth eco-equivalence eco-equivalence-selftest
 
-ECO_DIR     ?= $(BUILD_DIR)/eco
+ECO_DIR     ?= build/$(TOP)/eco
 ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
 
 ECO_SOURCE    := $(ECO_DIR)/src
@@ -104,3 +104,17 @@ $(ECO_EQUIVALENCE_DIR)/equivalent: $(ECO_STAMP_DIR)/equivalence.stamp
 	touch $@
 
 eco-equivalence: $(ECO_EQUIVALENCE_DIR)/equivalent
+
+# The same proof of release 1.1's netlist against the patched RTL must find
+# the change, with a suspect in the register interface, where ID, STATUS and
+# the responses differ.
+ECO_SELFTEST_DIR := $(ECO_DIR)/equivalence_selftest
+
+eco-equivalence-selftest: $(ECO_EQUIVALENCE_DIR)/equivalent $(SYNTH_NETLIST)
+	rm -rf $(ECO_SELFTEST_DIR)
+	mkdir -p $(ECO_SELFTEST_DIR)/in
+	cp $(ECO_EQUIVALENCE_DIR)/in/reference.v $(ECO_EQUIVALENCE_DIR)/in/reference.v.boxes $(ECO_SELFTEST_DIR)/in/
+	cp -r $(SYNTH_DIR)/stages $(ECO_SELFTEST_DIR)/in/stages
+	cp $(SYNTH_NETLIST) $(ECO_SELFTEST_DIR)/in/netlist.v
+	$(call expect_netlist_difference,$(ECO_SELFTEST_DIR),u_control_registers[.])
+	@echo "eco-equivalence-selftest: the netlist without the change failed as it should"
