@@ -125,7 +125,7 @@ diff -ruN a/tb/motion_estimator_tb.sv b/tb/motion_estimator_tb.sv
    endtask
  
    // --------------------------------------------------------------------------
-@@ -337,6 +387,25 @@
+@@ -337,6 +387,24 @@
    longint last_progress_cycle = 0;
  
    // --------------------------------------------------------------------------
@@ -141,7 +141,6 @@ diff -ruN a/tb/motion_estimator_tb.sv b/tb/motion_estimator_tb.sv
 +  logic [31:0] sum_copy = '0;
 +  logic [31:0] frame_sad_copy = '0;
 +  bit          sad_ready_copy = 1'b0;
-+  int          sad_loads = 0;
 +  logic [7:0]  read_address = '0;
 +  logic [31:0] read_frame_sad = '0;
 +  bit          read_sad_ready = 1'b0;
@@ -151,7 +150,7 @@ diff -ruN a/tb/motion_estimator_tb.sv b/tb/motion_estimator_tb.sv
    // Core port monitor and result check
    // --------------------------------------------------------------------------
    logic        result_held = 1'b0;
-@@ -385,6 +454,28 @@
+@@ -385,6 +453,28 @@
      bit open_current;
      int finished;
      logic [63:0] expected;
@@ -180,7 +179,7 @@ diff -ruN a/tb/motion_estimator_tb.sv b/tb/motion_estimator_tb.sv
  
      // Accepted frame start
      if (starts_requested != starts_handled && !core_in_reset && !cfg_in_reset &&
-@@ -399,6 +490,12 @@
+@@ -399,6 +489,12 @@
        results_seen = 0;
        rows_begun = 0;
        last_progress_cycle = core_cycle;
@@ -193,7 +192,7 @@ diff -ruN a/tb/motion_estimator_tb.sv b/tb/motion_estimator_tb.sv
      end
  
      // Register reset drops a waiting start
-@@ -491,9 +588,22 @@
+@@ -491,9 +587,21 @@
          if (results_seen % width_mb == 0)
            rows_begun = results_seen / width_mb + 1;
          results_seen = results_seen + 1;
@@ -203,7 +202,6 @@ diff -ruN a/tb/motion_estimator_tb.sv b/tb/motion_estimator_tb.sv
 +          frame_sad_copy = sum_copy;
 +          sad_ready_copy = 1'b1;
 +          sad_loaded = 1'b1;
-+          sad_loads = sad_loads + 1;
 +          loaded_model_sad = frame_sad_model;
 +        end
        end
@@ -216,7 +214,7 @@ diff -ruN a/tb/motion_estimator_tb.sv b/tb/motion_estimator_tb.sv
      result_held <= res_valid && !res_ready && !core_in_reset;
      result_held_data <= res_data;
    end
-@@ -585,6 +695,17 @@
+@@ -585,6 +693,17 @@
        if (axi_rvalid && axi_rready)
          r_owed = r_owed - 1;
  
@@ -234,7 +232,7 @@ diff -ruN a/tb/motion_estimator_tb.sv b/tb/motion_estimator_tb.sv
        // AW and W are taken together, and only while no write response waits
        if (axi_awready !== axi_wready)
          fail($sformatf("awready %b and wready %b differ", axi_awready, axi_wready));
-@@ -722,10 +843,22 @@
+@@ -722,10 +841,22 @@
      end
    end
  
@@ -258,7 +256,7 @@ diff -ruN a/tb/motion_estimator_tb.sv b/tb/motion_estimator_tb.sv
    end
  
    always @(negedge cfg_clk) begin
-@@ -852,14 +985,34 @@
+@@ -852,14 +983,34 @@
        fail($sformatf("read of %h answered %b", address, response));
    endtask
  
@@ -294,7 +292,7 @@ diff -ruN a/tb/motion_estimator_tb.sv b/tb/motion_estimator_tb.sv
    // --------------------------------------------------------------------------
    // Frame control
    // --------------------------------------------------------------------------
-@@ -943,17 +1096,26 @@
+@@ -943,17 +1094,26 @@
    endtask
  
    // STATUS against a value on the bits in care
@@ -323,7 +321,7 @@ diff -ruN a/tb/motion_estimator_tb.sv b/tb/motion_estimator_tb.sv
      wait_core_cycles(60);
      if (results_seen != macroblocks)
        fail($sformatf("%0d results, expected %0d", results_seen, macroblocks));
-@@ -977,7 +1139,7 @@
+@@ -977,7 +1137,7 @@
    task automatic read_lanes();
      logic [31:0] id;
      axi_read(RegId, id);
@@ -332,7 +330,7 @@ diff -ruN a/tb/motion_estimator_tb.sv b/tb/motion_estimator_tb.sv
        fail($sformatf("ID reads %h", id));
      sad_lanes = int'(id[7:0]);
    endtask
-@@ -1207,6 +1369,81 @@
+@@ -1207,6 +1367,81 @@
      result_limit = MaxMacroblocks;
    endtask
  
@@ -414,7 +412,7 @@ diff -ruN a/tb/motion_estimator_tb.sv b/tb/motion_estimator_tb.sv
    // Register traffic competes with the frame while every port rests at random
    task automatic test_backpressure();
      logic [31:0] status;
-@@ -1220,7 +1457,10 @@
+@@ -1220,7 +1455,10 @@
      start_frame();
      fork
        write_centers(1);
@@ -426,7 +424,7 @@ diff -ruN a/tb/motion_estimator_tb.sv b/tb/motion_estimator_tb.sv
      join_none
      while (results_seen < macroblocks) begin
        int         seen;
-@@ -1231,7 +1471,7 @@
+@@ -1231,7 +1469,7 @@
        if (status[0] !== 1'b1 && results_seen < macroblocks)
          fail($sformatf("STATUS %h not busy with %0d of %0d results out", status, results_seen, macroblocks));
        // CENTER_PENDING follows the center writes that run beside these reads
@@ -435,7 +433,7 @@ diff -ruN a/tb/motion_estimator_tb.sv b/tb/motion_estimator_tb.sv
            int'(status[31:16]) > results_seen)
          fail($sformatf("STATUS %h with %0d to %0d results out", status, seen, results_seen));
        axi_write_full(RegFrameSize, case_config[0], 4'hF, int'(master_random % 3), 1'b0, response,
-@@ -1308,6 +1548,7 @@
+@@ -1308,6 +1546,7 @@
      expect_register(RegBoundCycles, 32'h0, "bound cycles in core reset");
      expect_register(RegSearchCycles, 32'h0, "search cycles in core reset");
      expect_register(RegPasses, 32'h0, "passes in core reset");
@@ -443,7 +441,7 @@ diff -ruN a/tb/motion_estimator_tb.sv b/tb/motion_estimator_tb.sv
      expect_register(RegCtrl, 32'h1, "control kept through core reset");
  
      // Sources restart at the frame start and offer word 0 in the first
-@@ -1329,6 +1570,7 @@
+@@ -1329,6 +1568,7 @@
      // Row 0 cannot start before its five stripes are in
      wait_core_cycles(40);
      expect_register(RegStatus, 32'h0000_0011, "status once the waiting start is taken");
@@ -451,7 +449,7 @@ diff -ruN a/tb/motion_estimator_tb.sv b/tb/motion_estimator_tb.sv
    endtask
  
    // Core reset between frames, with a frame start that transfers on the
-@@ -1346,6 +1588,7 @@
+@@ -1346,6 +1586,7 @@
      repeat (4)
        @(negedge cfg_clk);
      expect_register(RegStatus, 32'h0000_0002, "status in core reset with nothing pending");
@@ -459,7 +457,7 @@ diff -ruN a/tb/motion_estimator_tb.sv b/tb/motion_estimator_tb.sv
      axi_write(RegCenter, row_center[0]);
      expect_register(RegStatus, 32'h0000_0012, "status in core reset with the center written");
  
-@@ -1405,6 +1648,8 @@
+@@ -1405,6 +1646,8 @@
                       data));
      wait_core_cycles(40);
      expect_register(RegStatus, 32'h0000_0011, "status once the start is taken");
@@ -468,7 +466,7 @@ diff -ruN a/tb/motion_estimator_tb.sv b/tb/motion_estimator_tb.sv
    endtask
  
    task automatic test_core_reset();
-@@ -1446,6 +1691,14 @@
+@@ -1446,6 +1689,14 @@
      fork
        write_centers(1);
      join_none
@@ -483,7 +481,7 @@ diff -ruN a/tb/motion_estimator_tb.sv b/tb/motion_estimator_tb.sv
      finish_frame();
      if (frame_number != 1)
        fail($sformatf("frame of the waiting starts numbered %0d, expected 1", frame_number));
-@@ -1490,11 +1743,12 @@
+@@ -1490,11 +1741,12 @@
      fill_idle_percent = 0;
      current_idle_percent = 0;
  
@@ -498,7 +496,7 @@ diff -ruN a/tb/motion_estimator_tb.sv b/tb/motion_estimator_tb.sv
      if (frame_number != 0)
        fail($sformatf("frame after core reset numbered %0d", frame_number));
      $display("frame %0d of case %s, from a start written in core reset: %0d results match", frame_number,
-@@ -1523,10 +1777,20 @@
+@@ -1523,10 +1775,20 @@
      longint      write_accepted;
      longint      release_edge;
      logic [31:0] dropped_center;
@@ -520,7 +518,7 @@ diff -ruN a/tb/motion_estimator_tb.sv b/tb/motion_estimator_tb.sv
      restart_sources();
      result_limit = width_mb - 2;
      start_frame();
-@@ -1605,6 +1869,8 @@
+@@ -1605,6 +1867,8 @@
      expect_register(RegCenter, dropped_center, "center written after cfg reset");
      read_lanes();
      expect_register(RegStatus, (32'(width_mb - 2) << 16) | 32'h11, "status after cfg reset and a center write");
@@ -529,7 +527,7 @@ diff -ruN a/tb/motion_estimator_tb.sv b/tb/motion_estimator_tb.sv
  
      seed = scramble(seed);
      repeat (1 + int'(seed % 5))
-@@ -1680,6 +1946,51 @@
+@@ -1680,6 +1944,51 @@
      report_counters(1'b0);
    endtask
  
@@ -581,7 +579,7 @@ diff -ruN a/tb/motion_estimator_tb.sv b/tb/motion_estimator_tb.sv
    task automatic test_registers();
      logic [31:0] data;
      logic [31:0] old_data;
-@@ -1687,8 +1998,10 @@
+@@ -1687,8 +1996,10 @@
      logic [1:0]  read_response;
      longint      write_accepted;
      longint      read_accepted;
@@ -594,7 +592,7 @@ diff -ruN a/tb/motion_estimator_tb.sv b/tb/motion_estimator_tb.sv
  
      // Reset values
      read_lanes();
-@@ -1696,10 +2009,11 @@
+@@ -1696,10 +2007,11 @@
      expect_register(RegFrameSize, 32'h0, "reset value");
      expect_register(RegCenter, 32'h0, "reset value");
      expect_register(RegStatus, 32'h0, "reset value");
@@ -607,13 +605,13 @@ diff -ruN a/tb/motion_estimator_tb.sv b/tb/motion_estimator_tb.sv
  
      // RW fields and unused bits
      axi_write(RegFrameSize, 32'hFFFF_FFFF);
-@@ -1877,6 +2191,31 @@
+@@ -1877,6 +2189,31 @@
      if (frame_number != 0)
        fail("ignored frame start counted in the frame number");
      report_counters(1'b0);
 +
 +    // FRAME_SAD is read-only, and no access but its own read clears
-+    // SAD_READY. Most unmapped offsets differ from 0x20 in one bit.
++    // SAD_READY. Five of the unmapped offsets differ from 0x20 in one bit.
 +    expect_sad_ready(1'b1, "SAD_READY after the frame");
 +    axi_write_full(RegFrameSad, 32'hFFFF_FFFF, 4'hF, Together, 1'b0, response, write_accepted);
 +    if (response !== RespOkay)
@@ -639,7 +637,7 @@ diff -ruN a/tb/motion_estimator_tb.sv b/tb/motion_estimator_tb.sv
    endtask
  
    // --------------------------------------------------------------------------
-@@ -1913,7 +2252,7 @@
+@@ -1913,7 +2250,7 @@
  
      case (test_name)
        "workload": test_plain(1'b1, 1'b1);
