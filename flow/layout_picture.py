@@ -17,6 +17,7 @@ import klayout.db as db
 # ----------------------------------------------------------------------------
 PAGE = (255, 255, 255)
 INK = (20, 20, 20)
+MARK = (255, 0, 255)
 CORE = (58, 58, 58)
 SRAM_FILL = (72, 84, 96)
 SRAM_EDGE = (200, 208, 216)
@@ -534,6 +535,12 @@ def draw(arguments):
         layout = lookup[chosen]
         legend = UNITS
 
+    marked = set()
+    if arguments.mark:
+        with open(arguments.mark) as names:
+            marked = {line.strip() for line in names if line.strip()}
+        legend = list(legend) + [("mark", f"ECO CELL ({len(marked)})", MARK)]
+
     title_height = 2 * TITLE_CAP + 6
     rows = math.ceil(len(legend) / LEGEND_COLUMNS)
     legend_top = MARGIN + title_height + height + 12
@@ -563,6 +570,19 @@ def draw(arguments):
         for label, (x, y) in dense_spots(lanes, die).items():
             write_text(page, label, *to_pixel(x, y, scale, top, height), LANE_CAP,
                        (255, 255, 255), halo=INK, anchor="center")
+
+    # cells named in the mark file, such as an ECO's, as squares over the rest
+    if marked:
+        found = 0
+        for name, master, x, y, orientation in components:
+            if name not in marked:
+                continue
+            column, row = (int(round(value)) for value in to_pixel(x - die[0], y - die[1], scale, top, height))
+            page[row - 3:row + 4, column - 3:column + 4] = INK
+            page[row - 2:row + 3, column - 2:column + 3] = MARK
+            found += 1
+        if found != len(marked):
+            sys.exit(f"{len(marked) - found} marked cells are not in the DEF")
 
     # die outline
     page[top - 1, MARGIN - 1:MARGIN + width + 1] = INK
@@ -620,6 +640,7 @@ def main():
                         help="draw the signal wires by layer in place of the cells")
     parser.add_argument("--title", default="motion_estimator", help="title line")
     parser.add_argument("--note", default="", help="comment stored in the PNG")
+    parser.add_argument("--mark", help="file of instance names to mark")
     draw(parser.parse_args())
 
 
