@@ -39,7 +39,7 @@ eco-patch: $(ECO_PATCH_FILE)
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
-ECO_INPUTS := $(LAYOUT_DIR)/droute.odb $(LAYOUT_DIR)/droute.spef $(ECO_PATCH_FILE) $(TREE_CONSTRAINTS) \
+ECO_INPUTS := $(LAYOUT_DIR)/droute.odb $(LAYOUT_DIR)/droute.spef $(ECO_PATCH_FILE) $(TREE_CONSTRAINTS) tools/eco_repair.tcl \
               flow/settings.tcl flow/setup.tcl flow/timing.tcl flow/eco.tcl
 
 $(ECO_STAMP_DIR)/layout.stamp: $(LAYOUT_DIR)/droute.odb $(ECO_PATCH_FILE) FORCE

@@ -14,6 +14,7 @@ while {[llength $from] > 0 && [lindex $from 0] eq [lindex $to 0]} {
 set flow_input [file join {*}[lrepeat [llength $from] ..] {*}$to droute]
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 source $flow_dir/timing.tcl
+source [file join $flow_dir .. tools eco_repair.tcl]
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -758,7 +759,7 @@ estimate_parasitics -placement
 
 set before [instance_names]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-repair_timing -setup -setup_margin $eco_setup_margin -remap -skip_cell_moves -skip_placing_again \
+repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_setup_options \
     -skip_last_gasp
 take_new_cells $before
 unset_path_exceptions -to $start_endpoints
@@ -844,7 +845,7 @@ for {set round 1} {$round <= $route_eco_rounds} {incr round} {
     set before [instance_names]
     global_route -start_incremental
     repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-    repair_timing -setup -setup_margin 0.0 -remap -skip_cell_moves -skip_placing_again -skip_last_gasp
+    repair_timing -setup -setup_margin 0.0 {*}$eco_setup_options -skip_last_gasp
 
     # Hold is repaired only where it is missed, since the start met it with
     # the stages' own margins and a repair to those margins pads the
@@ -854,7 +855,7 @@ for {set round 1} {$round <= $route_eco_rounds} {incr round} {
         set worst_hold [expr {min($worst_hold, [dict get $sides min worst])}]
     }
     if {$worst_hold < 0.0} {
-        repair_timing -hold -hold_margin 0.0 -hold_missed_only -skip_cell_moves -skip_placing_again \
+        repair_timing -hold -hold_margin 0.0 {*}$eco_hold_options \
             -max_buffer_percent 1
     }
     take_new_cells $before
