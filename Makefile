@@ -74,9 +74,12 @@ include tools/equivalence.mk
 -include flow/flow.mk
 -include tests/checks.mk
 -include eco/eco.mk
+-include eco/bench.mk
+-include flow/eco.mk
 
 .PHONY: all cases cases-check model-test lint bench unit synth equivalence floorplan place picture \
-        check-floorplan early ci signoff-ci route-check route-check-selftest signoff signoff-command FORCE
+        check-floorplan early ci signoff-ci route-check route-check-selftest signoff signoff-command \
+        signoff-1.1 eco-signoff-command FORCE
 
 all: synth
 
@@ -138,7 +141,8 @@ early: place
 # ----------------------------------------------------------------------------
 # Two lanes run side by side: the steps that need only the sources, and
 # synthesis with the layout and its checks.
-CI_SOURCE_STEPS := cases-check model-test lint unit signoff-ci
+CI_SOURCE_STEPS := cases-check model-test lint unit signoff-ci \
+                   eco-lint eco-cases-check eco-model-test eco-bench
 CI_LAYOUT_STEPS := synth equivalence $(FLOW_CI_STAGE) \
                    check-floorplan check-floorplan-selftest early \
                    scan-shift scan-shift-selftest reset-x reset-x-selftest \
@@ -167,13 +171,51 @@ route-check-selftest: droute
 signoff-ci:
 	$(SIGNOFF) $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
-# The whole sign-off: the command, then the project's own checks of what
-# it does not measure. Every step runs, and any miss fails the target.
-SIGNOFF_STEPS := signoff-command check-floorplan scan-shift reset-x clock-check views-check \
-                 views-timing lef-route-check connectivity-check route-check
+# ----------------------------------------------------------------------------
+# Sign-off of release 1.2
+# ----------------------------------------------------------------------------
+# The whole sign-off: release 1.1's layout, the functional ECO on it, the
+# command on the ECO layout with its own configuration, and then the
+# project's own checks of what the command does not measure, each run on
+# the ECO layout, its chain table and the patched netlist. Every step runs,
+# and any miss fails the target.
+ECO_SIGNOFF_CONFIG := signoff/motion_estimator_eco.toml
+ECO_LAYOUT_CHECKS  := check-floorplan scan-shift reset-x clock-check views-check views-timing \
+                      lef-route-check connectivity-check route-check equivalence-routed
+SIGNOFF_STEPS      := eco-signoff-command $(addprefix eco-,$(ECO_LAYOUT_CHECKS))
 
-signoff: $(FLOW_FINAL_STAGE) gds equivalence
+signoff: $(FLOW_FINAL_STAGE) gds equivalence eco eco-equivalence eco-record
 	scripts/run_steps.sh $(SIGNOFF_STEPS)
+
+eco-signoff-command: eco
+	$(SIGNOFF) $(ECO_SIGNOFF_CONFIG) --out build/signoff/eco
+
+# The checks of the routed layout read the ECO layout in a second make,
+# in which no stage of the flow may run again. The floorplan check takes
+# release 1.1's floorplan, which the ECO keeps, and the ECO's placement.
+ECO_KEPT_FILES := $(addprefix $(ECO_LAYOUT_DIR)/,floorplan.odb place.odb cts.odb groute.odb droute.odb \
+                  floorplan.def place.def droute.def droute.spef final.def final.gds final.v \
+                  synth/motion_estimator.v synth/units.rpt)
+ECO_CHECK_MAKE := $(MAKE) --no-print-directory $(addprefix -o ,$(ECO_KEPT_FILES)) \
+                  BUILD_DIR=$(ECO_LAYOUT_DIR) LAYOUT_DIR=$(ECO_LAYOUT_DIR) ECO_DIR=$(ECO_DIR) \
+                  SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) CHECKS_DIR=build/checks_eco \
+                  RTL_FILES='$(ECO_RTL_FILES)' RTL_INCLUDE_DIRS='$(ECO_INCLUDE_DIRS)'
+
+$(ECO_LAYOUT_DIR)/floorplan.def: $(LAYOUT_DIR)/floorplan.def
+	cp $< $@
+
+$(ECO_LAYOUT_DIR)/place.def: $(ECO_LAYOUT_DIR)/final.def
+	cp $< $@
+
+$(addprefix eco-,$(ECO_LAYOUT_CHECKS)): eco-%: eco $(ECO_LAYOUT_DIR)/floorplan.def $(ECO_LAYOUT_DIR)/place.def
+	$(ECO_CHECK_MAKE) $*
+
+# Release 1.1 alone: its layout, the command and the same checks
+SIGNOFF_STEPS_1_1 := signoff-command check-floorplan scan-shift reset-x clock-check views-check \
+                     views-timing lef-route-check connectivity-check route-check
+
+signoff-1.1: $(FLOW_FINAL_STAGE) gds equivalence
+	scripts/run_steps.sh $(SIGNOFF_STEPS_1_1)
 
 signoff-command: $(FLOW_FINAL_STAGE) gds
 	$(SIGNOFF) $(SIGNOFF_CONFIG) --out build/signoff/full

@@ -13,7 +13,7 @@ ECO_PATCH_FILE   := $(ECO_DIR)/patch.tcl
 ECO_PATCH_REPORT := $(ECO_DIR)/patch.rpt
 ECO_LIBERTY      := $(STD_LIB_SLOW)
 
-.PHONY: eco eco-patch eco-record eco-picture
+.PHONY: eco eco-patch eco-record eco-frozen-table eco-picture
 
 # ----------------------------------------------------------------------------
 # Patch
@@ -86,12 +86,23 @@ eco: $(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.gds $(ECO_LAYOUT_DIR)/f
 # What the ECO touched, from the start and the ECO layout's DEF
 ECO_RECORD := $(ECO_LAYOUT_DIR)/reports/eco_record.rpt
 
+ECO_FROZEN_TABLE := signoff/motion_estimator_eco_frozen.toml
+
 $(ECO_RECORD): $(ECO_LAYOUT_DIR)/final.def $(LAYOUT_DIR)/droute.def scripts/eco_record.py
 	python3 scripts/eco_record.py --start $(LAYOUT_DIR)/droute.def --eco $(ECO_LAYOUT_DIR)/final.def \
-	    --reports $(ECO_LAYOUT_DIR)/reports --log $(ECO_LAYOUT_DIR)/eco.log >$@ || { cat $@; rm -f $@; exit 1; }
+	    --reports $(ECO_LAYOUT_DIR)/reports --log $(ECO_LAYOUT_DIR)/eco.log \
+	    --frozen $(ECO_DIR)/frozen.toml --start-name $(LAYOUT_DIR)/final.def >$@ || { cat $@; rm -f $@; exit 1; }
 	cat $@
 
+# The committed table of the frozen layout must be what this build's ECO
+# gives; eco-frozen-table writes it anew
 eco-record: $(ECO_RECORD)
+	@cmp -s $(ECO_DIR)/frozen.toml $(ECO_FROZEN_TABLE) \
+	    || { echo "eco-record: $(ECO_FROZEN_TABLE) differs from this build's ECO (make eco-frozen-table)"; \
+	         diff $(ECO_FROZEN_TABLE) $(ECO_DIR)/frozen.toml | head -20; exit 1; }
+
+eco-frozen-table: $(ECO_RECORD)
+	cp $(ECO_DIR)/frozen.toml $(ECO_FROZEN_TABLE)
 
 ECO_PICTURE ?= runs/layout_eco.png
 
