@@ -460,7 +460,7 @@ foreach clock [lsort -unique [dict values $register_clock]] {
 
         set buffer [odb::dbInst_create $block [$sibling getMaster] "eco_${clock}_leaf_$number"]
         [$buffer findITerm A] connect $parent
-        set leaf_net [odb::dbNet_create $block "eco_${clock}_leaf_$number"]
+        set leaf_net [odb::dbNet_create $block "eco_${clock}_leaf_net_$number"]
         $leaf_net setSigType CLOCK
         [$buffer findITerm X] connect $leaf_net
         foreach flop $group {
