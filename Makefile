@@ -191,7 +191,9 @@ eco-signoff-command: eco
 	$(SIGNOFF) $(ECO_SIGNOFF_CONFIG) --out build/signoff/eco
 
 # The checks of the routed layout read the ECO layout in a second make,
-# in which no stage of the flow may run again. The floorplan check takes
+# in which no stage of the flow may run again. The routed netlist is proved
+# equal to the patched netlist, which eco-equivalence proved equal to the
+# patched RTL. The floorplan check takes
 # release 1.1's floorplan, which the ECO keeps, and the ECO's placement.
 ECO_KEPT_FILES := $(addprefix $(ECO_LAYOUT_DIR)/,floorplan.odb place.odb cts.odb groute.odb droute.odb \
                   floorplan.def place.def droute.def droute.spef final.def final.gds final.v \
@@ -199,6 +201,7 @@ ECO_KEPT_FILES := $(addprefix $(ECO_LAYOUT_DIR)/,floorplan.odb place.odb cts.odb
 ECO_CHECK_MAKE := $(MAKE) --no-print-directory $(addprefix -o ,$(ECO_KEPT_FILES)) \
                   BUILD_DIR=$(ECO_LAYOUT_DIR) LAYOUT_DIR=$(ECO_LAYOUT_DIR) ECO_DIR=$(ECO_DIR) \
                   SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) CHECKS_DIR=build/checks_eco \
+                  EQUIVALENCE_RESULT=$(ECO_EQUIVALENCE_DIR)/equivalent \
                   RTL_FILES='$(ECO_RTL_FILES)' RTL_INCLUDE_DIRS='$(ECO_INCLUDE_DIRS)'
 
 $(ECO_LAYOUT_DIR)/floorplan.def: $(LAYOUT_DIR)/floorplan.def
@@ -207,7 +210,8 @@ $(ECO_LAYOUT_DIR)/floorplan.def: $(LAYOUT_DIR)/floorplan.def
 $(ECO_LAYOUT_DIR)/place.def: $(ECO_LAYOUT_DIR)/final.def
 	cp $< $@
 
-$(addprefix eco-,$(ECO_LAYOUT_CHECKS)): eco-%: eco $(ECO_LAYOUT_DIR)/floorplan.def $(ECO_LAYOUT_DIR)/place.def
+$(addprefix eco-,$(ECO_LAYOUT_CHECKS)): eco-%: eco eco-equivalence $(ECO_LAYOUT_DIR)/floorplan.def \
+                                             $(ECO_LAYOUT_DIR)/place.def
 	$(ECO_CHECK_MAKE) $*
 
 # Release 1.1 alone: its layout, the command and the same checks
