@@ -190,46 +190,61 @@ listed below with their fixes and the checks that cover them.
 =====  ====================================  ========  ====================================  ===========================
 Fault  Failing case                          Severity  Fix                                   Covered by
 =====  ====================================  ========  ====================================  ===========================
-E1     res_ready is low and two results      serious   The sum adds res_data[15:0] at the    The patched bench's runs
-       wait, result k in the output                    edge where the word is transferred    with back-pressure on the
-       register and k + 1 in the spare.                (res_valid and res_ready), beside     result port, so that two
-       engine_control's best SAD is                    the result port's output register.    results wait, compare
-       already that of k + 1 and its                                                         FRAME_SAD with the model's
-       transfer pulse comes a cycle late,                                                    sum after every frame.
-       so a sum taken there adds SAD(k+1)
-       twice and never SAD(k).
+E1     res_ready is low and two results      serious   The sum adds res_data[15:0] at the    Patched bench run
+       wait, result k in the output                    edge where the word is transferred    backpressure, which holds
+       register and k + 1 in the spare.                (res_valid and res_ready), beside     two results early in the
+       engine_control's best SAD is                    the result port's output register.    frame and, at its end, lets
+       already that of k + 1 and its                                                         the last two wait together
+       transfer pulse comes a cycle late,                                                    and leave one at a time,
+       so a sum taken there adds SAD(k+1)                                                    with FRAME_SAD and
+       twice and never SAD(k).                                                               SAD_READY read between. The
+                                                                                             damaged patches with the
+                                                                                             sum from engine_control's
+                                                                                             result word and with the
+                                                                                             last load taken while the
+                                                                                             spare register holds a
+                                                                                             result fail it.
 
-E2     Streaming software keeps the next     serious   FRAME_SAD holds the last completed    A patched bench run of
-       frame start pending. A frame of                 frame's sum, loaded at its last       back-to-back frames with the
-       8,160 macroblocks at 585 cycles                 result transfer and kept through the  next start queued, which
-       takes 30.8 ms of the 33.3 ms frame              next frame. SAD_READY is set at the   reads FRAME_SAD during the
-       period, so the start is taken one               load and cleared by a read of         following frame and
-       cycle after BUSY falls, and a sum               FRAME_SAD. The frame start clears     compares it with the
-       cleared at the frame start is never             the running sum alone.                model's.
-       readable with the frame complete.
+E2     Streaming software keeps the next     serious   FRAME_SAD holds the last completed    Patched bench run outer,
+       frame start pending. A frame of                 frame's sum, loaded at its last       with three frames back to
+       8,160 macroblocks at 585 cycles                 result transfer and kept through the  back, each next FRAME_START
+       takes 30.8 ms of the 33.3 ms frame              next frame. SAD_READY is set at the   written while the last
+       period, so the start is taken one               load and cleared by a read of         result is held, and
+       cycle after BUSY falls, and a sum               FRAME_SAD. The frame start clears     FRAME_SAD read at the start
+       cleared at the frame start is never             the running sum alone.                of the following frame and
+       readable with the frame complete.                                                     after its first result. Run
+                                                                                             core_reset does the same
+                                                                                             with two queued starts. The
+                                                                                             damaged patches with
+                                                                                             FRAME_SAD cleared by the
+                                                                                             frame start or taken as the
+                                                                                             running sum fail both.
 
-E3     The routed database is filled after   serious   Only the fill under the sites of the  The frozen-layout check of
-       routing, with more than a hundred               new cells is removed. That fill is    the ECO sign-off, with its
-       times as many fill cells as the                 listed among the frozen table's       counts of start cells
-       change adds. Removing and                       exceptions with its reason, and       removed and moved and of
-       refilling it all reports thousands              added cells are counted without       cells added without fill.
-       of start cells removed and counts               fill.
-       every new fill cell as added.
+E3     The routed database is filled after   serious   Only the fill under the sites of the  The frozen check of the ECO
+       routing, with more than a hundred               new cells is removed. That fill is    sign-off, which counts the
+       times as many fill cells as the                 listed among the frozen table's       start cells removed and
+       change adds. Removing and                       exceptions with its reason, and       moved and the cells added,
+       refilling it all reports thousands              added cells are counted without       and counts no fill cell.
+       of start cells removed and counts               fill.                                 The fill removed and the
+       every new fill cell as added.                                                         new fill are counted by the
+                                                                                             ECO's own record,
+                                                                                             scripts/eco_record.py.
 
-E4     The clock leaves are built at the     serious   The new flops are clocked from new    The electrical and slack
-       kit's fanout limit of 8, so about               leaf buffers of at most eight sinks,  checks of the ECO sign-off,
-       65 new sinks on the nearest leaf                tapped where the tree's arrival is    and the clock arrival check
-       buffers break the electrical check              near the mean and listed among the    on the ECO layout.
-       and move the clock of the flops                 frozen table's exceptions. After
-       already there, against +0.079 ns of             routing, extraction and repair cover
+E4     The clock leaves are built at the     serious   The new flops are clocked from new    The clock arrival check
+       kit's fanout limit of 8, so about               leaf buffers of at most eight sinks,  (``make eco-clock-check``)
+       65 new sinks on the nearest leaf                tapped where the tree's arrival is    and the electrical and
+       buffers break the electrical check              near the mean and listed among the    slack checks of the ECO
+       and move the clock of the flops                 frozen table's exceptions. After      sign-off, all on the ECO
+       already there, against +0.079 ns of             routing, extraction and repair cover  layout.
        hold slack at the fast corner.                  every endpoint in both modes.
 
-E5     CI took 26.9 of its 30 minutes at     moderate  CI runs only the lint and the bench   The CI time measured on
-       release 1.1. A second synthesis, an             of the patched RTL. The patched       release 1.2, stated in its
-       incremental route of 172,738                    synthesis, its equivalence and the    release record.
-       instances and two equivalence                   ECO layout run in ``make signoff``.
-       proofs would take it to about 40
-       minutes.
+E5     CI took 26.9 of its 30 minutes at     moderate  CI runs only the lint, the case       ``make ci``, whose source
+       release 1.1. A second synthesis, an             check, the model tests and the bench  lane runs the patched RTL's
+       incremental route of 172,738                    of the patched RTL. The patched       lint, case check, model
+       instances and two equivalence                   synthesis, its equivalence and the    tests and bench. Its time
+       proofs would take it to about 40                ECO layout run in ``make signoff``.   on release 1.2 is still to
+       minutes.                                                                              be measured, and goes in
+                                                                                             the release record.
 =====  ====================================  ========  ====================================  ===========================
 
 The review also raised the smaller points below, which the change must take
@@ -257,6 +272,9 @@ BOUND_CYCLES after every frame run against the limits of the Quantock-ME
 Specification, Section 9. The sign-off timing run, the scan check and the
 scan shift simulation belong to the sign-off run of the Makefile. The patched
 bench of Section 3 is the top-level testbench with the patch under ``eco/``
-applied to a copy, and the ECO sign-off is the sign-off of release 1.2
+applied to a copy, run by ``make eco-bench`` with the same run names and the
+patched cases. The damaged patches are the RTL patches under
+``eco/damaged/``, on each of which ``make eco-bench-selftest`` must see the
+patched bench fail. The ECO sign-off is the sign-off of release 1.2
 (Quantock-ME Specification, Section 10.5). Results are kept with each run
 in ``runs/``, not in this table.
