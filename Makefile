@@ -197,7 +197,7 @@ eco-signoff-command: eco
 # release 1.1's floorplan, which the ECO keeps, and the ECO's placement.
 ECO_KEPT_FILES := $(addprefix $(ECO_LAYOUT_DIR)/,floorplan.odb place.odb cts.odb groute.odb droute.odb \
                   floorplan.def place.def droute.def droute.spef final.def final.gds final.v \
-                  synth/motion_estimator.v synth/units.rpt)
+                  synth/motion_estimator.v synth/units.rpt) $(ECO_EQUIVALENCE_DIR)/equivalent
 ECO_CHECK_MAKE := $(MAKE) --no-print-directory $(addprefix -o ,$(ECO_KEPT_FILES)) \
                   BUILD_DIR=$(ECO_LAYOUT_DIR) LAYOUT_DIR=$(ECO_LAYOUT_DIR) ECO_DIR=$(ECO_DIR) \
                   SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) CHECKS_DIR=build/checks_eco \

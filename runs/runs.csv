@@ -58,3 +58,7 @@ droute-28,2026-12-22,7e20d8b,droute,0.189,0.0,0.057,0,0,0,172738,4604305,"clean 
 signoff-7,2026-12-22,7e20d8b,signoff,0.223,0.0,0.079,,0,0,172726,3571521,"make signoff on run 28: whole sign-off in 94 min, SIGNOFF PASS, record passed against run 27's figures, ci: 10 passed; see release-1.1.rst"
 ci-12,2026-12-22,7e20d8b,ci,,,,,,,,,"clean-clone dry run of .ci/run with an empty HOME: 18 passed, 0 failed in 1616 s"
 release-1.1,2026-12-22,7e20d8b,signoff,0.223,0.0,0.079,,0,0,172726,3571521,"release run (--release) on the build of signoff-7: SIGNOFF PASS, 30 checks passed, record compared and passed; see release-1.1.rst"
+eco-1,2026-12-22,b31fac8,eco,-1.243,-18.383,-0.001,,0,0,,,"ECO of the frame SAD patch, repair on routed wires only: first extraction -6.731 ns, adder not rebuilt; not kept; see eco-1.rst"
+eco-2,2026-12-22,b31fac8,eco,0.314,0.0,0.220,,0,0,173871,4619466,"repair on estimated wires over every endpoint: 809 buffers in start nets, 1,402 cells added; not kept; see eco-1.rst"
+eco-3,2026-12-22,b31fac8,eco,-1.803,-32.547,0.218,,0,0,,,"start nets kept at their extraction: no cone rebuilt; not kept; see eco-1.rst"
+eco-4,2026-12-22,9ba55b6,eco,0.162,0.0,0.057,,0,0,173357,4614445,"start endpoints left out of the repair on estimates: 153 cones rebuilt, 888 cells added, no start cell moved; see eco-1.rst"
