@@ -428,20 +428,21 @@ first global placement. scan_out is tied low in the RTL, and the stitch
 drives each scan_out through an AND with scan_mode, so scan_out is 0 in func
 mode.
 
-The chain lengths of the routed layout of commit a9a8d72 (run 18) are given
-below.
+The flops per chain are given below, for release 1.1 from the routed layout
+of commit a9a8d72 (run 18) and for release 1.2 from the ECO of release 1.2.
 
-==========  ========  ===================
-Chains      Clock     Flops per chain
-==========  ========  ===================
-0 to 14     core_clk  2,371 or 2,372
-15          cfg_clk   81
-==========  ========  ===================
+==========  ========  ===============  ===============
+Chains      Clock     Release 1.1      Release 1.2
+==========  ========  ===============  ===============
+0 to 13     core_clk  2,371 or 2,372   2,371 or 2,372
+14          core_clk  2,372            2,438
+15          cfg_clk   81               82
+==========  ========  ===============  ===============
 
-Release 1.2 stitches its new flops into the nearest chains of their own
-clock, the core_clk flops into chains 0 to 14 and the one cfg_clk flop into
-chain 15 (Section 10.5). The 10% balance of chains 0 to 14 is kept, because
-66 flops are less than 3% of one chain.
+Release 1.2 stitches each new flop into the nearest chain of its own clock
+(Section 10.5). All 66 core_clk flops joined chain 14, and the cfg_clk flop
+joined chain 15. Chain 14 is now 2.8% longer than the shortest core_clk
+chain, so the 10% balance of chains 0 to 14 is kept.
 
 7  Floorplan and clocking
 =========================
@@ -889,6 +890,8 @@ current_ahead  The workload case with the current source valid in every
                and 20 transfers in the first cycle of cur_ready.
 =============  ==================================================================
 
+Release 1.2 adds checks of the frame SAD to every run (Section 10.4).
+
 The level is ``motion_estimator``, configured in
 ``signoff/motion_estimator.toml``, which includes the locked limits in
 ``signoff/motion_estimator.limits.toml``. The modes are ``func`` and
@@ -965,7 +968,7 @@ The change therefore adds 67 flops, 66 of them on core_clk. With the sum's
 adder, the load and read multiplexers, the scan twins of the new flops, their
 leaf clock buffers and the hold and repair buffers of the new paths, 600 to
 900 cells are expected. This is an estimate from the plan, not a synthesis
-figure.
+figure. The ECO of release 1.2 added 888 cells, fill not counted.
 
 10.3  Source
 ------------
@@ -982,24 +985,84 @@ again merges the patch into rtl/ first.
 --------------------------------
 
 The patched reference model computes the running sum, FRAME_SAD and
-SAD_READY. The patched testbench compares FRAME_SAD with the model after
-every frame of every run, and also checks the items below.
+SAD_READY. The patched testbench is run by ``make eco-bench`` and in the
+sign-off command's bench check on ``eco/design.json``. Its twelve runs keep
+the names of Section 9, and each is pointed at the patched cases with
+``+case_root``. In every run the testbench compares each read of FRAME_SAD
+and of STATUS.SAD_READY with its own copy at the read's transfer edge, and
+FRAME_SAD with the model after every frame. The runs that check more of the
+change are listed below. The other runs (workload, random, ties, mixed,
+centers, tight and current_ahead) check the reads and the frame sums alone. The
+workload run still gives 585 cycles per macroblock, bit-exact.
 
-- Back-to-back frames with the next frame start queued, with FRAME_SAD read
-  during the following frame.
-- Back-pressure on the result port, so that two results wait.
-- A FRAME_SAD read on the edge that loads a new sum.
-- A core reset clears FRAME_SAD and SAD_READY, FRAME_SAD reads 0 during it,
-  and a register reset leaves both.
-- REVISION, OKAY at 0x20 and SLVERR at 0x24.
+=============  ==================================================================
+Run            Checks beyond the reads and the frame sums
+=============  ==================================================================
+outer          Three frames back to back, each next FRAME_START written while
+               the last result is held. FRAME_SAD is read at the start of the
+               following frame and after its first result (design review fault
+               E2).
+backpressure   Two results held early in the frame. At the end of the frame the
+               last two wait together and leave one at a time, with reads
+               between (design review fault E1).
+core_reset     Back-to-back frames as in outer, with two queued starts. One
+               frame is left unread, so that SAD_READY is set when the reset
+               comes. FRAME_SAD reads 0 during a core reset, and SAD_READY is
+               cleared.
+cfg_reset      FRAME_SAD and SAD_READY survive a register reset, and the
+               running sum carries through two register resets.
+registers      FRAME_SAD read one core_clk edge before the transfer of the last
+               result, on it and one edge after. REVISION reads 1. Offset 0x20
+               answers OKAY to a read and a write, and the write changes
+               nothing. Offsets 0x24, 0x28, 0x30, 0x60 and 0xA0 answer SLVERR.
+=============  ==================================================================
 
-The largest sum of Section 10.1 is reached by a run or proved. The patched
-bench must be seen to fail on a damaged patch, for example a sum taken from
-engine_control's best SAD, or a sum cleared at the frame start before it is
-loaded into FRAME_SAD. The mutant check on the patched RTL must meet the bar
-of release 1.1, and a mutant in the new logic that survives gets a better
-test. The patched copy is synthesized with the same script and draw 0, and
-the equivalence checker proves that netlist equal to the patched RTL.
+The largest sum of Section 10.1 is shown by the argument given there and by
+a model test of the patched copy (``model/test_model.py``), which runs a
+whole frame of 255 x 255 macroblocks at the largest SAD. No bench run reaches
+it. The largest bench sum is 6,052,117, in run tight, which is below 2^23,
+so bits 23 to 31 of the sum never toggle in simulation.
+
+``make eco-bench-selftest`` builds the bench with each of seven damaged RTL
+patches (``eco/damaged/``) in place of the RTL patch. Every one fails the
+bench, in the runs listed below.
+
+=============================================  ================================
+Damaged patch                                  Failing runs
+=============================================  ================================
+Sum taken from engine_control's result word    backpressure, registers,
+                                               centers, current_ahead
+FRAME_SAD and SAD_READY cleared by the frame   outer, core_reset, cfg_reset,
+start                                          registers
+FRAME_SAD as the running sum                   outer, backpressure, core_reset,
+                                               cfg_reset, registers, centers
+A read on the load cycle clears SAD_READY      registers
+SLVERR on writes to 0x20                       registers
+SAD_READY without its reset                    core_reset
+Last load while the spare register holds a     backpressure
+result
+=============================================  ================================
+
+The sign-off command's bench, mutant and coverage checks were run on the
+patched design as a trial (``--only bench,mutants,coverage``), with the
+results below.
+
+=========  ==========================================================
+Check      Result
+=========  ==========================================================
+Bench      16 of 16 items
+Coverage   100% of lines, 99.55% of branches
+Mutants    26 of 30 caught (bar 85%), control 19 of 20
+=========  ==========================================================
+
+Four mutants survive. Mutant 13, the one in the new logic, holds
+frame_sad_read_seen at 1. No legal AXI master can show it, because arvalid
+and araddr are held until the read's transfer, so no legal test can catch
+it and it stays a survivor. Mutants 10, 18 and 30/102 are in the logic of
+release 1.1.
+
+The patched copy is synthesized with the same script and draw 0, and the
+equivalence checker proves that netlist equal to the patched RTL.
 
 10.5  Functional ECO
 --------------------
@@ -1048,7 +1111,7 @@ Project checks                              Every one passing on the ECO
                                             patched netlist
 ==========================================  ======================================
 
-CI runs the lint and the bench of the patched RTL beside its own lanes. The
-patched synthesis, its equivalence and the ECO run in ``make signoff``,
-because CI took 26.9 of its 30 minutes at release 1.1 (design review fault
-E5).
+CI runs the lint, the case check, the model tests and the bench of the
+patched RTL in its source lane. The patched synthesis, its equivalence and
+the ECO run in ``make signoff``, because CI took 26.9 of its 30 minutes at
+release 1.1 (design review fault E5).
