@@ -605,20 +605,21 @@ scan_en is 1 every SRAM is disabled, and while scan_mode is 1 the reset
 synchronizers pass their inputs through. In func mode scan_in is ignored and
 every scan_out is 0, because each is driven through an AND with scan_mode.
 
-The chain lengths of the routed layout of commit a9a8d72 (run 18) are given
-below.
+The flops per chain are given below, for release 1.1 from the routed layout
+of commit a9a8d72 (run 18) and for release 1.2 from the ECO of release 1.2.
 
-==========  ========  ===================
-Chains      Clock     Flops per chain
-==========  ========  ===================
-0 to 14     core_clk  2,371 or 2,372
-15          cfg_clk   81
-==========  ========  ===================
+==========  ========  ===============  ===============
+Chains      Clock     Release 1.1      Release 1.2
+==========  ========  ===============  ===============
+0 to 13     core_clk  2,371 or 2,372   2,371 or 2,372
+14          core_clk  2,372            2,438
+15          cfg_clk   81               82
+==========  ========  ===============  ===============
 
-Release 1.2. The new flops are stitched into the nearest chains of their
-own clock, the core_clk flops into chains 0 to 14 and the one cfg_clk flop
-into chain 15, so each of those chains grows by the flops that it takes. The
-number of chains and their scan ports are unchanged.
+Release 1.2. Each new flop is stitched into the nearest chain of its own
+clock. The 66 new core_clk flops are all in chain 14, and the new cfg_clk
+flop is in chain 15. The number of chains and their scan ports are
+unchanged.
 
 13  Throughput measurement
 ==========================
