@@ -23,20 +23,23 @@ pins, the pin order and the supply stripes and adds cells and scan flops
 (Quantock-ME Specification, Section 10.5).
 
 The block has 10 SAD lanes. The figures that only the layout gives are
-listed below, from the routed layout of the RTL of commit a9a8d72 built
-from a clean checkout of commit 2390cd3 (run 27, runs/release-1.1.rst),
-which is the layout of release 1.1.
+listed below. Those of release 1.1 come from the routed layout of the RTL of
+commit a9a8d72 built from a clean checkout of commit 2390cd3 (run 27,
+runs/release-1.1.rst). Those of release 1.2 come from the ECO of release 1.2
+on that layout, which adds 888 cells and removes 269 of release 1.1, fill
+not counted, and moves none. The instance counts include the 12 SRAMs.
 
-=========================================  =====================================
-Figure                                     Value
-=========================================  =====================================
-Die size                                   2,995.20 x 2,302.02 um
-Instances, placed                          151,206, the 12 SRAMs included
-Instances, routed, without fill            172,738, the 12 SRAMs included
-Scan chain lengths                         Chains 0 to 14 2,371 or 2,372 flops,
-                                           chain 15 81 flops
-TopMetal1 stripe width and pitch           2.20 um at 75.60 um
-=========================================  =====================================
+================================  ======================  ======================
+Figure                            Release 1.1             Release 1.2
+================================  ======================  ======================
+Die size                          2,995.20 x 2,302.02 um  2,995.20 x 2,302.02 um
+Instances, placed                 151,206                 No placement run
+Instances, routed, without fill   172,738                 173,357
+Scan chains 0 to 13, flops each   2,371 or 2,372          2,371 or 2,372
+Scan chain 14, flops              2,372                   2,438
+Scan chain 15, flops              81                      82
+TopMetal1 stripe width and pitch  2.20 um at 75.60 um     2.20 um at 75.60 um
+================================  ======================  ======================
 
 2  Clocks
 =========
