@@ -95,8 +95,9 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
+# The patched bench's runs take the patched cases, which is in their names
 [power]
-workload = "test=workload"
+workload = "test=workload,case_root=cases"
 mode     = "func"
 
 # ----------------------------------------------------------------------------
