@@ -79,7 +79,7 @@ include tools/equivalence.mk
 
 .PHONY: all cases cases-check model-test lint bench unit synth equivalence floorplan place picture \
         check-floorplan early ci signoff-ci route-check route-check-selftest signoff signoff-command \
-        signoff-1.1 eco-signoff-command FORCE
+        signoff-1.1 eco-signoff-command eco-views FORCE
 
 all: synth
 
@@ -210,7 +210,8 @@ $(ECO_LAYOUT_DIR)/floorplan.def: $(LAYOUT_DIR)/floorplan.def
 $(ECO_LAYOUT_DIR)/place.def: $(ECO_LAYOUT_DIR)/final.def
 	cp $< $@
 
-$(addprefix eco-,$(ECO_LAYOUT_CHECKS)): eco-%: eco eco-equivalence $(ECO_LAYOUT_DIR)/floorplan.def \
+# eco-views builds release 1.2's hand-off views the same way
+$(addprefix eco-,$(ECO_LAYOUT_CHECKS) views): eco-%: eco eco-equivalence $(ECO_LAYOUT_DIR)/floorplan.def \
                                              $(ECO_LAYOUT_DIR)/place.def
 	$(ECO_CHECK_MAKE) $*
 

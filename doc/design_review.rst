@@ -241,10 +241,10 @@ E4     The clock leaves are built at the     serious   The new flops are clocked
 E5     CI took 26.9 of its 30 minutes at     moderate  CI runs only the lint, the case       ``make ci``, whose source
        release 1.1. A second synthesis, an             check, the model tests and the bench  lane runs the patched RTL's
        incremental route of 172,738                    of the patched RTL. The patched       lint, case check, model
-       instances and two equivalence                   synthesis, its equivalence and the    tests and bench. Its time
-       proofs would take it to about 40                ECO layout run in ``make signoff``.   on release 1.2 is still to
-       minutes.                                                                              be measured, and goes in
-                                                                                             the release record.
+       instances and two equivalence                   synthesis, its equivalence and the    tests and bench. A clean-
+       proofs would take it to about 40                ECO layout run in ``make signoff``.   clone dry run at e3b0212
+       minutes.                                                                              took 12.8 min
+                                                                                             (runs/release-1.2.rst).
 =====  ====================================  ========  ====================================  ===========================
 
 The review also raised the smaller points below, which the change must take
