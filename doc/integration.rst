@@ -182,7 +182,13 @@ heavier load at the chip level must be buffered by the chip.
 another: every port of the netlist is a pin of the LEF, of each Liberty view
 and of the pin list, with the same direction and on its edge, the LEF's size
 equals the GDS's, the supply pins are the TopMetal1 stripes, and nothing is
-drawn on TopMetal2. The views are listed below.
+drawn on TopMetal2. For release 1.2, ``make eco-views`` builds the same
+views from the ECO's routed database into
+``build/motion_estimator/eco/layout/views/``, and ``make signoff`` holds them
+to one another and to the layout's port timing. Release 1.2's pin list
+equals release 1.1's, and its LEF differs only in the antenna values of
+``res_data[15]``, whose port net the ECO's route moved (Metal3 partial
+metal area 1.306 um2). The views are listed below.
 
 ==============  ======================================  ==========================
 View            Contents                                Corner and session
