@@ -62,3 +62,6 @@ eco-1,2026-12-22,b31fac8,eco,-1.243,-18.383,-0.001,,0,0,,,"ECO of the frame SAD 
 eco-2,2026-12-22,b31fac8,eco,0.314,0.0,0.220,,0,0,173871,4619466,"repair on estimated wires over every endpoint: 809 buffers in start nets, 1,402 cells added; not kept; see eco-1.rst"
 eco-3,2026-12-22,b31fac8,eco,-1.803,-32.547,0.218,,0,0,,,"start nets kept at their extraction: no cone rebuilt; not kept; see eco-1.rst"
 eco-4,2026-12-22,9ba55b6,eco,0.162,0.0,0.057,,0,0,173357,4614445,"start endpoints left out of the repair on estimates: 153 cones rebuilt, 888 cells added, no start cell moved; see eco-1.rst"
+signoff-8,2026-12-22,daf8988,signoff,0.222,0.0,0.079,,0,0,173357,3581660,"record runs (--record --only) on the clean-clone build of release 1.2 (ECO eco-4 of 9ba55b6): power 263.14 mW, 13.71 m of wire; see release-1.2.rst"
+release-1.2,2026-12-22,daf8988,signoff,0.222,0.0,0.079,,0,0,173357,3581660,"release run (--release) on the build of signoff-8: SIGNOFF PASS, 31 checks passed, record compared and passed, 55 min; see release-1.2.rst"
+ci-13,2026-12-22,e3b0212,ci,,,,,,,,,"clean-clone dry run of .ci/run with an empty HOME: 27 steps passed (source lane 9 with the patched RTL's lint, cases, model tests and bench; layout lane 18) in 770 s"
