@@ -3,9 +3,9 @@
    eco-1.rst  Functional ECO of the frame SAD register
    ---------------------------------------------------------------------------
 
-=======================================
+========================================
 Functional ECO of the frame SAD register
-=======================================
+========================================
 
 1. Change
 =========

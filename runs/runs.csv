@@ -65,3 +65,5 @@ eco-4,2026-12-22,9ba55b6,eco,0.162,0.0,0.057,,0,0,173357,4614445,"start endpoint
 signoff-8,2026-12-22,daf8988,signoff,0.222,0.0,0.079,,0,0,173357,3581660,"record runs (--record --only) on the clean-clone build of release 1.2 (ECO eco-4 of 9ba55b6): power 263.14 mW, 13.71 m of wire; see release-1.2.rst"
 release-1.2,2026-12-22,daf8988,signoff,0.222,0.0,0.079,,0,0,173357,3581660,"release run (--release) on the build of signoff-8: SIGNOFF PASS, 31 checks passed, record compared and passed, 55 min; see release-1.2.rst"
 ci-13,2026-12-22,e3b0212,ci,,,,,,,,,"clean-clone dry run of .ci/run with an empty HOME: 27 steps passed (source lane 9 with the patched RTL's lint, cases, model tests and bench; layout lane 18) in 770 s"
+ci-14,2026-12-22,7c20d51,ci,,,,,,,,,"clean-clone dry run of .ci/run with an empty HOME: 27 steps passed in 747 s"
+signoff-9,2026-12-23,d091dae,signoff,0.222,0.0,0.079,,0,0,173357,3581660,"make signoff on the build of release-1.2: SIGNOFF PASS, 31 checks, record passed, ci: 11 passed, 53.5 min; see release-1.2.rst"
