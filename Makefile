@@ -73,13 +73,11 @@ include tools/equivalence.mk
 -include tb/bench.mk
 -include flow/flow.mk
 -include tests/checks.mk
--include eco/eco.mk
--include eco/bench.mk
 -include flow/eco.mk
 
 .PHONY: all cases cases-check model-test lint bench unit synth equivalence floorplan place picture \
         check-floorplan early ci signoff-ci route-check route-check-selftest signoff signoff-command \
-        signoff-1.1 eco-signoff-command eco-views FORCE
+        FORCE
 
 all: synth
 
@@ -141,8 +139,7 @@ early: place
 # ----------------------------------------------------------------------------
 # Two lanes run side by side: the steps that need only the sources, and
 # synthesis with the layout and its checks.
-CI_SOURCE_STEPS := cases-check model-test lint unit signoff-ci \
-                   eco-lint eco-cases-check eco-model-test eco-bench
+CI_SOURCE_STEPS := cases-check model-test lint unit signoff-ci
 CI_LAYOUT_STEPS := synth equivalence $(FLOW_CI_STAGE) \
                    check-floorplan check-floorplan-selftest early \
                    scan-shift scan-shift-selftest reset-x reset-x-selftest \
@@ -172,55 +169,16 @@ signoff-ci:
 	$(SIGNOFF) $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
 # ----------------------------------------------------------------------------
-# Sign-off of release 1.2
+# Sign-off
 # ----------------------------------------------------------------------------
-# The whole sign-off: release 1.1's layout, the functional ECO on it, the
-# command on the ECO layout with its own configuration, and then the
-# project's own checks of what the command does not measure, each run on
-# the ECO layout, its chain table and the patched netlist. Every step runs,
-# and any miss fails the target.
-ECO_SIGNOFF_CONFIG := signoff/motion_estimator_eco.toml
-ECO_LAYOUT_CHECKS  := check-floorplan scan-shift reset-x clock-check views-check views-timing \
-                      lef-route-check connectivity-check route-check equivalence-routed
-SIGNOFF_STEPS      := eco-signoff-command $(addprefix eco-,$(ECO_LAYOUT_CHECKS))
+# The whole sign-off: the command on the routed layout, then the project's
+# own checks of what the command does not measure. Every step runs, and any
+# miss fails the target.
+SIGNOFF_STEPS := signoff-command check-floorplan scan-shift reset-x clock-check views-check \
+                 views-timing lef-route-check connectivity-check route-check equivalence-routed
 
-signoff: $(FLOW_FINAL_STAGE) gds equivalence eco eco-equivalence eco-record
+signoff: $(FLOW_FINAL_STAGE) gds equivalence
 	scripts/run_steps.sh $(SIGNOFF_STEPS)
-
-eco-signoff-command: eco
-	$(SIGNOFF) $(ECO_SIGNOFF_CONFIG) --out build/signoff/eco
-
-# The checks of the routed layout read the ECO layout in a second make,
-# in which no stage of the flow may run again. The routed netlist is proved
-# equal to the patched netlist, which eco-equivalence proved equal to the
-# patched RTL. The floorplan check takes
-# release 1.1's floorplan, which the ECO keeps, and the ECO's placement.
-ECO_KEPT_FILES := $(addprefix $(ECO_LAYOUT_DIR)/,floorplan.odb place.odb cts.odb groute.odb droute.odb \
-                  floorplan.def place.def droute.def droute.spef final.def final.gds final.v \
-                  synth/motion_estimator.v synth/units.rpt) $(ECO_EQUIVALENCE_DIR)/equivalent
-ECO_CHECK_MAKE := $(MAKE) --no-print-directory $(addprefix -o ,$(ECO_KEPT_FILES)) \
-                  BUILD_DIR=$(ECO_LAYOUT_DIR) LAYOUT_DIR=$(ECO_LAYOUT_DIR) ECO_DIR=$(ECO_DIR) \
-                  SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) CHECKS_DIR=build/checks_eco \
-                  EQUIVALENCE_RESULT=$(ECO_EQUIVALENCE_DIR)/equivalent \
-                  RTL_FILES='$(ECO_RTL_FILES)' RTL_INCLUDE_DIRS='$(ECO_INCLUDE_DIRS)'
-
-$(ECO_LAYOUT_DIR)/floorplan.def: $(LAYOUT_DIR)/floorplan.def
-	cp $< $@
-
-$(ECO_LAYOUT_DIR)/place.def: $(ECO_LAYOUT_DIR)/final.def
-	cp $< $@
-
-# eco-views builds release 1.2's hand-off views the same way
-$(addprefix eco-,$(ECO_LAYOUT_CHECKS) views): eco-%: eco eco-equivalence $(ECO_LAYOUT_DIR)/floorplan.def \
-                                             $(ECO_LAYOUT_DIR)/place.def
-	$(ECO_CHECK_MAKE) $*
-
-# Release 1.1 alone: its layout, the command and the same checks
-SIGNOFF_STEPS_1_1 := signoff-command check-floorplan scan-shift reset-x clock-check views-check \
-                     views-timing lef-route-check connectivity-check route-check
-
-signoff-1.1: $(FLOW_FINAL_STAGE) gds equivalence
-	scripts/run_steps.sh $(SIGNOFF_STEPS_1_1)
 
 signoff-command: $(FLOW_FINAL_STAGE) gds
 	$(SIGNOFF) $(SIGNOFF_CONFIG) --out build/signoff/full

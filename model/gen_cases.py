@@ -213,9 +213,10 @@ def write_frame_case(folder, name, reference, current, width, height, centers, n
 
     latencies = list(model.CHECK_LATENCIES)
     passes, finish = counter_figures(blocks, latencies)
+    frame_sad = model.frame_sad(results)
     write_hex(folder / "counters.hex",
               [FIGURE_LANES, latencies[0], len(latencies), finish[latencies[0]]]
-              + [passes[latency] for latency in latencies], 8)
+              + [passes[latency] for latency in latencies] + [frame_sad], 8)
 
     rate, mean_passes, times = figure(blocks)
     lines = [
@@ -249,6 +250,7 @@ def write_frame_case(folder, name, reference, current, width, height, centers, n
     ]
     for latency in latencies:
         lines.append(f"{latency:8d} {passes[latency]:7d} {finish[latency]:13d}")
+    lines += ["", f"FRAME_SAD after the frame (last word of counters.hex): {frame_sad}"]
     if full:
         lines += workload_details(blocks, width)
     (folder / "summary.txt").write_text("\n".join(lines) + "\n")

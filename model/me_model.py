@@ -428,3 +428,63 @@ def evaluate(window, current):
     bound_table = bounds(window, current)
     sad_table = sads(window, current)
     return bound_table, sad_table
+
+
+# ----------------------------------------------------------------------------
+# Frame SAD register
+# ----------------------------------------------------------------------------
+ID_CODE = 0x4D45
+REVISION = 1
+SAD_FIELD_MASK = 0xFFFF
+FRAME_SAD_BITS = 32
+MAX_MACROBLOCK_SAD = MB_SIZE * MB_SIZE * 255
+MAX_FRAME_MACROBLOCKS = 255 * 255
+MAX_FRAME_SAD = MAX_MACROBLOCK_SAD * MAX_FRAME_MACROBLOCKS
+
+
+def id_word(lanes):
+    return (ID_CODE << 16) | (REVISION << 8) | lanes
+
+
+class FrameSadRegister:
+    """Running sum, FRAME_SAD and SAD_READY, one core_clk edge at a time.
+
+    A read returns FRAME_SAD as it was before the edge. The specification
+    leaves no room for a wrap, so a sum that reaches 2^32 is refused rather
+    than cut to 32 bits.
+    """
+
+    def __init__(self):
+        self.core_reset()
+
+    def core_reset(self):
+        self.running = 0
+        self.frame_sad = 0
+        self.sad_ready = False
+
+    def register_reset(self):
+        """A register reset leaves the running sum, FRAME_SAD and SAD_READY."""
+
+    def edge(self, start=False, word=None, last=False, read=False):
+        value = self.frame_sad
+        if start:
+            self.running = 0
+        if word is not None:
+            self.running += word & SAD_FIELD_MASK
+            if self.running >= 1 << FRAME_SAD_BITS:
+                raise OverflowError(f"frame sum {self.running} needs more than {FRAME_SAD_BITS} bits")
+        if word is not None and last:
+            self.frame_sad = self.running
+            self.sad_ready = True
+        elif read:
+            self.sad_ready = False
+        return value if read else None
+
+
+def frame_sad(words):
+    """FRAME_SAD after a frame whose result words are transferred in order."""
+    register = FrameSadRegister()
+    register.edge(start=True)
+    for index, word in enumerate(words):
+        register.edge(word=word, last=index == len(words) - 1)
+    return register.frame_sad

@@ -188,3 +188,98 @@ def test_timed_window_is_exact_and_never_below_the_ideal():
     for latency in model.CHECK_LATENCIES:
         result, last = model.prune_timed(bound_table, sad_table, 12, latency)
         assert passes[latency] == result.passes and finish[latency] == last
+
+
+# ----------------------------------------------------------------------------
+# Frame SAD register
+# ----------------------------------------------------------------------------
+def result_words(sads, frame=0):
+    return [sad | (0x3FF << 16) | (index << 40) | (frame << 56) for index, sad in enumerate(sads)]
+
+
+def run_frame_register(register, words, reads=()):
+    """One transfer per edge, with a read of FRAME_SAD on the edges listed."""
+    seen = {}
+    register.edge(start=True)
+    for index, word in enumerate(words):
+        value = register.edge(word=word, last=index == len(words) - 1, read=index in reads)
+        if index in reads:
+            seen[index] = value
+    return seen
+
+
+def test_frame_sad_adds_the_sad_field_alone():
+    words = result_words([65280, 0, 1, 300])
+    assert model.frame_sad(words) == 65581
+    assert model.frame_sad(result_words([7], frame=255)) == 7
+
+
+def test_frame_sad_loads_at_the_last_transfer():
+    register = model.FrameSadRegister()
+    register.edge(start=True)
+    register.edge(word=100)
+    assert (register.frame_sad, register.sad_ready) == (0, False)
+    register.edge(word=23, last=True)
+    assert (register.running, register.frame_sad, register.sad_ready) == (123, 123, True)
+
+
+def test_frame_sad_is_kept_through_the_next_frame():
+    register = model.FrameSadRegister()
+    run_frame_register(register, result_words([40, 2]))
+    register.edge(start=True)
+    assert (register.running, register.frame_sad, register.sad_ready) == (0, 42, True)
+    register.edge(word=500)
+    assert register.edge(read=True) == 42
+    assert not register.sad_ready
+    register.edge(word=6, last=True)
+    assert (register.frame_sad, register.sad_ready) == (506, True)
+
+
+def test_read_clears_sad_ready_except_in_the_load_cycle():
+    register = model.FrameSadRegister()
+    run_frame_register(register, result_words([10, 20]))
+    seen = run_frame_register(register, result_words([1, 2, 3]), reads=(1, 2))
+    assert seen == {1: 30, 2: 30}
+    assert (register.frame_sad, register.sad_ready) == (6, True)
+    assert register.edge(read=True) == 6
+    assert not register.sad_ready
+    assert register.edge(read=True) == 6
+
+
+def test_core_reset_clears_and_register_reset_keeps():
+    register = model.FrameSadRegister()
+    run_frame_register(register, result_words([9, 9]))
+    register.edge(start=True)
+    register.edge(word=5)
+    register.register_reset()
+    assert (register.running, register.frame_sad, register.sad_ready) == (5, 18, True)
+    register.core_reset()
+    assert (register.running, register.frame_sad, register.sad_ready) == (0, 0, False)
+    assert register.edge(read=True) == 0
+
+
+def test_largest_frame_sum_fits_in_32_bits():
+    assert model.MAX_MACROBLOCK_SAD == 65280
+    assert model.MAX_FRAME_SAD == 4_244_832_000 < 2 ** model.FRAME_SAD_BITS
+    # every 16-bit field value would fit too
+    assert model.SAD_FIELD_MASK * model.MAX_FRAME_MACROBLOCKS < 2 ** model.FRAME_SAD_BITS
+
+    window = np.full((model.WINDOW_ROWS, model.WINDOW_COLUMNS), 255)
+    current = np.zeros((16, 16), dtype=np.int64)
+    worst = model.exhaustive(model.sads(window, current))[0]
+    words = [worst | (x << 40) | (y << 48) for y in range(255) for x in range(255)]
+    assert model.frame_sad(words) == model.MAX_FRAME_SAD
+
+
+def test_sum_past_32_bits_is_refused():
+    register = model.FrameSadRegister()
+    register.edge(start=True)
+    for _ in range(65537):
+        register.edge(word=0xFFFF)
+    assert register.running == 2 ** 32 - 1
+    with pytest.raises(OverflowError):
+        register.edge(word=1)
+
+
+def test_id_carries_revision_1():
+    assert model.id_word(10) == 0x4D45_010A

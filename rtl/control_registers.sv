@@ -48,7 +48,12 @@ module control_registers #(
   input  logic [15:0] mb_done,
   input  logic [31:0] bound_cycles,
   input  logic [31:0] search_cycles,
-  input  logic [31:0] pass_count
+  input  logic [31:0] pass_count,
+
+  // frame SAD in the core
+  input  logic [31:0] frame_sad,
+  input  logic        sad_ready,
+  output logic        frame_sad_read
 );
 
   localparam logic [1:0] RESP_OKAY   = 2'b00;
@@ -63,6 +68,9 @@ module control_registers #(
   localparam logic [5:0] REG_BOUND_CYCLES  = 6'h05;
   localparam logic [5:0] REG_SEARCH_CYCLES = 6'h06;
   localparam logic [5:0] REG_PASSES        = 6'h07;
+  localparam logic [5:0] REG_FRAME_SAD     = 6'h08;
+
+  localparam logic [7:0] REVISION = 8'd1;
 
   // --------------------------------------------------------------------------
   // Write channel
@@ -93,7 +101,7 @@ module control_registers #(
       axi_wready  <= axi_awvalid && axi_wvalid && !response_waiting;
       axi_bvalid  <= response_waiting;
       if (write_fire)
-        axi_bresp <= (write_index <= REG_PASSES) ? RESP_OKAY : RESP_SLVERR;
+        axi_bresp <= (write_index <= REG_FRAME_SAD) ? RESP_OKAY : RESP_SLVERR;
     end
   end
 
@@ -183,8 +191,8 @@ module control_registers #(
 
   // While the core is in reset only CORE_RESET and the pending flags show
   assign status_word = core_reset_active ? {27'd0, center_pending, start_pending, 3'b010}
-                                         : {mb_done, 11'd0, center_pending, start_pending,
-                                            start_ignored, 1'b0, busy};
+                                         : {mb_done, 10'd0, sad_ready, center_pending,
+                                            start_pending, start_ignored, 1'b0, busy};
 
   always_comb begin
     read_mapped = 1'b1;
@@ -193,10 +201,11 @@ module control_registers #(
       REG_FRAME_SIZE:    read_word = frame_size_word;
       REG_CENTER:        read_word = center_word;
       REG_STATUS:        read_word = status_word;
-      REG_ID:            read_word = {16'h4d45, 8'd0, 8'(SAD_LANES)};
+      REG_ID:            read_word = {16'h4d45, REVISION, 8'(SAD_LANES)};
       REG_BOUND_CYCLES:  read_word = bound_cycles;
       REG_SEARCH_CYCLES: read_word = search_cycles;
       REG_PASSES:        read_word = pass_count;
+      REG_FRAME_SAD:     read_word = core_reset_active ? 32'd0 : frame_sad;
       default: begin
         read_word   = 32'd0;
         read_mapped = 1'b0;
@@ -206,13 +215,22 @@ module control_registers #(
 
   // arready rises one cycle after arvalid, as the write readies do, so a
   // read and a write offered together are accepted on the same edge.
-  assign read_take = axi_arvalid && axi_arready;
+  logic read_ready_next;
+
+  // frame_sad_read is high with arready for a read of FRAME_SAD, and AXI
+  // holds arvalid and araddr until the transfer at the next edge. It is a
+  // register because the address inputs arrive too late in the cfg_clk
+  // cycle for the core_clk edge in its middle.
+
+  assign read_take       = axi_arvalid && axi_arready;
+  assign read_ready_next = axi_arvalid && !(read_take || (axi_rvalid && !axi_rready));
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      axi_arready <= 1'b0;
-      axi_rvalid  <= 1'b0;
-      axi_rresp   <= RESP_OKAY;
+      axi_arready    <= 1'b0;
+      axi_rvalid     <= 1'b0;
+      axi_rresp      <= RESP_OKAY;
+      frame_sad_read <= 1'b0;
     end else begin
       if (read_take) begin
         axi_rvalid <= 1'b1;
@@ -220,7 +238,8 @@ module control_registers #(
       end else if (axi_rready) begin
         axi_rvalid <= 1'b0;
       end
-      axi_arready <= axi_arvalid && !(read_take || (axi_rvalid && !axi_rready));
+      axi_arready    <= read_ready_next;
+      frame_sad_read <= read_ready_next && axi_araddr[7:2] == REG_FRAME_SAD;
     end
   end
 

@@ -55,6 +55,7 @@ module engine_control (
   output logic        result_valid,
   output logic [63:0] result_data,
   input  logic        result_transfer,
+  output logic        last_searched,
 
   // status and counters
   output logic        busy,
@@ -369,8 +370,6 @@ module engine_control (
 
   // The frame ends with the transfer of the last waiting result after the
   // last search.
-  logic last_searched;
-
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n)
       last_searched <= 1'b0;

@@ -99,6 +99,9 @@ module motion_estimator #(
   logic [31:0] bound_cycles;
   logic [31:0] search_cycles;
   logic [31:0] pass_count;
+  logic [31:0] frame_sad;
+  logic        sad_ready;
+  logic        frame_sad_read;
 
   // frame
   logic        frame_clear;
@@ -177,6 +180,7 @@ module motion_estimator #(
   logic        result_valid;
   logic [63:0] result_data;
   logic        result_transfer;
+  logic        last_searched;
 
   // --------------------------------------------------------------------------
   // Register interface
@@ -221,7 +225,10 @@ module motion_estimator #(
     .mb_done           (mb_done),
     .bound_cycles      (bound_cycles),
     .search_cycles     (search_cycles),
-    .pass_count        (pass_count)
+    .pass_count        (pass_count),
+    .frame_sad         (frame_sad),
+    .sad_ready         (sad_ready),
+    .frame_sad_read    (frame_sad_read)
   );
 
   // --------------------------------------------------------------------------
@@ -268,6 +275,7 @@ module motion_estimator #(
     .result_valid       (result_valid),
     .result_data        (result_data),
     .result_transfer    (result_transfer),
+    .last_searched      (last_searched),
     .busy               (busy),
     .start_ignored      (start_ignored),
     .mb_done            (mb_done),
@@ -464,7 +472,12 @@ module motion_estimator #(
     .result_transfer (result_transfer),
     .res_valid       (res_valid),
     .res_ready       (res_ready),
-    .res_data        (res_data)
+    .res_data        (res_data),
+    .frame_clear     (frame_clear),
+    .last_searched   (last_searched),
+    .frame_sad_read  (frame_sad_read),
+    .frame_sad       (frame_sad),
+    .sad_ready       (sad_ready)
   );
 
 endmodule
