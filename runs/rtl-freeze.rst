@@ -130,3 +130,20 @@ release 1.1.
 that release 1.1 still builds from them, layout included. A later job that
 lays the block out again merges the patch into ``rtl/`` first, and that
 merge ends this freeze.
+
+5. Release 1.3
+==============
+
+Release 1.3 lays the block out again with the function of release 1.2. The
+release 1.2 change request (Quantock-ME Specification, Section 10) is the
+reason for merging its patch into ``rtl/``, ``model/``, ``tb/`` and
+``tests/cases/`` at commit 589205e, which ends the freeze of Section 4.
+The merged RTL equals the patched RTL of release 1.2 line for line. The
+testbench, its cases and ``design.json`` are locked at release 1.2's
+patched copies, and the sign-off command's lock check compares them.
+
+The merged RTL was synthesized with the script and settings of release 1.2,
+and ``make equivalence`` proved the netlist equal to the merged RTL (CI run
+at 589205e). The RTL is frozen again at 589205e for the layout of release
+1.3. A later change needs a report's reason, as every change after the
+first freeze did.
