@@ -74,6 +74,7 @@ include tools/equivalence.mk
 -include flow/flow.mk
 -include tests/checks.mk
 -include flow/eco.mk
+-include flow/measures.mk
 
 .PHONY: all cases cases-check model-test lint bench unit synth equivalence floorplan place picture \
         check-floorplan early ci signoff-ci route-check route-check-selftest signoff signoff-command \
