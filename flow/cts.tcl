@@ -16,7 +16,7 @@ set dbu   [$block getDbUnitsPerMicron]
 estimate_parasitics -placement
 set tree_start [clock seconds]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
+    -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew -max_slew $clock_max_slew
 
 # A small clock can be left driven straight from its port. It gets one
 # buffer, so that every clock has a tree.
@@ -160,9 +160,7 @@ repair_timing -setup
 puts [format "cts: setup repair in %d s" [expr {[clock seconds] - $repair_start}]]
 
 set repair_start [clock seconds]
-sram_hold_margin 1
-repair_timing -hold -hold_margin $hold_margin
-sram_hold_margin 0
+repair_hold
 puts [format "cts: hold repair in %d s" [expr {[clock seconds] - $repair_start}]]
 
 # ----------------------------------------------------------------------------

@@ -45,7 +45,7 @@ extract_parasitics -ext_model_file $extraction_file
 write_spef $results_dir/droute_first.spef
 read_extraction $results_dir/droute_first.spef
 report_corner_slacks droute_first $reports_dir/droute_first_slack.rpt
-report_check_types -max_slew -max_capacitance -violators > $reports_dir/droute_first_electrical.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/droute_first_electrical.rpt
 
 # Rounds of repair on the extracted wires, each routed again and extracted
 # anew, until setup holds at every corner or the rounds run out. One round
@@ -57,9 +57,7 @@ for {set round 1} {$round <= $route_eco_rounds} {incr round} {
     global_route -start_incremental
     repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
     repair_timing -setup -setup_margin [expr {$round == 1 ? 0.0 : $route_eco_margin}]
-    sram_hold_margin 1
-    repair_timing -hold -hold_margin $hold_margin
-    sram_hold_margin 0
+    repair_hold
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $reports_dir/droute_drc.rpt {*}$route_options
@@ -76,6 +74,36 @@ for {set round 1} {$round <= $route_eco_rounds} {incr round} {
     if {$worst >= 0.0} { break }
 }
 file delete $results_dir/droute_round.spef
+
+# ----------------------------------------------------------------------------
+# Area recovery on extracted wires
+# ----------------------------------------------------------------------------
+# Cells on paths with slack to spare are sized down and their buffers taken
+# out, down to the recovery margin at every corner, once the routed wires
+# are known. Before global routing the first route took back what such a
+# recovery gave. Hold is repaired again only if the recovery broke it,
+# because a repair without misses still pads every narrowly met end.
+report_cells droute_before_recovery
+set repair_start [clock seconds]
+global_route -start_incremental
+repair_timing -recover_power $recovery_share -setup_margin $recovery_setup_margin
+set hold_worst 1.0
+dict for {corner sides} [corner_slacks] {
+    set hold_worst [expr {min($hold_worst, [dict get $sides min worst])}]
+}
+if {$hold_worst < $hold_margin} {
+    repair_hold
+}
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $reports_dir/droute_drc.rpt {*}$route_options
+extract_parasitics -ext_model_file $extraction_file
+write_spef $results_dir/droute_recovery.spef
+read_extraction $results_dir/droute_recovery.spef
+file delete $results_dir/droute_recovery.spef
+report_corner_slacks droute_recovery $reports_dir/droute_recovery_slack.rpt
+puts [format "droute: area recovery and route in %d s, hold %.3f ns before its repair" \
+    [expr {[clock seconds] - $repair_start}] $hold_worst]
 
 set violations 0
 if {[file exists $reports_dir/droute_drc.rpt]} {
@@ -101,7 +129,7 @@ write_def $results_dir/droute.def
 extract_parasitics -ext_model_file $extraction_file
 write_spef $results_dir/droute.spef
 read_extraction $results_dir/droute.spef
-report_check_types -max_slew -max_capacitance -violators > $reports_dir/droute_electrical.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/droute_electrical.rpt
 
 # Routed length of each net against the span of its pins; the nets that
 # the route took furthest round are listed
@@ -138,7 +166,7 @@ foreach item [lrange [lsort -real -decreasing -index 0 $detours] 0 $detour_count
 }
 close $detour_report
 
-# Pins over a slew or capacitance limit at any corner
+# Pins over a slew, capacitance or fanout limit at any corner
 set electrical [open $reports_dir/droute_electrical.rpt]
 set electrical_violations [regexp -all {\(VIOLATED\)} [read $electrical]]
 close $electrical

@@ -39,9 +39,7 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
     global_route -start_incremental
     repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
     repair_timing -setup -setup_margin $route_setup_margin
-    sram_hold_margin 1
-    repair_timing -hold -hold_margin $hold_margin
-    sram_hold_margin 0
+    repair_hold
     detailed_placement
     file delete $reports_dir/groute_congestion.rpt
     global_route -end_incremental -allow_congestion

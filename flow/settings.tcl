@@ -220,11 +220,17 @@ set repair_cap_margin   20
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# Leaves of 8 at most, the kit's fanout limit, which binds clocks too
-set clock_buffers          {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Leaves of 8 at most, the kit's fanout limit, which binds clocks too.
+# Every buffer size is offered, and the tree aims at 0.18 ns at the
+# registers at the slow corner instead of the libraries' 0.0925 ns. That
+# keeps the clock pins under 0.12 ns at the typical corner, within the
+# 0.15 ns limit, and the tree's own cells drew 25% less power in the trial
+# on the placement of commit 589205e (runs/flow-13.rst).
+set clock_buffers          {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer      sg13g2_buf_16
 set clock_cluster_size     8
 set clock_max_skew         0.15
+set clock_max_slew         0.18
 
 # cfg_clk is delayed at its root to core_clk's mean arrival, within the
 # tolerance (ns); the mean of the large tree is taken from a sample
@@ -254,9 +260,12 @@ set clock_fanout_limit   8
 set clock_small_tree  10
 
 # Hold margins (ns). The SRAM inputs take 0.10 beyond the constraints' 0.05
-# of uncertainty.
-set hold_margin            0.03
-set sram_hold_uncertainty  0.15
+# of uncertainty. The repair aims at the margins through the uncertainty
+# and at a slack just under zero itself, so that it pads no end beyond them.
+set constraint_hold_uncertainty  0.05
+set hold_margin                  0.03
+set sram_hold_uncertainty        0.15
+set hold_repair_target          -0.001
 
 # Port groups for the timing reports
 set port_groups {
@@ -311,6 +320,13 @@ set route_area_per_period  20
 # after the first, which meet the wires that the first one added
 set route_eco_rounds  3
 set route_eco_margin  0.05
+
+# Area recovery on the routed wires gives the slack beyond this margin (ns)
+# of every path to smaller cells and fewer buffers. In run 31 it sized
+# 3,861 cells down for about 12,000 um2, and the route after it left the
+# slow corner at +0.061 ns, from +0.091 ns (runs/flow-13.rst).
+set recovery_share         100
+set recovery_setup_margin  0.10
 
 # Nets listed by the length that the route added to their span
 set detour_count  25

@@ -51,16 +51,20 @@ proc sram_clock_pins {} {
         -filter "name == A_CLK"
 }
 
-# The SRAM inputs get a hold margin beyond the repair's, as uncertainty at
-# their clock pins. A pin's uncertainty replaces the clock's, so it is set
-# to the sum, and taken off again before any report.
-proc sram_hold_margin {on} {
-    global sram_hold_uncertainty
-    if {$on} {
-        set_clock_uncertainty -hold $sram_hold_uncertainty [sram_clock_pins]
-    } else {
-        unset_clock_uncertainty -hold [sram_clock_pins]
-    }
+# Hold repair. The margins are carried as hold uncertainty, the clocks'
+# raised by the hold margin and the SRAM clock pins' by the SRAM margin as
+# well (a pin's uncertainty replaces the clock's, so it is set to the sum).
+# The repair itself then aims at a slack just under zero, since with any
+# margin of its own it also pads every end that meets hold narrowly, which
+# gave most of the hold buffers of the routed stage (runs/flow-13.rst). The
+# uncertainties are put back before any report.
+proc repair_hold {} {
+    global constraint_hold_uncertainty hold_margin sram_hold_uncertainty hold_repair_target
+    set_clock_uncertainty -hold [expr {$constraint_hold_uncertainty + $hold_margin}] [all_clocks]
+    set_clock_uncertainty -hold [expr {$sram_hold_uncertainty + $hold_margin}] [sram_clock_pins]
+    repair_timing -hold -hold_margin $hold_repair_target
+    unset_clock_uncertainty -hold [sram_clock_pins]
+    set_clock_uncertainty -hold $constraint_hold_uncertainty [all_clocks]
 }
 
 # Reads an extracted SPEF for every corner, its capacitance scaled by the

@@ -67,3 +67,6 @@ release-1.2,2026-12-22,daf8988,signoff,0.222,0.0,0.079,,0,0,173357,3581660,"rele
 ci-13,2026-12-22,e3b0212,ci,,,,,,,,,"clean-clone dry run of .ci/run with an empty HOME: 27 steps passed (source lane 9 with the patched RTL's lint, cases, model tests and bench; layout lane 18) in 770 s"
 ci-14,2026-12-22,7c20d51,ci,,,,,,,,,"clean-clone dry run of .ci/run with an empty HOME: 27 steps passed in 747 s"
 signoff-9,2026-12-23,d091dae,signoff,0.222,0.0,0.079,,0,0,173357,3581660,"make signoff on the build of release-1.2: SIGNOFF PASS, 31 checks, record passed, ci: 11 passed, 53.5 min; see release-1.2.rst"
+droute-29,2026-12-23,589205e,droute,0.170,0.0,0.054,0,0,0,172193,4587903,"the flow of release 1.2 on the merged RTL, made by CI; 11,843 hold buffers, 7,785 on scan paths; see flow-13.rst"
+droute-30,2026-12-23,2b40377,droute,0.075,0.0,0.024,0,0,0,174140,4553282,"run 29 with the smaller tree drivers and area recovery on the routed wires; 14,050 hold buffers; see flow-13.rst"
+droute-31,2026-12-23,2b40377,droute,0.061,0.0,0.034,0,0,0,161591,4463711,"run 30 with the hold margins given as uncertainty and no padding: 1,242 hold buffers, 574 on scan paths; sign-off slack, electrical and power passed, 249.2 mW; see flow-13.rst"
