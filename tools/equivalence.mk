@@ -67,6 +67,12 @@ EQCHECK_FINAL_DIR      := $(BUILD_DIR)/eqcheck_final
 EQCHECK_SELFTEST_DIR   := $(BUILD_DIR)/eqcheck_final_selftest
 EQCHECK_FINAL_CONSTANTS := {scan_en: 0, scan_mode: 0}
 
+# The spare flops stand in the routed chains and have no partner in the
+# synthesized netlist. Exactly the flops of the spare table are cut out of
+# the copy, each chain joined across them, so every other register must
+# still pair.
+EQCHECK_SPARES ?= $(dir $(FINAL_NETLIST))views/spare_cells.tsv
+
 # Writes the job file into folder $(1), whose in/ holds the inputs
 define write_final_job
 	{ echo "input_paths:"; \
@@ -89,16 +95,17 @@ endef
 .PHONY: equivalence-routed equivalence-routed-selftest
 equivalence-routed: $(EQUIVALENCE_RESULT) $(EQCHECK_FINAL_DIR)/equivalent
 
-$(STAMP_DIR)/eqcheck_final.stamp: $(FINAL_NETLIST) FORCE
+$(STAMP_DIR)/eqcheck_final.stamp: $(FINAL_NETLIST) $(EQCHECK_SPARES) FORCE
 	@$(CONTENT_STAMP) $@ -s "eqcheck $(EQCHECK_VERSION)" -s "budget $(EQCHECK_BUDGET)" \
 	    -s "constants $(EQCHECK_FINAL_CONSTANTS)" \
-	    $(FINAL_NETLIST) $(SYNTH_NETLIST) tools/equivalence.mk
+	    $(FINAL_NETLIST) $(SYNTH_NETLIST) $(EQCHECK_SPARES) scripts/spare_netlist.py tools/equivalence.mk
 
 $(EQCHECK_FINAL_DIR)/job.yaml: $(STAMP_DIR)/eqcheck_final.stamp
 	rm -rf $(EQCHECK_FINAL_DIR)
 	mkdir -p $(EQCHECK_FINAL_DIR)/in
 	cp $(SYNTH_NETLIST) $(EQCHECK_FINAL_DIR)/in/synthesized.v
-	cp $(FINAL_NETLIST) $(EQCHECK_FINAL_DIR)/in/netlist.v
+	python3 scripts/spare_netlist.py --table $(EQCHECK_SPARES) --netlist $(FINAL_NETLIST) \
+	    --out $(EQCHECK_FINAL_DIR)/in/netlist.v
 	$(call write_final_job,$(EQCHECK_FINAL_DIR))
 
 $(EQCHECK_FINAL_DIR)/equivalent: $(EQCHECK_FINAL_DIR)/job.yaml
