@@ -75,6 +75,7 @@ include tools/equivalence.mk
 -include tests/checks.mk
 -include flow/eco.mk
 -include flow/measures.mk
+-include flow/spares.mk
 
 .PHONY: all cases cases-check model-test lint bench unit synth equivalence floorplan place picture \
         check-floorplan early ci signoff-ci route-check route-check-selftest signoff signoff-command \
@@ -145,6 +146,7 @@ CI_LAYOUT_STEPS := synth equivalence $(FLOW_CI_STAGE) \
                    check-floorplan check-floorplan-selftest early \
                    scan-shift scan-shift-selftest reset-x reset-x-selftest \
                    route-check route-check-selftest clock-check clock-check-selftest \
+                   spare-check spare-check-selftest \
                    connectivity-check connectivity-check-selftest \
                    equivalence-routed equivalence-routed-selftest
 
@@ -176,7 +178,8 @@ signoff-ci:
 # own checks of what the command does not measure. Every step runs, and any
 # miss fails the target.
 SIGNOFF_STEPS := signoff-command check-floorplan scan-shift reset-x clock-check views-check \
-                 views-timing lef-route-check connectivity-check route-check equivalence-routed
+                 views-timing lef-route-check connectivity-check route-check spare-check \
+                 equivalence-routed
 
 signoff: $(FLOW_FINAL_STAGE) gds equivalence
 	scripts/run_steps.sh $(SIGNOFF_STEPS)

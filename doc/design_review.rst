@@ -261,7 +261,67 @@ up.
 - The reset sections of the Quantock-ME Interface need rows for FRAME_SAD
   and SAD_READY.
 
-4  Runs named above
+4  Review of the release 1.3 plan
+=================================
+
+The plan of release 1.3, a new layout of the same function, outline and pins
+with less area and power and with spare cells for metal-only ECOs
+(Quantock-ME Specification, Section 11), was read against the flow, the
+constraints, the run records and the routed reports of release 1.1 before
+the work began. The faults found are listed below.
+
+=====  ====================================  ========  ====================================  ===========================
+Fault  Failing case                          Severity  Fix                                   Covered by
+=====  ====================================  ========  ====================================  ===========================
+L1     Clock leaves of 15 to 30 sinks for    serious   Leaves stay at 8 sinks at most. The   The routed electrical
+       power break the fanout limit of 8,              clock power is sought in the          report, which counts
+       which the kit's Liberty, both modes             drivers' sizes, within 0.15 ns of     fanout too, and the
+       and the electrical check hold on                clock-pin slew at the typical         sign-off electrical and
+       clocks too, and the flow's                      corner.                               clocks checks
+       electrical report counted no
+       fanout.
+L2     Spare flops fixed with their group    serious   Spare gates are placed after global   The scan shift check and
+       get no clock from the tree and no               placement, tied, fixed and kept from  chain table with the spare
+       place in the chains, so the chain               repair. Spare flops are ordinary      flops in them, the spare
+       table and the scan shift check                  scan flops made before the stitch,    table, and the sign-off
+       fail, and clock, scan enable and                free through tree and stitch, then    structure, scan,
+       scan data cannot be tied.                       fixed.                                equivalence and LVS checks
+L3     Chains joined by neighbouring         serious   Chains are ordered by clock arrival   The scan hold buffer count
+       leaves still join flops that the                at the fast corner, and a step        of the routed layout and
+       tree clocks up to 0.22 ns apart,                between leaves goes only to a flop    hold in the shift mode of
+       more than the 0.20 ns that a bare               arriving no more than a stated        the sign-off timing
+       scan hop has to spare.                          window later.
+L4     The placement allowance for the       serious   The allowance follows the new tree's  Repair cells by cause and
+       tree was taken as the cause of the              measured cost, and area is            stage in the layout
+       repair buffers, but a placement                 recovered on the routed wires, after  measures, and the stage
+       without it still added 23,347.                  the repair at global route.           slacks of each run
+L5     Figures of release 1.2 and the new    serious   Each figure is defined by a script    The layout and power
+       layout were taken on different                  (``make measures``), run on release   measures on both layouts
+       bases: hold buffers added at one                1.2's layout first. Hold buffers are  (runs/release-1.3.rst)
+       stage against all present, loads                all in the routed database, scan
+       against buffers, and spare cells                hold buffers every hold buffer
+       counted in the cell area.                       between a flop output and a scan
+                                                       data input, and the cell area is
+                                                       taken without the spare table.
+L6     The register groups named for         serious   Candidates for a new clock gate are   The power measure by unit
+       clock gating already sit behind                 only directly clocked groups that     and register group, with
+       clock gates and draw near their                 the power report shows holding for    each group's load share
+       load share.                                     most cycles.
+L7     A gate on the held best of the        serious   The running-best loop is never        The running-best path
+       running-best loop would move its                gated, and a new gate's enable is     report of every stage
+       enable 1 ns earlier on the path                 timed at the gate's own clock pin.
+       that sets the clock.
+L8     An enable stuck at 1 on a group       serious   A new gate's enable must be exactly   The sign-off mutant check
+       read only under a valid flag                    an existing load condition, and the   on the final RTL
+       changes no output, so one more                  mutant check on the gated RTL meets
+       surviving mutant fails the bar.                 its bar before the change lands.
+=====  ====================================  ========  ====================================  ===========================
+
+The layout's levers met the power targets (runs/release-1.3.rst), so no
+register group was gated in the RTL, and L6 to L8 are kept for a later
+change.
+
+5  Runs named above
 ===================
 
 A bench run is a run of the top-level testbench ``tb/motion_estimator_tb.sv``
@@ -273,8 +333,9 @@ Specification, Section 9. The sign-off timing run, the scan check and the
 scan shift simulation belong to the sign-off run of the Makefile. The patched
 bench of Section 3 is the top-level testbench with the patch under ``eco/``
 applied to a copy, run by ``make eco-bench`` with the same run names and the
-patched cases. The damaged patches are the RTL patches under
-``eco/damaged/``, on each of which ``make eco-bench-selftest`` must see the
-patched bench fail. The ECO sign-off is the sign-off of release 1.2
+patched cases, as they stand at commit 9ba55b6. The damaged patches are the
+RTL patches under ``eco/damaged/`` there, on each of which ``make
+eco-bench-selftest`` must see the patched bench fail. Since commit 589205e
+the patch is merged, and the top-level testbench is the patched one. The ECO sign-off is the sign-off of release 1.2
 (Quantock-ME Specification, Section 10.5). Results are kept with each run
 in ``runs/``, not in this table.

@@ -148,6 +148,11 @@ foreach pin [sram_clock_pins] {
 puts "cts: $moved of [llength [sram_clock_pins]] SRAM clock pins moved up their branches"
 
 # ----------------------------------------------------------------------------
+# Scan order
+# ----------------------------------------------------------------------------
+source $flow_dir/scan_reorder.tcl
+
+# ----------------------------------------------------------------------------
 # Repair after the tree
 # ----------------------------------------------------------------------------
 report_corner_slacks cts_tree $reports_dir/cts_tree_slack.rpt
@@ -167,6 +172,8 @@ puts [format "cts: hold repair in %d s" [expr {[clock seconds] - $repair_start}]
 # Detailed placement
 # ----------------------------------------------------------------------------
 detailed_placement
+source $flow_dir/spares.tcl
+spare_flops_fix
 check_placement -verbose
 
 # ----------------------------------------------------------------------------

@@ -18,7 +18,7 @@ LAYOUT_ENV := RESULTS_DIR=$(LAYOUT_DIR) SYNTH_NETLIST=$(LAYOUT_NETLIST) SDC_FILE
 FLOORPLAN_INPUTS := $(LAYOUT_NETLIST) flow/settings.tcl flow/setup.tcl flow/floorplan.tcl \
                     flow/scan_swap.tcl flow/pdn.tcl
 PLACE_INPUTS     := $(LAYOUT_DIR)/floorplan.odb $(LAYOUT_SDC) flow/settings.tcl flow/setup.tcl \
-                    flow/place.tcl flow/scan_stitch.tcl
+                    flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl
 
 # Runs a stage script and keeps its log beside its results
 define run_layout_stage
@@ -60,7 +60,7 @@ LAYOUT_ENV += SDC_AFTER_TREE=$(LAYOUT_SDC_AFTER_TREE)
 
 TREE_CONSTRAINTS := $(sort $(LAYOUT_SDC) $(LAYOUT_SDC_AFTER_TREE) constraints/func.sdc)
 CTS_INPUTS       := $(LAYOUT_DIR)/place.odb $(TREE_CONSTRAINTS) flow/settings.tcl flow/setup.tcl \
-                    flow/timing.tcl flow/cts.tcl
+                    flow/timing.tcl flow/cts.tcl flow/scan_reorder.tcl flow/spares.tcl
 
 GROUTE_INPUTS    := $(LAYOUT_DIR)/cts.odb $(TREE_CONSTRAINTS) flow/settings.tcl flow/setup.tcl \
                     flow/timing.tcl flow/groute.tcl

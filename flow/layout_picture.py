@@ -539,7 +539,7 @@ def draw(arguments):
     if arguments.mark:
         with open(arguments.mark) as names:
             marked = {line.strip() for line in names if line.strip()}
-        legend = list(legend) + [("mark", f"ECO CELL ({len(marked)})", MARK)]
+        legend = list(legend) + [("mark", f"{arguments.mark_label} ({len(marked)})", MARK)]
 
     title_height = 2 * TITLE_CAP + 6
     rows = math.ceil(len(legend) / LEGEND_COLUMNS)
@@ -641,6 +641,7 @@ def main():
     parser.add_argument("--title", default="motion_estimator", help="title line")
     parser.add_argument("--note", default="", help="comment stored in the PNG")
     parser.add_argument("--mark", help="file of instance names to mark")
+    parser.add_argument("--mark-label", default="ECO CELL", help="legend entry of the marked cells")
     draw(parser.parse_args())
 
 

@@ -185,12 +185,18 @@ proc reset_synchronizers {} {
 set synchronizers [reset_synchronizers]
 puts "place: [llength $synchronizers] reset synchronizer stages put at their ports"
 
+# ----------------------------------------------------------------------------
+# Spare flops
+# ----------------------------------------------------------------------------
+source $flow_dir/spares.tcl
+set spare_flops [spare_flops_create]
+
 source $flow_dir/scan_stitch.tcl
 
 set options [list -incremental -density $place_density]
 if {$place_timing_driven} { lappend options -timing_driven }
 global_placement {*}$options
-foreach register [concat $read_registers $synchronizers] { $register setPlacementStatus PLACED }
+foreach register [concat $read_registers $synchronizers $spare_flops] { $register setPlacementStatus PLACED }
 
 # ----------------------------------------------------------------------------
 # Electrical repair
@@ -219,10 +225,16 @@ set_case_analysis 0 [get_ports $scan_enable_port]
 repair_timing -setup -setup_margin $place_setup_margin
 
 # ----------------------------------------------------------------------------
+# Spare gates
+# ----------------------------------------------------------------------------
+spare_gates_create
+
+# ----------------------------------------------------------------------------
 # Detailed placement
 # ----------------------------------------------------------------------------
 detailed_placement
 optimize_mirroring
+spare_gates_fix
 
 # Legalization moves some cells by up to 150 um, and a small driver left on
 # the longer wire missed setup by up to 3 ns in the first placements of

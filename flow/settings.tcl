@@ -184,6 +184,10 @@ set scan_chains {
 set scan_balance_tolerance  0.10
 # Height (um) of the bands that a chain sweeps across its column
 set scan_band_height  20.0
+# Largest rise (ns) in clock arrival at the fast corner from a scan flop to
+# the next one on another leaf: half of the 0.20 ns that a bare hop has to
+# spare there, the rest left for the spread that routing adds
+set scan_reorder_window  0.10
 
 # Registers that start the running-best loop, for the timing report
 set running_best_registers {*pruning_array*held_sad* *pruning_array*minimum_sad*}

@@ -121,6 +121,8 @@ Instances without fill          172,193         174,140         161,591
 ==============================  ==============  ==============  ==============
 
 The sign-off command's slack, electrical, clocks and power checks were run
-on run 31's layout (``--only``). Slack passed at every corner in both modes,
-the electrical check passed, and the power on the workload was 249.2 mW,
-38.1 mW of it in the clock network, against 263.1 and 48.0 mW of release 1.2.
+on run 31's layout (``--only``, 13 minutes with four threads). All
+four passed: setup +0.266 ns and hold +0.060 ns over both modes and three
+corners, and 249.2 mW on the workload, 38.1 mW of it in the clock network,
+against 263.1 and 48.0 mW of release 1.2. Run 31 used the flow of commit
+3bdd1a7, whose files differ from those of the run only in comments.

@@ -70,3 +70,6 @@ signoff-9,2026-12-23,d091dae,signoff,0.222,0.0,0.079,,0,0,173357,3581660,"make s
 droute-29,2026-12-23,589205e,droute,0.170,0.0,0.054,0,0,0,172193,4587903,"the flow of release 1.2 on the merged RTL, made by CI; 11,843 hold buffers, 7,785 on scan paths; see flow-13.rst"
 droute-30,2026-12-23,2b40377,droute,0.075,0.0,0.024,0,0,0,174140,4553282,"run 29 with the smaller tree drivers and area recovery on the routed wires; 14,050 hold buffers; see flow-13.rst"
 droute-31,2026-12-23,2b40377,droute,0.061,0.0,0.034,0,0,0,161591,4463711,"run 30 with the hold margins given as uncertainty and no padding: 1,242 hold buffers, 574 on scan paths; sign-off slack, electrical and power passed, 249.2 mW; see flow-13.rst"
+droute-32,2026-12-23,3bdd1a7,droute,0.118,0.0,0.036,0,0,0,164159,4504215,"run 31 with 0.61 ns of placement allowance for the tree: 3,328 hold buffers and 40,500 um2 more cells; not kept; see flow-14.rst"
+droute-33,2026-12-23,3bdd1a7,droute,0.125,0.0,0.040,0,0,0,161259,4470045,"run 31 with the chains ordered by clock arrival after the tree: 1,071 hold buffers, 36 on scan paths; see flow-14.rst"
+droute-34,2026-12-23,3bdd1a7,droute,0.163,0.0,0.042,0,0,0,168009,4548732,"run 33 with 229 groups of spare cells and six cfg_clk spare flops: 960 hold buffers, 169 on scan paths, cell area less spares 3,439,859 um2; see flow-14.rst"
