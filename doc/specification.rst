@@ -973,13 +973,13 @@ figure. The ECO of release 1.2 added 888 cells, fill not counted.
 10.3  Source
 ------------
 
-The RTL stays frozen at commit a9a8d72 (RTL freeze and fixed outline,
-Section 1). rtl/, model/, tb/ and tests/ stay those of release 1.1, so that
-the flow still builds the layout of release 1.1 from them. The change is
-carried as a patch under eco/ to the RTL, the reference model, the
-testbench and the generated cases, and the Makefile applies it to a copy of
-those folders in the build folder. A later job that lays the block out
-again merges the patch into rtl/ first.
+Release 1.2 kept the RTL frozen at commit a9a8d72 (RTL freeze and fixed
+outline, Section 1) and carried the change as a patch under eco/ to the RTL,
+the reference model, the testbench and the generated cases, applied by the
+Makefile to a copy in the build folder. It is built so from commit 9ba55b6.
+Since commit 589205e the patch is merged into rtl/, model/, tb/ and
+tests/cases/, and the testbench, its cases and design.json are locked at the
+patched copies (Section 11.1).
 
 10.4  Verification of the change
 --------------------------------
@@ -1115,3 +1115,104 @@ CI runs the lint, the case check, the model tests and the bench of the
 patched RTL in its source lane. The patched synthesis, its equivalence and
 the ECO run in ``make signoff``, because CI took 26.9 of its 30 minutes at
 release 1.1 (design review fault E5).
+
+11  Release 1.3: leaner layout with spare cells
+===============================================
+
+11.1  Change
+------------
+
+Release 1.3 is a new layout of release 1.2's function, outline, pins and pin
+order. It recovers area and power that the layout of release 1.1 spent in
+hold buffers, in the clock tree's drivers and in cell sizes, and carries
+spare cells so that a fix after tape-out needs only metal masks. The RTL is
+release 1.2's patched RTL, merged into rtl/ (Section 10.3). The SRAM places,
+the grid and the integral lanes' regions are unchanged. The flow runs again
+from synthesis.
+
+11.2  Clock tree and hold
+-------------------------
+
+Leaves keep at most eight sinks, the kit's fanout limit. The tree builder is
+offered every buffer from buf_1 to buf_16 and aims at 0.18 ns at the
+registers at the slow corner, which gives about 0.12 ns at the typical
+corner, within the clock check's 0.15 ns. The SRAMs' early clocks of Section
+7.5 and the 108 clock gates stay. The hold margins stay at 0.03 ns, and
+0.10 ns more at the SRAM inputs. They are given to the hold repair as hold
+uncertainty, and the repair itself pads no end beyond them. The placement
+allowance for the tree stays at 0.40 ns, because a larger one cost area and
+hold buffers (runs/flow-14.rst).
+
+11.3  Scan order
+----------------
+
+After the tree the chains are ordered by clock arrival at the fast corner,
+timed as hold is, with the credit of the common clock path. Flops of one
+leaf follow one another in any order. A hop to another leaf may arrive at
+most 0.10 ns later than its launching flop, half of the 0.20 ns that a bare
+hop has to spare, the rest being left for the spread that routing adds. Each
+chain keeps the flops that the stitch gave it, so it stays in its part of
+the die and the lengths stay balanced within one flop.
+
+11.4  Spare cells
+-----------------
+
+A group of spare cells stands at each point of a 140 um grid over the
+standard-cell area, outside the SRAM keep-outs, the lane regions and the
+channel mouths. Each group holds the cells listed below. Six more cfg_clk
+spare flops stand beside the register interface in chain 15.
+
+=====================  =====  ==================================================
+Cell                   Count  Connection
+=====================  =====  ==================================================
+sg13g2_sdfrbpq_1       2      Clock on core_clk's tree, scan enable on the
+                              chains' net, scan data in a chain, data tied low,
+                              reset tied high
+sg13g2_nand2_1         2      Inputs tied low
+sg13g2_nor2_1          2      Inputs tied low
+sg13g2_inv_1           2      Input tied low
+sg13g2_a21oi_1         1      Inputs tied low
+sg13g2_mux2_1          1      Inputs tied low
+sg13g2_xor2_1          1      Inputs tied low
+sg13g2_buf_4           1      Input tied low
+sg13g2_antennanp       1      Free
+=====================  =====  ==================================================
+
+Every tied input has a tie cell of its own. Spare gates and ties are placed
+after global placement and fixed. Spare flops are ordinary scan flops made
+before the stitch, so that the tree and the chains take them in, and are
+fixed after the tree. No repair, area recovery or route may change a spare.
+The spare table ``views/spare_cells.tsv`` lists every spare and tie with its
+cell, group and place.
+
+11.5  Area recovery
+-------------------
+
+After the repair rounds on the routed wires, cells on paths with more than
+0.10 ns of setup slack are sized down and their buffers removed, and the
+changed nets are routed again. Hold is repaired again only where the
+recovery left a miss.
+
+11.6  Targets
+-------------
+
+The targets are set against release 1.2 on the same outline and pins. Each
+figure is measured by the same script on both layouts (``make measures``).
+
+==========================================  ======================================
+Target                                      Value
+==========================================  ======================================
+Sign-off                                    SIGNOFF PASS with the locked limits
+                                            and the locked testbench
+Setup, slow corner; hold, every corner      0 ns or more, no new exception
+Workload                                    585 cycles per macroblock, bit-exact
+Standard-cell area, spares and their ties   At least 3% below release 1.2's
+left out                                    3,581,662 um2
+Power on the workload, spares included      At least 3% below 263.1 mW
+Clock power, spare flops included           At least 8% below 48.0 mW
+Hold buffers in the routed database         At most 6,500
+Hold buffers between a flop output and a    At most 1,000
+scan data input
+LEF and pin list                            Equal to release 1.2's, or each
+                                            difference stated
+==========================================  ======================================
