@@ -121,14 +121,20 @@ if {$flow_stage ne "floorplan"} {
 # sign-off extract with. The open flow's IHP platform gives 1.4 to 12
 # times these, in a fit made with the vias at a tenth of the technology
 # LEF's resistance, so its wires likely carry the vias' share
-# (runs/flow-12.rst). The capacitance is that platform's fit. Metal1 carries almost no signal wire, so its
-# capacitance is kept at a token positive value.
+# (runs/flow-12.rst). The capacitance is fitted to the first routed
+# extraction of run 35 over its 13,471 nets of 200 um or more by
+# scripts/fit_layer_capacitance.py (runs/flow-15.rst). The platform's fit
+# gave Metal5 0.086 fF/um where the routed nets have 0.137, so the global
+# route read the long nets of the bound unit 0.5 ns faster than routing. The
+# tree builder prices clock wires by these values too: with the platform's,
+# it planned core_clk 0.26 ns later at the slow corner than routing made
+# it, and cfg_clk, balanced against the plan, ended 0.315 ns after it.
 set layer_estimates {
-    Metal1  0.6875e-03  1e-10
-    Metal2  0.44e-03    1.69121e-04
-    Metal3  0.44e-03    1.82832e-04
-    Metal4  0.44e-03    1.66454e-04
-    Metal5  0.44e-03    8.57431e-05
+    Metal1  0.6875e-03  1.30470e-04
+    Metal2  0.44e-03    1.58733e-04
+    Metal3  0.44e-03    1.64662e-04
+    Metal4  0.44e-03    1.27471e-04
+    Metal5  0.44e-03    1.36747e-04
 }
 
 # Via resistance per cut (kohm): the technology LEF's, as sign-off's
@@ -144,7 +150,10 @@ set via_estimates {
 
 # Signal and clock wires before global routing, per um: the platform's fit.
 # Run 22's routed extraction gives 1.72 ohm and 0.161 fF per routed um of
-# signal net, and 2.46 ohm and 0.129 fF of clock net, vias included.
+# signal net, and 2.46 ohm and 0.129 fF of clock net, vias included. The
+# clock values move no estimate of this flow, since clock wires are priced
+# by layer: run 37, with them scaled to run 35's routed clock nets, made
+# run 36's layout exactly (runs/flow-15.rst).
 set signal_wire_estimate {2.07259e-03 1.73072e-04}
 set clock_wire_estimate  {2.48603e-03 1.44812e-04}
 
