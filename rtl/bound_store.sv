@@ -58,7 +58,17 @@ module bound_store (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The queue is clocked only when a word is pushed
+  logic queue_clk;
+
+  clock_gate queue_gate (
+    .clk         (clk),
+    .enable      (push),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     if (push) begin
       queue_data[queue_tail] <= bound_write_data;
       queue_addr[queue_tail] <= bound_write_addr;

@@ -230,10 +230,27 @@ module current_loader (
     if (sum_take) begin
       block_acc[2*sum_half]     <= block_new[0];
       block_acc[2*sum_half + 1] <= block_new[1];
-      if (sum_row[1:0] == 2'd3) begin
-        sum_ring[sum_slot][4*sum_row[3:2] + 2*sum_half]     <= block_new[0];
-        sum_ring[sum_slot][4*sum_row[3:2] + 2*sum_half + 1] <= block_new[1];
-      end
+    end
+  end
+
+  // The ring loads only on the last row of a block row, so its clock is
+  // gated by exactly that load condition
+  logic ring_load;
+  logic ring_clk;
+
+  assign ring_load = sum_take && sum_row[1:0] == 2'd3;
+
+  clock_gate ring_gate (
+    .clk         (clk),
+    .enable      (ring_load),
+    .test_enable (scan_en),
+    .gated_clk   (ring_clk)
+  );
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_load) begin
+      sum_ring[sum_slot][4*sum_row[3:2] + 2*sum_half]     <= block_new[0];
+      sum_ring[sum_slot][4*sum_row[3:2] + 2*sum_half + 1] <= block_new[1];
     end
   end
 
@@ -289,7 +306,17 @@ module current_loader (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The row buffer is clocked only when a row is pushed
+  logic row_clk;
+
+  clock_gate row_gate (
+    .clk         (clk),
+    .enable      (row_push),
+    .test_enable (scan_en),
+    .gated_clk   (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
     if (row_push) begin
       row_data[row_tail] <= {port_data, left_half};
       row_addr[row_tail] <= {load_slot, row_index};

@@ -147,3 +147,38 @@ and ``make equivalence`` proved the netlist equal to the merged RTL (CI run
 at 589205e). The RTL is frozen again at 589205e for the layout of release
 1.3. A later change needs a report's reason, as every change after the
 first freeze did.
+
+The power check of run 36 (runs/flow-15.rst), the layout of the frozen RTL
+with the release 1.3 flow, gave 258.01 mW on the workload, short of the
+target of at least 3% below release 1.2's 263.14 mW, and its power by
+register group (``make measures``) showed three directly clocked groups
+whose flops change in at most one cycle in nine, most of them far less
+often. Their flops drew 8.37 mW, nearly all of it at the clock pins. That
+report is the reason for the one change below, made after the freeze of
+589205e. Each group gets a clock gate of its own through the
+``clock_gate`` wrapper, whose enable is exactly the group's existing load
+condition, and the load condition stays in the registers' own code, so
+that they take the same values whatever the gate passes. None of them is in
+the running-best loop.
+
+The share of cycles is the highest, over the group's registers, of the
+cycles in which one of its flops changes, as the power measure gives it.
+
+==========================  =====  =============================  ==============  =========
+Register group              Flops  Enable (load condition)        Cycles with a   Power,
+                                                                  change, run 36  run 36
+==========================  =====  =============================  ==============  =========
+u_current_loader/sum_ring   768    sum_take on a block row's      0.03%           3.93 mW
+                                   last row
+u_current_loader/row_data,  270    row_push                       1.33%           1.40 mW
+row_addr, row_last                                                (row_addr)
+u_bound_store/queue_data,   530    push                           10.70%          3.05 mW
+queue_addr, queue_last                                            (queue_addr)
+==========================  =====  =============================  ==============  =========
+
+Before the change was committed, the sign-off command's design, bench,
+coverage and mutant checks (``--only design,bench,coverage,mutants``) passed
+on the gated RTL: every bench run passed with 585 cycles per macroblock, and
+26 of 30 and 19 of 20 mutants were caught, with the survivors of the merged
+RTL (10, 13, 18 and 30/102) and no other. The layout of the gated RTL (run
+38) draws 248.83 mW on the workload.
