@@ -317,9 +317,16 @@ L8     An enable stuck at 1 on a group       serious   A new gate's enable must 
        surviving mutant fails the bar.                 its bar before the change lands.
 =====  ====================================  ========  ====================================  ===========================
 
-The layout's levers met the power targets (runs/release-1.3.rst), so no
-register group was gated in the RTL, and L6 to L8 are kept for a later
-change.
+The layout's levers alone left the power 2.89% (run 35) and 1.95% (run 36)
+below release 1.2's, short of the 3% target, so three register groups were
+gated in the RTL with the fixes of L6 to L8 (runs/flow-15.rst, Section 4,
+and runs/rtl-freeze.rst, Section 5). The power measure of run 36 chose
+them: each is directly clocked, and its flops change in at most 10.7% of
+the cycles. None is in the running-best loop, and each enable is exactly
+the group's load condition. The enables are timed at the gates' own clock
+pins and have +3.16 to +3.85 ns of setup at the slow corner in run 38.
+The sign-off mutant check on the gated RTL caught 26 of 30 and 19 of 20
+before the change was committed, with no new survivor.
 
 5  Runs named above
 ===================

@@ -606,20 +606,26 @@ synchronizers pass their inputs through. In func mode scan_in is ignored and
 every scan_out is 0, because each is driven through an AND with scan_mode.
 
 The flops per chain are given below, for release 1.1 from the routed layout
-of commit a9a8d72 (run 18) and for release 1.2 from the ECO of release 1.2.
+of commit a9a8d72 (run 18), for release 1.2 from the ECO of release 1.2 and
+for release 1.3 from its routed layout (run 39).
 
-==========  ========  ===============  ===============
-Chains      Clock     Release 1.1      Release 1.2
-==========  ========  ===============  ===============
-0 to 13     core_clk  2,371 or 2,372   2,371 or 2,372
-14          core_clk  2,372            2,438
-15          cfg_clk   81               82
-==========  ========  ===============  ===============
+==========  ========  ===============  ===============  ===============
+Chains      Clock     Release 1.1      Release 1.2      Release 1.3
+==========  ========  ===============  ===============  ===============
+0 to 13     core_clk  2,371 or 2,372   2,371 or 2,372   2,406 or 2,407
+14          core_clk  2,372            2,438            2,407
+15          cfg_clk   81               82               88
+==========  ========  ===============  ===============  ===============
 
 Release 1.2. Each new flop is stitched into the nearest chain of its own
 clock. The 66 new core_clk flops are all in chain 14, and the new cfg_clk
 flop is in chain 15. The number of chains and their scan ports are
 unchanged.
+
+Release 1.3 stitches the chains anew, with the 458 core_clk and 6 cfg_clk
+spare flops among them, and orders each chain by clock arrival after the
+tree. Chains 0 to 14 differ by one flop at most. The number of chains and
+their scan ports are unchanged.
 
 13  Throughput measurement
 ==========================

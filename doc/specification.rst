@@ -429,20 +429,26 @@ drives each scan_out through an AND with scan_mode, so scan_out is 0 in func
 mode.
 
 The flops per chain are given below, for release 1.1 from the routed layout
-of commit a9a8d72 (run 18) and for release 1.2 from the ECO of release 1.2.
+of commit a9a8d72 (run 18), for release 1.2 from the ECO of release 1.2 and
+for release 1.3 from its routed layout (run 39).
 
-==========  ========  ===============  ===============
-Chains      Clock     Release 1.1      Release 1.2
-==========  ========  ===============  ===============
-0 to 13     core_clk  2,371 or 2,372   2,371 or 2,372
-14          core_clk  2,372            2,438
-15          cfg_clk   81               82
-==========  ========  ===============  ===============
+==========  ========  ===============  ===============  ===============
+Chains      Clock     Release 1.1      Release 1.2      Release 1.3
+==========  ========  ===============  ===============  ===============
+0 to 13     core_clk  2,371 or 2,372   2,371 or 2,372   2,406 or 2,407
+14          core_clk  2,372            2,438            2,407
+15          cfg_clk   81               82               88
+==========  ========  ===============  ===============  ===============
 
 Release 1.2 stitches each new flop into the nearest chain of its own clock
 (Section 10.5). All 66 core_clk flops joined chain 14, and the cfg_clk flop
 joined chain 15. Chain 14 is now 2.8% longer than the shortest core_clk
 chain, so the 10% balance of chains 0 to 14 is kept.
+
+Release 1.3 stitches the chains anew, with the 458 core_clk and 6 cfg_clk
+spare flops among them, and orders each chain by clock arrival after the
+tree. Chains 0 to 14 differ by one flop at most. The number of chains and
+their scan ports are unchanged.
 
 7  Floorplan and clocking
 =========================
@@ -1126,9 +1132,9 @@ Release 1.3 is a new layout of release 1.2's function, outline, pins and pin
 order. It recovers area and power that the layout of release 1.1 spent in
 hold buffers, in the clock tree's drivers and in cell sizes, and carries
 spare cells so that a fix after tape-out needs only metal masks. The RTL is
-release 1.2's patched RTL, merged into rtl/ (Section 10.3). The SRAM places,
-the grid and the integral lanes' regions are unchanged. The flow runs again
-from synthesis.
+release 1.2's patched RTL, merged into rtl/ (Section 10.3), with three clock
+gates added for power (Section 11.6). The SRAM places, the grid and the
+integral lanes' regions are unchanged. The flow runs again from synthesis.
 
 11.2  Clock tree and hold
 -------------------------
@@ -1137,7 +1143,7 @@ Leaves keep at most eight sinks, the kit's fanout limit. The tree builder is
 offered every buffer from buf_1 to buf_16 and aims at 0.18 ns at the
 registers at the slow corner, which gives about 0.12 ns at the typical
 corner, within the clock check's 0.15 ns. The SRAMs' early clocks of Section
-7.5 and the 108 clock gates stay. The hold margins stay at 0.03 ns, and
+7.5 and the 108 clock gates stay, and three are added (Section 11.6). The hold margins stay at 0.03 ns, and
 0.10 ns more at the SRAM inputs. They are given to the hold repair as hold
 uncertainty, and the repair itself pads no end beyond them. The placement
 allowance for the tree stays at 0.40 ns, because a larger one cost area and
@@ -1193,7 +1199,31 @@ After the repair rounds on the routed wires, cells on paths with more than
 changed nets are routed again. Hold is repaired again only where the
 recovery left a miss.
 
-11.6  Targets
+11.6  Clock gates
+-----------------
+
+Three register groups that are clocked directly and change in few cycles
+get a clock gate each, through the ``clock_gate`` wrapper. Each gate's
+enable is exactly the group's load condition, which also stays in the
+registers' own code, so the registers hold the same values whatever the
+gate passes. No gate is in the running-best loop (Section 4.3). The gates
+bring the block to 111.
+
+==========================  =====  ==========================================
+Register group              Flops  Enable
+==========================  =====  ==========================================
+current_loader sum_ring     768    sum_take on the last row of a block row
+                                   (sum_row[1:0] = 3)
+current_loader row_data,    270    row_push
+row_addr, row_last
+bound_store queue_data,     530    push
+queue_addr, queue_last
+==========================  =====  ==========================================
+
+Each enable is timed as a clock gating check at its gate's own clock pin,
+which the tree reaches before the registers that the gate clocks.
+
+11.7  Targets
 -------------
 
 The targets are set against release 1.2 on the same outline and pins. Each

@@ -73,3 +73,11 @@ droute-31,2026-12-23,2b40377,droute,0.061,0.0,0.034,0,0,0,161591,4463711,"run 30
 droute-32,2026-12-23,3bdd1a7,droute,0.118,0.0,0.036,0,0,0,164159,4504215,"run 31 with 0.61 ns of placement allowance for the tree: 3,328 hold buffers and 40,500 um2 more cells; not kept; see flow-14.rst"
 droute-33,2026-12-23,3bdd1a7,droute,0.125,0.0,0.040,0,0,0,161259,4470045,"run 31 with the chains ordered by clock arrival after the tree: 1,071 hold buffers, 36 on scan paths; see flow-14.rst"
 droute-34,2026-12-23,3bdd1a7,droute,0.163,0.0,0.042,0,0,0,168009,4548732,"run 33 with 229 groups of spare cells and six cfg_clk spare flops: 960 hold buffers, 169 on scan paths, cell area less spares 3,439,859 um2; see flow-14.rst"
+droute-35,2026-12-23,0acdb23,droute,0.163,0.0,0.042,0,0,0,168009,4548732,"the flow of run 34 from a clean clone: the same layout; 255.52 mW on the workload, 2.89% below release 1.2; see flow-15.rst"
+ci-15,2026-12-23,0acdb23,ci,,,,,,,,,"clean-clone dry run of .ci/run with an empty HOME: 19 passed, 1 failed (clock check: cfg_clk 0.315 ns after core_clk at the slow corner, limit 0.30) in 997 s; see flow-15.rst"
+droute-36,2026-12-23,7fc108c,droute,0.105,0.0,0.052,0,0,0,170081,4574342,"run 35 with each layer's capacitance fitted to its first routed extraction: global route within 0.072 ns of routing, clock domains 0.124 ns apart, 258.01 mW; see flow-15.rst"
+droute-37,2026-12-23,7fc108c,droute,0.105,0.0,0.052,0,0,0,170081,4574342,"run 36 with the clock wire estimates scaled to run 35's routed clock nets: the same layout, since clock wires are priced by layer; see flow-15.rst"
+func-1,2026-12-23,5ae4b97,signoff,,,,,,,,,"sign-off design, bench, coverage and mutants (--only) on the gated RTL before its commit: every bench run passed, 585 cycles/MB, 26 of 30 and 19 of 20 mutants caught, the survivors of 589205e; see rtl-freeze.rst"
+droute-38,2026-12-23,5ae4b97,droute,0.100,0.0,0.040,0,0,0,168266,4562517,"the flow of 7fc108c on the RTL with three new clock gates: 248.83 mW on the workload, 41.00 mW of clock, 1,256 hold buffers, 3,453,645 um2 of cells less spares; see flow-15.rst"
+droute-39,2026-12-23,5ae4b97,droute,0.100,0.0,0.040,0,0,0,168266,4562517,"the flow of 5ae4b97 from a clean clone with an empty build folder: run 38's layout again, the build of release 1.3; see release-1.3.rst"
+droute-40,2026-12-23,5ae4b97,droute,0.134,0.0,0.038,0,0,0,168283,4562487,"run 38 with two repair rounds at global route: global route -0.410 ns, first routed extraction +0.093 ns, not kept; see flow-15.rst"
