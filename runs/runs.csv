@@ -81,3 +81,4 @@ func-1,2026-12-23,5ae4b97,signoff,,,,,,,,,"sign-off design, bench, coverage and 
 droute-38,2026-12-23,5ae4b97,droute,0.100,0.0,0.040,0,0,0,168266,4562517,"the flow of 7fc108c on the RTL with three new clock gates: 248.83 mW on the workload, 41.00 mW of clock, 1,256 hold buffers, 3,453,645 um2 of cells less spares; see flow-15.rst"
 droute-39,2026-12-23,5ae4b97,droute,0.100,0.0,0.040,0,0,0,168266,4562517,"the flow of 5ae4b97 from a clean clone with an empty build folder: run 38's layout again, the build of release 1.3; see release-1.3.rst"
 droute-40,2026-12-23,5ae4b97,droute,0.134,0.0,0.038,0,0,0,168283,4562487,"run 38 with two repair rounds at global route: global route -0.410 ns, first routed extraction +0.093 ns, not kept; see flow-15.rst"
+signoff-10,2026-12-23,5ae4b97,signoff,0.158,0.0,0.067,,0,0,168266,3529734,"record run (--record --only) on the clean-clone build of release 1.3 (run 39): 8 checks passed, power 248.83 mW, 13.89 m of wire, 129,460 synthesized cells; see release-1.3.rst"

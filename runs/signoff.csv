@@ -3,18 +3,18 @@ motion_estimator,bench_bound_cycles_per_mb,546
 motion_estimator,bench_cycles_per_mb,585
 motion_estimator,bench_passes,1057
 motion_estimator,bench_search_cycles_per_mb,362
-motion_estimator,cell_area_um2,3.57152e+06
+motion_estimator,cell_area_um2,3.52973e+06
 motion_estimator,core_area_um2,6.75706e+06
 motion_estimator,die_area_um2,6.89501e+06
 motion_estimator,excepted_endpoints,0
 motion_estimator,exceptions,4
-motion_estimator,hold_slack_ns,0.078912
+motion_estimator,hold_slack_ns,0.067443
 motion_estimator,period_ns,6.45
-motion_estimator,power_mw,262.58
-motion_estimator,setup_slack_ns,0.223224
-motion_estimator,synth_cells,128648
-motion_estimator,timed_endpoints,146206
-motion_estimator,wire_length_um,1.3615e+07
+motion_estimator,power_mw,248.826
+motion_estimator,setup_slack_ns,0.158198
+motion_estimator,synth_cells,129460
+motion_estimator,timed_endpoints,147542
+motion_estimator,wire_length_um,1.38892e+07
 motion_estimator_eco,bench_bound_cycles_per_mb,546
 motion_estimator_eco,bench_cycles_per_mb,585
 motion_estimator_eco,bench_passes,1057
