@@ -17,29 +17,35 @@ window from the frame-store controller, its current macroblocks and results
 from the encoder, and its configuration over AXI4-Lite. The ports, formats and
 registers are specified in the Quantock-ME Interface, and the design in the
 Quantock-ME Specification. Release 1.2 adds a frame SAD register for the
-encoder's rate control and scene-cut detection (Section 10). It changes the
-routed layout of release 1.1 by a functional ECO, which keeps the die, the
-pins, the pin order and the supply stripes and adds cells and scan flops
-(Quantock-ME Specification, Section 10.5).
+encoder's rate control and scene-cut detection (Section 10). It changed the
+routed layout of release 1.1 by a functional ECO, which kept the die, the
+pins, the pin order and the supply stripes and added cells and scan flops
+(Quantock-ME Specification, Section 10.5). Release 1.3 is a new layout of
+release 1.2's function on the same die, pins, pin order and supply stripes,
+with less area and power and with spare cells for metal-only ECOs
+(Quantock-ME Specification, Section 11, and Section 11 below).
 
 The block has 10 SAD lanes. The figures that only the layout gives are
 listed below. Those of release 1.1 come from the routed layout of the RTL of
 commit a9a8d72 built from a clean checkout of commit 2390cd3 (run 27,
 runs/release-1.1.rst). Those of release 1.2 come from the ECO of release 1.2
 on that layout, which adds 888 cells and removes 269 of release 1.1, fill
-not counted, and moves none. The instance counts include the 12 SRAMs.
+not counted, and moves none. Those of release 1.3 come from its routed
+layout, built from a clean checkout of commit 5ae4b97 (run 39,
+runs/release-1.3.rst). The instance counts include the 12 SRAMs.
 
-================================  ======================  ======================
-Figure                            Release 1.1             Release 1.2
-================================  ======================  ======================
-Die size                          2,995.20 x 2,302.02 um  2,995.20 x 2,302.02 um
-Instances, placed                 151,206                 No placement run
-Instances, routed, without fill   172,738                 173,357
-Scan chains 0 to 13, flops each   2,371 or 2,372          2,371 or 2,372
-Scan chain 14, flops              2,372                   2,438
-Scan chain 15, flops              81                      82
-TopMetal1 stripe width and pitch  2.20 um at 75.60 um     2.20 um at 75.60 um
-================================  ======================  ======================
+================================  ======================  ======================  ======================
+Figure                            Release 1.1             Release 1.2             Release 1.3
+================================  ======================  ======================  ======================
+Die size                          2,995.20 x 2,302.02 um  2,995.20 x 2,302.02 um  2,995.20 x 2,302.02 um
+Instances, placed                 151,206                 No placement run        159,193
+Instances, routed, without fill   172,738                 173,357                 168,266
+Spare cells and their ties        none                    none                    6,201
+Scan chains 0 to 13, flops each   2,371 or 2,372          2,371 or 2,372          2,406 or 2,407
+Scan chain 14, flops              2,372                   2,438                   2,407
+Scan chain 15, flops              81                      82                      88
+TopMetal1 stripe width and pitch  2.20 um at 75.60 um     2.20 um at 75.60 um     2.20 um at 75.60 um
+================================  ======================  ======================  ======================
 
 2  Clocks
 =========
@@ -55,19 +61,24 @@ Inside the block the cfg_clk tree is delayed at its root to the mean
 insertion delay of the core_clk tree, so the chip should deliver both clocks
 to the pins with the same arrival. The chip's clock tree should treat each
 clock pin as a sink with the block's insertion delay. The insertion delay
-from each clock pin to the registers of the routed layout is listed below,
-in ns, with the spread of the arrivals at the registers and the largest
-offset of a port register from its clock's mean.
+from each clock pin to the registers of the routed layout of release 1.3
+(run 39) is listed below, in ns, with the spread of the arrivals at the
+registers and the largest offset of a port register from its clock's mean.
+Against release 1.1's routed tree, which release 1.2 kept (2.283, 1.488 and
+1.036 ns), core_clk arrives 0.054, 0.022 and 0.013 ns sooner at the slow,
+typical and fast corners, and cfg_clk, which is delayed to core_clk's mean,
+0.151, 0.094 and 0.061 ns sooner. The register spread of core_clk is
+narrower at every corner.
 
 ==========  ======  ==============  ===============  ========================
 Clock       Corner  Mean insertion  Register spread  Worst port register
 ==========  ======  ==============  ===============  ========================
-core_clk    slow    2.283           0.316            0.067 (current port)
-core_clk    typ     1.488           0.260            0.037 (fill port)
-core_clk    fast    1.036           0.228            0.032 (current port)
-cfg_clk     slow    2.383           0.017            0.010 (AXI4-Lite)
-cfg_clk     typ     1.510           0.016            0.009 (AXI4-Lite)
-cfg_clk     fast    1.037           0.016            0.009 (AXI4-Lite)
+core_clk    slow    2.229           0.301            0.149 (current port)
+core_clk    typ     1.466           0.200            0.094 (current port)
+core_clk    fast    1.023           0.150            0.067 (result port)
+cfg_clk     slow    2.232           0.015            0.010 (AXI4-Lite)
+cfg_clk     typ     1.416           0.013            0.008 (AXI4-Lite)
+cfg_clk     fast    0.976           0.011            0.007 (AXI4-Lite)
 ==========  ======  ==============  ===============  ========================
 
 ``make clock-check`` holds every port register within 0.25 ns of its clock's
@@ -116,19 +127,21 @@ to them by vias along their whole length.
 The supply budget is a static IR drop of 3% on each rail. The block's own
 drop is measured from its TopMetal1 stripes, each taken as an ideal supply,
 so the chip's own grid above them may take what is left of the 3% on each
-rail. The figures of the whole sign-off of run 27 (runs/release-1.1.rst)
-are listed below.
+rail. The figures of the whole sign-off of release 1.3 (run 39,
+runs/release-1.3.rst) are listed below, with those of run 27, release
+1.1's layout, which release 1.2 kept.
 
-=============================  ==============  ==============
-Figure                         VDD             VSS
-=============================  ==============  ==============
-Block's static drop            0.131%          0.161%
-Left to the chip's grid        2.869%          2.839%
-=============================  ==============  ==============
+=============================  ==============  ==============  ==============  ==============
+Figure                         VDD, 1.3        VSS, 1.3        VDD, 1.1        VSS, 1.1
+=============================  ==============  ==============  ==============  ==============
+Block's static drop            0.201%          0.129%          0.131%          0.161%
+Left to the chip's grid        2.799%          2.871%          2.869%          2.839%
+=============================  ==============  ==============  ==============  ==============
 
-The block takes 262.6 mW on the workload at the typical corner (sign-off's
-power check, activity from a simulation without cell delays, so glitch
-power is left out).
+Release 1.3 takes 248.8 mW on the workload at the typical corner, 41.0 mW
+of it in the clock network, against 263.1 mW for release 1.2 and 262.6 mW
+for release 1.1 (sign-off's power check, activity from a simulation
+without cell delays, so glitch power is left out).
 
 5  Keep-outs
 ============
@@ -188,7 +201,14 @@ views from the ECO's routed database into
 to one another and to the layout's port timing. Release 1.2's pin list
 equals release 1.1's, and its LEF differs only in the antenna values of
 ``res_data[15]``, whose port net the ECO's route moved (Metal3 partial
-metal area 1.306 um2). The views are listed below.
+metal area 1.306 um2). Release 1.3's views come from its own routed
+database through ``make views``. Its pin list equals release 1.2's line for
+line, and its LEF has release 1.2's size, pins, pin shapes and
+obstructions. The antenna values differ on 231 of the 336 pins, because the
+port buffers and port wires were laid out anew: the gate area behind an
+input is that of its new port buffer, and the partial metal areas are those
+of the new port wires. Release 1.3 adds the spare table (Section 11). The
+views are listed below.
 
 ==============  ======================================  ==========================
 View            Contents                                Corner and session
@@ -218,6 +238,9 @@ Pin list        Every pin by edge, in order along the   n/a
                 south edges, south to north on the
                 east and west edges), with layer and
                 center (CSV)
+Spare table     Every spare cell, tie and diode with    n/a
+                its cell, role, group, place and ties
+                (TSV), release 1.3 on
 ==============  ======================================  ==========================
 
 7.1  Liberty timing and variation
@@ -270,6 +293,18 @@ Corner   Clock-to-out max  Clock-to-out min  Setup     Hold
 slow     -0.013            -0.012            +0.015    +0.039
 typ      -0.006            -0.006            +0.013    +0.024
 fast     +0.005            +0.004            +0.007    +0.016
+=======  ================  ================  ========  ========
+
+On release 1.3's layout (run 39, ``make views-timing`` in its ``make
+signoff``) the largest differences are the following, all within the
+0.05 ns.
+
+=======  ================  ================  ========  ========
+Corner   Clock-to-out max  Clock-to-out min  Setup     Hold
+=======  ================  ================  ========  ========
+slow     -0.037            -0.033            -0.012    +0.040
+typ      -0.022            -0.018            -0.009    +0.027
+fast     -0.011            -0.011            -0.007    +0.016
 =======  ================  ================  ========  ========
 
 7.2  Output timing under the hand-off constraints
@@ -327,7 +362,10 @@ at chip level", Sections 2 and 4).
 
 The block is fully scanned with 16 chains, from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 14 are on core_clk and are balanced within 10%.
-Chain 15 is on cfg_clk and is shorter. The modes are func (scan_en = 0,
+Chain 15 is on cfg_clk and is shorter. In release 1.3 the spare flops are
+links of the chains (2,406 or 2,407 flops on core_clk, 88 on cfg_clk), so
+the pattern length of each chain counts them; they shift like any other
+flop and capture 0. The modes are func (scan_en = 0,
 scan_mode = 0) and shift (scan_en = 1, scan_mode = 1, both clocks at 50 MHz).
 scan_en and scan_mode must be held at 0 in functional operation, where every
 scan_out is 0. While scan_en is 1 every SRAM is disabled, so the SRAMs are
@@ -401,3 +439,48 @@ reset          read whose response the reset dropped has still cleared
 
 A frame start that is ignored (START_IGNORED) changes neither FRAME_SAD nor
 SAD_READY.
+
+11  Spare cells and metal-only ECOs
+===================================
+
+Release 1.3. The block carries spare cells so that a logic fix after
+tape-out needs new metal masks only (Quantock-ME Specification, Section
+11.4). A group of spares stands at each point of a 140 um grid over the
+standard-cell area, 229 groups in all, outside the SRAM keep-outs, the
+integral lane regions along the south edge and the channel mouths. Each
+group holds two scan flops (sg13g2_sdfrbpq_1), two NAND2, two NOR2, two
+inverters, an AND-OR-invert (a21oi), a 2:1 mux, an XOR2, a buf_4 and an
+antenna diode. Six more cfg_clk scan flops stand beside the register
+interface. The spare cells take 52,734 um2, 1.46% of the standard-cell
+area, and their ties 23,355 um2. ``runs/layout_spares.png`` marks every
+group.
+
+The hand-off view ``views/spare_cells.tsv`` (``make spare-table``, also
+built by ``make views``) lists every spare, tie and diode with its cell,
+role, group, lower-left corner in um and the ties on its inputs. ``make
+spare-check`` confirms on the routed layout that every spare is fixed, that
+each tied input is on a spare tie that feeds spares alone, and that every
+spare that placement or the tree stage had fixed still has its cell, place
+and orientation.
+
+- Spare gates. Each input is tied low by a tie cell of its own
+  (sg13g2_tielo), so a gate draws only leakage and its output drives
+  nothing. A metal-only ECO cuts the tie's wire at the input, joins the
+  input to the nets of the fix, and joins the output to the load. The tie
+  cell stays where it is, unconnected.
+- Spare flops. Each is an ordinary scan flop on its chain, clocked from
+  core_clk's tree (cfg_clk's for the six), with scan enable on the chains'
+  net, data tied low and reset tied high, so that it shifts in scan and
+  holds 0 in function. An ECO that uses one moves the data input, and if
+  needed the reset, from its tie to the fix's nets and keeps the clock and
+  the scan connections, so the chains, their lengths and the scan shift
+  test stay as they are.
+- Diodes. The free antenna diode of each group mends an antenna fault
+  that the ECO's new wires may cause.
+
+A fix that uses spares is a change of the routed database: the changed
+nets' wires are removed and routed again incrementally, the layout is
+extracted and timed again at every corner, and the scan shift check, the
+routed equivalence check (which cuts unused spare flops from the routed
+netlist before the proof), the sign-off command and the views are run
+again on it.

@@ -82,3 +82,7 @@ droute-38,2026-12-23,5ae4b97,droute,0.100,0.0,0.040,0,0,0,168266,4562517,"the fl
 droute-39,2026-12-23,5ae4b97,droute,0.100,0.0,0.040,0,0,0,168266,4562517,"the flow of 5ae4b97 from a clean clone with an empty build folder: run 38's layout again, the build of release 1.3; see release-1.3.rst"
 droute-40,2026-12-23,5ae4b97,droute,0.134,0.0,0.038,0,0,0,168283,4562487,"run 38 with two repair rounds at global route: global route -0.410 ns, first routed extraction +0.093 ns, not kept; see flow-15.rst"
 signoff-10,2026-12-23,5ae4b97,signoff,0.158,0.0,0.067,,0,0,168266,3529734,"record run (--record --only) on the clean-clone build of release 1.3 (run 39): 8 checks passed, power 248.83 mW, 13.89 m of wire, 129,460 synthesized cells; see release-1.3.rst"
+ci-16,2026-12-23,162b00a,ci,,,,,,,,,"clean-clone dry run of .ci/run with an empty HOME on the flow and RTL of release 1.3: 20 passed, 0 failed in 910 s"
+signoff-11,2026-12-23,e79c3f6,signoff,0.158,0.0,0.067,,0,0,168266,3529734,"make signoff on the build of release 1.3 (run 39): SIGNOFF PASS, 30 checks, record passed, ci: 12 passed, 70.3 min; see release-1.3.rst"
+ci-17,2026-12-23,effa0c4,ci,,,,,,,,,"clean-clone dry run of .ci/run with an empty HOME beside the release run: 20 passed, 0 failed in 1017 s"
+release-1.3,2026-12-23,e79c3f6,signoff,0.158,0.0,0.067,,0,0,168266,3529734,"release run (--release) on the build of signoff-11: SIGNOFF PASS, 30 checks passed, record compared and passed, 55.0 min; see release-1.3.rst"
