@@ -84,8 +84,8 @@ The drop check of both runs read::
    drop/VSS  0.12883 % (at most 3), 1.55 mV
 
 A clean-clone dry run of ``.ci/run`` with an empty HOME passed all 20
-steps at 162b00a in 910 s and again at effa0c4, beside the release run, in
-1,017 s.
+steps at 162b00a in 910 s, again at effa0c4, beside the release run, in
+1,017 s, and at e53cdb7, the commit that adds this record, in 704 s.
 
 Release 1.2's layout was rebuilt for the comparison from a clean checkout
 of commit 9ba55b6 (``make eco``), and gave run eco-4's layout again, with

@@ -86,3 +86,4 @@ ci-16,2026-12-23,162b00a,ci,,,,,,,,,"clean-clone dry run of .ci/run with an empt
 signoff-11,2026-12-23,e79c3f6,signoff,0.158,0.0,0.067,,0,0,168266,3529734,"make signoff on the build of release 1.3 (run 39): SIGNOFF PASS, 30 checks, record passed, ci: 12 passed, 70.3 min; see release-1.3.rst"
 ci-17,2026-12-23,effa0c4,ci,,,,,,,,,"clean-clone dry run of .ci/run with an empty HOME beside the release run: 20 passed, 0 failed in 1017 s"
 release-1.3,2026-12-23,e79c3f6,signoff,0.158,0.0,0.067,,0,0,168266,3529734,"release run (--release) on the build of signoff-11: SIGNOFF PASS, 30 checks passed, record compared and passed, 55.0 min; see release-1.3.rst"
+ci-18,2026-12-23,e53cdb7,ci,,,,,,,,,"clean-clone dry run of .ci/run with an empty HOME at the commit that records release 1.3: 20 passed, 0 failed in 704 s"
