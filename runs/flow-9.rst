@@ -51,14 +51,14 @@ The stages of run 15 (commit 642fb96, synthesis of the best of eight) are
 listed below, in ns at the slow corner for setup and at the fast corner for
 hold. The routed figures use the extraction scaled as sign-off scales it.
 
-=============  ==========  ==========  ========  ==========  ===========
-Stage          Setup WNS   Hold WNS    Overflow  DRC         Antenna
-=============  ==========  ==========  ========  ==========  ===========
-Placement      +0.117      n/a         n/a       n/a         n/a
-Clock tree     +0.144      +0.035      n/a       n/a         n/a
-Global route   +0.297      +0.047      0         n/a         0
-Detailed route +0.029      +0.055      n/a       0           0
-=============  ==========  ==========  ========  ==========  ===========
+==============  ==========  ==========  ========  ==========  ===========
+Stage           Setup WNS   Hold WNS    Overflow  DRC         Antenna
+==============  ==========  ==========  ========  ==========  ===========
+Placement       +0.117      n/a         n/a       n/a         n/a
+Clock tree      +0.144      +0.035      n/a       n/a         n/a
+Global route    +0.297      +0.047      0         n/a         0
+Detailed route  +0.029      +0.055      n/a       0           0
+==============  ==========  ==========  ========  ==========  ===========
 
 The routed layout holds 167,431 instances without fill (150,114 placed), of
 them 6,387 clock buffers and 860 hold delay cells, at 69.0% of the core.

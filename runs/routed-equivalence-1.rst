@@ -49,7 +49,7 @@ placement redone, after stitching and tie repair        pass (0)      17 s
 same, after repair_design                               pass (0)      17 s
 same, after repair_timing -setup                        none yet     120 s
 same, with the netlist after repair_design as a hint    none yet     170 s
-routed netlist (``equivalence-routed``)                      no answer    337 s
+routed netlist (``equivalence-routed``)                 no answer    337 s
 routed netlist, synthesized netlist added as a hint     no answer    507 s
 ======================================================  ==========  =======
 
