@@ -399,8 +399,9 @@ exists. It reads 0 in releases 1.0 and 1.1, where offset 0x20 answers SLVERR
 and reads 0, and the frame's SAD must be summed from the result words.
 
 With the next FRAME_START written while a frame runs, the core begins the
-next frame one cycle after BUSY falls, so BUSY and MB_DONE show the end of a
-frame only briefly. Software uses SAD_READY instead, as below.
+next frame one cycle after BUSY falls, so BUSY = 0 and the frame's final
+MB_DONE show for one core_clk cycle at most, which a read can miss. Software
+uses SAD_READY instead, as below.
 
 1. Poll STATUS until SAD_READY is 1, or wait until the encoder has taken the
    frame's W x H results and then read STATUS.

@@ -314,6 +314,7 @@ The register port is an AXI4-Lite slave with 32-bit data. Its rules are these:
   is waiting, and stays 1 for one cycle. rvalid rises in the cycle after the
   read transfer, with the value that the register held at the transfer edge,
   and holds until rready.
+- A response transferred on an edge no longer waits at that edge.
 - A read and a write offered together are accepted on the same edge.
 - axi_wstrb bit n enables byte n. A byte whose strobe is 0 keeps its value,
   and a frame start is requested only when byte 0 is written with bit 1 set.
@@ -379,7 +380,9 @@ STATUS         5      SAD_READY       RO      Set when FRAME_SAD is loaded,     
                                               cleared by a read of FRAME_SAD
                                               or a core reset (Section 9.4)
 STATUS         31:16  MB_DONE         RO      Results transferred in the
-                                              current or last frame
+                                              current or last frame, each
+                                              counted one core_clk cycle
+                                              after its transfer
 ID             7:0    SAD_LANES       RO      Number of SAD lanes
 ID             15:8   REVISION        RO      1 (0 in releases 1.0 and 1.1)       1.2
 ID             31:16  CODE            RO      0x4D45
@@ -547,9 +550,12 @@ Register port      Every AXI ready and valid output is 0 in reset, and so
                    yet answered is dropped without a response.
 Core               A frame in progress goes on with the values the core
                    took. The next row waits until CENTER is written again
-                   and takes that value, and so does every later row. Once
-                   the frame is finished the core idles, because no start
-                   is pending.
+                   and takes that value, and so does every later row. The
+                   waiting row is the first row whose first search had not
+                   started at the reset. No register shows it, so software
+                   that cannot tell it from MB_DONE restarts the frame with
+                   a core reset. Once the frame is finished the core idles,
+                   because no start is pending.
 STATUS, counters   START_PENDING and CENTER_PENDING are 0. The other fields
                    and the counters are not changed.
 Frame SAD          The running sum, FRAME_SAD and SAD_READY are not changed.
@@ -636,5 +642,8 @@ a frame of n results is given by the formula below, rounded up::
    cycles_per_mb = (c_last - c_first) / (n - 1)
 
 Here c_first and c_last are the core_clk cycles of the first and last result
-transfers. The sustained workload must give at most 600. BOUND_CYCLES divided
-by W x H, read after the frame, gives the bound unit's cycles per macroblock.
+transfers. The sustained workload must give at most 600. The sustained
+workload is the testbench's workload case (Specification, Section 9): 24 x 3
+macroblocks with 1,057 passes at 10 lanes, 14.7 a macroblock. BOUND_CYCLES
+divided by W x H, read after the frame, gives the bound unit's cycles per
+macroblock.
